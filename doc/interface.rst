@@ -1,0 +1,438 @@
+.. ============================================================================
+.. interface.rst : ports, registers and ordering of rqc_top
+.. ============================================================================
+
+============================================
+Sodalite-RQC ports, registers and ordering
+============================================
+
+1 Operation
+===========
+
+Sodalite-RQC converts host loads and stores on doorbell lines into
+operations on rings in remote memory.  A 64-byte store (M2S RwD MemWr) to
+the doorbell line of queue *q* enqueues the 64 bytes into the ring of *q*.
+A load (M2S Req MemRd) from the doorbell line dequeues one entry, or
+returns an empty answer once the queue's retry limit has passed.
+
+The host window is 32 KB at the address in ``WINDOW_LO`` and ``WINDOW_HI``
+and holds 512 doorbell lines.  The queue number is address bits [14:6]
+above the window base.  Its bank is ``q[1:0]`` and its index inside the
+bank is ``q[8:2]``, so that sixteen consecutive queues spread over all
+four banks.
+
+Every clock, reset and channel named here is fixed by the plan.  All
+signals are active high unless the name ends in ``_n`` or is ``presetn``.
+
+2 Remote memory layout
+======================
+
+Each ring occupies a 4 KB-aligned region at its base address *B* in the
+remote memory.  Remote addresses are 48-bit byte addresses.  The layout
+is given in the following table.
+
+=====================  ===========================  =========================
+Address                Content                      Written by
+=====================  ===========================  =========================
+B + 0                  tail ticket, 32 bits         fetch-add of producers
+B + 64                 head ticket, 32 bits         fetch-add of consumers
+B + 128 + 128 x i      slot i, 64 bytes of entry    slot write of a producer
+B + 192 + 128 x i      sequence word of slot i      slot write of a producer
+=====================  ===========================  =========================
+
+Ring sizes are powers of two from 2 to 32768 slots.  Ticket *T* uses slot
+``T mod size``.  Tickets and sequence words are 32-bit numbers, and every
+comparison between two of them takes their difference as a signed 32-bit
+number, so tickets wrap freely.
+
+A producer that holds ticket *T* writes the slot with the sequence word
+``T + 1``.  A consumer that holds ticket *H* accepts the slot when its
+sequence word equals ``H + 1``.  A word that is behind ``H + 1`` means the
+slot is not written yet.  A word ahead of ``H + 1`` means the slot has been
+overrun by a producer one or more laps ahead.
+
+Software initializes a new ring with tail = head = *t0* and every sequence
+word set to *t0*, and then writes the queue's descriptor with the same *t0*
+as ``TAIL`` and ``HEAD``.  A zeroed ring with *t0* = 0 is valid, because
+the first load expects 1.
+
+3 Ports
+=======
+
+3.1 Clocks, resets and test
+---------------------------
+
+The following table lists the clock, reset and test ports.  All enter on
+the west edge.
+
+===============  =====  =====  ==================================================
+Port             Dir    Width  Description
+===============  =====  =====  ==================================================
+clk              in     1      core clock, 850 MHz
+pclk             in     1      APB clock, 100 MHz, asynchronous to clk
+rst_n            in     1      core reset, asserted asynchronously
+presetn          in     1      APB reset, asserted asynchronously
+test_mode        in     1      1 in scan modes: reset synchronizers bypassed
+scan_en          in     1      scan shift enable, and test enable of clock gates
+scan_in          in     8      scan chain inputs
+scan_out         out    8      scan chain outputs
+===============  =====  =====  ==================================================
+
+In functional mode ``test_mode`` and ``scan_en`` are 0.
+
+3.2 CXL.mem channels
+--------------------
+
+The four CXL.mem channels leave on the south edge.  Each direction of each
+channel uses one valid bit per beat and one credit wire in the other
+direction.  The following table lists them.
+
+=====================  =====  =====  ============================================
+Port                   Dir    Width  Description
+=====================  =====  =====  ============================================
+m2s_req_valid          in     1      request beat
+m2s_req_opcode         in     4      0001 MemRd, 0010 MemRdData, others see 4.3
+m2s_req_addr           in     46     host address bits [51:6]
+m2s_req_tag            in     16     request tag, returned in the answer
+m2s_req_crd            out    1      one credit returned per pulse
+m2s_rwd_valid          in     1      request-with-data beat
+m2s_rwd_opcode         in     4      0001 MemWr, others see 4.3
+m2s_rwd_addr           in     46     host address bits [51:6]
+m2s_rwd_tag            in     16     request tag
+m2s_rwd_data           in     512    64 bytes, byte 0 in bits [7:0]
+m2s_rwd_crd            out    1      one credit returned per pulse
+s2m_ndr_valid          out    1      completion beat
+s2m_ndr_opcode         out    3      000 Cmp
+s2m_ndr_tag            out    16     tag of the request
+s2m_ndr_crd            in     1      one credit returned per pulse
+s2m_drs_valid          out    1      data response beat
+s2m_drs_opcode         out    3      000 MemData
+s2m_drs_tag            out    16     tag of the request
+s2m_drs_meta           out    2      00 entry, 01 empty, 10 error
+s2m_drs_data           out    512    entry, or zero for empty and error
+s2m_drs_crd            in     1      one credit returned per pulse
+=====================  =====  =====  ============================================
+
+3.3 Fabric channels
+-------------------
+
+The fabric request has three lanes and the response two.  Every fabric
+tag is ``{bank[1:0], entry[5:0]}``.  The transport engine returns each
+response with the tag of its request, in any order.  The slot write is
+posted and has no response.  The following table lists the fabric ports.
+
+=====================  =====  =====  ============================================
+Port                   Dir    Width  Description
+=====================  =====  =====  ============================================
+fab_req_atom_valid     out    1      fetch-add of one 32-bit word by 1
+fab_req_atom_tag       out    8      tag
+fab_req_atom_addr      out    46     word address, byte address bits [47:2]
+fab_req_atom_crd       in     1      one credit returned per pulse
+fab_req_rd_valid       out    1      read
+fab_req_rd_tag         out    8      tag
+fab_req_rd_addr        out    46     byte address bits [47:2]
+fab_req_rd_slot        out    1      1 slot read (entry and sequence word),
+                                     0 word read (head ticket)
+fab_req_rd_crd         in     1      one credit returned per pulse
+fab_req_wr_valid       out    1      slot write
+fab_req_wr_addr        out    41     slot address, byte address bits [47:7]
+fab_req_wr_seq         out    32     sequence word, written at slot + 64
+fab_req_wr_data        out    512    entry, written at slot + 0
+fab_req_wr_crd         in     1      one credit returned per pulse
+fab_rsp_atom_valid     in     1      fetch-add response
+fab_rsp_atom_tag       in     8      tag of the request
+fab_rsp_atom_data      in     32     value of the word before the add
+fab_rsp_atom_crd       out    1      one credit returned per pulse
+fab_rsp_rd_valid       in     1      read response
+fab_rsp_rd_tag         in     8      tag of the request
+fab_rsp_rd_word        in     32     sequence word of a slot read, or the word
+                                     of a word read
+fab_rsp_rd_data        in     512    entry of a slot read, unused otherwise
+fab_rsp_rd_crd         out    1      one credit returned per pulse
+=====================  =====  =====  ============================================
+
+A slot write must become visible in remote memory as one unit, so that a
+reader that sees the new sequence word also sees the new entry.
+
+3.4 APB and sideband
+--------------------
+
+The APB3 slave runs on pclk and enters on the west edge.  The sideband
+leaves on the north edge.  The following table lists both.
+
+=====================  =====  =====  ============================================
+Port                   Dir    Width  Description
+=====================  =====  =====  ============================================
+apb_psel               in     1      APB select
+apb_penable            in     1      APB enable
+apb_pwrite             in     1      APB write
+apb_paddr              in     12     byte address, bits [1:0] ignored
+apb_pwdata             in     32     write data
+apb_prdata             out    32     read data
+apb_pready             out    1      transfer done
+apb_pslverr            out    1      transfer error
+sb_irq                 out    1      interrupt, level, clk domain
+sb_idle                out    1      no operation held in the block, clk domain
+=====================  =====  =====  ============================================
+
+4 Channel rules
+===============
+
+4.1 Credits
+-----------
+
+The receiver of each channel returns one credit per freed buffer entry, as
+a one-cycle pulse on its credit wire.  The sender counts its credits and
+sends a beat only while it holds one.  After its reset each receiver
+returns its initial credits one per cycle.  The block's initial credits
+are listed in the following table.
+
+==================  =======  =====================================
+Channel             Credits  Buffer
+==================  =======  =====================================
+m2s_req             8        request queue in the top
+m2s_rwd             4        header queue in the top and data
+                             queue in the line-data partition
+fab_rsp_atom        8        atomic response queue in the top
+fab_rsp_rd          8        verdict buffer of the line-data
+                             partition
+==================  =======  =====================================
+
+The block holds zero credits for s2m_ndr, s2m_drs and the three fabric
+request lanes after its reset, until the peers return theirs.
+
+4.2 Reset and the channels
+--------------------------
+
+While rst_n is asserted, and until its release has passed the reset
+synchronizer, the block drives every valid and credit output low and
+accepts no beat.  The peers (host link and network stop) hold their credit
+counts at zero while rst_n is asserted.  The transport engine delivers no
+response to a request that left before the reset.
+
+4.3 Host operations
+-------------------
+
+The host operations and their answers are given in the following table.
+
+====================================  ==========================================
+Operation                             Answer
+====================================  ==========================================
+MemWr to the line of an enabled       s2m_ndr Cmp once the entry is held in the
+queue                                 block, then enqueued
+MemRd or MemRdData to the line of an  s2m_drs MemData with meta 00 and the entry,
+enabled queue                         or meta 01 and zero data if empty
+MemWr outside the window, or to a     s2m_ndr Cmp; data dropped; DECODE_ERROR
+disabled queue                        counted
+MemRd outside the window, or to a     s2m_drs meta 10 with zero data;
+disabled queue                        DECODE_ERROR counted
+Any other m2s_req opcode              s2m_ndr Cmp; no effect
+Any other m2s_rwd opcode              s2m_ndr Cmp; data dropped; DECODE_ERROR
+                                      counted
+====================================  ==========================================
+
+The window is off while ``CTRL.WINDOW_EN`` is 0, and every address is then
+outside it.
+
+5 Queue behaviour
+=================
+
+5.1 Enqueue
+-----------
+
+A store is posted: its Cmp says only that the block holds the entry.  The
+bank fetch-adds the remote tail, and the returned value *T* is the store's
+ticket.  The ring is full while ``signed(T - head) >= size - reserve``,
+where *head* is the freshest head that the bank has seen.  While it is
+full the bank re-reads the remote head (word read) at most once in flight
+per queue, with at least ``LIMITS.GAP`` cycles between re-reads of the
+same queue.  When the ring is not full the bank writes slot ``T mod size``
+with the entry and the sequence word ``T + 1``.
+
+A store to a full ring keeps its tracker entry and its line until it can
+write.  Stores that hold tracker entries are capped at ``LIMITS.STORE_CAP``
+per bank.  Beyond the cap, further stores wait in the top and the block
+stops returning m2s_rwd credits.
+
+5.2 Dequeue
+-----------
+
+A load takes the oldest kept slot of its queue if there is one.
+Otherwise it fetch-adds the remote head, and the returned value *H* is
+its ticket.  It then reads the slot until the sequence word equals
+``H + 1``, at most ``retry limit`` reads.
+
+=================================  ============================================
+Sequence word                      Outcome
+=================================  ============================================
+equal to H + 1                     entry returned (meta 00)
+behind H + 1                       read again, or empty after the retry limit
+ahead of H + 1                     overrun: empty (meta 01), claim dropped,
+                                   OVERRUN_COUNT counted, IRQ_STATUS.OVERRUN
+=================================  ============================================
+
+A load that passes the retry limit returns empty, and so does every
+younger load of its queue that holds a ticket at that moment.  Their
+tickets become kept slots of the queue, in ticket order.  The bank
+re-reads kept slots in the background and holds a matching entry in a
+payload line until the next load of the queue takes it.
+
+A load returns empty at once, with no fetch-add, when its queue holds
+``claim limit`` tickets (loads in flight and kept slots), or when the
+bank's kept slots are at ``LIMITS.KEPT_LIMIT`` and the queue has already
+one kept slot or saved ticket.  A queue with neither may still claim one
+ticket at the kept-slot limit; if that load ends empty its ticket is
+saved in the queue's ticket row instead of a tracker entry, and the next
+load of the queue takes it.
+
+5.3 Ordering and shared resources
+---------------------------------
+
+The outcome wherever requests meet on one queue or resource is given in
+the following table.
+
+=====================================  =======================================
+Case                                   Outcome
+=====================================  =======================================
+Stores to one queue                    tickets in arrival order on m2s_rwd
+Loads to one queue                     tickets and kept slots in arrival order
+                                       on m2s_req; entries returned in ticket
+                                       order
+Loads that return empty, and answers   order free against other answers
+outside the window
+A store and a load to one queue in     order free; a load issued after a
+flight together                        store's Cmp may still return empty
+Answers on s2m_ndr and s2m_drs of      order free, matched by tag
+different queues
+Two producers or consumers on one      each fetch-add gives a distinct ticket;
+ring in different blocks               order is the remote memory's
+One payload line                       held by one store or one parked entry
+One tracker entry                      not reused while any of its fabric
+                                       requests is in flight; a response for
+                                       an entry that no longer waits is
+                                       dropped
+APB write to a queue with operations   the descriptor and ticket row change
+in flight                              between two operations; software must
+                                       disable and drain the queue first
+=====================================  =======================================
+
+5.4 Rules for software
+----------------------
+
+The block does not prevent every lost entry on a shared ring.  Software
+keeps the following rules.
+
+* The reserve of a ring is at least the number of slots that all its
+  consumers together may hold claimed but unread (the sum of their claim
+  limits).
+* A queue is written with ``QCMD`` write only while no operation of it is
+  in flight, and ``TAIL`` and ``HEAD`` then give the ring's current remote
+  tail and head.
+* After rst_n every queue is disabled.  Before re-enabling a ring that was
+  in use, software stops every user of the ring in every block and
+  re-initializes the ring, its descriptors and its ticket rows, since a
+  claim taken before the reset may never be written or read.
+
+6 Registers
+===========
+
+6.1 Access
+----------
+
+Registers are 32 bits wide at word addresses and are reached through
+APB.  Every access crosses into the clk domain by a four-phase handshake
+and takes about 8 pclk cycles.  An access to an unmapped address, or one
+that finds the core in reset, completes with PSLVERR, and a read then
+returns zero.  Reserved bits read as zero.
+
+The register map is given in the following table.
+
+=========  ==================  ======  =============================================
+Address    Name                Access  Fields
+=========  ==================  ======  =============================================
+0x000      ID                  RO      0x5251_4301
+0x004      CTRL                RW      [0] WINDOW_EN, reset 0
+0x008      WINDOW_LO           RW      [31:15] window base bits [31:15], reset 0
+0x00C      WINDOW_HI           RW      [19:0] window base bits [51:32], reset 0
+0x010      IRQ_STATUS          W1C     [0] OVERRUN, [1] DECODE_ERROR
+0x014      IRQ_ENABLE          RW      [1:0] as IRQ_STATUS, reset 0
+0x018      OVERRUN_COUNT       RO      [15:0] saturating; cleared by a write
+0x01C      DECODE_ERROR_COUNT  RO      [15:0] saturating; cleared by a write
+0x020      STATUS              RO      [0] idle (no operation held)
+0x100      bank 0 registers    \       see 6.2; bank b at 0x100 + 0x40 x b
+=========  ==================  ======  =============================================
+
+``sb_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``.  ``sb_idle`` equals
+``STATUS.idle``.
+
+6.2 Bank registers
+------------------
+
+Each bank has the following registers at its offset.  ``DESC_LO``,
+``DESC_HI``, ``TAIL`` and ``HEAD`` are staging registers for ``QCMD``.
+
+======  ==========  ======  ====================================================
+Offset  Name        Access  Fields
+======  ==========  ======  ====================================================
+0x00    DESC_LO     RW      descriptor bits [31:0]
+0x04    DESC_HI     RW      descriptor bits [63:32]
+0x08    TAIL        RW      tail ticket for the ticket row
+0x0C    HEAD        RW      head ticket for the ticket row
+0x10    QCMD        WO      [6:0] queue index in the bank, [9:8] command:
+                            1 write descriptor and ticket row and enable,
+                            2 read descriptor and ticket row into staging,
+                            3 disable
+0x14    LIMITS      RW      [5:0] KEPT_LIMIT reset 16, [13:8] STORE_CAP reset
+                            TRACKER_DEPTH - 8, [23:16] GAP reset 16
+0x18    BSTATUS     RO      [5:0] entries in use, [13:8] kept slots,
+                            [21:16] stores holding entries
+======  ==========  ======  ====================================================
+
+A ``QCMD`` read command also returns the queue's enable in ``DESC_HI[31]``
+and its saved-ticket flag in ``DESC_HI[30]``.  A write of ``QCMD`` takes
+effect before the APB write completes.
+
+The descriptor fields are given in the following table.
+
+=========  ===========  ========================================================
+Bits       Field        Meaning
+=========  ===========  ========================================================
+[35:0]     BASE         ring base address bits [47:12]
+[39:36]    LOG2_SIZE    ring size 2^n, n from 1 to 15
+[47:40]    RESERVE      slots kept free for claimed but unread slots, < size
+[53:48]    RETRY_LIMIT  slot reads a load makes before it returns empty, >= 1
+[57:54]    CLAIM_LIMIT  tickets a queue may hold in loads and kept slots, >= 1
+[63:58]    \            reserved, written as zero
+=========  ===========  ========================================================
+
+7 Resets
+========
+
+7.1 Core reset
+--------------
+
+rst_n resets the core logic, the channels, the tracker and every queue's
+enable and kept slots.  The SRAMs are not cleared, so every queue is
+disabled after rst_n until software writes it with ``QCMD``.  An APB
+access during rst_n completes with PSLVERR.  An APB access that is in
+flight when rst_n is released completes with PSLVERR, because the core
+answers no request whose level was already up at its release.
+
+rst_n must stay asserted for at least 32 clk cycles.
+
+7.2 APB reset
+-------------
+
+presetn resets the APB unit and its side of the handshake.  The core keeps
+running, and a register access that was in flight in the core completes
+there but is not answered on APB.  The first APB access after presetn
+is handled normally.
+
+presetn must stay asserted for at least 4 pclk cycles.
+
+7.3 Scan
+--------
+
+In test_mode the reset synchronizers are bypassed, so rst_n and presetn
+reach the flops directly.  scan_en selects the scan path of every
+scan flop and enables every clock gate.
