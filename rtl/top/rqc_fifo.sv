@@ -1,0 +1,67 @@
+// ============================================================================
+// rqc_fifo.sv : small flop queue with gated entries
+// ============================================================================
+
+module rqc_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic             full
+);
+
+  localparam int PTR_WIDTH = $clog2(DEPTH);
+
+  logic [PTR_WIDTH-1:0]        write_ptr;
+  logic [PTR_WIDTH-1:0]        read_ptr;
+  logic [PTR_WIDTH:0]          count;
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
+
+  // ---------------------------------------------------------------------------
+  // Entries
+  // ---------------------------------------------------------------------------
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    rqc_hold_reg #(
+      .WIDTH (WIDTH)
+    ) u_entry (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (push && write_ptr == PTR_WIDTH'(i)),
+      .d       (push_data),
+      .q       (entries[i])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pointers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      count     <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      count <= count + (PTR_WIDTH + 1)'(push) - (PTR_WIDTH + 1)'(pop);
+    end
+  end
+
+  assign head_valid = count != '0;
+  assign head_data  = entries[read_ptr];
+  assign full       = count == (PTR_WIDTH + 1)'(DEPTH);
+
+endmodule
