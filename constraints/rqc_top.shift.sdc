@@ -1,0 +1,118 @@
+# ============================================================================
+# rqc_top.shift.sdc : rqc_top constraints in scan shift mode
+# ============================================================================
+# Units are ps and fF.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+set clk_period   10000
+set pclk_period  10000
+
+create_clock -name clk  -period $clk_period  [get_ports clk]
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The partitions come with slow, typical and fast views, so they take the
+# common 5% and not the 10% of a typical-only view.
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Scan shift is on, so clock gates are open and scan flops take SI.
+set_case_analysis 1 [get_ports scan_en]
+
+# The reset synchronizers are bypassed, so the reset ports reach the flops.
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+# Timing views are written with RQC_NO_PORT_DRIVERS set, because the view
+# would otherwise carry the driver's delay in every input arc.
+if {![info exists ::env(RQC_NO_PORT_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Budgets count from the mean clock arrival at the registers once the tree
+# is built, and from the ideal edge before that.
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set apb_edge  [at_mean_arrival pclk]
+
+# CXL.mem channels
+set cxl_inputs  [get_ports -filter "direction == input"  {m2s_* s2m_*}]
+set cxl_outputs [get_ports -filter "direction == output" {m2s_* s2m_*}]
+set_input_delay  {*}$core_edge -max 470 $cxl_inputs
+set_input_delay  {*}$core_edge -min 0   $cxl_inputs
+set_output_delay {*}$core_edge -max 470 $cxl_outputs
+set_output_delay {*}$core_edge -min 0   $cxl_outputs
+
+# Fabric channels
+set fabric_inputs  [get_ports -filter "direction == input"  fab_*]
+set fabric_outputs [get_ports -filter "direction == output" fab_*]
+set_input_delay  {*}$core_edge -max 590 $fabric_inputs
+set_input_delay  {*}$core_edge -min 0   $fabric_inputs
+set_output_delay {*}$core_edge -max 590 $fabric_outputs
+set_output_delay {*}$core_edge -min 0   $fabric_outputs
+
+# The sideband has no budget of its own, so it takes the tighter CXL.mem one.
+set_output_delay {*}$core_edge -max 470 [get_ports sb_*]
+set_output_delay {*}$core_edge -min 0   [get_ports sb_*]
+
+# APB
+set apb_inputs  [get_ports -filter "direction == input"  apb_*]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+set_input_delay  {*}$apb_edge -max 4500 $apb_inputs
+set_input_delay  {*}$apb_edge -min 0    $apb_inputs
+set_output_delay {*}$apb_edge -max 4500 $apb_outputs
+set_output_delay {*}$apb_edge -min 0    $apb_outputs
+
+# Scan ports take the APB budget, as the other 10 ns interface on the west
+# edge.
+set_input_delay  {*}$core_edge -max 4500 [get_ports scan_in]
+set_input_delay  {*}$core_edge -min 0    [get_ports scan_in]
+set_output_delay {*}$core_edge -max 4500 [get_ports scan_out]
+set_output_delay {*}$core_edge -min 0    [get_ports scan_out]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# test_mode bypasses both reset synchronizers, so the tester drives rst_n and
+# presetn in step with the shift clocks, with the budget of the scan ports.
+set_input_delay  {*}$core_edge -max 4500 [get_ports rst_n]
+set_input_delay  {*}$core_edge -min 0    [get_ports rst_n]
+set_input_delay  {*}$apb_edge  -max 4500 [get_ports presetn]
+set_input_delay  {*}$apb_edge  -min 0    [get_ports presetn]
+
+# ----------------------------------------------------------------------------
+# APB crossing
+# ----------------------------------------------------------------------------
+# clk and pclk stay asynchronous in this mode. The request and acknowledge
+# pass through two-flop synchronizers, and address and data stay stable while
+# the request is up, so each direction is bounded to one clk period and not
+# timed.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+
+# Request, address and data into the core have no hold relation to clk.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Acknowledge and read data toward the APB unit, bounded in the same way.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+
+# Acknowledge and read data have no hold relation to pclk.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
