@@ -1,0 +1,178 @@
+# ============================================================================
+# Makefile : Sodalite-RQC synthesis, layout stages and checks
+# ============================================================================
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -ec
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+THREADS      ?= 8
+PYTHON       ?= python3
+BUILD        := build
+FLOW_DIR     := flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+STAMP        := $(PYTHON) $(FLOW_DIR)/common/stamp.py
+LEVELS       := rqc_bank rqc_linedata rqc_top
+CORNERS      := SS TT FF
+
+# Thresholds: synthesis and repair take RVT and LVT; SLVT is left out until a
+# path needs it (at most 28% of cells).
+SYNTH_VT     ?= R L
+LAYOUT_VT    ?= R L
+
+export PLATFORM_DIR FLOW_DIR THREADS SYNTH_VT LAYOUT_VT SDC_HELPER_DIR
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+COMMON_RTL    = $(sort $(wildcard rtl/common/*.sv))
+SRAM_MODELS   = $(sort $(wildcard rtl/models/fake*.sv))
+SRAM_NAMES    = $(basename $(notdir $(SRAM_MODELS)))
+BANK_RTL      = $(sort $(wildcard rtl/bank/*.sv))
+LINEDATA_RTL  = $(sort $(wildcard rtl/linedata/*.sv))
+TOP_RTL       = $(sort $(wildcard rtl/top/*.sv))
+
+sram_libs = $(foreach macro,$(1),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+sram_lefs = $(foreach macro,$(1),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# The SRAM models only declare the macros, which synthesis keeps as boxes.
+rqc_bank_MACROS      := fakeram7_128x64 fakeregfile_128x64
+rqc_bank_RTL          = $(SRAM_MODELS) $(COMMON_RTL) $(BANK_RTL)
+rqc_bank_LIBS         = $(call sram_libs,$(rqc_bank_MACROS))
+rqc_bank_LEFS         = $(call sram_lefs,$(rqc_bank_MACROS))
+rqc_bank_PDN         := $(FLOW_DIR)/common/pdn_partition.tcl
+
+rqc_linedata_MACROS  := fakeram7_64x256
+rqc_linedata_RTL      = $(SRAM_MODELS) $(COMMON_RTL) $(LINEDATA_RTL)
+rqc_linedata_LIBS     = $(call sram_libs,$(rqc_linedata_MACROS))
+rqc_linedata_LEFS     = $(call sram_lefs,$(rqc_linedata_MACROS))
+rqc_linedata_PDN     := $(FLOW_DIR)/common/pdn_partition.tcl
+
+# The top takes the partitions as macros, by the views of their placed
+# layouts at the slow corner.
+rqc_top_MACROS       := rqc_bank rqc_linedata
+rqc_top_RTL           = $(SRAM_MODELS) $(COMMON_RTL) $(BANK_RTL) $(LINEDATA_RTL) $(TOP_RTL)
+rqc_top_LIBS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/abstract/$(level)_SS.lib)
+rqc_top_LEFS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/abstract/$(level).lef)
+rqc_top_PDN          := $(FLOW_DIR)/rqc_top/pdn.tcl
+
+$(foreach level,$(LEVELS),$(eval $(level)_SDC ?= constraints/$(level).func.sdc))
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+# Each stage's target depends on a stamp that holds the digests of its
+# inputs.  The stamp is rewritten only when they change, so a stage is
+# redone on a change of content, never on a date alone.
+level_env = LEVEL=$(1) LEVEL_DIR=$(FLOW_DIR)/$(1) SDC=$($(1)_SDC) \
+    MACRO_LIBS="$($(1)_LIBS)" MACRO_LEFS="$($(1)_LEFS)" PDN_SCRIPT=$($(1)_PDN)
+
+FLOW_COMMON = $(wildcard $(FLOW_DIR)/common/*.tcl) $(FLOW_DIR)/common/stamp.py
+
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+
+# synthesis
+$$($(1)_DIR)/synth.stamp: FORCE $$($(1)_LIBS) | $$($(1)_DIR)
+	@$$(STAMP) $$@ $$($(1)_RTL) $$($(1)_SDC) $$($(1)_LIBS) tools/synth.tcl \
+	    --set vt="$$(SYNTH_VT)" --set macros="$$($(1)_MACROS)"
+$$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/synth.stamp
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	$$(call level_env,$(1)) OUT_DIR=$$(@D) RTL_FILES="$$($(1)_RTL)" BLACKBOXES="$$(sort $$($(1)_MACROS) $$(SRAM_NAMES))" \
+	    $$(call synthesize,$$(@D)/synth.log)
+	grep -E 'FLOW-04[0-2]' $$(@D)/synth.log || true
+synth-$(1): $$($(1)_DIR)/synth/$(1).v
+
+# floorplan, scan swap, taps and supply grid
+$$($(1)_DIR)/floorplan.stamp: FORCE $$($(1)_DIR)/synth/$(1).v $$($(1)_LEFS)
+	@$$(STAMP) $$@ $$($(1)_DIR)/synth/$(1).v $$($(1)_SDC) $$($(1)_LEFS) $$($(1)_LIBS) \
+	    $(FLOW_DIR)/floorplan.tcl $$(FLOW_COMMON) $$(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
+	    --set vt="$$(LAYOUT_VT)" --set threads=$$(THREADS)
+$$($(1)_DIR)/floorplan/$(1).odb: $$($(1)_DIR)/floorplan.stamp
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	$$(call level_env,$(1)) OUT_DIR=$$(@D) NETLIST=$$($(1)_DIR)/synth/$(1).v \
+	    $$(call layout,$(FLOW_DIR)/floorplan.tcl,$$(@D)/floorplan.log)
+floorplan-$(1): $$($(1)_DIR)/floorplan/$(1).odb
+
+# placement, scan stitch, timing at placement
+$$($(1)_DIR)/place.stamp: FORCE $$($(1)_DIR)/floorplan/$(1).odb
+	@$$(STAMP) $$@ $$($(1)_DIR)/floorplan/$(1).odb $$($(1)_SDC) $$($(1)_LIBS) \
+	    $(FLOW_DIR)/place.tcl $$(FLOW_COMMON) $$(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
+	    --set vt="$$(LAYOUT_VT)" --set threads=$$(THREADS)
+$$($(1)_DIR)/place/$(1).odb: $$($(1)_DIR)/place.stamp
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	$$(call level_env,$(1)) OUT_DIR=$$(@D) FLOORPLAN_DB=$$($(1)_DIR)/floorplan/$(1).odb \
+	    $$(call layout,$(FLOW_DIR)/place.tcl,$$(@D)/place.log)
+	cat $$(@D)/summary.txt
+place-$(1): $$($(1)_DIR)/place/$(1).odb
+
+# abstract: LEF and one Liberty view a corner, each in a session of its own
+$$($(1)_DIR)/abstract.stamp: FORCE $$($(1)_DIR)/place/$(1).odb
+	@$$(STAMP) $$@ $$($(1)_DIR)/place/$(1).odb $$($(1)_SDC) $$($(1)_LIBS) \
+	    $(FLOW_DIR)/abstract.tcl --set vt="$$(LAYOUT_VT)"
+$$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract.stamp
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	$$(foreach corner,$(CORNERS),$$(call level_env,$(1)) OUT_DIR=$$(@D) CORNER=$$(corner) \
+	    PLACED_DB=$$($(1)_DIR)/place/$(1).odb RQC_NO_PORT_DRIVERS=1 \
+	    $$(call layout,$(FLOW_DIR)/abstract.tcl,$$(@D)/abstract_$$(corner).log) &&) true
+$$($(1)_DIR)/abstract/$(1)_SS.lib: $$($(1)_DIR)/abstract/$(1).lef
+abstract-$(1): $$($(1)_DIR)/abstract/$(1).lef
+
+# picture of the placed layout
+picture-$(1): $$($(1)_DIR)/place/$(1).odb
+	$$(call level_env,$(1)) DEF=$$($(1)_DIR)/place/$(1).def PICTURE=$$($(1)_DIR)/place/$(1).png \
+	    RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $$($(1)_DIR)/place/picture.log 2>&1
+
+$$($(1)_DIR):
+	mkdir -p $$@
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) picture-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Equivalence of the bank's placed netlist
+# ----------------------------------------------------------------------------
+# The placed netlist holds scan flops and the stitched chain.  With scan_en
+# held at 0 and scan_out taken off both sides, it must equal the RTL.
+EQ_DIR       := $(BUILD)/rqc_bank/eqcheck
+EQ_LIBS       = $(foreach vt,$(LAYOUT_VT),$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+                  $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))))) \
+                $(rqc_bank_LIBS)
+
+$(EQ_DIR)/pass: $(BUILD)/rqc_bank/place/rqc_bank.odb
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(call equivalence_reference,rqc_bank,$(rqc_bank_MACROS),scan_out,$(EQ_DIR)/in/ref.v,$(EQ_DIR)/reference.log,$(rqc_bank_RTL))
+	$(call level_env,rqc_bank) PLACED_DB=$(BUILD)/rqc_bank/place/rqc_bank.odb \
+	    CHECK_NETLIST=$(EQ_DIR)/in/net.v REMOVED_PORTS=scan_out \
+	    $(call layout,$(FLOW_DIR)/common/netlist_for_check.tcl,$(EQ_DIR)/netlist.log)
+	cp -r $(BUILD)/rqc_bank/synth/stages $(EQ_DIR)/in/stages
+	$(call equivalence_job,$(EQ_DIR),rqc_bank,$(EQ_LIBS),clk,scan_en=0)
+	$(call equivalence_check,$(realpath $(BUILD))/rqc_bank/eqcheck,check.log)
+	tail -5 $(EQ_DIR)/check.log
+	touch $@
+
+eqcheck: $(EQ_DIR)/pass
+
+# ----------------------------------------------------------------------------
+# Continuous integration and models
+# ----------------------------------------------------------------------------
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory place-rqc_bank eqcheck; \
+	echo "ci-flow: rqc_bank placed and proved in $$(( $$(date +%s) - start )) s"
+
+model:
+	$(MAKE) -C model model
+
+help:
+	@echo "stages:  synth-LEVEL floorplan-LEVEL place-LEVEL abstract-LEVEL picture-LEVEL"
+	@echo "levels:  $(LEVELS)"
+	@echo "checks:  eqcheck ci-flow model"
+
+FORCE:
+
+.PHONY: eqcheck ci-flow model help FORCE

@@ -1,0 +1,84 @@
+# ============================================================================
+# plan.tcl : block outline, partition places and south pin plan
+# ============================================================================
+# Sizes in um.  Widths are multiples of 0.432 um (sites, M3 and M5 tracks)
+# and heights of 0.27 um (rows), so that a partition placed at such a point
+# keeps its pins on the top's tracks.
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+set bank_width          86.400
+set bank_height         84.240
+set linedata_width     241.920
+set linedata_height     70.200
+set partition_margin     1.080
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+# Four banks in a row along the north edge, the line-data partition on the
+# south edge under the middle of the row, with a strip for the port
+# registers beneath it and the spine between.
+set top_width          362.880
+set top_height         168.480
+set bank_gap             2.160
+set spine_height         8.100
+set south_strip          6.480
+
+set bank_row_width [expr {4 * $bank_width + 3 * $bank_gap}]
+set bank_row_x     [expr {0.432 * round(($top_width - $bank_row_width) / 2.0 / 0.432)}]
+set bank_y         [expr {$top_height - $bank_height - 2.16}]
+set linedata_x     [expr {0.432 * round(($top_width - $linedata_width) / 2.0 / 0.432)}]
+set linedata_y     $south_strip
+
+# ----------------------------------------------------------------------------
+# South pins
+# ----------------------------------------------------------------------------
+# Every wide interface in the network stop's order, west to east, each
+# channel's data last within it so that the four data buses lie under the
+# line-data partition.  Pins alternate M5 and M3, one every 0.096 um.
+set south_pitch  0.096
+set south_layers {M5 M3}
+
+set south_buses {
+    m2s_req_valid 1     m2s_req_opcode 4    m2s_req_addr 46     m2s_req_tag 16
+    m2s_req_crd 1
+    m2s_rwd_valid 1     m2s_rwd_opcode 4    m2s_rwd_addr 46     m2s_rwd_tag 16
+    m2s_rwd_crd 1       m2s_rwd_data 512
+    s2m_ndr_valid 1     s2m_ndr_opcode 3    s2m_ndr_tag 16      s2m_ndr_crd 1
+    s2m_drs_valid 1     s2m_drs_opcode 3    s2m_drs_tag 16      s2m_drs_meta 2
+    s2m_drs_crd 1       s2m_drs_data 512
+    fab_req_atom_valid 1 fab_req_atom_tag 8 fab_req_atom_addr 46 fab_req_atom_crd 1
+    fab_req_rd_valid 1  fab_req_rd_tag 8    fab_req_rd_addr 46  fab_req_rd_slot 1
+    fab_req_rd_crd 1
+    fab_req_wr_valid 1  fab_req_wr_addr 41  fab_req_wr_seq 32   fab_req_wr_crd 1
+    fab_req_wr_data 512
+    fab_rsp_atom_valid 1 fab_rsp_atom_tag 8 fab_rsp_atom_data 32 fab_rsp_atom_crd 1
+    fab_rsp_rd_valid 1  fab_rsp_rd_tag 8    fab_rsp_rd_word 32  fab_rsp_rd_crd 1
+    fab_rsp_rd_data 512
+}
+
+# Bit names of the south row, in order.
+proc south_row {} {
+    set names {}
+    foreach {bus width} $::south_buses {
+        if {$width == 1} {
+            lappend names $bus
+            continue
+        }
+        for {set bit 0} {$bit < $width} {incr bit} {
+            lappend names "$bus\[$bit\]"
+        }
+    }
+    return $names
+}
+
+# The row is centred under the line-data partition's data buses: the first
+# data bit of m2s_rwd_data and the last of fab_rsp_rd_data sit at equal
+# distances from the partition's edges.
+set south_names  [south_row]
+set first_data   [lsearch -exact $south_names {m2s_rwd_data[0]}]
+set last_data    [lsearch -exact $south_names {fab_rsp_rd_data[511]}]
+set data_span    [expr {($last_data - $first_data) * $south_pitch}]
+set south_start  [expr {$linedata_x + ($linedata_width - $data_span) / 2.0 - $first_data * $south_pitch}]

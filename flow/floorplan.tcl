@@ -1,0 +1,41 @@
+# ============================================================================
+# floorplan.tcl : floorplan stage of one level
+# ============================================================================
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(LEVEL_DIR)/settings.tcl
+
+read_verilog $::env(NETLIST)
+link_design  $::env(LEVEL)
+read_sdc     $::env(SDC)
+
+# ----------------------------------------------------------------------------
+# Outline, macros and pins
+# ----------------------------------------------------------------------------
+source $::env(LEVEL_DIR)/floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/common/scan_swap.tcl
+
+# ----------------------------------------------------------------------------
+# Taps and supply grid
+# ----------------------------------------------------------------------------
+# Taps every 20 um, under the kit's 30 um to a tap along both wells.
+tapcell \
+    -distance       20 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master  TAPCELL_ASAP7_75t_R \
+    -halo_width_x   1.08 \
+    -halo_width_y   1.08
+
+source $::env(PDN_SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+set result $::env(OUT_DIR)/$::env(LEVEL)
+write_db      $result.odb
+write_def     $result.def
+write_verilog $result.v
+report_design_area

@@ -1,0 +1,39 @@
+# ============================================================================
+# place.tcl : placement stage of one level
+# ============================================================================
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(LEVEL_DIR)/settings.tcl
+
+read_db  $::env(FLOORPLAN_DB)
+read_sdc $::env(SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# First placement and scan stitch
+# ----------------------------------------------------------------------------
+# A quick wire-length placement gives the flops' places for the chain order.
+global_placement -density $place_density -overflow 0.3
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+# The fan-out limit gives scan_en and the reset their buffer trees.
+set_max_fanout $max_fanout [current_design]
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+set result $::env(OUT_DIR)/$::env(LEVEL)
+write_db      $result.odb
+write_def     $result.def
+write_verilog $result.v
+
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/common/report_placed.tcl

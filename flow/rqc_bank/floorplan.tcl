@@ -1,0 +1,88 @@
+# ============================================================================
+# floorplan.tcl : outline, SRAMs, keep-outs and pins of rqc_bank
+# ============================================================================
+source $::env(FLOW_DIR)/common/query.tcl
+source $::env(FLOW_DIR)/common/pins.tcl
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Sizes in um, derived in the flow datasheet.  The die width is a multiple of
+# 0.432 um (sites and the M3 and M5 tracks), the height of 0.27 um (rows).
+set die_width     86.400
+set die_height    84.240
+set core_margin    1.080
+
+set core_left   $core_margin
+set core_bottom $core_margin
+set core_right  [expr {$die_width - $core_margin}]
+set core_top    [expr {$die_height - $core_margin}]
+
+initialize_floorplan \
+    -site      asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+# Both SRAMs stand on the north edge with their pin edges towards the logic
+# in the middle: the ticket SRAM in the north-east corner (R0, pins west)
+# beside the ticket loop, the descriptor SRAM in the north-west corner (MY,
+# pins east).  Each pin edge keeps a strip free for the hold buffers of the
+# SRAM inputs, about five buffers deep.
+set hold_strip 4.32
+
+set ticket     [the_inst_of_master fakeregfile_128x64]
+lassign [master_size $ticket] ticket_width ticket_height
+set ticket_x   [expr {$core_right - $ticket_width}]
+set ticket_y   [expr {$core_top - $ticket_height}]
+place_macro -macro_name [$ticket getName] -location [list $ticket_x $ticket_y] -orientation R0
+soft_keepout [expr {$ticket_x - $hold_strip}] $ticket_y $ticket_x $core_top
+
+set descriptor [the_inst_of_master fakeram7_128x64]
+lassign [master_size $descriptor] descriptor_width descriptor_height
+set descriptor_x $core_left
+set descriptor_y [expr {$core_top - $descriptor_height}]
+place_macro -macro_name [$descriptor getName] -location [list $descriptor_x $descriptor_y] -orientation MY
+soft_keepout [expr {$descriptor_x + $descriptor_width}] $descriptor_y \
+             [expr {$descriptor_x + $descriptor_width + $hold_strip}] $core_top
+
+foreach sram [list $ticket $descriptor] {
+    $sram setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Every pin is on the south edge, facing the spine.  From west to east: clock,
+# reset and test, the host side (operations, answers, register access), then
+# the fabric side (verdicts, responses, requests), so that the spine carries
+# host traffic west and fabric traffic east.
+set pin_pitch  0.192
+set pin_layers {M5 M3}
+
+set pin_groups {
+    {clk rst_n bank_id* scan_en test_mode scan_in* scan_out*}
+    {op_* an_* ev_* st_*}
+    {cfg_*}
+    {vd_* pk_*}
+    {rrd_* ratom_*}
+    {wr_* rd_* atom_*}
+}
+set ordered {}
+foreach group $pin_groups {
+    lappend ordered {*}[ports_matching $group]
+}
+set unplaced [ports_matching *]
+foreach port $ordered {
+    set unplaced [lsearch -all -inline -exact -not $unplaced $port]
+}
+if {[llength $unplaced] > 0} {
+    error "ports with no place in the pin plan: $unplaced"
+}
+
+set row_length [expr {[llength $ordered] * $pin_pitch}]
+set row_start  [expr {($die_width - $row_length) / 2.0}]
+place_pin_row south $ordered $row_start $pin_pitch $pin_layers
