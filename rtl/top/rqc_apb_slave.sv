@@ -43,9 +43,11 @@ module rqc_apb_slave (
     .q     (ack_sync)
   );
 
+  // This synchronizer keeps running through presetn, so that the first
+  // access after an APB reset alone sees the core as it is.
   rqc_sync2 u_core_reset_sync (
     .clk   (pclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (core_rst_n),
     .q     (core_running)
   );

@@ -29,13 +29,11 @@ module rqc_fabric_rsp (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ratom_valid    <= 1'b0;
-      rrd_valid      <= 1'b0;
-      fab_rsp_rd_crd <= 1'b0;
+      ratom_valid <= 1'b0;
+      rrd_valid   <= 1'b0;
     end else begin
-      ratom_valid    <= fab_rsp_atom_valid;
-      rrd_valid      <= fab_rsp_rd_valid;
-      fab_rsp_rd_crd <= vb_free;
+      ratom_valid <= fab_rsp_atom_valid;
+      rrd_valid   <= fab_rsp_rd_valid;
     end
   end
 
@@ -60,6 +58,21 @@ module rqc_fabric_rsp (
     .rst_n  (rst_n),
     .free   (ratom_valid),
     .credit (fab_rsp_atom_crd)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read response credits
+  // ---------------------------------------------------------------------------
+
+  // vb_free marks only places freed by an action, so the 8 initial credits
+  // of the verdict buffer are sent from here.
+  rqc_credit_return #(
+    .INITIAL (8)
+  ) u_rd_credit (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .free   (vb_free),
+    .credit (fab_rsp_rd_crd)
   );
 
   assign busy = ratom_valid || rrd_valid;
