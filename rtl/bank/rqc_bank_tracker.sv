@@ -1,0 +1,249 @@
+// ============================================================================
+// rqc_bank_tracker.sv : tracker entries, age order and picks
+// ============================================================================
+
+module rqc_bank_tracker #(
+    parameter int DEPTH = 40
+) (
+    input  logic                    clk,
+    input  logic                    rst_n,
+    input  logic                    scan_en,
+
+    // allocation and kept slot take
+    input  logic [DEPTH-1:0]        alloc,
+    input  logic                    alloc_store,
+    input  logic                    alloc_read,
+    input  logic                    alloc_at_limit,
+    input  logic                    alloc_reread,
+    input  logic [6:0]              alloc_queue,
+    input  logic [3:0]              alloc_log2,
+    input  logic [24:0]             alloc_aux,
+    input  logic [6:0]              alloc_line,
+    input  logic [31:0]             alloc_ticket,
+    input  logic [40:0]             alloc_addr,
+    input  logic [15:0]             op_tag,
+    input  logic [DEPTH-1:0]        take,
+
+    // fetch-add response
+    input  logic [DEPTH-1:0]        ratom_write,
+    input  logic [1:0]              ratom_next,
+    input  logic                    ratom_recheck,
+    input  logic [31:0]             ratom_ticket,
+    input  logic [40:0]             ratom_addr,
+
+    // read response and park result
+    input  logic [DEPTH-1:0]        vd_hit,
+    input  logic [2:0]              vd_kind,
+    input  logic [DEPTH-1:0]        convert,
+    input  logic [DEPTH-1:0]        recheck_set,
+    input  logic [DEPTH-1:0]        pk_hit,
+    input  logic [1:0]              pk_result,
+    input  logic [6:0]              pk_line,
+
+    // lanes and background units
+    input  logic [DEPTH-1:0]        rd_send,
+    input  logic [DEPTH-1:0]        wr_send,
+    input  logic [DEPTH-1:0]        reread_send,
+    input  logic [DEPTH-1:0]        reread_drop,
+    input  logic [DEPTH-1:0]        hold_set,
+    input  logic                    hold_clear,
+    input  logic [DEPTH-1:0]        recheck_clear,
+    input  logic [DEPTH-1:0]        recheck_done,
+    input  logic                    recheck_ready,
+    input  logic [DEPTH-1:0]        answer_empty,
+    input  logic [DEPTH-1:0]        answer_data,
+    input  logic [DEPTH-1:0]        block_set,
+    input  logic                    block_clear,
+    input  logic [DEPTH-1:0]        save,
+    input  logic [DEPTH-1:0]        save_fail,
+
+    // queue and age lookups
+    input  logic [6:0]              loop_queue,
+    input  logic [6:0]              resp_queue,
+    input  logic [6:0]              answer_queue,
+    input  logic [DEPTH-1:0]        resp_subject,
+    input  logic [DEPTH-1:0]        answer_subject,
+    output logic [DEPTH-1:0]        loop_match,
+    output logic [DEPTH-1:0]        resp_match,
+    output logic [DEPTH-1:0]        answer_match,
+    output logic [DEPTH-1:0]        resp_older,
+    output logic [DEPTH-1:0]        answer_older,
+
+    // picks
+    output logic [DEPTH-1:0]        pick_write,
+    output logic [DEPTH-1:0]        pick_read,
+    output logic [DEPTH-1:0]        pick_answer,
+    output logic [DEPTH-1:0]        pick_kept,
+
+    // state vectors
+    output logic [DEPTH-1:0]        valid,
+    output logic [DEPTH-1:0]        is_store,
+    output logic [DEPTH-1:0]        host,
+    output logic [DEPTH-1:0]        kept,
+    output logic [DEPTH-1:0]        pending_load,
+    output logic [DEPTH-1:0]        claim,
+    output logic [DEPTH-1:0]        st_fa,
+    output logic [DEPTH-1:0]        st_wait,
+    output logic [DEPTH-1:0]        st_ready,
+    output logic [DEPTH-1:0]        st_rd,
+    output logic [DEPTH-1:0]        st_rdf,
+    output logic [DEPTH-1:0]        st_pkw,
+    output logic [DEPTH-1:0]        st_park,
+    output logic [DEPTH-1:0]        st_done,
+    output logic [DEPTH-1:0]        ans_empty,
+    output logic [DEPTH-1:0]        reread_flight,
+    output logic [DEPTH-1:0]        reread_early,
+    output logic [DEPTH-1:0]        reread_hold,
+    output logic [DEPTH-1:0]        recheck,
+    output logic [DEPTH-1:0]        blocked,
+    output logic [DEPTH-1:0]        at_limit,
+
+    // fields
+    output logic [DEPTH-1:0][6:0]   queue_index,
+    output logic [DEPTH-1:0][3:0]   log2,
+    output logic [DEPTH-1:0][24:0]  aux,
+    output logic [DEPTH-1:0][15:0]  tag,
+    output logic [DEPTH-1:0][6:0]   line,
+    output logic [DEPTH-1:0][31:0]  ticket,
+    output logic [DEPTH-1:0][40:0]  addr,
+    output logic [DEPTH-1:0][5:0]   retry
+);
+
+    logic [DEPTH-1:0] read_host;
+    logic [DEPTH-1:0] read_kept;
+    logic [DEPTH-1:0] answer_ready;
+
+    logic [3:0][DEPTH-1:0] pick_request;
+    logic [3:0][DEPTH-1:0] pick_oldest;
+
+    // ------------------------------------------------------------------------
+    // Entries
+    // ------------------------------------------------------------------------
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+        rqc_bank_entry u_entry (
+            .clk            (clk),
+            .rst_n          (rst_n),
+            .scan_en        (scan_en),
+            .alloc          (alloc[i]),
+            .alloc_store    (alloc_store),
+            .alloc_read     (alloc_read),
+            .alloc_at_limit (alloc_at_limit),
+            .alloc_reread   (alloc_reread),
+            .alloc_queue    (alloc_queue),
+            .alloc_log2     (alloc_log2),
+            .alloc_aux      (alloc_aux),
+            .alloc_line     (alloc_line),
+            .alloc_ticket   (alloc_ticket),
+            .alloc_addr     (alloc_addr),
+            .op_tag         (op_tag),
+            .take           (take[i]),
+            .ratom_write    (ratom_write[i]),
+            .ratom_next     (ratom_next),
+            .ratom_recheck  (ratom_recheck),
+            .ratom_ticket   (ratom_ticket),
+            .ratom_addr     (ratom_addr),
+            .vd_hit         (vd_hit[i]),
+            .vd_kind        (vd_kind),
+            .convert        (convert[i]),
+            .recheck_set    (recheck_set[i]),
+            .pk_hit         (pk_hit[i]),
+            .pk_result      (pk_result),
+            .pk_line        (pk_line),
+            .rd_send        (rd_send[i]),
+            .wr_send        (wr_send[i]),
+            .reread_send    (reread_send[i]),
+            .reread_drop    (reread_drop[i]),
+            .hold_set       (hold_set[i]),
+            .hold_clear     (hold_clear),
+            .recheck_clear  (recheck_clear[i]),
+            .recheck_done   (recheck_done[i]),
+            .recheck_ready  (recheck_ready),
+            .answer_empty   (answer_empty[i]),
+            .answer_data    (answer_data[i]),
+            .block_set      (block_set[i]),
+            .block_clear    (block_clear),
+            .save           (save[i]),
+            .save_fail      (save_fail[i]),
+            .valid          (valid[i]),
+            .is_store       (is_store[i]),
+            .host           (host[i]),
+            .st_fa          (st_fa[i]),
+            .st_wait        (st_wait[i]),
+            .st_ready       (st_ready[i]),
+            .st_rd          (st_rd[i]),
+            .st_rdf         (st_rdf[i]),
+            .st_pkw         (st_pkw[i]),
+            .st_park        (st_park[i]),
+            .st_done        (st_done[i]),
+            .ans_empty      (ans_empty[i]),
+            .reread_flight  (reread_flight[i]),
+            .reread_early   (reread_early[i]),
+            .reread_hold    (reread_hold[i]),
+            .recheck        (recheck[i]),
+            .blocked        (blocked[i]),
+            .at_limit       (at_limit[i]),
+            .queue_index    (queue_index[i]),
+            .log2           (log2[i]),
+            .aux            (aux[i]),
+            .tag            (tag[i]),
+            .line           (line[i]),
+            .ticket         (ticket[i]),
+            .addr           (addr[i]),
+            .retry          (retry[i])
+        );
+    end
+
+    // ------------------------------------------------------------------------
+    // Entry classes
+    // ------------------------------------------------------------------------
+
+    assign kept         = valid & ~is_store & ~host & ~st_done;
+    assign pending_load = valid & ~is_store & host & ~st_done;
+    assign claim        = kept | pending_load;
+
+    // ------------------------------------------------------------------------
+    // Queue compares
+    // ------------------------------------------------------------------------
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_match
+        assign loop_match[i]   = valid[i] && queue_index[i] == loop_queue;
+        assign resp_match[i]   = valid[i] && queue_index[i] == resp_queue;
+        assign answer_match[i] = valid[i] && queue_index[i] == answer_queue;
+    end
+
+    // ------------------------------------------------------------------------
+    // Age order
+    // ------------------------------------------------------------------------
+
+    // Slot reads of waiting loads come first. Kept slots read in the
+    // background only while no load waits, and never while marked for the
+    // saved ticket.
+    assign read_host    = pending_load & st_rd;
+    assign read_kept    = kept & st_rd & ~at_limit;
+    assign answer_ready = valid & ~is_store & (ans_empty | (host & st_park & ~blocked));
+
+    assign pick_request[0] = valid & is_store & st_ready;
+    assign pick_request[1] = (|read_host) ? read_host : read_kept;
+    assign pick_request[2] = answer_ready;
+    assign pick_request[3] = kept & loop_match;
+
+    rqc_bank_age #(
+        .DEPTH (DEPTH),
+        .PICKS (4),
+        .ROWS  (2)
+    ) u_age (
+        .clk     (clk),
+        .alloc   (alloc),
+        .request (pick_request),
+        .oldest  (pick_oldest),
+        .subject ({answer_subject, resp_subject}),
+        .older   ({answer_older, resp_older})
+    );
+
+    assign pick_write  = pick_oldest[0];
+    assign pick_read   = pick_oldest[1];
+    assign pick_answer = pick_oldest[2];
+    assign pick_kept   = pick_oldest[3];
+
+endmodule
