@@ -42,12 +42,14 @@ rqc_bank_RTL          = $(SRAM_MODELS) $(COMMON_RTL) $(BANK_RTL)
 rqc_bank_LIBS         = $(call sram_libs,$(rqc_bank_MACROS))
 rqc_bank_LEFS         = $(call sram_lefs,$(rqc_bank_MACROS))
 rqc_bank_PDN         := $(FLOW_DIR)/common/pdn_partition.tcl
+rqc_bank_CLOCKS      := clk
 
 rqc_linedata_MACROS  := fakeram7_64x256
 rqc_linedata_RTL      = $(SRAM_MODELS) $(COMMON_RTL) $(LINEDATA_RTL)
 rqc_linedata_LIBS     = $(call sram_libs,$(rqc_linedata_MACROS))
 rqc_linedata_LEFS     = $(call sram_lefs,$(rqc_linedata_MACROS))
 rqc_linedata_PDN     := $(FLOW_DIR)/common/pdn_partition.tcl
+rqc_linedata_CLOCKS  := clk
 
 # The top takes the partitions as macros, by the views of their placed
 # layouts at the slow corner.
@@ -56,6 +58,7 @@ rqc_top_RTL           = $(SRAM_MODELS) $(COMMON_RTL) $(BANK_RTL) $(LINEDATA_RTL)
 rqc_top_LIBS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/abstract/$(level)_SS.lib)
 rqc_top_LEFS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/abstract/$(level).lef)
 rqc_top_PDN          := $(FLOW_DIR)/rqc_top/pdn.tcl
+rqc_top_CLOCKS       := clk pclk
 
 $(foreach level,$(LEVELS),$(eval $(level)_SDC ?= constraints/$(level).func.sdc))
 
@@ -119,6 +122,23 @@ $$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract.stamp
 $$($(1)_DIR)/abstract/$(1)_SS.lib: $$($(1)_DIR)/abstract/$(1).lef
 abstract-$(1): $$($(1)_DIR)/abstract/$(1).lef
 
+# equivalence of the placed netlist with the RTL, scan_en held at 0
+$(1)_EQ_LIBS = $$(foreach vt,$$(LAYOUT_VT),$$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+    $$(firstword $$(sort $$(wildcard $$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$$(group)_$$(vt)VT_SS_nldm_*.lib*))))) \
+    $$($(1)_LIBS)
+$$($(1)_DIR)/eqcheck/pass: $$($(1)_DIR)/place/$(1).odb
+	rm -rf $$(@D) && mkdir -p $$(@D)/in
+	$$(call equivalence_reference,$(1),$$(sort $$($(1)_MACROS) $$(SRAM_NAMES)),scan_out,$$(@D)/in/ref.v,$$(@D)/reference.log,$$($(1)_RTL),$$($(1)_EQ_LIBS))
+	$$(call level_env,$(1)) PLACED_DB=$$($(1)_DIR)/place/$(1).odb \
+	    CHECK_NETLIST=$$(@D)/in/net.v REMOVED_PORTS=scan_out \
+	    $$(call layout,$(FLOW_DIR)/common/netlist_for_check.tcl,$$(@D)/netlist.log)
+	cp -r $$($(1)_DIR)/synth/stages $$(@D)/in/stages
+	$$(call equivalence_job,$$(@D),$(1),$$($(1)_EQ_LIBS),$$($(1)_CLOCKS),scan_en=0)
+	$$(call equivalence_check,$$(realpath $$(@D)),check.log)
+	tail -3 $$(@D)/check.log
+	touch $$@
+eqcheck-$(1): $$($(1)_DIR)/eqcheck/pass
+
 # picture of the placed layout
 picture-$(1): $$($(1)_DIR)/place/$(1).odb
 	$$(call level_env,$(1)) DEF=$$($(1)_DIR)/place/$(1).def PICTURE=$$($(1)_DIR)/place/$(1).png \
@@ -128,34 +148,18 @@ picture-$(1): $$($(1)_DIR)/place/$(1).odb
 $$($(1)_DIR):
 	mkdir -p $$@
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) eqcheck-$(1) picture-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ----------------------------------------------------------------------------
-# Equivalence of the bank's placed netlist
+# Equivalence
 # ----------------------------------------------------------------------------
-# The placed netlist holds scan flops and the stitched chain.  With scan_en
-# held at 0 and scan_out taken off both sides, it must equal the RTL.
-EQ_DIR       := $(BUILD)/rqc_bank/eqcheck
-EQ_LIBS       = $(foreach vt,$(LAYOUT_VT),$(foreach group,INVBUF SIMPLE AO OA SEQ, \
-                  $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))))) \
-                $(rqc_bank_LIBS)
-
-$(EQ_DIR)/pass: $(BUILD)/rqc_bank/place/rqc_bank.odb
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(call equivalence_reference,rqc_bank,$(rqc_bank_MACROS),scan_out,$(EQ_DIR)/in/ref.v,$(EQ_DIR)/reference.log,$(rqc_bank_RTL))
-	$(call level_env,rqc_bank) PLACED_DB=$(BUILD)/rqc_bank/place/rqc_bank.odb \
-	    CHECK_NETLIST=$(EQ_DIR)/in/net.v REMOVED_PORTS=scan_out \
-	    $(call layout,$(FLOW_DIR)/common/netlist_for_check.tcl,$(EQ_DIR)/netlist.log)
-	cp -r $(BUILD)/rqc_bank/synth/stages $(EQ_DIR)/in/stages
-	$(call equivalence_job,$(EQ_DIR),rqc_bank,$(EQ_LIBS),clk,scan_en=0)
-	$(call equivalence_check,$(realpath $(BUILD))/rqc_bank/eqcheck,check.log)
-	tail -5 $(EQ_DIR)/check.log
-	touch $@
-
-eqcheck: $(EQ_DIR)/pass
+# CI proves the bank's placed netlist, which holds scan flops and the
+# stitched chain.  With scan_en held at 0 and the scan outputs taken off both
+# sides, it must equal the RTL.
+eqcheck: eqcheck-rqc_bank
 
 # ----------------------------------------------------------------------------
 # Continuous integration and models

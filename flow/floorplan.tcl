@@ -2,11 +2,12 @@
 # floorplan.tcl : floorplan stage of one level
 # ============================================================================
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(LEVEL_DIR)/settings.tcl
 
 read_verilog $::env(NETLIST)
 link_design  $::env(LEVEL)
-read_sdc     $::env(SDC)
+read_sdc_checked $::env(SDC)
 
 # ----------------------------------------------------------------------------
 # Outline, macros and pins

@@ -2,10 +2,11 @@
 # place.tcl : placement stage of one level
 # ============================================================================
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(LEVEL_DIR)/settings.tcl
 
-read_db  $::env(FLOORPLAN_DB)
-read_sdc $::env(SDC)
+read_db $::env(FLOORPLAN_DB)
+read_sdc_checked $::env(SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
@@ -37,3 +38,10 @@ write_verilog $result.v
 
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/common/report_placed.tcl
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_constraints $::env(OUT_DIR)/constraints.rpt
+check_macros
+check_supplies $::env(OUT_DIR)

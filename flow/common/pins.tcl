@@ -67,3 +67,20 @@ proc ports_matching {patterns} {
     }
     return $found
 }
+
+# Stops the floorplan if a port has no place in the pin plan.
+proc check_pin_plan {placed} {
+    set planned [dict create]
+    foreach port $placed {
+        dict set planned $port 1
+    }
+    set missing {}
+    foreach port [ports_matching *] {
+        if {![dict exists $planned $port]} {
+            lappend missing $port
+        }
+    }
+    if {[llength $missing] > 0} {
+        error "ports with no place in the pin plan: $missing"
+    }
+}

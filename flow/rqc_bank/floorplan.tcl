@@ -3,20 +3,18 @@
 # ============================================================================
 source $::env(FLOW_DIR)/common/query.tcl
 source $::env(FLOW_DIR)/common/pins.tcl
+source $::env(FLOW_DIR)/common/plan.tcl
 
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Sizes in um, derived in the flow datasheet.  The die width is a multiple of
-# 0.432 um (sites and the M3 and M5 tracks), the height of 0.27 um (rows).
-set die_width     86.400
-set die_height    84.240
-set core_margin    1.080
+set die_width   $bank_width
+set die_height  $bank_height
 
-set core_left   $core_margin
-set core_bottom $core_margin
-set core_right  [expr {$die_width - $core_margin}]
-set core_top    [expr {$die_height - $core_margin}]
+set core_left   $partition_margin
+set core_bottom $partition_margin
+set core_right  [expr {$die_width - $partition_margin}]
+set core_top    [expr {$die_height - $partition_margin}]
 
 initialize_floorplan \
     -site      asap7sc7p5t \
@@ -75,13 +73,7 @@ set ordered {}
 foreach group $pin_groups {
     lappend ordered {*}[ports_matching $group]
 }
-set unplaced [ports_matching *]
-foreach port $ordered {
-    set unplaced [lsearch -all -inline -exact -not $unplaced $port]
-}
-if {[llength $unplaced] > 0} {
-    error "ports with no place in the pin plan: $unplaced"
-}
+check_pin_plan $ordered
 
 set row_length [expr {[llength $ordered] * $pin_pitch}]
 set row_start  [expr {($die_width - $row_length) / 2.0}]

@@ -95,13 +95,7 @@ set north {}
 foreach group $north_groups {
     lappend north {*}[ports_matching $group]
 }
-set unplaced [ports_matching *]
-foreach port [concat $south_here $north] {
-    set unplaced [lsearch -all -inline -exact -not $unplaced $port]
-}
-if {[llength $unplaced] > 0} {
-    error "ports with no place in the pin plan: $unplaced"
-}
+check_pin_plan [concat $south_here $north]
 
 set north_pitch 0.192
 set north_start [expr {($die_width - [llength $north] * $north_pitch) / 2.0}]

@@ -1,0 +1,40 @@
+# ============================================================================
+# pdn.tcl : top supply grid, M8 and M9 over the partitions
+# ============================================================================
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# The top's own cells get rails and M5 and M6 straps as in the partitions.
+# M7 carries signals only.  Flat M8 and upright M9 straps cover the whole
+# block and feed everything from above.
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 4.32  -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.08
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.800 -pitch 16.20 -offset 4.05
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.800 -pitch 16.20 -offset 4.05
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Cut pitches above M6 keep the via arrays within the kit's spacing rules
+# (V6 and V7 at 0.078 um, V8 at 0.114 um), which the default arrays break.
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+# Each partition's M6 supply pins are joined straight from the M8 straps.
+define_pdn_grid -name partitions -macro -cells {rqc_bank rqc_linedata} \
+    -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
+add_pdn_connect -grid partitions -layers {M6 M8} -cut_pitch 0.078
+
+pdngen

@@ -1,0 +1,28 @@
+# ============================================================================
+# settings.tcl : placement and scan settings of rqc_top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+set place_density  0.60
+set max_fanout     24
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains 0 to 5 run inside the partitions.  The top's own registers form
+# chain 6 on clk and chain 7 on pclk.  Synchronizers and the reset unit stay
+# out of the chains, so no chain ends on a synchronizer's first stage.
+set scan_exclude {
+    u_apb.u_ack_sync.*
+    u_apb.u_core_reset_sync.*
+    u_registers.u_request_sync.*
+    u_reset.*
+}
+set scan_chains {
+    {scan_in[6] scan_out[6] clk}
+    {scan_in[7] scan_out[7] pclk}
+}
