@@ -29,9 +29,10 @@ layout = $(LAYOUT_TOOL) -no_splash -no_init -exit -threads $(THREADS) $(1) > $(2
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# $(call equivalence_reference,TOP,BOXES,REMOVED_PORTS,OUT,LOG,FILES): the
-# RTL as word-level reference, black boxes kept, removed output ports gone.
-equivalence_reference = $(SYNTHESIS_TOOL) ref --top $(1) \
+# $(call equivalence_reference,TOP,BOXES,REMOVED_PORTS,OUT,LOG,FILES,LIBS):
+# the RTL as word-level reference, black boxes and library cells kept,
+# removed output ports gone.
+equivalence_reference = $(SYNTHESIS_TOOL) ref --top $(1) $(addprefix --lib ,$(7)) \
     $(addprefix --blackbox ,$(2)) $(addprefix --remove-port ,$(3)) \
     --findings $(4).findings -o $(4) $(6) > $(5) 2>&1
 
