@@ -393,8 +393,11 @@ module rqc_answer_unit (
     end
   end
 
+  // The slot write learns whether it has the line read before the DRS pick
+  // is known, to keep the pick off its path. A DRS grant of a zero answer in
+  // a cycle that was given to DRS leaves the line read unused.
   assign drs_line_read = drs_fire && drs_kind == KIND_DRS_LINE;
-  assign wr_line_grant = !drs_line_read;
+  assign wr_line_grant = !line_to_drs;
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_pop
     if (s < SOURCES - 1) begin : g_both
@@ -415,7 +418,7 @@ module rqc_answer_unit (
       dz_valid     <= 1'b0;
     end else begin
       action_valid <= verdict_valid;
-      lr_valid     <= drs_line_read || wr_want;
+      lr_valid     <= drs_line_read || (wr_want && wr_line_grant);
       dz_valid     <= drs_fire && drs_kind != KIND_DRS_LINE;
     end
   end
@@ -435,7 +438,7 @@ module rqc_answer_unit (
   ) u_line_read_hold (
     .clk     (clk),
     .scan_en (scan_en),
-    .load    (drs_line_read || wr_want),
+    .load    (drs_line_read || (wr_want && wr_line_grant)),
     .d       (drs_line_read ? {1'b1, drs_line} : {1'b0, wr_line}),
     .q       ({lr_dest, lr_line})
   );

@@ -41,14 +41,18 @@ module rqc_fifo #(
   end
 
   // ---------------------------------------------------------------------------
-  // Pointers
+  // Pointers and flags
   // ---------------------------------------------------------------------------
 
+  // pop arrives late from the arbiters, so the flags are registered and
+  // their next values are chosen by it at the end.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      count     <= '0;
+      write_ptr  <= '0;
+      read_ptr   <= '0;
+      count      <= '0;
+      head_valid <= 1'b0;
+      full       <= 1'b0;
     end else begin
       if (push) begin
         write_ptr <= write_ptr + 1'b1;
@@ -56,12 +60,22 @@ module rqc_fifo #(
       if (pop) begin
         read_ptr <= read_ptr + 1'b1;
       end
-      count <= count + (PTR_WIDTH + 1)'(push) - (PTR_WIDTH + 1)'(pop);
+      case ({push, pop})
+        2'b10: begin
+          count      <= count + 1'b1;
+          head_valid <= 1'b1;
+          full       <= count == (PTR_WIDTH + 1)'(DEPTH - 1);
+        end
+        2'b01: begin
+          count      <= count - 1'b1;
+          head_valid <= count != (PTR_WIDTH + 1)'(1);
+          full       <= 1'b0;
+        end
+        default: ;
+      endcase
     end
   end
 
-  assign head_valid = count != '0;
-  assign head_data  = entries[read_ptr];
-  assign full       = count == (PTR_WIDTH + 1)'(DEPTH);
+  assign head_data = entries[read_ptr];
 
 endmodule

@@ -264,21 +264,24 @@ module rqc_reg_unit (
     end
   end
 
-  always_comb begin
-    overrun_sum = '0;
-    for (int i = 0; i < 4; i++) begin
-      overrun_sum = overrun_sum + 3'(overrun_event[i]);
-    end
-    decode_sum = '0;
-    for (int i = 0; i < 6; i++) begin
-      decode_sum = decode_sum + 3'(decode_event[i]);
+  // The event counts of a cycle are summed into a register of their own, so
+  // the saturating counters start from a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overrun_sum <= '0;
+      decode_sum  <= '0;
+    end else begin
+      overrun_sum <= 3'(overrun_event[0]) + 3'(overrun_event[1]) + 3'(overrun_event[2])
+                   + 3'(overrun_event[3]);
+      decode_sum  <= 3'(decode_event[0]) + 3'(decode_event[1]) + 3'(decode_event[2])
+                   + 3'(decode_event[3]) + 3'(decode_event[4]) + 3'(decode_event[5]);
     end
   end
 
   assign clear_overrun = write_global && access_addr[3:0] == 4'h6;
   assign clear_decode  = write_global && access_addr[3:0] == 4'h7;
-  assign overrun_next  = (clear_overrun ? 17'd0 : {1'b0, overrun_count}) + 17'(overrun_sum);
-  assign decode_next   = (clear_decode ? 17'd0 : {1'b0, decode_count}) + 17'(decode_sum);
+  assign overrun_next  = {1'b0, overrun_count} + 17'(overrun_sum);
+  assign decode_next   = {1'b0, decode_count} + 17'(decode_sum);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -288,8 +291,16 @@ module rqc_reg_unit (
       sb_irq        <= 1'b0;
       sb_idle       <= 1'b0;
     end else begin
-      overrun_count <= overrun_next[16] ? 16'hFFFF : overrun_next[15:0];
-      decode_count  <= decode_next[16] ? 16'hFFFF : decode_next[15:0];
+      if (clear_overrun) begin
+        overrun_count <= 16'(overrun_sum);
+      end else begin
+        overrun_count <= overrun_next[16] ? 16'hFFFF : overrun_next[15:0];
+      end
+      if (clear_decode) begin
+        decode_count <= 16'(decode_sum);
+      end else begin
+        decode_count <= decode_next[16] ? 16'hFFFF : decode_next[15:0];
+      end
       if (write_global && access_addr[3:0] == 4'h4) begin
         irq_status <= (irq_status & ~access_wdata[1:0]) | {decode_sum != '0, overrun_sum != '0};
       end else begin
