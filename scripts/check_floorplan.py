@@ -591,6 +591,12 @@ def check_scan(design, masters, settings, settings_path, report):
     port_net = {unescape(name): pin["net"] for name, pin in design["pins"].items()}
     on_chain = {}
 
+    # Scan ports that the settings leave out run through a partition.
+    listed = {chain[0] for chain in chains if chain}
+    for port in sorted(port_net):
+        if port.startswith("scan_in") and port not in listed:
+            chains.append([port, port.replace("scan_in", "scan_out"), None])
+
     for chain in chains:
         if len(chain) != 3:
             raise ReadError(f"{settings_path}: scan chain {chain} is not {{input output clock}}")
@@ -599,7 +605,7 @@ def check_scan(design, masters, settings, settings_path, report):
         if scan_in not in port_net or scan_out not in port_net:
             report.check("scan_chain", False, f"{label}: a port of the chain is missing")
             continue
-        elements, net, problem, ended = [], port_net[scan_in], None, False
+        elements, keys, net, problem, ended = [], [], port_net[scan_in], None, False
         while problem is None and not ended:
             targets = [t for t in netlist.forward(net)
                        if t == ("PIN", scan_out) or t[1] == "SI" or t[1].startswith("scan_in")]
@@ -614,11 +620,15 @@ def check_scan(design, masters, settings, settings_path, report):
             if component == "PIN":
                 ended = True
                 break
-            if component in on_chain or component in elements:
-                problem = f"{unescape(component)} is reached twice"
+            # a partition carries several chains, one for each scan pin
+            partition = netlist.master(component) in PARTITION_MASTERS
+            key = f"{component}/{pin}" if partition else component
+            if key in on_chain or key in keys:
+                problem = f"{unescape(key)} is reached twice"
                 break
+            keys.append(key)
             elements.append(component)
-            if netlist.master(component) in PARTITION_MASTERS:
+            if partition:
                 out_pin = pin.replace("scan_in", "scan_out")
             else:
                 out_pin = "QN" if "QN" in masters[netlist.master(component)]["pins"] else "Q"
@@ -633,6 +643,13 @@ def check_scan(design, masters, settings, settings_path, report):
             report.check("scan_chain", False, f"{label}: mixes {len(partitions)} partitions with "
                                               f"{len(elements) - len(partitions)} flops of this level")
             continue
+        if clock is None:
+            report.check("scan_chain", len(partitions) == 1,
+                         f"{label}: " + (f"through partition {unescape(partitions[0])}" if partitions else
+                                         "not in the settings and through no partition"))
+            for key in keys:
+                on_chain[key] = label
+            continue
         clocks = {}
         for element in elements:
             if netlist.master(element) in PARTITION_MASTERS:
@@ -641,8 +658,8 @@ def check_scan(design, masters, settings, settings_path, report):
             source = netlist.source(clock_net) if clock_net else None
             clocks.setdefault(source, []).append(element)
         strangers = {source: members for source, members in clocks.items() if source != clock}
-        for element in elements:
-            on_chain[element] = label
+        for key in keys:
+            on_chain[key] = label
         report.check("scan_chain", not strangers and bool(elements),
                      f"{label}: {len(elements)} " + ("partition" if partitions else "flops")
                      + (f" on {clock}" if not strangers else
