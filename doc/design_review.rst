@@ -1,0 +1,206 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and covering runs
+.. ============================================================================
+
+==========================
+Sodalite-RQC design review
+==========================
+
+1 First review
+==============
+
+The architecture was checked against the requirements before any RTL, by
+working concrete cases through its budgets, floorplan, clocking and queue
+protocol.  Each finding below states the failing case and the fix that the
+design takes.  The following table gives the severity of each finding and
+the testbench run or layout run that covers it.  Testbench runs are named by
+their plusargs, as in section 8.1 of the specification.
+
+=====  ====================================================  ========  ==========================================
+ID     Finding                                               Severity  Covered by
+=====  ====================================================  ========  ==========================================
+DR-1   Kept slots pin tracker entries                        serious   test=polled
+DR-2   Stores on a full ring take its consumer's entry       serious   test=fullring
+DR-3   The full check counts claimed, unread slots as free   serious   test=keptslots, message model
+DR-4   Unsigned ticket differences wrap                      serious   test=order
+DR-5   A core reset alone breaks credits and fabric tags     serious   test=reset_core
+DR-6   Entries and lines sized for one traffic mix only      serious   test=workload, test=roundtrips
+DR-7   One access lane leaves no room for re-reads           serious   test=workload
+DR-8   The spine cannot carry four banks' fabric buses       serious   global route of the first floorplan
+DR-9   DRS header and data released by different units       serious   test=order
+DR-10  A fabric tag is reused while its read is in flight    serious   test=keptslots
+DR-11  The south pins do not fit under rqc_linedata          moderate  floorplan check in CI
+DR-12  SRAM hold at FF is missing from the budget            moderate  FF hold after the clock tree
+DR-13  A load misses a kept slot made in the same cycle      moderate  test=keptslots, pipeline model
+DR-14  A sequence word equal to the ticket matches zeros     moderate  test=polled
+DR-15  Utilization target and sizing basis undefined         moderate  utilization script on the placed
+                                                                       partitions
+=====  ====================================================  ========  ==========================================
+
+**DR-1.**  Loads to 40 empty queues of one bank each pass the retry limit
+and leave a kept slot, so every entry is held.  Stores then find no entry,
+M2S RwD stops, and every bank stops with it.  Kept slots now have a cap of
+their own (``KEPT_LIMIT``), are re-read in the background and parked on a
+match, and a load that needs a new ticket at the cap returns empty at once,
+as amended by R2-1.
+
+**DR-2.**  With a ring of 8 and its consumer in the same bank, 48 stores to
+the queue leave 40 waiting in the tracker, the consumer's load finds no
+entry, and the block deadlocks.  The waiting stores also re-read the head
+every other cycle.  Stores holding entries are capped (all of them since
+R2-2), and each queue has at most one head re-read in flight, at the lowest
+priority and at least ``LIMITS.GAP`` cycles apart.
+
+**DR-3.**  On a ring of 4, a load claims ticket 0 and keeps it, and stores
+take tickets 0 to 4.  Ticket 4 passes the full check (4 - 1 < 4) and
+overwrites slot 0 before ticket 0 is read, so that entry is lost and the
+queue stalls.  The full check now subtracts a reserve, each queue has a
+claim limit, kept slots are re-read in the background, and a word a lap
+ahead returns empty and raises ``OVERRUN``.  Software keeps the reserve at
+least the sum of the claim limits (interface specification, section 5.4).
+
+**DR-4.**  On a fresh queue a load claims ticket 0, so the head is 1, and
+a store then gets ticket 0.  Unsigned, 0 - 1 shows the ring full for good.
+Ticket differences are now signed 32-bit numbers and ring sizes powers of
+two.
+
+**DR-5.**  The atomic response buffer holds 8, and the engine still holds 3
+unused credits when rst_n is asserted.  After the reset the block returns 8
+more, the engine holds 11, and the buffer overflows.  Late responses to
+requests from before the reset also land on reallocated entries.  rst_n
+now resets the channels, the peers hold their credits at zero while it is
+asserted, and the transport engine delivers no response to a request from
+before it.
+
+**DR-6.**  At *fa* = 130 and *slot* = 29 the mean entry lifetime was 164.5
+cycles (41 entries).  Stores alone at *fa* = 130 needed 150 lines, and loads
+alone at a round trip of 159 cycles needed 45 entries.  The cycles inside
+the block are trimmed to about 12, and the specification states the
+envelope of the target and the load-only rate (sections 5.1 and 5.2).
+
+**DR-7.**  With one access lane, slot writes and slot reads load it fully
+at one operation per cycle, so a re-read for one load in five caps the
+block at 0.91 operations per cycle.  The fabric request now has atomic,
+read and write lanes, and the response has atomic and read lanes.
+
+**DR-8.**  At 208 wires per bank, the spine past u_bank2 carried 683 wires
+against about 561 usable tracks.  Requests are now merged per lane for each
+pair of banks, each response lane is one broadcast bus, the host-side buses
+travel on common buses or in the south strip, and every cut stays within 70% of
+the adjusted tracks (specification, section 6.3).
+
+**DR-9.**  Load L1 of a queue mismatches while L2 matches.  rqc_linedata
+sent L2's data at once while the bank held L2's header behind L1, so header
+and data parted.  Holding the data instead fills the verdict buffer and
+stops the read lane.  One DRS arbiter in the top now grants each response
+after the bank's order check and sends the grant to header and data with
+equal stage counts, and matched data that cannot go at once is parked.
+
+**DR-10.**  A load with a read in flight turns into a kept slot, and a new
+load sends a read from the same entry.  Two reads with one tag are then in
+flight, the stale one can match another queue's ticket, and the host gets
+the wrong data.  An entry is not reused while any of its requests is in
+flight, and a response for an entry that no longer waits is dropped.
+
+**DR-11.**  About 2,360 pins lie between the first m2s_rwd data pin and
+the last fabric data pin, and at two M5 tracks each they need 227 um, more
+than a 200 um partition.  rqc_linedata is now at least 230 um wide, and the pins
+alternate M5 and M3 (specification, section 6.2).
+
+**DR-12.**  The SRAMs' typical view asks 50 ps of hold on every input.
+With derate and uncertainty 63 ps are needed at FF, against about 43 ps
+from a flop, so every SRAM input needs hold buffers.  The buffers are
+counted in the sizes and areas, with room beside the SRAM pin edges, and
+early SRAM clocks are the fallback (specification, section 5.5).
+
+**DR-13.**  Load L1 turns into a kept slot in the cycle in which load L5 of
+the same queue allocates.  L5 takes a fresh ticket, and the host sees entry
+6 before entry 5.  The same-cycle conversion is bypassed into allocation,
+and the pipeline model includes it.
+
+**DR-14.**  On a new ring that software has zeroed, the first load's ticket
+0 matches word 0 and returns 64 zero bytes.  A slot write now carries
+*T* + 1 and a load expects *H* + 1, and the interface specification
+(section 2) states the initial contents of a ring.
+
+**DR-15.**  The sign-off command's utilisation_pct counts the macros, so
+rqc_linedata would read about 70% at its first cut against the 44% target.
+Partitions sized from synthesis also grow 8 to 24% through routing.
+Utilization is now the standard-cell area over the core less the macros,
+measured by the project's own script, and the partitions are sized from
+placed area with growth and hold buffers (specification, sections 2.2 and
+6.5).
+
+2 Second review
+===============
+
+The fixes above changed the architecture, so the result was checked again
+in the same way.  The following table lists the findings of that check.
+
+=====  ====================================================  ========  ==========================================
+ID     Finding                                               Severity  Covered by
+=====  ====================================================  ========  ==========================================
+R2-1   Idle polled queues use up every kept slot             serious   test=polled
+R2-2   The cap on waiting stores acts too late               serious   test=fullring
+R2-3   Ticket rows are never initialized                     serious   test=apb, netlist runs from random
+                                                                       start states
+R2-4   Loads reserve no payload line                         serious   test=fullring
+R2-5   Resets assert mid-cycle into synchronous flops        serious   test=reset_apb, sign-off timing and
+                                                                       crossing checks
+R2-6   A core reset leaves a claimed slot unwritten          serious   test=reset_core
+=====  ====================================================  ========  ==========================================
+
+**R2-1.**  With a kept-slot limit of 16, one empty poll on each of 16 idle
+queues leaves 16 kept slots that nothing takes back.  A 17th queue whose
+ring holds entries then needs a new ticket at the limit and returns empty
+with no fetch-add, on every load, so its data is never delivered.  At the
+limit a queue with no kept slot or saved ticket may now still claim one
+ticket.  If that load ends empty, its ticket is saved in the queue's ticket
+row under a per-queue flag and the entry is freed (interface specification,
+section 5.2).
+
+**R2-2.**  A ring of 64 with a reserve of 8 shows tail = head = 0 in the
+bank's row, while producers elsewhere have moved the remote tail to 56.
+Forty stores arrive back to back, their predicted tickets 0 to 39 look not
+full, and all take entries and fetch-adds.  Tickets 56 to 95 return full
+and cannot be given back, so the ring's consumer in the same bank finds no
+entry and the bank hangs.  All stores holding entries are now capped at
+``STORE_CAP = TRACKER_DEPTH - 8``, whatever the state of their rings.
+
+**R2-3.**  A queue ran to head = tail = 1000, and software sets up a new
+ring at 0 with size 64 and reserve 8.  Stores get tickets 0, 1, 2 and on,
+signed(*T* - 1000) is negative, so the ring never looks full and the head
+is never re-read.  Ticket 64 overwrites unread slot 0 and acknowledged data
+is lost.  Random SRAM contents at power-up do the same.  Every queue is now
+disabled after reset until a ``QCMD`` write, which loads the ticket row with
+the ring's current tail and head.
+
+**R2-4.**  Stores waiting on full rings hold all 128 lines.  Loads L1 and
+L2 of one queue hold tickets 10 and 11, slot 11 is written and slot 10 is
+late.  L2's data matches, may not leave before L1 and finds no line, so it
+stays in the verdict buffer.  A few such loads fill it, fab_rsp_rd runs out
+of credits, and L1's reads and the stores' head re-reads can no longer
+return, so the block hangs.  A park that finds no free line now drops the
+data and keeps the claim, and the bank reads the slot again without
+counting a retry.
+
+**R2-5.**  The output of a reset synchronizer falls at any time and feeds
+the synchronous reset logic of ordinary flops.  When presetn falls just before the pclk
+edge that loads an APB write to queue 5's descriptor, the request flop can
+capture 1 while an address bit captures 0.  The running core takes the
+request and writes queue 1's descriptor.  RTL simulation resets all flops
+on one edge and timing analysis does not time the asynchronous assertion,
+so both pass.  Each synchronizer is now followed by two plain flops, so
+functional resets assert on a clock edge and are timed, and the handshake's
+address and data registers have no reset.
+
+**R2-6.**  On a ring of 64 with reserve 8 and claim limit 8, a store's
+fetch-add takes ticket 50 in remote memory, and rst_n then resets the
+producer's block, so slot 50 is never written.  The consumer's bank on
+another chip claims 50 to 57 and stops at its claim limit with head = 58,
+and all its loads return empty.  Other producers write up to ticket 113,
+and ticket 114 sees 114 - 58 = 56 and waits as full, so neither side moves
+again.  rst_n now disables every queue, and software stops every user of
+an affected ring and re-initializes ring, descriptors and ticket rows
+before enabling it (interface specification, section 5.4).  The run uses a
+ring with a second producer in another block.
