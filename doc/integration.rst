@@ -1,0 +1,207 @@
+.. ============================================================================
+.. integration.rst : hand-off and integration notes for the chip
+.. ============================================================================
+
+================================
+Sodalite-RQC integration notes
+================================
+
+1 The block
+===========
+
+Sodalite-RQC is one hard macro, rqc_top, placed twice on each chip.  It
+contains four copies of rqc_bank and one rqc_linedata, which are hardened
+and placed inside it, so the chip sees a single block with one set of
+views.  It is built in ASAP7 for 850 MHz at the SS corner.  Its ports,
+registers, ordering rules and reset behaviour are specified in
+*Sodalite-RQC ports, registers and ordering*, called the interface
+specification below, and its structure, budgets and floorplan in
+*Sodalite-RQC specification*.
+
+Two revisions ship.  The current stepping takes the base revision.  The
+next stepping takes the second revision, in which the DMA engine to the
+north takes a strip of 8% of the block's height.  Both revisions have the
+same RTL and targets, and the same south, east and west pins at the same
+positions (section 5).
+
+2 Hand-off views
+================
+
+Each revision is handed over with the views in the following table.  None
+of them has been built yet.  A make target that rebuilds all views of a
+revision from a clean checkout into ``build/handoff/REVISION/`` is
+planned, and the README will name it once it exists.
+
+===========  ===============================================================
+View         Content
+===========  ===============================================================
+GDS          merged layout of rqc_top with its partitions and SRAM macros
+LEF          abstract of rqc_top with its pins, routing blockages up to M7
+             and supply pins on M8 and M9
+Liberty      timing views of rqc_top in func mode at the slow (SS, 0.63 V,
+             100 C), typical and fast (FF) corners
+Netlist      final Verilog netlist of every level
+SPEF         extracted parasitics of every level at each corner
+SDC          constraints of the block boundary in func and shift mode
+===========  ===============================================================
+
+The Liberty views are written from constraints without the input driver
+that the block's own sign-off assumes, so the chip adds its real drivers.
+Every figure that rests on the SRAMs' typical-only view is an estimate,
+and the run records mark it as such.
+
+3 Clocks and resets
+===================
+
+3.1 Boundary conditions
+-----------------------
+
+The clock, reset and test ports enter on the west edge.  The chip drives
+them as in the following table.
+
+==========  ==================================================================
+Port        Requirement
+==========  ==================================================================
+clk         850 MHz in func, 100 MHz in shift, running while rst_n is
+            asserted and when it is released
+pclk        100 MHz, asynchronous to clk, running while presetn is asserted
+            and when it is released
+rst_n       asserted at any time for at least 32 clk cycles, with no timing
+            relation to clk
+presetn     asserted at any time for at least 4 pclk cycles, with no timing
+            relation to pclk
+test_mode   0 in func, 1 in scan modes, where it bypasses both reset
+            synchronizers so that rst_n and presetn reach the flops directly
+scan_en     0 in func, 1 in shift, where it also opens every clock gate
+scan_in     8 chain inputs, scan_out 8 chain outputs, used in scan modes only
+==========  ==================================================================
+
+Each reset may be asserted alone or with the other.  Section 3 of the
+specification derives the minimum lengths and gives what each reset does
+alone.  Two effects concern the chip directly.  The block's valid and credit
+outputs follow the state before rst_n for up to 5 clk edges after it is
+asserted, until the reset reaches the port registers.  After rst_n is
+released, an APB access whose enable phase falls within 4 pclk cycles can
+still complete with PSLVERR, and software repeats it.
+
+3.2 Boundary timing
+-------------------
+
+Every port except the clocks and resets is registered inside the block.
+The budgets outside the block, counted from the mean clock arrival at the
+block's port registers, are given in the following table.  Each input is
+timed with a BUFx2 driver and each output with a 5 fF load.
+
+=========================  ==========  ==============================
+Ports                      Clock       Input and output delay
+=========================  ==========  ==============================
+m2s_*, s2m_* (CXL.mem)     clk         470 ps
+fab_* (fabric)             clk         590 ps
+apb_*                      pclk        4.5 ns
+sb_* (sideband)            clk         470 ps
+=========================  ==========  ==============================
+
+sb_irq and sb_idle are level signals in the clk domain.  A receiver in
+another clock domain synchronizes them itself.
+
+4 Channel peers
+===============
+
+4.1 Duties
+----------
+
+The host link and the network stop are the peers of the block's channels.
+They keep the following rules, which the interface specification (sections
+3.3 and 4) states for the block.
+
+* A sender sends a beat only while it holds a credit, and after a reset it
+  starts from zero credits and counts the credits that the receiver returns
+  one per cycle.
+* While rst_n is asserted, each peer holds its credit counts for the block
+  at zero and ignores the block's valid and credit outputs.
+* The transport engine delivers no response to a request that the block
+  sent before the end of rst_n.  Responses otherwise return with the tag of
+  their request, in any order.
+* A fetch-add adds 1 to one 32-bit word atomically and returns the old
+  value.
+* A slot write becomes visible in remote memory as one unit, so a reader
+  that sees the new sequence word also sees the new entry.  It is posted
+  and gets no response.
+
+4.2 Credits for the target rate
+-------------------------------
+
+One operation per cycle holds only if every channel's credits cover its
+credit loop.  The loop is the number of cycles from a beat reaching the
+receiver, through the credit that frees its place, to the next beat that
+this credit allows.  For a channel with *C* credits that carries *r* beats
+per cycle, the loop must be at most *C* / *r* cycles.  The following table
+gives the bound for the channels that the block receives, at the rates of
+section 5 of the specification.
+
+==============  =======  ======================  ======  ================
+Channel         Credits  Traffic                 Rate    Loop at most
+==============  =======  ======================  ======  ================
+m2s_req         8        equal mix               0.5     16 cycles
+m2s_req         8        loads alone             1.0     8 cycles
+m2s_rwd         4        equal mix               0.5     8 cycles
+fab_rsp_atom    8        equal mix               1.0     8 cycles
+fab_rsp_rd      8        equal mix, no retries   0.5     16 cycles
+==============  =======  ======================  ======  ================
+
+The block's own part of each loop is taken from the latency run once it
+exists, and the peer's part is what remains.  For the channels that the
+block sends, each peer grants at least *r* times its own loop in credits,
+with *r* of 1.0 on fab_req_atom and 0.5 on s2m_ndr, s2m_drs, fab_req_wr
+and fab_req_rd, plus the re-read rate on fab_req_rd.
+
+5 Pins and power
+================
+
+5.1 Pins
+--------
+
+The south edge carries every wide interface in the network stop's port
+order from west to east: M2S Req, M2S RwD, S2M NDR, S2M DRS, fabric request
+and fabric response.  Within each channel the 512-bit data comes last, and
+the four data buses lie under rqc_linedata.  The clock, reset, test, scan
+and APB pins are on the west edge, the sideband pins on the north edge, and
+the east edge has none.  Section 6.2 of the specification gives the pin
+counts, layers and pitch.
+
+In the second revision the north edge moves south by 8% of the block's
+height.  Every south, east and west pin keeps its exact position, so the
+chip's routing to those edges serves both revisions.  Only the sideband
+pins move, with the north edge.
+
+5.2 Power
+---------
+
+The block has one supply, VDD and VSS.  Its top-level grid carries power
+on M8 and M9 over the whole block, and its supply pins are the M8 and M9
+straps.  The chip's grid joins the M9 straps from above.  The block's
+static IR drop is held to 3% per rail from those straps down, 2% in the
+top's own grid and 1% in each partition.  The drop in the chip's grid above
+the straps is the chip's own.  The twelve SRAM macros draw 24 mW together,
+half of it in rqc_linedata under the middle of the south edge.
+
+6 Software
+==========
+
+The rules for software are given in section 5.4 of the interface
+specification, and the registers in its section 6.  The block is brought
+up in the following order.
+
+1. Release rst_n and presetn after their minimum lengths, and wait 4 pclk
+   cycles after the release of rst_n before the first APB access.
+2. Write ``LIMITS`` of each bank if its reset values do not suit.
+3. For each ring, initialize tail, head and sequence words in remote memory
+   as section 2 of the interface specification gives, then write
+   ``DESC_LO``, ``DESC_HI``, ``TAIL`` and ``HEAD`` of its bank and the
+   ``QCMD`` command that writes and enables the queue.
+4. Write ``WINDOW_LO``, ``WINDOW_HI`` and ``IRQ_ENABLE``, and then set
+   ``CTRL.WINDOW_EN``.
+
+After every rst_n all queues are disabled.  A ring that other blocks also
+use is recovered only after every user of it has stopped, by initializing
+it again and repeating steps 3 and 4 in every block that uses it.
