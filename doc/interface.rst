@@ -204,11 +204,14 @@ request lanes after its reset, until the peers return theirs.
 4.2 Reset and the channels
 --------------------------
 
-While rst_n is asserted, and until its release has passed the reset
-synchronizer, the block drives every valid and credit output low and
-accepts no beat.  The peers (host link and network stop) hold their credit
-counts at zero while rst_n is asserted.  The transport engine delivers no
-response to a request that left before the reset.
+The assertion of rst_n reaches the channel logic through the reset
+synchronizer and its pipeline flops, so the valid and credit outputs may
+keep their state for up to 6 clk edges after rst_n falls.  From then until
+the release has passed the same pipeline, the block drives every valid and
+credit output low and accepts no beat.  The peers (host link and network
+stop) ignore the block's outputs and hold their credit counts at zero
+while rst_n is asserted.  The transport engine delivers no response to a
+request that was sent before the end of rst_n.
 
 4.3 Host operations
 -------------------
@@ -416,7 +419,10 @@ enable and kept slots.  The SRAMs are not cleared, so every queue is
 disabled after rst_n until software writes it with ``QCMD``.  An APB
 access during rst_n completes with PSLVERR.  An APB access that is in
 flight when rst_n is released completes with PSLVERR, because the core
-answers no request whose level was already up at its release.
+answers no request whose level was already up at its release.  The APB
+unit learns of the release through a synchronizer, so an access whose
+setup phase starts within 4 pclk cycles after the release may also
+complete with PSLVERR.
 
 rst_n must stay asserted for at least 32 clk cycles.
 
