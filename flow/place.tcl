@@ -25,6 +25,7 @@ global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement -verbose
 
