@@ -68,7 +68,6 @@ module rqc_bank_entry (
     output logic        st_ready,
     output logic        st_rd,
     output logic        st_rdf,
-    output logic        st_pkw,
     output logic        st_park,
     output logic        st_done,
     output logic        ans_empty,
@@ -112,6 +111,7 @@ module rqc_bank_entry (
     localparam logic [1:0] PK_PARKED  = 2'd1;
 
     logic [2:0] state;
+    logic       st_pkw;
     logic [2:0] state_next;
     logic       host_next;
     logic       ans_empty_next;
@@ -249,14 +249,17 @@ module rqc_bank_entry (
             ans_empty <= ans_empty_next;
             retry     <= retry_next;
 
-            if (alloc || (vd_hit && vd_kind == VD_REREAD)) begin
+            // A re-read sent with the fetch-add starts in flight
+            if (alloc) begin
+                reread_flight <= reread_send;
+            end else if (vd_hit && vd_kind == VD_REREAD) begin
                 reread_flight <= 1'b0;
             end else if (reread_send) begin
                 reread_flight <= 1'b1;
             end
 
             if (alloc) begin
-                reread_early <= alloc_reread;
+                reread_early <= alloc_reread && !reread_send;
             end else if (reread_send || reread_drop) begin
                 reread_early <= 1'b0;
             end

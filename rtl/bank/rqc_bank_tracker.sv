@@ -63,6 +63,7 @@ module rqc_bank_tracker #(
     input  logic [6:0]              answer_queue,
     input  logic [DEPTH-1:0]        resp_subject,
     input  logic [DEPTH-1:0]        answer_subject,
+    input  logic [DEPTH-1:0]        answer_busy,
     output logic [DEPTH-1:0]        loop_match,
     output logic [DEPTH-1:0]        resp_match,
     output logic [DEPTH-1:0]        answer_match,
@@ -84,12 +85,9 @@ module rqc_bank_tracker #(
     output logic [DEPTH-1:0]        claim,
     output logic [DEPTH-1:0]        st_fa,
     output logic [DEPTH-1:0]        st_wait,
-    output logic [DEPTH-1:0]        st_ready,
     output logic [DEPTH-1:0]        st_rd,
     output logic [DEPTH-1:0]        st_rdf,
-    output logic [DEPTH-1:0]        st_pkw,
     output logic [DEPTH-1:0]        st_park,
-    output logic [DEPTH-1:0]        st_done,
     output logic [DEPTH-1:0]        ans_empty,
     output logic [DEPTH-1:0]        reread_flight,
     output logic [DEPTH-1:0]        reread_early,
@@ -109,6 +107,8 @@ module rqc_bank_tracker #(
     output logic [DEPTH-1:0][5:0]   retry
 );
 
+    logic [DEPTH-1:0] st_ready;
+    logic [DEPTH-1:0] st_done;
     logic [DEPTH-1:0] read_host;
     logic [DEPTH-1:0] read_kept;
     logic [DEPTH-1:0] answer_ready;
@@ -173,7 +173,6 @@ module rqc_bank_tracker #(
             .st_ready       (st_ready[i]),
             .st_rd          (st_rd[i]),
             .st_rdf         (st_rdf[i]),
-            .st_pkw         (st_pkw[i]),
             .st_park        (st_park[i]),
             .st_done        (st_done[i]),
             .ans_empty      (ans_empty[i]),
@@ -225,7 +224,7 @@ module rqc_bank_tracker #(
 
     assign pick_request[0] = valid & is_store & st_ready;
     assign pick_request[1] = (|read_host) ? read_host : read_kept;
-    assign pick_request[2] = answer_ready;
+    assign pick_request[2] = answer_ready & ~answer_busy;
     assign pick_request[3] = kept & loop_match;
 
     rqc_bank_age #(
