@@ -1,36 +1,23 @@
 # ============================================================================
-# plan.tcl : block outline, partition places and south pin plan
+# plan.tcl : partition sizing rules and the south pin plan
 # ============================================================================
 # Sizes in um.  Widths are multiples of 0.432 um (sites, M3 and M5 tracks)
 # and heights of 0.27 um (rows), so that a partition placed at such a point
 # keeps its pins on the top's tracks.
+set site_step          0.432
+set row_step           0.270
+set partition_margin   1.080
+
+# Cell area at placement over the netlist's, scan twins counted: taps,
+# fan-out trees and repair buffers (1.10 measured on the line-data
+# partition's first placement).
+set placement_growth   1.10
 
 # ----------------------------------------------------------------------------
-# Partitions
+# Line-data partition
 # ----------------------------------------------------------------------------
-set bank_width          86.400
-set bank_height         84.240
-set linedata_width     241.920
-set linedata_height     70.200
-set partition_margin     1.080
-
-# ----------------------------------------------------------------------------
-# Top
-# ----------------------------------------------------------------------------
-# Four banks in a row along the north edge, the line-data partition on the
-# south edge under the middle of the row, with a strip for the port
-# registers beneath it and the spine between.
-set top_width          362.880
-set top_height         168.480
-set bank_gap             2.160
-set spine_height         8.100
-set south_strip          6.480
-
-set bank_row_width [expr {4 * $bank_width + 3 * $bank_gap}]
-set bank_row_x     [expr {0.432 * round(($top_width - $bank_row_width) / 2.0 / 0.432)}]
-set bank_y         [expr {$top_height - $bank_height - 2.16}]
-set linedata_x     [expr {0.432 * round(($top_width - $linedata_width) / 2.0 / 0.432)}]
-set linedata_y     $south_strip
+# Its width is set by the south pin row, its height by its utilization.
+set linedata_width   241.920
 
 # ----------------------------------------------------------------------------
 # South pins
@@ -74,11 +61,12 @@ proc south_row {} {
     return $names
 }
 
-# The row is centred under the line-data partition's data buses: the first
-# data bit of m2s_rwd_data and the last of fab_rsp_rd_data sit at equal
-# distances from the partition's edges.
+# The data buses are centred under the line-data partition: the first bit of
+# m2s_rwd_data and the last of fab_rsp_rd_data lie at equal distances from
+# its edges.  south_offset is the place of the row's first pin from the
+# partition's west edge (negative: west of it).
 set south_names  [south_row]
 set first_data   [lsearch -exact $south_names {m2s_rwd_data[0]}]
 set last_data    [lsearch -exact $south_names {fab_rsp_rd_data[511]}]
 set data_span    [expr {($last_data - $first_data) * $south_pitch}]
-set south_start  [expr {$linedata_x + ($linedata_width - $data_span) / 2.0 - $first_data * $south_pitch}]
+set south_offset [expr {($linedata_width - $data_span) / 2.0 - $first_data * $south_pitch}]

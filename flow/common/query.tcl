@@ -40,3 +40,42 @@ proc master_size {inst} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
+
+# Standard-cell area of the netlist in um2, each plain flop counted as the
+# scan twin that replaces it.
+proc netlist_cell_area {} {
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu2  [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+    set area  0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> size vt]} {
+            set master [$db findMaster SDFHx${size}_ASAP7_75t_${vt}]
+        }
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu2}]
+    }
+    return $area
+}
+
+# Area of the macros of the netlist in um2.
+proc netlist_macro_area {} {
+    set block [ord::get_db_block]
+    set dbu2  [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+    set area  0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu2}]
+        }
+    }
+    return $area
+}
+
+# Value rounded up to a multiple of a step.
+proc round_up {value step} {
+    return [expr {$step * ceil($value / $step - 1e-9)}]
+}

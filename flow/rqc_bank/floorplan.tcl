@@ -8,8 +8,13 @@ source $::env(FLOW_DIR)/common/plan.tcl
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-set die_width   $bank_width
-set die_height  $bank_height
+# A square core sized from the netlist: cells at placement over the core
+# less the SRAMs meet the 51% target.
+set target_utilization 0.51
+set core_area  [expr {[netlist_cell_area] * $placement_growth / $target_utilization + [netlist_macro_area]}]
+set die_width  [round_up [expr {sqrt($core_area) + 2 * $partition_margin}] $site_step]
+set die_height [round_up [expr {$core_area / ($die_width - 2 * $partition_margin) + 2 * $partition_margin}] $row_step]
+puts [format "outline: %.3f x %.3f um for %.0f um2 of core" $die_width $die_height $core_area]
 
 set core_left   $partition_margin
 set core_bottom $partition_margin
@@ -34,18 +39,18 @@ set hold_strip 4.32
 
 set ticket     [the_inst_of_master fakeregfile_128x64]
 lassign [master_size $ticket] ticket_width ticket_height
-set ticket_x   [expr {$core_right - $ticket_width}]
-set ticket_y   [expr {$core_top - $ticket_height}]
+set ticket_x   [expr {$core_left + 0.054 * floor(($core_right - $ticket_width - $core_left) / 0.054)}]
+set ticket_y   [expr {$core_bottom + $row_step * floor(($core_top - $ticket_height - $core_bottom) / $row_step)}]
 place_macro -macro_name [$ticket getName] -location [list $ticket_x $ticket_y] -orientation R0
-soft_keepout [expr {$ticket_x - $hold_strip}] $ticket_y $ticket_x $core_top
+soft_keepout [expr {$ticket_x - $hold_strip}] $ticket_y $ticket_x [expr {$ticket_y + $ticket_height}]
 
 set descriptor [the_inst_of_master fakeram7_128x64]
 lassign [master_size $descriptor] descriptor_width descriptor_height
 set descriptor_x $core_left
-set descriptor_y [expr {$core_top - $descriptor_height}]
+set descriptor_y [expr {$core_bottom + $row_step * floor(($core_top - $descriptor_height - $core_bottom) / $row_step)}]
 place_macro -macro_name [$descriptor getName] -location [list $descriptor_x $descriptor_y] -orientation MY
 soft_keepout [expr {$descriptor_x + $descriptor_width}] $descriptor_y \
-             [expr {$descriptor_x + $descriptor_width + $hold_strip}] $core_top
+             [expr {$descriptor_x + $descriptor_width + $hold_strip}] [expr {$descriptor_y + $descriptor_height}]
 
 foreach sram [list $ticket $descriptor] {
     $sram setPlacementStatus FIRM

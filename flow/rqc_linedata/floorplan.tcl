@@ -8,8 +8,14 @@ source $::env(FLOW_DIR)/common/plan.tcl
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-set die_width   $linedata_width
-set die_height  $linedata_height
+# The width follows the south pin row.  The height is sized from the
+# netlist: cells at placement over the core less the SRAMs meet the 44%
+# target.
+set target_utilization 0.44
+set core_area  [expr {[netlist_cell_area] * $placement_growth / $target_utilization + [netlist_macro_area]}]
+set die_width  $linedata_width
+set die_height [round_up [expr {$core_area / ($die_width - 2 * $partition_margin) + 2 * $partition_margin}] $row_step]
+puts [format "outline: %.3f x %.3f um for %.0f um2 of core" $die_width $die_height $core_area]
 
 set core_left   $partition_margin
 set core_bottom $partition_margin
@@ -60,11 +66,11 @@ foreach {pattern orientation slot} $place_order {
         set x [expr {$core_right - (4 - $slot) * ($width + $sram_columns) + $sram_columns}]
         set keepout [list [expr {$x - $hold_strip}] $x]
     }
-    set x [expr {0.054 * round($x / 0.054)}]
-    set y [expr {$core_top - $height}]
+    set x [expr {$core_left + 0.054 * round(($x - $core_left) / 0.054)}]
+    set y [expr {$core_bottom + $row_step * floor(($core_top - $height - $core_bottom) / $row_step)}]
     place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orientation
     $sram setPlacementStatus FIRM
-    soft_keepout [lindex $keepout 0] $y [lindex $keepout 1] $core_top
+    soft_keepout [lindex $keepout 0] $y [lindex $keepout 1] [expr {$y + $height}]
 }
 
 # ----------------------------------------------------------------------------
@@ -77,7 +83,7 @@ set south_here {}
 set index 0
 foreach name $south_names {
     if {[$block findBTerm $name] ne "NULL"} {
-        set x [expr {$south_start + $index * $south_pitch - $linedata_x}]
+        set x [expr {$south_offset + $index * $south_pitch}]
         set layer [lindex $south_layers [expr {$index % [llength $south_layers]}]]
         place_pin -pin_name $name -layer $layer \
             -location [list [snap_to_track $layer $x] 0] -force_to_die_boundary

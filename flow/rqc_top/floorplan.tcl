@@ -8,6 +8,28 @@ source $::env(FLOW_DIR)/common/plan.tcl
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
+# Four banks in a row along the north edge, the line-data partition on the
+# south edge under the middle of the row, a strip beneath it for the port
+# registers, and the spine between the row and the line-data partition.
+# The spine stays under the 12 um limit for channels between partitions.
+set banks [insts_of_master rqc_bank]
+if {[llength $banks] != 4} {
+    error "expected four banks, found [llength $banks]"
+}
+set linedata [the_inst_of_master rqc_linedata]
+lassign [master_size [lindex $banks 0]] bank_width bank_height
+lassign [master_size $linedata] linedata_width linedata_height
+
+set edge_margin   2.160
+set bank_gap      2.160
+set spine_height 10.800
+set south_strip   6.480
+
+set bank_row_width [expr {4 * $bank_width + 3 * $bank_gap}]
+set top_width  [round_up [expr {$bank_row_width + 2 * $edge_margin}] $site_step]
+set top_height [round_up [expr {$south_strip + $linedata_height + $spine_height + $bank_height + $edge_margin}] $row_step]
+puts [format "outline: %.3f x %.3f um" $top_width $top_height]
+
 set core_margin 1.080
 initialize_floorplan \
     -site      asap7sc7p5t \
@@ -19,22 +41,19 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
-# Four banks in a row on the north edge, u_bank0 at the west, all R0 so that
-# their pins face the spine.  The line-data partition sits on the south edge
-# under the middle of the row, over the data pins of the south edge.
-set banks [insts_of_master rqc_bank]
-if {[llength $banks] != 4} {
-    error "expected four banks, found [llength $banks]"
-}
-set index 0
+# All R0, so that every partition's pins face the spine.  Each corner lies on
+# the 0.432 um grid, which keeps partition pins on the top's tracks.
+set bank_x [expr {$site_step * round(($top_width - $bank_row_width) / 2.0 / $site_step)}]
+set bank_y [expr {$top_height - $edge_margin - $bank_height}]
+set bank_y [expr {$row_step * floor($bank_y / $row_step)}]
 foreach bank $banks {
-    set x [expr {$bank_row_x + $index * ($bank_width + $bank_gap)}]
-    place_macro -macro_name [$bank getName] -location [list $x $bank_y] -orientation R0 -exact
+    place_macro -macro_name [$bank getName] -location [list $bank_x $bank_y] -orientation R0 -exact
     $bank setPlacementStatus FIRM
-    incr index
+    set bank_x [expr {$bank_x + $bank_width + $bank_gap}]
 }
 
-set linedata [the_inst_of_master rqc_linedata]
+set linedata_x [expr {$site_step * round(($top_width - $linedata_width) / 2.0 / $site_step)}]
+set linedata_y $south_strip
 place_macro -macro_name [$linedata getName] -location [list $linedata_x $linedata_y] -orientation R0 -exact
 $linedata setPlacementStatus FIRM
 
@@ -43,10 +62,11 @@ $linedata setPlacementStatus FIRM
 # ----------------------------------------------------------------------------
 # South: the wide interfaces by the south pin plan, whose data bits lie
 # exactly under the line-data partition's pins of the same name.
+check_pin_plan [concat $south_names [ports_matching {clk pclk rst_n presetn test_mode scan_en scan_in* scan_out* apb_* sb_*}]]
 set index 0
 foreach name $south_names {
     set layer [lindex $south_layers [expr {$index % [llength $south_layers]}]]
-    set x [expr {$south_start + $index * $south_pitch}]
+    set x [expr {$linedata_x + $south_offset + $index * $south_pitch}]
     place_pin -pin_name $name -layer $layer -location [list [snap_to_track $layer $x] 0] -force_to_die_boundary
     incr index
 }
@@ -60,5 +80,3 @@ place_pin_row west $west $west_start $west_pitch {M4 M6}
 # North: sideband.
 set north [ports_matching {sb_*}]
 place_pin_row north $north [expr {$top_width / 2.0}] 0.192 {M5 M3}
-
-check_pin_plan [concat $south_names $west $north]
