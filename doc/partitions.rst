@@ -236,7 +236,9 @@ read.  Each way keeps its own free list.  After reset every line is free.
 The m2s_rwd data port register is in this partition.  Each beat enters a
 data queue of four, and is written into a free line as soon as the write
 port and a line allow.  The partition reports each line in beat order.
-A park write goes ahead of a store write in the same cycle.
+When the write port and a line are free, ``wl_valid`` follows 2 cycles
+after the beat at the input pins, and the store latency of the plan counts
+on it.  A park write goes ahead of a store write in the same cycle.
 
 ==============  ====  =====  =================================================
 Port            Dir   Width  Description
@@ -256,7 +258,8 @@ beat, in beat order.  A drop frees the buffer place.  A send moves the
 data to the s2m_drs data register.  A park writes it into a free line of
 the way that is not being read, and the partition reports the result in
 action order.  The buffer place is then free, and ``vb_free`` pulses once
-for it.
+for it.  ``vb_free`` carries no initial credits: the top returns the eight
+initial fab_rsp_rd credits itself after reset.
 
 ==============  ====  =====  =================================================
 Port            Dir   Width  Description
