@@ -82,11 +82,12 @@ set_input_delay  {*}$apb_edge -min 0    $apb_inputs
 set_output_delay {*}$apb_edge -max 4500 $apb_outputs
 set_output_delay {*}$apb_edge -min 0    $apb_outputs
 
-# Scan ports carry nothing in this mode. They are timed with no outside
-# delay, so that the first SI pin of each chain keeps a check without
-# spending the period on a budget that nothing uses.
-set_input_delay  {*}$core_edge 0 [get_ports scan_in]
-set_output_delay {*}$core_edge 0 [get_ports scan_out]
+# Scan ports carry nothing in this mode, but their paths are real. Like the
+# sideband they take the CXL.mem budget.
+set_input_delay  {*}$core_edge -max 470 [get_ports scan_in]
+set_input_delay  {*}$core_edge -min 0   [get_ports scan_in]
+set_output_delay {*}$core_edge -max 470 [get_ports scan_out]
+set_output_delay {*}$core_edge -min 0   [get_ports scan_out]
 
 # ----------------------------------------------------------------------------
 # Resets
