@@ -1,0 +1,153 @@
+# ============================================================================
+# rqc_top.toml : sign-off configuration of the top level
+# ============================================================================
+include = "signoff/rqc_top.limits.toml"
+design  = "designs/rqc_top.json"
+
+[files]
+synth = "build/rqc_top/synth/rqc_top.v"
+def   = "build/rqc_top/final/rqc_top.def"
+gds   = "build/rqc_top/final/rqc_top.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/rqc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rqc_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The locked limits give the channel and APB budgets in functional mode.
+# The scan ports and the sideband have none, and take the CXL.mem one.
+[[timing.port]]
+name      = ["scan_*", "sb_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Clocks and resets, whose inputs have no budget in this mode
+[[timing.port]]
+name    = ["*"]
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan shift keeps the functional budgets. The tester drives the scan ports
+# and, with the synchronizers bypassed, the resets on the APB's 4.5 ns.
+[[timing.port]]
+name      = ["m2s_*", "s2m_*", "sb_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["fab_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["apb_*", "scan_*", "rst_n", "presetn"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name    = ["*"]
+modes   = ["shift"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# The partitions are simulated as their RTL, and timed by the views of their
+# own layouts at each corner.
+[[macro]]
+name = "rqc_bank"
+lef  = "build/rqc_bank/abstract/rqc_bank.lef"
+gds  = "build/rqc_bank/final/rqc_bank.gds"
+lib  = { slow = "build/rqc_bank/abstract/rqc_bank_SS.lib", typical = "build/rqc_bank/abstract/rqc_bank_TT.lib", fast = "build/rqc_bank/abstract/rqc_bank_FF.lib" }
+
+[[macro]]
+name = "rqc_linedata"
+lef  = "build/rqc_linedata/abstract/rqc_linedata.lef"
+gds  = "build/rqc_linedata/final/rqc_linedata.gds"
+lib  = { slow = "build/rqc_linedata/abstract/rqc_linedata_SS.lib", typical = "build/rqc_linedata/abstract/rqc_linedata_TT.lib", fast = "build/rqc_linedata/abstract/rqc_linedata_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Test modes come first, because the bypass of the reset synchronizers
+# would fail the reset scheme there.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so the tester drives the resets in step with the shift clocks"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous resets, asserted at once and released through a reset synchronizer in their own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request$*"]
+reason = "four-phase request level from pclk, taken by two flops in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.ack$*"]
+reason = "four-phase acknowledge level from clk, taken by two flops in pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.register_rst_n$*"]
+reason = "core reset state from clk, taken by two flops in pclk so that APB rejects accesses while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_request_hold.q*"]
+reason = "address, write flag and data are held while the request is up and loaded in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_response_hold.q*"]
+reason = "read data and error are held while the acknowledge is up and taken in pclk only after the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement; the RTL ties the top's own scan outputs low"
