@@ -431,7 +431,10 @@ def check_macros(design, masters, keepout_width, report):
         if not SRAM_MASTER.match(component["master"]):
             continue
         strip = strip_beside(box, normal, keepout_width * dbu)
-        inside = strip[0] >= core[0] and strip[1] >= core[1] and strip[2] <= core[2] and strip[3] <= core[3]
+        # place_macro snaps to the pin grid, which may leave a macro a few nm past the rows
+        slack = 0.1 * dbu
+        inside = (strip[0] >= core[0] - slack and strip[1] >= core[1] - slack
+                  and strip[2] <= core[2] + slack and strip[3] <= core[3] + slack)
         blocked = sum(overlap_area(strip, blockage) for blockage in design["blockages"])
         strip_area = (strip[2] - strip[0]) * (strip[3] - strip[1])
         crowded = [other for other, other_box in boxes.items() if other != name and overlap_area(strip, other_box) > 0]
