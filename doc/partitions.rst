@@ -37,8 +37,9 @@ Module                 Contents
 =====================  ======================================================
 rqc_icg                clock gate, kit cell ICGx2 (ENA, SE = scan_en, CLK)
 rqc_sync2              two-flop synchronizer
-rqc_reset_sync         reset synchronizer, asynchronous assert, bypassed in
-                       test_mode, followed by two plain flops
+rqc_reset_sync         reset synchronizer, asynchronous assert, followed by
+                       two plain flops; output equals the raw input in
+                       test_mode
 rqc_sram_sp128x64      descriptor SRAM, fakeram7_128x64
 rqc_sram_1r1w128x64    ticket SRAM, fakeregfile_128x64
 rqc_sram_sp64x256      payload SRAM, fakeram7_64x256
@@ -46,7 +47,8 @@ rqc_sram_sp64x256      payload SRAM, fakeram7_64x256
 
 Every SRAM reads synchronously.  The address and enables are sampled on
 a rising edge, and the read data is valid after that edge until the next
-read.  The kit macros carry no reset and power up with unknown contents.
+access.  On a single-port SRAM a write also reads, so its output then
+shows the old contents of the written row.  The kit macros carry no reset and power up with unknown contents.
 
 3 rqc_bank
 ==========
@@ -225,7 +227,9 @@ scan_out        out   2      scan chain outputs, tied low in the RTL
 -----------------
 
 The partition holds 128 lines of 512 bits in two ways.  Way *w* holds
-lines ``{w, index[5:0]}`` in a pair of 64x256 SRAMs side by side.  Each
+lines ``{w, index[5:0]}`` in a pair of 64x256 SRAMs side by side.  The
+pairs are ``u_way0_lo``, ``u_way0_hi``, ``u_way1_lo`` and ``u_way1_hi``
+(bits [255:0] and [511:256]), each holding its macro as ``u_ram``.  Each
 way makes one access per cycle, so in a cycle the partition makes at most
 one read and one write, and the write goes to the way that is not being
 read.  Each way keeps its own free list.  After reset every line is free.
@@ -254,7 +258,8 @@ wl_line         out   7      its line
 
 The fab_rsp_rd data port register is in this partition.  Each beat's data
 enters the verdict buffer of eight.  The top gives one verdict action per
-beat, in beat order.  A drop frees the buffer place.  A send moves the
+beat, in beat order, at the earliest in the same cycle as the beat at the
+input pins.  A drop frees the buffer place.  A send moves the
 data to the s2m_drs data register.  A park writes it into a free line of
 the way that is not being read, and the partition reports the result in
 action order.  The buffer place is then free, and ``vb_free`` pulses once
