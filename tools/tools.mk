@@ -38,9 +38,9 @@ equivalence_reference = $(SYNTHESIS_TOOL) ref --top $(1) $(addprefix --lib ,$(7)
 
 # $(call equivalence_check,DIR,LOG): runs the job file DIR/job.yaml from
 # DIR itself, whose inputs lie in DIR/in.  The checker refuses a path
-# through a symbolic link, so DIR is given as its real path.  Only exit 0 is
-# a pass.
-equivalence_check = cd $(1) && $(EQUIVALENCE_TOOL) --config job.yaml > $(2) 2>&1
+# through a symbolic link, so the shell enters DIR by its real path.  Only
+# exit 0 is a pass.
+equivalence_check = cd "$$(realpath $(1))" && $(EQUIVALENCE_TOOL) --config job.yaml > $(2) 2>&1
 
 # $(call equivalence_job,DIR,TOP,LIBS,CLOCKS,CONSTANTS): writes the job.
 equivalence_job = $(PYTHON) tools/eqcheck_job.py --dir $(1) --top $(2) \
