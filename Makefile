@@ -134,7 +134,7 @@ $$($(1)_DIR)/eqcheck/pass: $$($(1)_DIR)/place/$(1).odb
 	    $$(call layout,$(FLOW_DIR)/common/netlist_for_check.tcl,$$(@D)/netlist.log)
 	cp -r $$($(1)_DIR)/synth/stages $$(@D)/in/stages
 	$$(call equivalence_job,$$(@D),$(1),$$($(1)_EQ_LIBS),$$($(1)_CLOCKS),scan_en=0)
-	$$(call equivalence_check,$$(realpath $$(@D)),check.log)
+	$$(call equivalence_check,$$(@D),check.log)
 	tail -3 $$(@D)/check.log
 	touch $$@
 eqcheck-$(1): $$($(1)_DIR)/eqcheck/pass

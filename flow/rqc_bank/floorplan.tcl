@@ -30,6 +30,8 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------------
+# Each SRAM stands one row below the core's top edge, because placing it
+# moves its pins onto the M4 tracks, up to 48 nm upwards.
 # Both SRAMs stand on the north edge with their pin edges towards the logic
 # in the middle: the ticket SRAM in the north-east corner (R0, pins west)
 # beside the ticket loop, the descriptor SRAM in the north-west corner (MY,
@@ -40,14 +42,14 @@ set hold_strip 4.32
 set ticket     [the_inst_of_master fakeregfile_128x64]
 lassign [master_size $ticket] ticket_width ticket_height
 set ticket_x   [expr {$core_left + 0.054 * floor(($core_right - $ticket_width - $core_left) / 0.054)}]
-set ticket_y   [expr {$core_bottom + $row_step * floor(($core_top - $ticket_height - $core_bottom) / $row_step)}]
+set ticket_y   [expr {$core_bottom + $row_step * floor(($core_top - $ticket_height - $core_bottom) / $row_step) - $row_step}]
 place_macro -macro_name [$ticket getName] -location [list $ticket_x $ticket_y] -orientation R0
 soft_keepout [expr {$ticket_x - $hold_strip}] $ticket_y $ticket_x [expr {$ticket_y + $ticket_height}]
 
 set descriptor [the_inst_of_master fakeram7_128x64]
 lassign [master_size $descriptor] descriptor_width descriptor_height
 set descriptor_x $core_left
-set descriptor_y [expr {$core_bottom + $row_step * floor(($core_top - $descriptor_height - $core_bottom) / $row_step)}]
+set descriptor_y [expr {$core_bottom + $row_step * floor(($core_top - $descriptor_height - $core_bottom) / $row_step) - $row_step}]
 place_macro -macro_name [$descriptor getName] -location [list $descriptor_x $descriptor_y] -orientation MY
 soft_keepout [expr {$descriptor_x + $descriptor_width}] $descriptor_y \
              [expr {$descriptor_x + $descriptor_width + $hold_strip}] [expr {$descriptor_y + $descriptor_height}]

@@ -31,6 +31,8 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------------
+# Each SRAM stands one row below the core's top edge, because placing it
+# moves its pins onto the M4 tracks, up to 48 nm upwards.
 # The four payload SRAMs stand on the north edge, the two of way 0 in the
 # west half with their pins facing east (MY), the two of way 1 in the east
 # half facing west (R0).  Each pin edge faces a logic column of its own,
@@ -67,7 +69,7 @@ foreach {pattern orientation slot} $place_order {
         set keepout [list [expr {$x - $hold_strip}] $x]
     }
     set x [expr {$core_left + 0.054 * round(($x - $core_left) / 0.054)}]
-    set y [expr {$core_bottom + $row_step * floor(($core_top - $height - $core_bottom) / $row_step)}]
+    set y [expr {$core_bottom + $row_step * floor(($core_top - $height - $core_bottom) / $row_step) - $row_step}]
     place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orientation
     $sram setPlacementStatus FIRM
     soft_keepout [lindex $keepout 0] $y [lindex $keepout 1] [expr {$y + $height}]
