@@ -1,0 +1,8 @@
+date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cells,utilization_pct,record
+2026-12-25,linedata-first-cut,rqc_linedata,place,0.000,0.000,-0.006,-,-,241.920x68.040,4423.6,23015,46.2,2026-12-25-linedata-outline.rst
+2026-12-25,linedata-sized,rqc_linedata,place,0.000,0.000,-0.006,-,-,241.920x68.850,4257.9,21780,43.6,2026-12-25-linedata-outline.rst
+2026-12-25,top-placeholder-bank,rqc_top,place,-0.580,-20.456,-0.005,-,-,362.880x168.480,3826.5,27171,27.5,2026-12-25-top-setup-repair.rst
+2026-12-25,top-placeholder-bank-repair,rqc_top,place,0.000,0.000,-0.004,-,-,362.880x168.480,3852.1,25986,27.7,2026-12-25-top-setup-repair.rst
+2026-12-25,bank-depth40-first,rqc_bank,place,-0.010,-0.219,-0.009,-,-,135.216x134.460,8767.8,60403,51.7,2026-12-25-bank-first-placement.rst
+2026-12-25,bank-depth40,rqc_bank,place,-0.001,-0.001,-0.009,-,-,135.216x134.460,8747.2,61865,51.6,2026-12-25-bank-first-placement.rst
+2026-12-25,top-first,rqc_top,place,0.000,0.000,-0.005,-,-,551.664x222.750,3254.8,20686,11.0,2026-12-25-top-first-placement.rst
