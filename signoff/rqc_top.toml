@@ -4,6 +4,10 @@
 include = "signoff/rqc_top.limits.toml"
 design  = "designs/rqc_top.json"
 
+# Folder of the partitions' builds, whose views the top is timed with
+[vars]
+partitions = "build"
+
 [files]
 synth = "build/rqc_top/synth/rqc_top.v"
 def   = "build/rqc_top/final/rqc_top.def"
@@ -91,15 +95,15 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 # own layouts at each corner.
 [[macro]]
 name = "rqc_bank"
-lef  = "build/rqc_bank/abstract/rqc_bank.lef"
-gds  = "build/rqc_bank/final/rqc_bank.gds"
-lib  = { slow = "build/rqc_bank/abstract/rqc_bank_SS.lib", typical = "build/rqc_bank/abstract/rqc_bank_TT.lib", fast = "build/rqc_bank/abstract/rqc_bank_FF.lib" }
+lef  = "$partitions/rqc_bank/abstract/rqc_bank.lef"
+gds  = "$partitions/rqc_bank/final/rqc_bank.gds"
+lib  = { slow = "$partitions/rqc_bank/abstract/rqc_bank_SS.lib", typical = "$partitions/rqc_bank/abstract/rqc_bank_TT.lib", fast = "$partitions/rqc_bank/abstract/rqc_bank_FF.lib" }
 
 [[macro]]
 name = "rqc_linedata"
-lef  = "build/rqc_linedata/abstract/rqc_linedata.lef"
-gds  = "build/rqc_linedata/final/rqc_linedata.gds"
-lib  = { slow = "build/rqc_linedata/abstract/rqc_linedata_SS.lib", typical = "build/rqc_linedata/abstract/rqc_linedata_TT.lib", fast = "build/rqc_linedata/abstract/rqc_linedata_FF.lib" }
+lef  = "$partitions/rqc_linedata/abstract/rqc_linedata.lef"
+gds  = "$partitions/rqc_linedata/final/rqc_linedata.gds"
+lib  = { slow = "$partitions/rqc_linedata/abstract/rqc_linedata_SS.lib", typical = "$partitions/rqc_linedata/abstract/rqc_linedata_TT.lib", fast = "$partitions/rqc_linedata/abstract/rqc_linedata_FF.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings
