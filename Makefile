@@ -164,10 +164,21 @@ eqcheck: eqcheck-rqc_bank
 # ----------------------------------------------------------------------------
 # Continuous integration and models
 # ----------------------------------------------------------------------------
+# ci-flow takes the bank through placement and proves its placed netlist.
+# ci adds the other levels' placements, the floorplan and scan check of each
+# placed level, and the sign-off command's lock, design and bench groups and
+# its early checks on every level's placed DEF.
 ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory place-rqc_bank eqcheck; \
 	echo "ci-flow: rqc_bank placed and proved in $$(( $$(date +%s) - start )) s"
+
+ci: ci-flow
+	$(MAKE) --no-print-directory place-rqc_linedata place-rqc_top
+	$(PYTHON) scripts/check_floorplan.py --selftest
+	$(foreach level,$(LEVELS),$(PYTHON) scripts/check_floorplan.py $(BUILD)/$(level)/place/$(level).def &&) true
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench &&) true
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --early $(BUILD)/$(level)/place/$(level).def &&) true
 
 model:
 	$(MAKE) -C model model
@@ -175,8 +186,8 @@ model:
 help:
 	@echo "stages:  synth-LEVEL floorplan-LEVEL place-LEVEL abstract-LEVEL picture-LEVEL"
 	@echo "levels:  $(LEVELS)"
-	@echo "checks:  eqcheck ci-flow model"
+	@echo "checks:  eqcheck eqcheck-LEVEL ci-flow ci model"
 
 FORCE:
 
-.PHONY: eqcheck ci-flow model help FORCE
+.PHONY: eqcheck ci-flow ci model help FORCE
