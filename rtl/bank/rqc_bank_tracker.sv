@@ -12,68 +12,62 @@ module rqc_bank_tracker #(
     // allocation and kept slot take
     input  logic [DEPTH-1:0]        alloc,
     input  logic                    alloc_store,
-    input  logic                    alloc_read,
     input  logic                    alloc_at_limit,
     input  logic                    alloc_reread,
     input  logic [6:0]              alloc_queue,
-    input  logic [3:0]              alloc_log2,
-    input  logic [24:0]             alloc_aux,
+    input  logic [5:0]              alloc_limit,
     input  logic [6:0]              alloc_line,
-    input  logic [31:0]             alloc_ticket,
-    input  logic [40:0]             alloc_addr,
     input  logic [15:0]             op_tag,
     input  logic [DEPTH-1:0]        take,
 
-    // fetch-add response
-    input  logic [DEPTH-1:0]        ratom_write,
-    input  logic [1:0]              ratom_next,
-    input  logic                    ratom_recheck,
-    input  logic [31:0]             ratom_ticket,
-    input  logic [40:0]             ratom_addr,
+    // ticket returned
+    input  logic [DEPTH-1:0]        ticket_write,
+    input  logic [31:0]             ticket_value,
 
     // read response and park result
     input  logic [DEPTH-1:0]        vd_hit,
     input  logic [2:0]              vd_kind,
     input  logic [DEPTH-1:0]        convert,
-    input  logic [DEPTH-1:0]        recheck_set,
+    input  logic [DEPTH-1:0]        retry_write,
     input  logic [DEPTH-1:0]        pk_hit,
     input  logic [1:0]              pk_result,
     input  logic [6:0]              pk_line,
 
-    // lanes and background units
-    input  logic [DEPTH-1:0]        rd_send,
-    input  logic [DEPTH-1:0]        wr_send,
-    input  logic [DEPTH-1:0]        reread_send,
+    // issue stage actions
+    input  logic [DEPTH-1:0]        read_sent,
+    input  logic [DEPTH-1:0]        write_sent,
+    input  logic [DEPTH-1:0]        write_full,
+    input  logic [DEPTH-1:0]        reread_sent,
     input  logic [DEPTH-1:0]        reread_drop,
     input  logic [DEPTH-1:0]        hold_set,
     input  logic                    hold_clear,
-    input  logic [DEPTH-1:0]        recheck_clear,
-    input  logic [DEPTH-1:0]        recheck_done,
-    input  logic                    recheck_ready,
+    input  logic [DEPTH-1:0]        save,
+    input  logic [DEPTH-1:0]        save_fail,
+
+    // answers
     input  logic [DEPTH-1:0]        answer_empty,
     input  logic [DEPTH-1:0]        answer_data,
     input  logic [DEPTH-1:0]        block_set,
     input  logic                    block_clear,
-    input  logic [DEPTH-1:0]        save,
-    input  logic [DEPTH-1:0]        save_fail,
 
     // queue and age lookups
+    input  logic [6:0]              head_queue,
     input  logic [6:0]              loop_queue,
     input  logic [6:0]              resp_queue,
     input  logic [6:0]              answer_queue,
     input  logic [DEPTH-1:0]        resp_subject,
     input  logic [DEPTH-1:0]        answer_subject,
-    input  logic [DEPTH-1:0]        answer_busy,
+    output logic [DEPTH-1:0]        head_match,
     output logic [DEPTH-1:0]        loop_match,
     output logic [DEPTH-1:0]        resp_match,
     output logic [DEPTH-1:0]        answer_match,
     output logic [DEPTH-1:0]        resp_older,
     output logic [DEPTH-1:0]        answer_older,
 
-    // picks
+    // oldest of each request kind, entries in the issue pipeline left out
+    input  logic [DEPTH-1:0]        busy,
     output logic [DEPTH-1:0]        pick_write,
     output logic [DEPTH-1:0]        pick_read,
-    output logic [DEPTH-1:0]        pick_answer,
     output logic [DEPTH-1:0]        pick_kept,
 
     // state vectors
@@ -85,6 +79,7 @@ module rqc_bank_tracker #(
     output logic [DEPTH-1:0]        claim,
     output logic [DEPTH-1:0]        st_fa,
     output logic [DEPTH-1:0]        st_wait,
+    output logic [DEPTH-1:0]        st_try,
     output logic [DEPTH-1:0]        st_rd,
     output logic [DEPTH-1:0]        st_rdf,
     output logic [DEPTH-1:0]        st_park,
@@ -92,29 +87,23 @@ module rqc_bank_tracker #(
     output logic [DEPTH-1:0]        reread_flight,
     output logic [DEPTH-1:0]        reread_early,
     output logic [DEPTH-1:0]        reread_hold,
-    output logic [DEPTH-1:0]        recheck,
     output logic [DEPTH-1:0]        blocked,
     output logic [DEPTH-1:0]        at_limit,
 
     // fields
     output logic [DEPTH-1:0][6:0]   queue_index,
-    output logic [DEPTH-1:0][3:0]   log2,
-    output logic [DEPTH-1:0][24:0]  aux,
     output logic [DEPTH-1:0][15:0]  tag,
     output logic [DEPTH-1:0][6:0]   line,
     output logic [DEPTH-1:0][31:0]  ticket,
-    output logic [DEPTH-1:0][40:0]  addr,
     output logic [DEPTH-1:0][5:0]   retry
 );
 
-    logic [DEPTH-1:0] st_ready;
     logic [DEPTH-1:0] st_done;
     logic [DEPTH-1:0] read_host;
     logic [DEPTH-1:0] read_kept;
-    logic [DEPTH-1:0] answer_ready;
 
-    logic [3:0][DEPTH-1:0] pick_request;
-    logic [3:0][DEPTH-1:0] pick_oldest;
+    logic [2:0][DEPTH-1:0] pick_request;
+    logic [2:0][DEPTH-1:0] pick_oldest;
 
     // ------------------------------------------------------------------------
     // Entries
@@ -127,50 +116,41 @@ module rqc_bank_tracker #(
             .scan_en        (scan_en),
             .alloc          (alloc[i]),
             .alloc_store    (alloc_store),
-            .alloc_read     (alloc_read),
             .alloc_at_limit (alloc_at_limit),
             .alloc_reread   (alloc_reread),
             .alloc_queue    (alloc_queue),
-            .alloc_log2     (alloc_log2),
-            .alloc_aux      (alloc_aux),
+            .alloc_limit    (alloc_limit),
             .alloc_line     (alloc_line),
-            .alloc_ticket   (alloc_ticket),
-            .alloc_addr     (alloc_addr),
             .op_tag         (op_tag),
             .take           (take[i]),
-            .ratom_write    (ratom_write[i]),
-            .ratom_next     (ratom_next),
-            .ratom_recheck  (ratom_recheck),
-            .ratom_ticket   (ratom_ticket),
-            .ratom_addr     (ratom_addr),
+            .ticket_write   (ticket_write[i]),
+            .ticket_value   (ticket_value),
             .vd_hit         (vd_hit[i]),
             .vd_kind        (vd_kind),
             .convert        (convert[i]),
-            .recheck_set    (recheck_set[i]),
+            .retry_write    (retry_write[i]),
             .pk_hit         (pk_hit[i]),
             .pk_result      (pk_result),
             .pk_line        (pk_line),
-            .rd_send        (rd_send[i]),
-            .wr_send        (wr_send[i]),
-            .reread_send    (reread_send[i]),
+            .read_sent      (read_sent[i]),
+            .write_sent     (write_sent[i]),
+            .write_full     (write_full[i]),
+            .reread_sent    (reread_sent[i]),
             .reread_drop    (reread_drop[i]),
             .hold_set       (hold_set[i]),
             .hold_clear     (hold_clear),
-            .recheck_clear  (recheck_clear[i]),
-            .recheck_done   (recheck_done[i]),
-            .recheck_ready  (recheck_ready),
+            .save           (save[i]),
+            .save_fail      (save_fail[i]),
             .answer_empty   (answer_empty[i]),
             .answer_data    (answer_data[i]),
             .block_set      (block_set[i]),
             .block_clear    (block_clear),
-            .save           (save[i]),
-            .save_fail      (save_fail[i]),
             .valid          (valid[i]),
             .is_store       (is_store[i]),
             .host           (host[i]),
             .st_fa          (st_fa[i]),
             .st_wait        (st_wait[i]),
-            .st_ready       (st_ready[i]),
+            .st_try         (st_try[i]),
             .st_rd          (st_rd[i]),
             .st_rdf         (st_rdf[i]),
             .st_park        (st_park[i]),
@@ -179,16 +159,12 @@ module rqc_bank_tracker #(
             .reread_flight  (reread_flight[i]),
             .reread_early   (reread_early[i]),
             .reread_hold    (reread_hold[i]),
-            .recheck        (recheck[i]),
             .blocked        (blocked[i]),
             .at_limit       (at_limit[i]),
             .queue_index    (queue_index[i]),
-            .log2           (log2[i]),
-            .aux            (aux[i]),
             .tag            (tag[i]),
             .line           (line[i]),
             .ticket         (ticket[i]),
-            .addr           (addr[i]),
             .retry          (retry[i])
         );
     end
@@ -206,6 +182,7 @@ module rqc_bank_tracker #(
     // ------------------------------------------------------------------------
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_match
+        assign head_match[i]   = valid[i] && queue_index[i] == head_queue;
         assign loop_match[i]   = valid[i] && queue_index[i] == loop_queue;
         assign resp_match[i]   = valid[i] && queue_index[i] == resp_queue;
         assign answer_match[i] = valid[i] && queue_index[i] == answer_queue;
@@ -218,18 +195,16 @@ module rqc_bank_tracker #(
     // Slot reads of waiting loads come first. Kept slots read in the
     // background only while no load waits, and never while marked for the
     // saved ticket.
-    assign read_host    = pending_load & st_rd;
-    assign read_kept    = kept & st_rd & ~at_limit;
-    assign answer_ready = valid & ~is_store & (ans_empty | (host & st_park & ~blocked));
+    assign read_host = pending_load & st_rd & ~busy;
+    assign read_kept = kept & st_rd & ~at_limit & ~busy;
 
-    assign pick_request[0] = valid & is_store & st_ready;
+    assign pick_request[0] = valid & is_store & st_try & ~busy;
     assign pick_request[1] = (|read_host) ? read_host : read_kept;
-    assign pick_request[2] = answer_ready & ~answer_busy;
-    assign pick_request[3] = kept & loop_match;
+    assign pick_request[2] = kept & loop_match;
 
     rqc_bank_age #(
         .DEPTH (DEPTH),
-        .PICKS (4),
+        .PICKS (3),
         .ROWS  (2)
     ) u_age (
         .clk     (clk),
@@ -240,9 +215,8 @@ module rqc_bank_tracker #(
         .older   ({answer_older, resp_older})
     );
 
-    assign pick_write  = pick_oldest[0];
-    assign pick_read   = pick_oldest[1];
-    assign pick_answer = pick_oldest[2];
-    assign pick_kept   = pick_oldest[3];
+    assign pick_write = pick_oldest[0];
+    assign pick_read  = pick_oldest[1];
+    assign pick_kept  = pick_oldest[2];
 
 endmodule
