@@ -81,12 +81,15 @@ module rqc_bank #(
     localparam int DEPTH = TRACKER_DEPTH;
 
     // Issue kinds
-    localparam logic [2:0] K_STORE   = 3'd0;
-    localparam logic [2:0] K_LOAD    = 3'd1;
-    localparam logic [2:0] K_CMD     = 3'd2;
-    localparam logic [2:0] K_SAVE    = 3'd3;
-    localparam logic [2:0] K_BG_TAIL = 3'd4;
-    localparam logic [2:0] K_BG_HEAD = 3'd5;
+    localparam logic [3:0] K_STORE   = 4'd0;
+    localparam logic [3:0] K_LOAD    = 4'd1;
+    localparam logic [3:0] K_CMD     = 4'd2;
+    localparam logic [3:0] K_SAVE    = 4'd3;
+    localparam logic [3:0] K_BG_TAIL = 4'd4;
+    localparam logic [3:0] K_BG_HEAD = 4'd5;
+    localparam logic [3:0] K_WRITE   = 4'd6;
+    localparam logic [3:0] K_READ    = 4'd7;
+    localparam logic [3:0] K_REREAD  = 4'd8;
 
     // Queue commands
     localparam logic [1:0] CMD_WRITE   = 2'd1;
@@ -212,24 +215,39 @@ module rqc_bank #(
 
     // issue stage
     logic        s1_valid;
-    logic [2:0]  s1_kind;
+    logic [3:0]  s1_kind;
     logic [6:0]  s1_queue;
     logic [15:0] s1_tag;
     logic [6:0]  s1_line;
-    logic [DEPTH-1:0] s1_save;
+    logic [DEPTH-1:0] s1_entry;
     logic [31:0] s1_value;
-    logic        s2_busy;
+    logic        s2_op;
+    logic        s2_store_op;
     logic        an_room;
     logic        atom_room;
-    logic        free_room;
     logic        cap_room;
+    logic        read_room;
+    logic        write_room;
     logic        store_ready;
     logic        load_ready;
+    logic        op_ready;
+    logic        write_ready;
+    logic        read_ready;
+    logic        lane_ready;
     logic        prefer_load;
+    logic        prefer_lane;
+    logic        prefer_read;
     logic        pick_store;
     logic        pick_load;
+    logic        pick_lane_write;
+    logic        fast_write;
+    logic [DEPTH-1:0] entry_busy;
+    logic [DEPTH-1:0] reread_candidate;
+    logic [DEPTH-1:0] reread_pick;
     logic [DEPTH-1:0] save_candidate;
     logic [DEPTH-1:0] save_pick;
+    logic [DEPTH-1:0] queue_source;
+    logic [6:0]  entry_queue;
     logic        bg_ratom_valid;
     logic        bg_ratom_head;
     logic [6:0]  bg_ratom_queue;
@@ -241,19 +259,25 @@ module rqc_bank #(
     logic        bg_reread_issue;
     logic        desc_ce;
     logic        desc_we;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [63:0] desc_rdata;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic [5:0]  head_claims;
+    logic [5:0]  s2_claims;
 
     // loop stage
     logic        s2_valid;
-    logic [2:0]  s2_kind;
+    logic [3:0]  s2_kind;
     logic [6:0]  s2_queue;
     logic [15:0] s2_tag;
     logic [6:0]  s2_line;
     logic [1:0]  s2_code;
-    logic [DEPTH-1:0] s2_save;
+    logic [DEPTH-1:0] s2_entry;
+    logic [5:0]  s2_index;
     logic [31:0] s2_value;
+    logic        claim_alloc_q;
+    logic        store_alloc_q;
+    logic [6:0]  claim_queue_q;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0] desc_rdata;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [35:0] desc_base;
     logic [3:0]  desc_log2;
     logic [7:0]  desc_reserve;
@@ -264,21 +288,23 @@ module rqc_bank #(
     logic [15:0] ring_space;
     logic [31:0] cur_tail;
     logic [31:0] cur_head;
-    logic [16:0] room;
     logic        pred_full;
     logic [127:0] queue_enable;
     logic [127:0] queue_saved;
     logic        enabled;
     logic        saved;
     logic [5:0]  claim_count;
+    logic        claim_any;
     logic        claim_full;
     logic        kept_full;
     logic        convert_hit;
     logic        kept_hit;
+    logic        kept_answer_due;
     logic [DEPTH-1:0] free_pick;
     logic        free_any;
     logic        do_store;
     logic        do_load;
+    logic        do_cmd;
     logic        store_decode;
     logic        store_alloc;
     logic        load_decode;
@@ -287,14 +313,10 @@ module rqc_bank #(
     logic        load_saved;
     logic        load_empty_now;
     logic        load_fresh;
+    logic        load_alloc;
     logic        reject;
-    logic        alloc_go;
     logic [DEPTH-1:0] alloc;
     logic [DEPTH-1:0] take;
-    logic [40:0] saved_slot;
-    logic [40:0] alloc_addr;
-    logic [24:0] alloc_aux;
-    logic        do_cmd;
     logic        cmd_write;
     logic        save_ok;
     logic        loop_write;
@@ -302,15 +324,46 @@ module rqc_bank #(
     logic [31:0] tail_value;
     logic [1:0]  head_op;
     logic [31:0] head_value;
-    logic [31:0] save_ticket;
     logic        an_push;
     logic [25:0] an_push_data;
     logic        atom_push;
     logic [51:0] atom_push_data;
-    logic        displaced;
-    logic [15:0] kept_tag;
-    logic        loop_reread;
-    logic        loop_reread_accept;
+    logic        local_valid;
+    logic [5:0]  local_entry;
+    logic [31:0] local_value;
+
+    // lane ops in the loop stage
+    logic [31:0] entry_ticket;
+    logic [6:0]  entry_line;
+    logic [15:0] slot_low;
+    logic [15:0] slot_offset;
+    logic [40:0] slot_addr;
+    logic [31:0] write_ticket;
+    logic        full_by_row;
+    logic        full_by_reread;
+    logic        write_full_now;
+    logic        do_write;
+    logic        do_read;
+    logic        do_reread;
+    logic        write_go;
+    logic        write_wait;
+    logic        read_go;
+    logic        reread_go;
+    logic        reread_blocked;
+    logic        early_go;
+    logic        rt_busy;
+    logic        rt_head_valid;
+    logic [31:0] rt_head;
+    logic        rt_free;
+    logic        rt_released;
+    logic [DEPTH-1:0] read_sent;
+    logic [DEPTH-1:0] write_sent;
+    logic [DEPTH-1:0] write_full;
+    logic [DEPTH-1:0] reread_sent;
+    logic [DEPTH-1:0] reread_drop;
+    logic [DEPTH-1:0] hold_set;
+    logic [DEPTH-1:0] save;
+    logic [DEPTH-1:0] save_fail;
 
     // tracker
     logic [DEPTH-1:0] t_valid;
@@ -321,6 +374,7 @@ module rqc_bank #(
     logic [DEPTH-1:0] t_claim;
     logic [DEPTH-1:0] t_fa;
     logic [DEPTH-1:0] t_wait;
+    logic [DEPTH-1:0] t_try;
     logic [DEPTH-1:0] t_rd;
     logic [DEPTH-1:0] t_rdf;
     logic [DEPTH-1:0] t_park;
@@ -328,17 +382,14 @@ module rqc_bank #(
     logic [DEPTH-1:0] t_reread_flight;
     logic [DEPTH-1:0] t_reread_early;
     logic [DEPTH-1:0] t_reread_hold;
-    logic [DEPTH-1:0] t_recheck;
     logic [DEPTH-1:0] t_blocked;
     logic [DEPTH-1:0] t_at_limit;
     logic [DEPTH-1:0][6:0]  t_queue;
-    logic [DEPTH-1:0][3:0]  t_log2;
-    logic [DEPTH-1:0][24:0] t_aux;
     logic [DEPTH-1:0][15:0] t_tag;
     logic [DEPTH-1:0][6:0]  t_line;
     logic [DEPTH-1:0][31:0] t_ticket;
-    logic [DEPTH-1:0][40:0] t_addr;
     logic [DEPTH-1:0][5:0]  t_retry;
+    logic [DEPTH-1:0] head_match;
     logic [DEPTH-1:0] loop_match;
     logic [DEPTH-1:0] resp_match;
     logic [DEPTH-1:0] answer_match;
@@ -346,24 +397,15 @@ module rqc_bank #(
     logic [DEPTH-1:0] answer_older;
     logic [DEPTH-1:0] pick_write;
     logic [DEPTH-1:0] pick_read;
-    logic [DEPTH-1:0] pick_answer;
     logic [DEPTH-1:0] pick_kept;
 
-    // fetch-add responses
+    // tickets returned
     logic        ra_own;
+    logic        ra_local;
     logic [5:0]  ra_index;
+    logic [31:0] ra_value;
     logic        ra_hit;
-    logic [31:0] ra_next_ticket;
-    logic [31:0] ra_diff;
-    logic        ra_full;
-    logic        ra_ahead;
-    logic [15:0] ra_mask;
-    logic [15:0] ra_offset;
-    logic [40:0] ra_slot;
-    logic [DEPTH-1:0] ratom_write;
-    logic [1:0]  ratom_next;
-    logic        ratom_recheck;
-    logic        ratom_limit_valid;
+    logic [DEPTH-1:0] ticket_write;
 
     // read responses
     logic        v1_own;
@@ -371,10 +413,8 @@ module rqc_bank #(
     logic [31:0] v1_diff;
     logic        v1_equal;
     logic        v1_ahead;
-    logic [5:0]  v1_limit;
     logic        v1_timeout;
     logic [2:0]  v1_kind;
-    logic [15:0] v1_space;
     logic        v2_valid;
     logic [DEPTH-1:0] v2_onehot;
     logic [5:0]  v2_index;
@@ -382,30 +422,14 @@ module rqc_bank #(
     logic [6:0]  v2_queue;
     logic [15:0] v2_tag;
     logic [31:0] v2_word;
-    logic [31:0] v2_limit;
+    logic        v2_reread;
     logic [DEPTH-1:0] vd_hit;
     logic [DEPTH-1:0] convert;
-    logic [DEPTH-1:0] recheck_set;
+    logic [DEPTH-1:0] retry_write;
     logic        vd_now_next;
 
     // park results
     logic [DEPTH-1:0] pk_hit;
-
-    // background units
-    logic [DEPTH-1:0] reread_send_unit;
-    logic [DEPTH-1:0] reread_send;
-    logic [DEPTH-1:0] reread_drop;
-    logic [DEPTH-1:0] hold_set;
-    logic        hold_clear;
-    logic [DEPTH-1:0] recheck_clear;
-    logic [DEPTH-1:0] recheck_done;
-    logic        recheck_ready;
-    logic        rr_req_valid;
-    logic [5:0]  rr_req_entry;
-    logic [45:0] rr_req_addr;
-    logic        rr_req_sent;
-    logic [DEPTH-1:0] save;
-    logic [DEPTH-1:0] save_fail;
 
     // lanes
     logic [2:0]  atom_credit;
@@ -416,20 +440,16 @@ module rqc_bank #(
     logic [51:0] atom_head;
     logic [2:0]  atom_count;
     logic        atom_send;
-    logic        host_read_any;
-    logic        slot_read_any;
-    logic        low_turn;
-    logic        read_slot;
-    logic        read_reread;
-    logic [DEPTH-1:0] rd_send;
-    logic [40:0] read_addr;
-    logic        write_send;
-    logic [DEPTH-1:0] wr_send;
+    logic        atom_direct;
+    logic        rd_send;
+    logic        wr_send;
 
     // answers
     logic        an_fifo_valid;
     logic [25:0] an_fifo_head;
     logic [2:0]  an_count;
+    logic [DEPTH-1:0] ans_candidate;
+    logic [DEPTH-1:0] ans_pick;
     logic        ans_valid;
     logic [DEPTH-1:0] ans_onehot;
     logic [5:0]  ans_index;
@@ -569,69 +589,137 @@ module rqc_bank #(
         .store_count (store_count)
     );
 
-    assign used_count  = count_of(t_valid);
-    assign kept_count  = count_of(t_kept);
-    assign store_count = count_of(t_valid & t_store);
+    // Counts are a cycle old. The store cap and the kept limit allow for it.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            used_count  <= 6'd0;
+            kept_count  <= 6'd0;
+            store_count <= 6'd0;
+        end else begin
+            used_count  <= count_of(t_valid);
+            kept_count  <= count_of(t_kept);
+            store_count <= count_of(t_valid & t_store);
+        end
+    end
 
     // ------------------------------------------------------------------------
-    // Issue stage
+    // Issue stage: sources
     // ------------------------------------------------------------------------
 
-    // Room checks count the op in the loop stage as if it took an answer
-    // place, a fetch-add place and an entry.
-    assign s2_busy   = s2_valid && (s2_kind == K_STORE || s2_kind == K_LOAD);
-    assign an_room   = ({1'b0, an_count} + {3'd0, s2_busy}) < 4'd4;
-    assign atom_room = ({1'b0, atom_count} + {3'd0, s2_busy}) < 4'd4;
-    assign free_room = ({1'b0, used_count} + {6'd0, s2_busy}) < 7'(DEPTH);
-    assign cap_room  = ({1'b0, store_count} + {6'd0, s2_valid && s2_kind == K_STORE}) < {1'b0, store_cap};
+    // Every op, lane request and background update takes one issue slot, and
+    // the slot reads the descriptor and ticket row of its queue. Room checks
+    // count the op in the loop stage as if it took an answer place, a
+    // fetch-add place and, for a store, an entry.
+    assign s2_op       = s2_valid && (s2_kind == K_STORE || s2_kind == K_LOAD);
+    assign s2_store_op = s2_valid && s2_kind == K_STORE;
+    assign an_room     = ({1'b0, an_count} + {3'd0, s2_op}) < 4'd4;
+    assign atom_room   = ({1'b0, atom_count} + {3'd0, s2_op}) < 4'd4;
+    assign cap_room    = ({1'b0, store_count} + {6'd0, store_alloc_q} + {6'd0, s2_store_op})
+                       < {1'b0, store_cap};
+    assign read_room   = rd_credit > {2'd0, s2_valid && (s2_kind == K_READ || s2_kind == K_REREAD || s2_kind == K_STORE)};
+    assign write_room  = wr_credit > {2'd0, s2_valid && s2_kind == K_WRITE};
 
-    assign store_ready = store_head_valid && an_room && atom_room && free_room && cap_room;
+    assign store_ready = store_head_valid && an_room && atom_room && cap_room;
     assign load_ready  = load_head_valid && an_room && atom_room;
+    assign op_ready    = store_ready || load_ready;
 
-    assign save_candidate = t_kept & t_at_limit & t_rd & ~t_ans_empty & ~(s2_valid && s2_kind == K_SAVE ? s2_save : '0);
+    // Entries in the loop stage are left out of every pick.
+    assign entry_busy = (s2_valid && s2_kind >= K_WRITE) || (s2_valid && s2_kind == K_SAVE) ? s2_entry : '0;
+
+    assign write_ready = |pick_write && write_room;
+    assign read_ready  = |pick_read && read_room;
+    assign lane_ready  = write_ready || read_ready;
+
+    assign reread_candidate = t_valid & t_store & ~t_reread_flight & ~entry_busy
+                            & ((t_wait & ~t_reread_hold) | (t_fa & t_reread_early));
+    assign reread_pick      = first_of(reread_candidate);
+
+    assign save_candidate = t_kept & t_at_limit & t_rd & ~t_ans_empty & ~entry_busy;
     assign save_pick      = first_of(save_candidate);
+
+    // A store whose fetch-add returns now tries its slot write next.
+    assign fast_write = ra_hit && t_store[ra_index] && write_room;
+
+    // ------------------------------------------------------------------------
+    // Issue stage: choice
+    // ------------------------------------------------------------------------
 
     always_comb begin
         pick_store      = 1'b0;
         pick_load       = 1'b0;
+        pick_lane_write = 1'b0;
         cmd_issue       = 1'b0;
         bg_ratom_issue  = 1'b0;
         bg_reread_issue = 1'b0;
         s1_valid        = 1'b1;
         s1_kind         = K_STORE;
-        s1_queue        = store_head[29:23];
         s1_tag          = store_head[22:7];
         s1_line         = store_head[6:0];
-        s1_save         = '0;
+        s1_entry        = '0;
         s1_value        = 32'd0;
-        if (cmd_valid) begin
+        queue_source    = '0;
+        if (fast_write) begin
+            s1_kind  = K_WRITE;
+            s1_entry = ticket_write;
+        end else if (cmd_valid) begin
             cmd_issue = 1'b1;
             s1_kind   = K_CMD;
-            s1_queue  = cmd_queue;
-        end else if (store_ready && (!load_ready || !prefer_load)) begin
-            pick_store = 1'b1;
-        end else if (load_ready) begin
-            pick_load = 1'b1;
-            s1_kind   = K_LOAD;
-            s1_queue  = load_head[22:16];
-            s1_tag    = load_head[15:0];
+        end else if (op_ready && (!lane_ready || !prefer_lane)) begin
+            if (store_ready && (!load_ready || !prefer_load)) begin
+                pick_store = 1'b1;
+            end else begin
+                pick_load = 1'b1;
+                s1_kind   = K_LOAD;
+                s1_tag    = load_head[15:0];
+            end
+        end else if (lane_ready) begin
+            if (write_ready && (!read_ready || !prefer_read)) begin
+                pick_lane_write = 1'b1;
+                s1_kind         = K_WRITE;
+                s1_entry        = pick_write;
+            end else begin
+                s1_kind  = K_READ;
+                s1_entry = pick_read;
+            end
+        end else if (|reread_pick && read_room) begin
+            s1_kind  = K_REREAD;
+            s1_entry = reread_pick;
         end else if (|save_pick) begin
             s1_kind  = K_SAVE;
-            s1_queue = t_queue[index_of(save_pick)];
-            s1_save  = save_pick;
+            s1_entry = save_pick;
         end else if (bg_reread_valid) begin
             bg_reread_issue = 1'b1;
             s1_kind         = K_BG_HEAD;
-            s1_queue        = bg_reread_queue;
             s1_value        = bg_reread_value;
         end else if (bg_ratom_valid) begin
             bg_ratom_issue = 1'b1;
             s1_kind        = bg_ratom_head ? K_BG_HEAD : K_BG_TAIL;
-            s1_queue       = bg_ratom_queue;
             s1_value       = bg_ratom_value;
         end else begin
             s1_valid = 1'b0;
         end
+        if (s1_kind >= K_WRITE || s1_kind == K_SAVE) begin
+            queue_source = s1_entry;
+        end
+    end
+
+    // Queue of an entry picked for the issue slot
+    always_comb begin
+        entry_queue = 7'd0;
+        for (int i = 0; i < DEPTH; i++) begin
+            entry_queue = entry_queue | ({7{queue_source[i]}} & t_queue[i]);
+        end
+    end
+
+    always_comb begin
+        case (s1_kind)
+            K_STORE:   s1_queue = store_head[29:23];
+            K_LOAD:    s1_queue = load_head[22:16];
+            K_CMD:     s1_queue = cmd_queue;
+            K_BG_HEAD: s1_queue = bg_reread_issue ? bg_reread_queue : bg_ratom_queue;
+            K_BG_TAIL: s1_queue = bg_ratom_queue;
+            default:   s1_queue = entry_queue;
+        endcase
     end
 
     assign store_issue = pick_store && !reject;
@@ -640,15 +728,25 @@ module rqc_bank #(
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             prefer_load <= 1'b0;
-        end else if (store_issue) begin
-            prefer_load <= 1'b1;
-        end else if (load_issue || reject) begin
-            prefer_load <= !s2_valid || s2_kind != K_STORE;
+            prefer_lane <= 1'b0;
+            prefer_read <= 1'b0;
+        end else begin
+            if (store_issue) begin
+                prefer_load <= 1'b1;
+            end else if (load_issue) begin
+                prefer_load <= 1'b0;
+            end
+            if (op_ready && lane_ready && !fast_write && !cmd_valid) begin
+                prefer_lane <= !prefer_lane;
+            end
+            if (write_ready && read_ready && s1_kind >= K_WRITE) begin
+                prefer_read <= !pick_lane_write;
+            end
         end
     end
 
-    // Descriptor SRAM, shared by ops and queue commands
-    assign desc_ce = s1_valid && (s1_kind == K_STORE || s1_kind == K_LOAD || s1_kind == K_CMD);
+    // Descriptor SRAM, shared by every kind of issue
+    assign desc_ce = s1_valid && !(s1_kind == K_BG_HEAD || s1_kind == K_BG_TAIL || s1_kind == K_SAVE);
     assign desc_we = s1_kind == K_CMD && cmd_code == CMD_WRITE;
 
     rqc_sram_sp128x64 u_descriptors (
@@ -659,6 +757,10 @@ module rqc_bank #(
         .wdata (stage_desc),
         .rdata (desc_rdata)
     );
+
+    // Tickets held by loads and kept slots of the queue at the head of the
+    // load queue, counted a stage ahead of their use.
+    assign head_claims = count_of(head_match & t_claim);
 
     // An op issued in the cycle of a reject is dropped here and issues again
     // from its queue.
@@ -671,35 +773,37 @@ module rqc_bank #(
     end
 
     always_ff @(posedge clk) begin
-        s2_kind  <= s1_kind;
-        s2_queue <= s1_queue;
-        s2_tag   <= s1_tag;
-        s2_line  <= s1_line;
-        s2_code  <= cmd_code;
-        s2_save  <= s1_save;
-        s2_value <= s1_value;
+        s2_kind   <= s1_kind;
+        s2_queue  <= s1_queue;
+        s2_tag    <= s1_tag;
+        s2_line   <= s1_line;
+        s2_code   <= cmd_code;
+        s2_entry  <= s1_entry;
+        s2_value  <= s1_value;
+        s2_claims <= head_claims;
     end
+
+    assign s2_index = index_of(s2_entry);
 
     // ------------------------------------------------------------------------
     // Background ticket row updates
     // ------------------------------------------------------------------------
 
-    // A fetch-add that returns ahead of its prediction, and a re-read head,
-    // are merged into the row by a read-modify-write through the loop,
-    // because the ticket SRAM writes whole rows. Each holds the newest value
-    // and may be overwritten before it issues, since the row is only a hint
-    // for the tail and a lower bound for the head.
+    // Returned tickets and re-read heads are merged into the row by a
+    // read-modify-write through the loop, because the ticket SRAM writes
+    // whole rows. Each register keeps the newest value and may lose an older
+    // one, since the row tail is only a hint and the row head a lower bound.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             bg_ratom_valid  <= 1'b0;
             bg_reread_valid <= 1'b0;
         end else begin
-            if (ra_hit && ra_ahead) begin
+            if (ra_hit) begin
                 bg_ratom_valid <= 1'b1;
             end else if (bg_ratom_issue) begin
                 bg_ratom_valid <= 1'b0;
             end
-            if (v2_valid && v2_kind == VD_REREAD) begin
+            if (v2_reread) begin
                 bg_reread_valid <= 1'b1;
             end else if (bg_reread_issue) begin
                 bg_reread_valid <= 1'b0;
@@ -708,12 +812,12 @@ module rqc_bank #(
     end
 
     always_ff @(posedge clk) begin
-        if (ra_hit && ra_ahead) begin
+        if (ra_hit) begin
             bg_ratom_head  <= !t_store[ra_index];
             bg_ratom_queue <= t_queue[ra_index];
-            bg_ratom_value <= ra_next_ticket;
+            bg_ratom_value <= ra_value + 32'd1;
         end
-        if (v2_valid && v2_kind == VD_REREAD) begin
+        if (v2_reread) begin
             bg_reread_queue <= v2_queue;
             bg_reread_value <= v2_word;
         end
@@ -736,14 +840,17 @@ module rqc_bank #(
     assign enabled = queue_enable[s2_queue];
     assign saved   = queue_saved[s2_queue];
 
-    assign claim_count = count_of(loop_match & t_claim);
+    // The previous op's new claim on the same queue is not yet in the count.
+    assign claim_count = s2_claims + {5'd0, claim_alloc_q && claim_queue_q == s2_queue};
+    assign claim_any   = |(loop_match & t_claim);
     assign claim_full  = {2'd0, desc_claim} <= claim_count;
     assign kept_full   = kept_limit <= kept_count;
 
     // A load that times out in this cycle turns into the oldest kept slot of
     // its queue, so a load of that queue here takes it at once.
-    assign convert_hit = v2_valid && v2_kind == VD_TIMEOUT && v2_queue == s2_queue && |(v2_onehot & t_host);
-    assign kept_hit    = |pick_kept;
+    assign convert_hit     = v2_valid && v2_kind == VD_TIMEOUT && v2_queue == s2_queue && |(v2_onehot & t_host);
+    assign kept_hit        = |(t_kept & loop_match);
+    assign kept_answer_due = |(pick_kept & t_ans_empty);
 
     assign free_pick = first_of(~t_valid);
     assign free_any  = |(~t_valid);
@@ -760,17 +867,23 @@ module rqc_bank #(
     assign store_alloc    = do_store && enabled && free_any;
     assign load_decode    = do_load && !enabled;
     assign load_convert   = do_load && enabled && convert_hit;
-    assign load_take      = do_load && enabled && !convert_hit && kept_hit;
+    assign load_take      = do_load && enabled && !convert_hit && kept_hit && !kept_answer_due;
     assign load_saved     = do_load && enabled && !convert_hit && !kept_hit && saved;
     assign load_empty_now = do_load && enabled && !convert_hit && !kept_hit && !saved
-                         && (claim_full || (kept_full && claim_count != 6'd0));
+                         && (claim_full || (kept_full && claim_any));
     assign load_fresh     = do_load && enabled && !convert_hit && !kept_hit && !saved
-                         && !claim_full && !(kept_full && claim_count != 6'd0);
+                         && !claim_full && !(kept_full && claim_any);
+    assign load_alloc     = (load_saved && !local_valid || load_fresh) && free_any;
 
-    // A load that needs an entry while none is free issues again later.
-    assign reject   = ((do_store && enabled) || load_saved || load_fresh) && !free_any;
-    assign alloc_go = store_alloc || ((load_saved || load_fresh) && free_any);
-    assign alloc    = alloc_go ? free_pick : '0;
+    // Issue again later: an op that needs an entry while none is free, a
+    // load whose oldest kept slot still owes its old tag an empty answer,
+    // and a load of a saved ticket while the last one is still being posted.
+    assign reject = (do_store && enabled && !free_any)
+                 || ((load_saved || load_fresh) && !free_any)
+                 || (load_saved && local_valid)
+                 || (do_load && enabled && !convert_hit && kept_hit && kept_answer_due);
+
+    assign alloc = (store_alloc || load_alloc) ? free_pick : '0;
 
     assign store_commit = do_store && !reject;
     assign load_commit  = do_load && !reject;
@@ -784,19 +897,41 @@ module rqc_bank #(
         end
     end
 
-    assign saved_slot = {desc_base, 5'd0} + {25'd0, (cur_head[15:0] & ring_mask) + 16'd1};
-    assign alloc_addr = load_saved ? saved_slot : {desc_base, 5'd0};
-    assign alloc_aux  = do_store ? {desc_reserve, room} : {19'd0, desc_retry};
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            claim_alloc_q <= 1'b0;
+            store_alloc_q <= 1'b0;
+        end else begin
+            claim_alloc_q <= load_alloc;
+            store_alloc_q <= store_alloc;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        claim_queue_q <= s2_queue;
+    end
+
+    // A saved ticket reaches its new entry as if a fetch-add had returned it.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            local_valid <= 1'b0;
+        end else if (load_saved && load_alloc) begin
+            local_valid <= 1'b1;
+        end else if (ra_local) begin
+            local_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (load_saved && load_alloc) begin
+            local_entry <= index_of(free_pick);
+            local_value <= cur_head;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Loop stage: answers and fetch-adds
     // ------------------------------------------------------------------------
-
-    // A kept slot whose empty answer is still waiting gives its old tag to
-    // the answer queue when a load takes it, unless the answer leaves now.
-    assign kept_tag  = t_tag[index_of(pick_kept)];
-    assign displaced = load_take && |(pick_kept & t_ans_empty)
-                    && !(grant_tracker && ans_empty_ready && ans_onehot == pick_kept);
 
     always_comb begin
         an_push      = 1'b1;
@@ -811,14 +946,13 @@ module rqc_bank #(
             an_push_data = {AN_EMPTY, s2_tag, 7'd0};
         end else if (load_convert) begin
             an_push_data = {AN_EMPTY, v2_tag, 7'd0};
-        end else if (displaced) begin
-            an_push_data = {AN_EMPTY, kept_tag, 7'd0};
         end else begin
             an_push = 1'b0;
         end
     end
 
-    assign atom_push      = store_alloc || (load_fresh && free_any);
+    // Fetch-adds leave in issue order, so tickets follow arrival order.
+    assign atom_push      = store_alloc || (load_fresh && load_alloc);
     assign atom_push_data = {index_of(free_pick), desc_base, do_store ? 10'h000 : 10'h010};
 
     rqc_bank_fifo #(
@@ -834,34 +968,32 @@ module rqc_bank #(
         .count      (an_count)
     );
 
+    assign atom_direct = atom_push && !atom_head_valid && atom_credit != 3'd0;
+    assign atom_send   = atom_direct || (atom_head_valid && atom_credit != 3'd0);
+
     rqc_bank_fifo #(
         .WIDTH (52)
     ) u_atom_queue (
         .clk        (clk),
         .rst_n      (reset_n),
-        .push       (atom_push),
+        .push       (atom_push && !atom_direct),
         .push_data  (atom_push_data),
-        .pop        (atom_send),
+        .pop        (atom_send && !atom_direct),
         .head_valid (atom_head_valid),
         .head_data  (atom_head),
         .count      (atom_count)
     );
 
-    // A store whose predicted ticket shows a full ring asks for the head
-    // together with its fetch-add.
-    assign loop_reread = store_alloc && pred_full;
-
     // ------------------------------------------------------------------------
     // Loop stage: ticket row
     // ------------------------------------------------------------------------
 
-    assign cmd_write   = do_cmd && s2_code == CMD_WRITE;
-    assign save_ticket = t_ticket[index_of(s2_save)] - 32'd1;
-    assign save_ok     = s2_valid && s2_kind == K_SAVE && |(s2_save & t_kept & t_at_limit & t_rd & ~t_ans_empty)
-                      && claim_count == 6'd1 && !saved && !convert_hit;
+    assign cmd_write = do_cmd && s2_code == CMD_WRITE;
+    assign save_ok   = s2_valid && s2_kind == K_SAVE && |(s2_entry & t_kept & t_at_limit & t_rd & ~t_ans_empty)
+                    && !(|(loop_match & t_claim & ~s2_entry)) && !saved && !convert_hit;
 
-    assign save      = save_ok ? s2_save : '0;
-    assign save_fail = (s2_valid && s2_kind == K_SAVE && !save_ok) ? s2_save : '0;
+    assign save      = save_ok ? s2_entry : '0;
+    assign save_fail = (s2_valid && s2_kind == K_SAVE && !save_ok) ? s2_entry : '0;
 
     always_comb begin
         loop_write = 1'b1;
@@ -871,7 +1003,7 @@ module rqc_bank #(
         head_value = s2_value;
         if (store_alloc) begin
             tail_op = OP_INC;
-        end else if ((load_saved || load_fresh) && free_any) begin
+        end else if (load_alloc) begin
             head_op = OP_INC;
         end else if (cmd_write) begin
             tail_op    = OP_SET;
@@ -880,7 +1012,7 @@ module rqc_bank #(
             head_value = stage_head;
         end else if (save_ok) begin
             head_op    = OP_SET;
-            head_value = save_ticket;
+            head_value = entry_ticket - 32'd1;
         end else if (s2_valid && s2_kind == K_BG_TAIL) begin
             tail_op = OP_MAX;
         end else if (s2_valid && s2_kind == K_BG_HEAD && !saved) begin
@@ -899,7 +1031,6 @@ module rqc_bank #(
         .loop_space (ring_space),
         .cur_tail   (cur_tail),
         .cur_head   (cur_head),
-        .room       (room),
         .pred_full  (pred_full),
         .write_en   (loop_write),
         .tail_op    (tail_op),
@@ -919,7 +1050,7 @@ module rqc_bank #(
             end else if (do_cmd && s2_code == CMD_DISABLE) begin
                 queue_enable[s2_queue] <= 1'b0;
             end
-            if (cmd_write || (load_saved && free_any)) begin
+            if (cmd_write || (load_saved && load_alloc)) begin
                 queue_saved[s2_queue] <= 1'b0;
             end else if (save_ok) begin
                 queue_saved[s2_queue] <= 1'b1;
@@ -939,10 +1070,130 @@ module rqc_bank #(
     end
 
     // ------------------------------------------------------------------------
-    // Tracker
+    // Loop stage: slot writes, slot reads and head re-reads
     // ------------------------------------------------------------------------
 
-    assign reread_send = reread_send_unit | (loop_reread_accept ? alloc : '0);
+    always_comb begin
+        entry_ticket = 32'd0;
+        entry_line   = 7'd0;
+        for (int i = 0; i < DEPTH; i++) begin
+            entry_ticket = entry_ticket | ({32{s2_entry[i]}} & t_ticket[i]);
+            entry_line   = entry_line | ({7{s2_entry[i]}} & t_line[i]);
+        end
+    end
+
+    // The entry holds T + 1. Slot T mod size lies at base + 128 x (slot + 1).
+    assign slot_low    = entry_ticket[15:0] & ring_mask;
+    assign slot_offset = (slot_low == 16'd0) ? ring_size : slot_low;
+    assign slot_addr   = {desc_base, 5'd0} + {25'd0, slot_offset};
+
+    // The write waits while signed(T - head) >= size - reserve, by the row
+    // head and by a head that a re-read of this queue has brought back.
+    assign write_ticket   = entry_ticket - 32'd1;
+    assign full_by_row    = $signed(write_ticket - cur_head) >= $signed({16'd0, ring_space});
+    assign full_by_reread = !rt_head_valid || $signed(write_ticket - rt_head) >= $signed({16'd0, ring_space});
+    assign write_full_now = full_by_row && full_by_reread;
+
+    assign do_write  = s2_valid && s2_kind == K_WRITE && |(s2_entry & t_valid & t_store & t_try);
+    assign do_read   = s2_valid && s2_kind == K_READ && |(s2_entry & t_valid & ~t_store & t_rd);
+    assign do_reread = s2_valid && s2_kind == K_REREAD
+                    && |(s2_entry & t_valid & t_store & ~t_reread_flight
+                         & ((t_wait & ~t_reread_hold) | (t_fa & t_reread_early)));
+
+    assign write_go   = do_write && !write_full_now;
+    assign write_wait = do_write && write_full_now && !(v2_reread && v2_queue == s2_queue);
+    assign read_go    = do_read;
+
+    assign reread_blocked = do_reread && rt_busy;
+    assign reread_go      = do_reread && !rt_busy && rt_free;
+    assign early_go       = store_alloc && pred_full && !rt_busy && rt_free && rd_credit != 3'd0;
+
+    assign write_sent  = write_go ? s2_entry : '0;
+    assign write_full  = write_wait ? s2_entry : '0;
+    assign read_sent   = read_go ? s2_entry : '0;
+    assign reread_sent = reread_go ? s2_entry : (early_go ? free_pick : '0);
+    assign reread_drop = (reread_blocked && |(s2_entry & t_fa)) ? s2_entry : '0;
+    assign hold_set    = (reread_blocked && |(s2_entry & t_wait)) ? s2_entry : '0;
+
+    rqc_bank_reread u_reread (
+        .clk               (clk),
+        .rst_n             (reset_n),
+        .gap               (gap),
+        .send              (reread_go || early_go),
+        .send_queue        (s2_queue),
+        .send_entry        (reread_go ? s2_index : index_of(free_pick)),
+        .slot_free         (rt_free),
+        .lookup_queue      (s2_queue),
+        .lookup_busy       (rt_busy),
+        .lookup_head_valid (rt_head_valid),
+        .lookup_head       (rt_head),
+        .resp_valid        (v2_reread),
+        .resp_entry        (v2_index),
+        .resp_head         (v2_word),
+        .try_pending       (|(t_valid & t_store & t_try)),
+        .released          (rt_released)
+    );
+
+    // ------------------------------------------------------------------------
+    // Lane outputs
+    // ------------------------------------------------------------------------
+
+    assign rd_send = read_go || reread_go || early_go;
+    assign wr_send = write_go;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            atom_valid <= 1'b0;
+            rd_valid   <= 1'b0;
+            wr_valid   <= 1'b0;
+        end else begin
+            atom_valid <= atom_send;
+            rd_valid   <= rd_send;
+            wr_valid   <= wr_send;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (atom_direct) begin
+            atom_entry <= atom_push_data[51:46];
+            atom_addr  <= atom_push_data[45:0];
+        end else if (atom_send) begin
+            atom_entry <= atom_head[51:46];
+            atom_addr  <= atom_head[45:0];
+        end
+        if (read_go) begin
+            rd_entry <= s2_index;
+            rd_addr  <= {slot_addr, 5'd0};
+            rd_slot  <= 1'b1;
+        end else if (reread_go || early_go) begin
+            rd_entry <= reread_go ? s2_index : index_of(free_pick);
+            rd_addr  <= {desc_base, 10'h010};
+            rd_slot  <= 1'b0;
+        end
+        if (write_go) begin
+            wr_addr <= slot_addr;
+            wr_seq  <= entry_ticket;
+            wr_line <= entry_line;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            atom_credit <= 3'd0;
+            rd_credit   <= 3'd0;
+            wr_credit   <= 3'd0;
+            an_credit   <= 3'd0;
+        end else begin
+            atom_credit <= atom_credit + {2'd0, atom_crd_q} - {2'd0, atom_send};
+            rd_credit   <= rd_credit + {2'd0, rd_crd_q} - {2'd0, rd_send};
+            wr_credit   <= wr_credit + {2'd0, wr_crd_q} - {2'd0, wr_send};
+            an_credit   <= an_credit + {2'd0, an_crd_q} - {2'd0, grant_tracker || grant_fifo};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Tracker
+    // ------------------------------------------------------------------------
 
     rqc_bank_tracker #(
         .DEPTH (DEPTH)
@@ -952,58 +1203,50 @@ module rqc_bank #(
         .scan_en        (scan_en),
         .alloc          (alloc),
         .alloc_store    (do_store),
-        .alloc_read     (load_saved),
         .alloc_at_limit (load_fresh && kept_full),
-        .alloc_reread   (loop_reread),
+        .alloc_reread   (store_alloc && pred_full),
         .alloc_queue    (s2_queue),
-        .alloc_log2     (desc_log2),
-        .alloc_aux      (alloc_aux),
+        .alloc_limit    (desc_retry),
         .alloc_line     (s2_line),
-        .alloc_ticket   (do_store ? cur_tail + 32'd1 : cur_head + 32'd1),
-        .alloc_addr     (alloc_addr),
         .op_tag         (s2_tag),
         .take           (take),
-        .ratom_write    (ratom_write),
-        .ratom_next     (ratom_next),
-        .ratom_recheck  (ratom_recheck),
-        .ratom_ticket   (ra_next_ticket),
-        .ratom_addr     (ra_slot),
+        .ticket_write   (ticket_write),
+        .ticket_value   (ra_value + 32'd1),
         .vd_hit         (vd_hit),
         .vd_kind        (v2_kind),
         .convert        (convert),
-        .recheck_set    (recheck_set),
+        .retry_write    (retry_write),
         .pk_hit         (pk_hit),
         .pk_result      (pk_result_q),
         .pk_line        (pk_line_q),
-        .rd_send        (rd_send),
-        .wr_send        (wr_send),
-        .reread_send    (reread_send),
+        .read_sent      (read_sent),
+        .write_sent     (write_sent),
+        .write_full     (write_full),
+        .reread_sent    (reread_sent),
         .reread_drop    (reread_drop),
         .hold_set       (hold_set),
-        .hold_clear     (hold_clear),
-        .recheck_clear  (recheck_clear),
-        .recheck_done   (recheck_done),
-        .recheck_ready  (recheck_ready),
+        .hold_clear     (rt_released),
+        .save           (save),
+        .save_fail      (save_fail),
         .answer_empty   (answer_empty),
         .answer_data    (answer_data),
         .block_set      (block_set),
         .block_clear    (block_clear),
-        .save           (save),
-        .save_fail      (save_fail),
+        .head_queue     (load_head[22:16]),
         .loop_queue     (s2_queue),
         .resp_queue     (v2_queue),
         .answer_queue   (t_queue[ans_index]),
         .resp_subject   (v2_valid ? v2_onehot : '0),
         .answer_subject (ans_valid ? ans_onehot : '0),
-        .answer_busy    (ans_valid ? ans_onehot : '0),
+        .head_match     (head_match),
         .loop_match     (loop_match),
         .resp_match     (resp_match),
         .answer_match   (answer_match),
         .resp_older     (resp_older),
         .answer_older   (answer_older),
+        .busy           (entry_busy),
         .pick_write     (pick_write),
         .pick_read      (pick_read),
-        .pick_answer    (pick_answer),
         .pick_kept      (pick_kept),
         .valid          (t_valid),
         .is_store       (t_store),
@@ -1013,6 +1256,7 @@ module rqc_bank #(
         .claim          (t_claim),
         .st_fa          (t_fa),
         .st_wait        (t_wait),
+        .st_try         (t_try),
         .st_rd          (t_rd),
         .st_rdf         (t_rdf),
         .st_park        (t_park),
@@ -1020,43 +1264,28 @@ module rqc_bank #(
         .reread_flight  (t_reread_flight),
         .reread_early   (t_reread_early),
         .reread_hold    (t_reread_hold),
-        .recheck        (t_recheck),
         .blocked        (t_blocked),
         .at_limit       (t_at_limit),
         .queue_index    (t_queue),
-        .log2           (t_log2),
-        .aux            (t_aux),
         .tag            (t_tag),
         .line           (t_line),
         .ticket         (t_ticket),
-        .addr           (t_addr),
         .retry          (t_retry)
     );
 
     // ------------------------------------------------------------------------
-    // Fetch-add responses
+    // Tickets returned
     // ------------------------------------------------------------------------
 
-    // T is the returned ticket and the entry holds its prediction + 1. For a
-    // store the ring is full while T - P >= room, and a ticket more than
-    // 65536 behind its prediction is taken as full as well.
+    // A fetch-add response from the fabric goes first. A saved ticket taken
+    // by a load waits for a cycle without one.
     assign ra_own   = ratom_valid_q && ratom_tag_q[7:6] == bank_q && ratom_tag_q[5:0] < 6'(DEPTH);
-    assign ra_index = ra_own ? ratom_tag_q[5:0] : 6'd0;
-    assign ra_hit   = ra_own && t_valid[ra_index] && t_fa[ra_index];
+    assign ra_local = !ra_own && local_valid;
+    assign ra_index = ra_own ? ratom_tag_q[5:0] : (ra_local ? local_entry : 6'd0);
+    assign ra_value = ra_own ? ratom_data_q : local_value;
+    assign ra_hit   = (ra_own || ra_local) && t_valid[ra_index] && t_fa[ra_index];
 
-    assign ra_next_ticket = ratom_data_q + 32'd1;
-    assign ra_diff        = ra_next_ticket - t_ticket[ra_index];
-    assign ra_full        = $signed(ra_diff) >= $signed({{15{t_aux[ra_index][16]}}, t_aux[ra_index][16:0]})
-                         || (ra_diff[31] && ra_diff[30:16] != 15'h7fff);
-    assign ra_ahead       = !ra_diff[31] && ra_diff != 32'd0;
-
-    assign ra_mask   = 16'((17'd1 << t_log2[ra_index]) - 17'd1);
-    assign ra_offset = (ratom_data_q[15:0] & ra_mask) + 16'd1;
-    assign ra_slot   = t_addr[ra_index] + {25'd0, ra_offset};
-
-    assign ratom_write   = ra_hit ? decode(ra_index) : '0;
-    assign ratom_next    = !t_store[ra_index] ? 2'd0 : (ra_full ? 2'd2 : 2'd1);
-    assign ratom_recheck = t_store[ra_index] && ra_full && ratom_limit_valid;
+    assign ticket_write = ra_hit ? decode(ra_index) : '0;
 
     // ------------------------------------------------------------------------
     // Read responses
@@ -1065,11 +1294,11 @@ module rqc_bank #(
     assign v1_own   = rrd_valid_q && rrd_tag_q[7:6] == bank_q && rrd_tag_q[5:0] < 6'(DEPTH);
     assign v1_index = v1_own ? rrd_tag_q[5:0] : 6'd0;
 
+    // The entry holds H + 1, the word that a written slot carries.
     assign v1_diff    = rrd_word_q - t_ticket[v1_index];
     assign v1_equal   = v1_diff == 32'd0;
     assign v1_ahead   = !v1_diff[31] && !v1_equal;
-    assign v1_limit   = (t_aux[v1_index][5:0] == 6'd0) ? 6'd1 : t_aux[v1_index][5:0];
-    assign v1_timeout = t_host[v1_index] && t_retry[v1_index] + 6'd1 >= v1_limit;
+    assign v1_timeout = t_host[v1_index] && t_retry[v1_index] <= 6'd1;
 
     always_comb begin
         if (t_valid[v1_index] && t_store[v1_index] && t_reread_flight[v1_index]) begin
@@ -1089,10 +1318,6 @@ module rqc_bank #(
         end
     end
 
-    // New limit of a waiting store: head + (size - reserve) + 1, compared
-    // with the ticket + 1 that the entry holds.
-    assign v1_space = 16'((17'd1 << t_log2[v1_index]) - {9'd0, t_aux[v1_index][24:17]});
-
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             v2_valid  <= 1'b0;
@@ -1109,19 +1334,20 @@ module rqc_bank #(
         v2_queue <= t_queue[v1_index];
         v2_tag   <= t_tag[v1_index];
         v2_word  <= rrd_word_q;
-        v2_limit <= rrd_word_q + {16'd0, v1_space} + 32'd1;
     end
 
-    // Verdict: a match answers now only when every older load of its queue
-    // has answered. A timeout turns the load and every younger load of its
-    // queue that holds a ticket into kept slots, in their age order.
+    assign v2_reread = v2_valid && v2_kind == VD_REREAD;
+
+    // A match answers now only when every older load of its queue has
+    // answered. A timeout turns the load and every younger load of its queue
+    // that holds a ticket into kept slots, which stay in age order.
     assign vd_now_next = v2_kind == VD_MATCH && |(v2_onehot & t_host)
                       && !(|(resp_match & resp_older & t_pending));
 
     assign vd_hit      = (v2_valid && v2_kind != VD_STALE) ? v2_onehot : '0;
     assign convert     = (v2_valid && v2_kind == VD_TIMEOUT && |(v2_onehot & t_host))
                        ? (resp_match & t_pending & ~resp_older) : '0;
-    assign recheck_set = (v2_valid && v2_kind == VD_REREAD) ? (resp_match & t_store & t_wait) : '0;
+    assign retry_write = v2_reread ? (resp_match & t_store & t_wait) : '0;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -1139,7 +1365,7 @@ module rqc_bank #(
 
     always_ff @(posedge clk) begin
         vd_entry <= v2_index;
-        vd_tag   <= t_tag[v2_index];
+        vd_tag   <= v2_tag;
     end
 
     // ------------------------------------------------------------------------
@@ -1149,191 +1375,23 @@ module rqc_bank #(
     assign pk_hit = (pk_valid_q && pk_entry_q < 6'(DEPTH)) ? decode(pk_entry_q) : '0;
 
     // ------------------------------------------------------------------------
-    // Head re-reads and rechecks
-    // ------------------------------------------------------------------------
-
-    rqc_bank_reread #(
-        .DEPTH (DEPTH)
-    ) u_reread (
-        .clk               (clk),
-        .rst_n             (reset_n),
-        .gap               (gap),
-        .valid             (t_valid),
-        .is_store          (t_store),
-        .st_fa             (t_fa),
-        .st_wait           (t_wait),
-        .recheck           (t_recheck),
-        .reread_hold       (t_reread_hold),
-        .reread_flight     (t_reread_flight),
-        .reread_early      (t_reread_early),
-        .queue_index       (t_queue),
-        .ticket            (t_ticket),
-        .addr              (t_addr),
-        .log2              (t_log2),
-        .loop_request      (loop_reread),
-        .loop_entry        (index_of(free_pick)),
-        .loop_queue        (s2_queue),
-        .loop_addr         ({desc_base, 10'h010}),
-        .loop_accept       (loop_reread_accept),
-        .req_valid         (rr_req_valid),
-        .req_entry         (rr_req_entry),
-        .req_addr          (rr_req_addr),
-        .req_sent          (rr_req_sent),
-        .resp_valid        (v2_valid && v2_kind == VD_REREAD),
-        .resp_entry        (v2_index),
-        .resp_limit        (v2_limit),
-        .ratom_queue       (t_queue[ra_index]),
-        .ratom_limit_valid (ratom_limit_valid),
-        .reread_send       (reread_send_unit),
-        .reread_drop       (reread_drop),
-        .hold_set          (hold_set),
-        .hold_clear        (hold_clear),
-        .recheck_clear     (recheck_clear),
-        .recheck_done      (recheck_done),
-        .recheck_ready     (recheck_ready)
-    );
-
-    // ------------------------------------------------------------------------
-    // Lane credits
-    // ------------------------------------------------------------------------
-
-    always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            atom_credit <= 3'd0;
-            rd_credit   <= 3'd0;
-            wr_credit   <= 3'd0;
-            an_credit   <= 3'd0;
-        end else begin
-            atom_credit <= atom_credit + {2'd0, atom_crd_q} - {2'd0, atom_send};
-            rd_credit   <= rd_credit + {2'd0, rd_crd_q} - {2'd0, read_slot || read_reread};
-            wr_credit   <= wr_credit + {2'd0, wr_crd_q} - {2'd0, write_send};
-            an_credit   <= an_credit + {2'd0, an_crd_q} - {2'd0, grant_tracker || grant_fifo};
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Atomic lane
-    // ------------------------------------------------------------------------
-
-    // Fetch-adds leave in issue order, so tickets follow arrival order.
-    assign atom_send = atom_head_valid && atom_credit != 3'd0;
-
-    always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            atom_valid <= 1'b0;
-        end else begin
-            atom_valid <= atom_send;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (atom_send) begin
-            atom_entry <= atom_head[51:46];
-            atom_addr  <= atom_head[45:0];
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Read lane
-    // ------------------------------------------------------------------------
-
-    // Slot reads of waiting loads first. Kept-slot reads and head re-reads
-    // share what is left, in turn.
-    assign host_read_any = |(t_pending & t_rd);
-    assign slot_read_any = |pick_read;
-
-    always_comb begin
-        read_slot   = 1'b0;
-        read_reread = 1'b0;
-        if (rd_credit != 3'd0) begin
-            if (host_read_any) begin
-                read_slot = 1'b1;
-            end else if (slot_read_any && rr_req_valid) begin
-                read_slot   = !low_turn;
-                read_reread = low_turn;
-            end else if (rr_req_valid) begin
-                read_reread = 1'b1;
-            end else if (slot_read_any) begin
-                read_slot = 1'b1;
-            end
-        end
-    end
-
-    assign rd_send     = read_slot ? pick_read : '0;
-    assign rr_req_sent = read_reread;
-
-    always_comb begin
-        read_addr = 41'd0;
-        for (int i = 0; i < DEPTH; i++) begin
-            read_addr = read_addr | ({41{pick_read[i]}} & t_addr[i]);
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            rd_valid <= 1'b0;
-            low_turn <= 1'b0;
-        end else begin
-            rd_valid <= read_slot || read_reread;
-            if (slot_read_any && rr_req_valid && !host_read_any && rd_credit != 3'd0) begin
-                low_turn <= !low_turn;
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (read_slot) begin
-            rd_entry <= index_of(pick_read);
-            rd_addr  <= {read_addr, 5'd0};
-            rd_slot  <= 1'b1;
-        end else if (read_reread) begin
-            rd_entry <= rr_req_entry;
-            rd_addr  <= rr_req_addr;
-            rd_slot  <= 1'b0;
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Write lane
-    // ------------------------------------------------------------------------
-
-    assign write_send = |pick_write && wr_credit != 3'd0;
-    assign wr_send    = write_send ? pick_write : '0;
-
-    always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            wr_valid <= 1'b0;
-        end else begin
-            wr_valid <= write_send;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (write_send) begin
-            for (int i = 0; i < DEPTH; i++) begin
-                if (pick_write[i]) begin
-                    wr_addr <= t_addr[i];
-                    wr_seq  <= t_ticket[i];
-                    wr_line <= t_line[i];
-                end
-            end
-        end
-    end
-
-    // ------------------------------------------------------------------------
     // Tracker answers
     // ------------------------------------------------------------------------
 
-    // The oldest entry with an answer is picked, and checked in the next
-    // cycle. A data answer waits until every older load of its queue has
-    // answered, and is marked blocked until some load answers.
+    // An entry with an answer is picked, and checked in the next cycle. A
+    // data answer waits until every older load of its queue has answered,
+    // and is marked blocked until some load answers.
+    assign ans_candidate = t_valid & ~t_store & (t_ans_empty | (t_host & t_park & ~t_blocked))
+                         & ~(ans_valid ? ans_onehot : '0);
+    assign ans_pick      = first_of(ans_candidate);
+
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             ans_valid  <= 1'b0;
             ans_onehot <= '0;
         end else begin
-            ans_valid  <= |pick_answer;
-            ans_onehot <= pick_answer;
+            ans_valid  <= |ans_pick;
+            ans_onehot <= ans_pick;
         end
     end
 
@@ -1401,7 +1459,7 @@ module rqc_bank #(
         if (!reset_n) begin
             st_idle <= 1'b0;
         end else begin
-            st_idle <= store_empty && load_empty && !op_valid_q && !s2_busy
+            st_idle <= store_empty && load_empty && !op_valid_q && !s2_op && !cmd_valid
                     && an_count == 3'd0 && atom_count == 3'd0 && !an_valid
                     && !(|(t_valid & ~(t_kept & ~t_ans_empty)));
         end

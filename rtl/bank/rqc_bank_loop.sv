@@ -15,7 +15,6 @@ module rqc_bank_loop (
     input  logic [15:0] loop_space,
     output logic [31:0] cur_tail,
     output logic [31:0] cur_head,
-    output logic [16:0] room,
     output logic        pred_full,
 
     input  logic        write_en,
@@ -145,20 +144,9 @@ module rqc_bank_loop (
     // Predicted full check
     // ------------------------------------------------------------------------
 
-    // Room above the predicted ticket: head + (size - reserve) - tail, as a
-    // signed number saturated to 17 bits.
+    // The predicted ticket shows a full ring while
+    // signed(tail - head) >= size - reserve.
     assign room_full = cur_head + {16'd0, loop_space} - cur_tail;
-
-    always_comb begin
-        if (!room_full[31] && room_full[30:16] != 15'd0) begin
-            room = 17'h0ffff;
-        end else if (room_full[31] && room_full[30:16] != 15'h7fff) begin
-            room = 17'h10000;
-        end else begin
-            room = room_full[16:0];
-        end
-    end
-
     assign pred_full = room_full[31] || room_full == 32'd0;
 
 endmodule
