@@ -28,7 +28,8 @@ sdc  = ["constraints/rqc_top.shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 # The locked limits give the channel and APB budgets in functional mode.
-# The scan ports and the sideband have none, and take the CXL.mem one.
+# The scan ports and the sideband have none, and are held to at least the
+# CXL.mem one (chain 7 on pclk has the APB's 4.5 ns).
 [[timing.port]]
 name      = ["scan_*", "sb_*"]
 modes     = ["func"]
