@@ -6,3 +6,6 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-25,bank-depth40-first,rqc_bank,place,-0.010,-0.219,-0.009,-,-,135.216x134.460,8767.8,60403,51.7,2026-12-25-bank-first-placement.rst
 2026-12-25,bank-depth40,rqc_bank,place,-0.001,-0.001,-0.009,-,-,135.216x134.460,8747.2,61865,51.6,2026-12-25-bank-first-placement.rst
 2026-12-25,top-first,rqc_top,place,0.000,0.000,-0.005,-,-,551.664x222.750,3254.8,20686,11.0,2026-12-25-top-first-placement.rst
+2026-12-25,final-bank,rqc_bank,place,0.000,0.000,-0.010,-,-,109.296x109.080,5405.7,37918,50.0,2026-12-25-all-levels-placed.rst
+2026-12-25,final-linedata,rqc_linedata,place,0.000,0.000,-0.005,-,-,241.920x68.850,4243.3,21865,43.5,2026-12-25-all-levels-placed.rst
+2026-12-25,final-top,rqc_top,place,0.000,0.000,-0.005,-,-,447.984x197.370,3366.4,21396,14.8,2026-12-25-all-levels-placed.rst
