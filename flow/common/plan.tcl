@@ -20,6 +20,48 @@ set placement_growth   1.10
 set linedata_width   241.920
 
 # ----------------------------------------------------------------------------
+# Top outline
+# ----------------------------------------------------------------------------
+# A 2.2:1 rectangle.  From south to north: the strip of port registers, the
+# line-data partition, the spine and the bank row.  The spine is exactly the
+# 12 um that channels between partitions may take.
+set top_aspect       2.2
+set south_strip      6.480
+set spine_height    12.000
+set edge_margin      2.160
+set bank_gap         2.160
+
+# The bank's width is chosen so that the top comes out at its aspect.  This
+# needs the line-data partition's height, which its floorplan derives from
+# its netlist (68.85 um for the current netlist).  The top pads whatever
+# difference is left at its north edge.
+set linedata_height 68.850
+
+proc top_aspect_for_bank {bank_width bank_height} {
+    set width  [expr {4 * $bank_width + 3 * $::bank_gap + 2 * $::edge_margin}]
+    set height [expr {$::south_strip + $::linedata_height + $::spine_height + $bank_height + $::edge_margin}]
+    return [expr {$width / $height}]
+}
+
+# Bank die width for a core area, by bisection on the top's aspect, which
+# rises with the width.
+proc bank_width_for_top {core_area} {
+    set margin [expr {2 * $::partition_margin}]
+    set low  [expr {$margin + 20.0}]
+    set high [expr {$margin + 400.0}]
+    for {set step 0} {$step < 60} {incr step} {
+        set width  [expr {($low + $high) / 2.0}]
+        set height [expr {$core_area / ($width - $margin) + $margin}]
+        if {[top_aspect_for_bank $width $height] < $::top_aspect} {
+            set low $width
+        } else {
+            set high $width
+        }
+    }
+    return $width
+}
+
+# ----------------------------------------------------------------------------
 # South pins
 # ----------------------------------------------------------------------------
 # Every wide interface in the network stop's order, west to east, each

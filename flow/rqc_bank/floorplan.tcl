@@ -8,13 +8,15 @@ source $::env(FLOW_DIR)/common/plan.tcl
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# A square core sized from the netlist: cells at placement over the core
-# less the SRAMs meet the 51% target.
+# The core is sized from the netlist, so that cells at placement over the
+# core less the SRAMs meet the 51% target, and shaped so that the top comes
+# out at its aspect.
 set target_utilization 0.51
 set core_area  [expr {[netlist_cell_area] * $placement_growth / $target_utilization + [netlist_macro_area]}]
-set die_width  [round_up [expr {sqrt($core_area) + 2 * $partition_margin}] $site_step]
+set die_width  [round_up [bank_width_for_top $core_area] $site_step]
 set die_height [round_up [expr {$core_area / ($die_width - 2 * $partition_margin) + 2 * $partition_margin}] $row_step]
-puts [format "outline: %.3f x %.3f um for %.0f um2 of core" $die_width $die_height $core_area]
+puts [format "outline: %.3f x %.3f um for %.0f um2 of core, top aspect %.3f" \
+    $die_width $die_height $core_area [top_aspect_for_bank $die_width $die_height]]
 
 set core_left   $partition_margin
 set core_bottom $partition_margin
@@ -61,27 +63,39 @@ foreach sram [list $ticket $descriptor] {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Every pin is on the south edge, facing the spine.  From west to east: clock,
-# reset and test, the host side (operations, answers, register access), then
-# the fabric side (verdicts, responses, requests), so that the spine carries
-# host traffic west and fabric traffic east.
-set pin_pitch  0.192
+# Every pin is on the south edge, facing the spine.  Neighbouring pins are
+# 0.096 um apart and alternate M5 and M3, so that each layer keeps 0.192 um.
+# The host side (clock, reset and test, operations, answers, register
+# access) starts at the west end, towards the top's host logic.  The fabric
+# side (verdicts, responses, requests) ends at the east end, towards the
+# lane arbiters.
+set pin_pitch  0.096
 set pin_layers {M5 M3}
+set pin_inset  2.160
 
-set pin_groups {
+set host_groups {
     {clk rst_n bank_id* scan_en test_mode scan_in* scan_out*}
     {op_* an_* ev_* st_*}
     {cfg_*}
+}
+set fabric_groups {
     {vd_* pk_*}
     {rrd_* ratom_*}
     {wr_* rd_* atom_*}
 }
-set ordered {}
-foreach group $pin_groups {
-    lappend ordered {*}[ports_matching $group]
+set host {}
+foreach group $host_groups {
+    lappend host {*}[ports_matching $group]
 }
-check_pin_plan $ordered
+set fabric {}
+foreach group $fabric_groups {
+    lappend fabric {*}[ports_matching $group]
+}
+check_pin_plan [concat $host $fabric]
 
-set row_length [expr {[llength $ordered] * $pin_pitch}]
-set row_start  [expr {($die_width - $row_length) / 2.0}]
-place_pin_row south $ordered $row_start $pin_pitch $pin_layers
+set host_end [place_pin_row south $host $pin_inset $pin_pitch $pin_layers]
+set fabric_start [expr {$die_width - $pin_inset - [llength $fabric] * $pin_pitch}]
+if {$fabric_start < $host_end} {
+    error "bank pins do not fit on the south edge"
+}
+place_pin_row south $fabric $fabric_start $pin_pitch $pin_layers

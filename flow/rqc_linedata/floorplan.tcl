@@ -79,7 +79,8 @@ foreach {pattern orientation slot} $place_order {
 # Pins
 # ----------------------------------------------------------------------------
 # Data pins on the south edge, each exactly over the top's pin of the same
-# name (south pin plan).  Control pins on the north edge towards the spine.
+# name (south pin plan).  Control pins on the west edge, facing the top's
+# host logic, so that they stay out of the spine.
 set block [ord::get_db_block]
 set south_here {}
 set index 0
@@ -94,17 +95,17 @@ foreach name $south_names {
     incr index
 }
 
-set north_groups {
+set west_groups {
     {clk rst_n scan_en test_mode scan_in* scan_out*}
     {wl_* vd_* pk_* vb_*}
     {lr_* dz_* fr_*}
 }
-set north {}
-foreach group $north_groups {
-    lappend north {*}[ports_matching $group]
+set west {}
+foreach group $west_groups {
+    lappend west {*}[ports_matching $group]
 }
-check_pin_plan [concat $south_here $north]
+check_pin_plan [concat $south_here $west]
 
-set north_pitch 0.192
-set north_start [expr {($die_width - [llength $north] * $north_pitch) / 2.0}]
-place_pin_row north $north $north_start $north_pitch {M5 M3}
+set west_pitch 0.288
+set west_start [expr {($die_height - [llength $west] * $west_pitch) / 2.0}]
+place_pin_row west $west $west_start $west_pitch {M4 M6}

@@ -10,8 +10,10 @@ source $::env(FLOW_DIR)/common/plan.tcl
 # ----------------------------------------------------------------------------
 # Four banks in a row along the north edge, the line-data partition on the
 # south edge under the middle of the row, a strip beneath it for the port
-# registers, and the spine between the row and the line-data partition.
-# The spine stays under the 12 um limit for channels between partitions.
+# registers, and the 12 um spine between the row and the line-data
+# partition.  The outline is then widened or heightened to the 2.2:1 aspect,
+# height going to the strip and width to both ends.  Height added at the
+# north edge would leave rows that no M8 strap reaches.
 set banks [insts_of_master rqc_bank]
 if {[llength $banks] != 4} {
     error "expected four banks, found [llength $banks]"
@@ -20,15 +22,17 @@ set linedata [the_inst_of_master rqc_linedata]
 lassign [master_size [lindex $banks 0]] bank_width bank_height
 lassign [master_size $linedata] linedata_width linedata_height
 
-set edge_margin   2.160
-set bank_gap      2.160
-set spine_height 10.800
-set south_strip   6.480
-
 set bank_row_width [expr {4 * $bank_width + 3 * $bank_gap}]
 set top_width  [round_up [expr {$bank_row_width + 2 * $edge_margin}] $site_step]
 set top_height [round_up [expr {$south_strip + $linedata_height + $spine_height + $bank_height + $edge_margin}] $row_step]
-puts [format "outline: %.3f x %.3f um" $top_width $top_height]
+if {$top_width / $top_height > $top_aspect} {
+    set top_height [round_up [expr {$top_width / $top_aspect}] $row_step]
+} else {
+    set top_width [round_up [expr {$top_height * $top_aspect}] $site_step]
+}
+set south_strip [expr {$top_height - $edge_margin - $bank_height - $spine_height - $linedata_height}]
+puts [format "outline: %.3f x %.3f um, aspect %.3f, south strip %.3f um" \
+    $top_width $top_height [expr {$top_width / $top_height}] $south_strip]
 
 set core_margin 1.080
 initialize_floorplan \
@@ -44,8 +48,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # All R0, so that every partition's pins face the spine.  Each corner lies on
 # the 0.432 um grid, which keeps partition pins on the top's tracks.
 set bank_x [expr {$site_step * round(($top_width - $bank_row_width) / 2.0 / $site_step)}]
-set bank_y [expr {$top_height - $edge_margin - $bank_height}]
-set bank_y [expr {$row_step * floor($bank_y / $row_step)}]
+set bank_y [expr {$south_strip + $linedata_height + $spine_height}]
 foreach bank $banks {
     place_macro -macro_name [$bank getName] -location [list $bank_x $bank_y] -orientation R0 -exact
     $bank setPlacementStatus FIRM
@@ -74,7 +77,9 @@ foreach name $south_names {
 # West: clocks, resets, test and APB, on flat layers.
 set west [ports_matching {clk pclk rst_n presetn test_mode scan_en scan_in* scan_out* apb_*}]
 set west_pitch 0.288
-set west_start [expr {($top_height - [llength $west] * $west_pitch) / 2.0}]
+# West pins stand beside the southwest region, the host logic's place, and
+# below the north strip that the second revision takes.
+set west_start [expr {$south_strip + ($linedata_height - [llength $west] * $west_pitch) / 2.0}]
 place_pin_row west $west $west_start $west_pitch {M4 M6}
 
 # North: sideband.
