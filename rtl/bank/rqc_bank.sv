@@ -90,6 +90,7 @@ module rqc_bank #(
     localparam logic [3:0] K_WRITE   = 4'd6;
     localparam logic [3:0] K_READ    = 4'd7;
     localparam logic [3:0] K_REREAD  = 4'd8;
+    localparam logic [3:0] K_ANSWER  = 4'd9;
 
     // Queue commands
     localparam logic [1:0] CMD_WRITE   = 2'd1;
@@ -134,6 +135,13 @@ module rqc_bank #(
 
     function automatic logic [DEPTH-1:0] first_of(input logic [DEPTH-1:0] vector);
         first_of = vector & (~vector + 1'b1);
+    endfunction
+
+    // First set bit above the last one chosen, else the first set bit
+    function automatic logic [DEPTH-1:0] next_of(input logic [DEPTH-1:0] vector, input logic [DEPTH-1:0] last);
+        logic [DEPTH-1:0] above;
+        above   = vector & ~(last | (last - 1'b1));
+        next_of = (|above) ? first_of(above) : first_of(vector);
     endfunction
 
     function automatic logic [5:0] count_of(input logic [DEPTH-1:0] vector);
@@ -234,6 +242,9 @@ module rqc_bank #(
     logic        write_ready;
     logic        read_ready;
     logic        lane_ready;
+    logic        host_read_any;
+    logic        kept_read_ready;
+    logic        low_turn;
     logic        prefer_load;
     logic        prefer_lane;
     logic        prefer_read;
@@ -244,6 +255,8 @@ module rqc_bank #(
     logic [DEPTH-1:0] entry_busy;
     logic [DEPTH-1:0] reread_candidate;
     logic [DEPTH-1:0] reread_pick;
+    logic [DEPTH-1:0] reread_last;
+    logic [DEPTH-1:0] answer_last;
     logic [DEPTH-1:0] save_candidate;
     logic [DEPTH-1:0] save_pick;
     logic [DEPTH-1:0] queue_source;
@@ -392,9 +405,8 @@ module rqc_bank #(
     logic [DEPTH-1:0] head_match;
     logic [DEPTH-1:0] loop_match;
     logic [DEPTH-1:0] resp_match;
-    logic [DEPTH-1:0] answer_match;
     logic [DEPTH-1:0] resp_older;
-    logic [DEPTH-1:0] answer_older;
+    logic [DEPTH-1:0] loop_older;
     logic [DEPTH-1:0] pick_write;
     logic [DEPTH-1:0] pick_read;
     logic [DEPTH-1:0] pick_kept;
@@ -403,7 +415,7 @@ module rqc_bank #(
     logic        ra_own;
     logic        ra_local;
     logic [5:0]  ra_index;
-    logic [31:0] ra_value;
+    logic [31:0] ra_next;
     logic        ra_hit;
     logic [DEPTH-1:0] ticket_write;
 
@@ -448,18 +460,16 @@ module rqc_bank #(
     logic        an_fifo_valid;
     logic [25:0] an_fifo_head;
     logic [2:0]  an_count;
-    logic [DEPTH-1:0] ans_candidate;
-    logic [DEPTH-1:0] ans_pick;
-    logic        ans_valid;
-    logic [DEPTH-1:0] ans_onehot;
-    logic [5:0]  ans_index;
-    logic        ans_empty_ready;
-    logic        ans_data_ready;
-    logic        ans_in_order;
-    logic        ans_want;
-    logic        an_turn;
-    logic        grant_tracker;
-    logic        grant_fifo;
+    logic [DEPTH-1:0] answer_candidate;
+    logic [DEPTH-1:0] answer_pick;
+    logic        answer_ready;
+    logic [15:0] entry_tag;
+    logic        do_answer;
+    logic        answer_empty_now;
+    logic        answer_data_now;
+    logic        answer_in_order;
+    logic        answer_go;
+    logic        an_send;
     logic [DEPTH-1:0] answer_empty;
     logic [DEPTH-1:0] answer_data;
     logic [DEPTH-1:0] block_set;
@@ -610,7 +620,7 @@ module rqc_bank #(
     // the slot reads the descriptor and ticket row of its queue. Room checks
     // count the op in the loop stage as if it took an answer place, a
     // fetch-add place and, for a store, an entry.
-    assign s2_op       = s2_valid && (s2_kind == K_STORE || s2_kind == K_LOAD);
+    assign s2_op       = s2_valid && (s2_kind == K_STORE || s2_kind == K_LOAD || s2_kind == K_ANSWER);
     assign s2_store_op = s2_valid && s2_kind == K_STORE;
     assign an_room     = ({1'b0, an_count} + {3'd0, s2_op}) < 4'd4;
     assign atom_room   = ({1'b0, atom_count} + {3'd0, s2_op}) < 4'd4;
@@ -624,15 +634,24 @@ module rqc_bank #(
     assign op_ready    = store_ready || load_ready;
 
     // Entries in the loop stage are left out of every pick.
-    assign entry_busy = (s2_valid && s2_kind >= K_WRITE) || (s2_valid && s2_kind == K_SAVE) ? s2_entry : '0;
+    assign entry_busy = (s2_valid && (s2_kind >= K_WRITE || s2_kind == K_SAVE)) ? s2_entry : '0;
 
-    assign write_ready = |pick_write && write_room;
-    assign read_ready  = |pick_read && read_room;
-    assign lane_ready  = write_ready || read_ready;
+    // Slot reads of waiting loads are lane requests. Background reads of
+    // kept slots share the lowest level with head re-reads, in turn.
+    assign host_read_any   = |(t_pending & t_rd & ~entry_busy);
+    assign write_ready     = |pick_write && write_room;
+    assign read_ready      = host_read_any && read_room;
+    assign kept_read_ready = !host_read_any && |pick_read && read_room;
+    assign lane_ready      = write_ready || read_ready;
+
+    // Answers of the tracker: empty answers and parked data of loads
+    assign answer_candidate = t_valid & ~t_store & (t_ans_empty | (t_host & t_park & ~t_blocked)) & ~entry_busy;
+    assign answer_pick      = next_of(answer_candidate, answer_last);
+    assign answer_ready     = |answer_pick && an_room;
 
     assign reread_candidate = t_valid & t_store & ~t_reread_flight & ~entry_busy
                             & ((t_wait & ~t_reread_hold) | (t_fa & t_reread_early));
-    assign reread_pick      = first_of(reread_candidate);
+    assign reread_pick      = next_of(reread_candidate, reread_last);
 
     assign save_candidate = t_kept & t_at_limit & t_rd & ~t_ans_empty & ~entry_busy;
     assign save_pick      = first_of(save_candidate);
@@ -664,7 +683,7 @@ module rqc_bank #(
         end else if (cmd_valid) begin
             cmd_issue = 1'b1;
             s1_kind   = K_CMD;
-        end else if (op_ready && (!lane_ready || !prefer_lane)) begin
+        end else if (op_ready && (!(lane_ready || answer_ready) || !prefer_lane)) begin
             if (store_ready && (!load_ready || !prefer_load)) begin
                 pick_store = 1'b1;
             end else begin
@@ -672,6 +691,9 @@ module rqc_bank #(
                 s1_kind   = K_LOAD;
                 s1_tag    = load_head[15:0];
             end
+        end else if (answer_ready) begin
+            s1_kind  = K_ANSWER;
+            s1_entry = answer_pick;
         end else if (lane_ready) begin
             if (write_ready && (!read_ready || !prefer_read)) begin
                 pick_lane_write = 1'b1;
@@ -681,9 +703,12 @@ module rqc_bank #(
                 s1_kind  = K_READ;
                 s1_entry = pick_read;
             end
-        end else if (|reread_pick && read_room) begin
+        end else if (|reread_pick && read_room && (!kept_read_ready || low_turn)) begin
             s1_kind  = K_REREAD;
             s1_entry = reread_pick;
+        end else if (kept_read_ready) begin
+            s1_kind  = K_READ;
+            s1_entry = pick_read;
         end else if (|save_pick) begin
             s1_kind  = K_SAVE;
             s1_entry = save_pick;
@@ -730,23 +755,35 @@ module rqc_bank #(
             prefer_load <= 1'b0;
             prefer_lane <= 1'b0;
             prefer_read <= 1'b0;
+            low_turn    <= 1'b0;
+            reread_last <= '0;
+            answer_last <= '0;
         end else begin
+            if (s1_kind == K_REREAD) begin
+                reread_last <= s1_entry;
+            end
+            if (s1_kind == K_ANSWER) begin
+                answer_last <= s1_entry;
+            end
             if (store_issue) begin
                 prefer_load <= 1'b1;
             end else if (load_issue) begin
                 prefer_load <= 1'b0;
             end
-            if (op_ready && lane_ready && !fast_write && !cmd_valid) begin
+            if (op_ready && (lane_ready || answer_ready) && !fast_write && !cmd_valid) begin
                 prefer_lane <= !prefer_lane;
             end
             if (write_ready && read_ready && s1_kind >= K_WRITE) begin
                 prefer_read <= !pick_lane_write;
             end
+            if (s1_kind == K_REREAD || (s1_kind == K_READ && !host_read_any)) begin
+                low_turn <= s1_kind == K_READ;
+            end
         end
     end
 
     // Descriptor SRAM, shared by every kind of issue
-    assign desc_ce = s1_valid && !(s1_kind == K_BG_HEAD || s1_kind == K_BG_TAIL || s1_kind == K_SAVE);
+    assign desc_ce = s1_valid && !(s1_kind == K_BG_HEAD || s1_kind == K_BG_TAIL || s1_kind == K_SAVE || s1_kind == K_ANSWER);
     assign desc_we = s1_kind == K_CMD && cmd_code == CMD_WRITE;
 
     rqc_sram_sp128x64 u_descriptors (
@@ -815,7 +852,7 @@ module rqc_bank #(
         if (ra_hit) begin
             bg_ratom_head  <= !t_store[ra_index];
             bg_ratom_queue <= t_queue[ra_index];
-            bg_ratom_value <= ra_value + 32'd1;
+            bg_ratom_value <= ra_next;
         end
         if (v2_reread) begin
             bg_reread_queue <= v2_queue;
@@ -946,6 +983,8 @@ module rqc_bank #(
             an_push_data = {AN_EMPTY, s2_tag, 7'd0};
         end else if (load_convert) begin
             an_push_data = {AN_EMPTY, v2_tag, 7'd0};
+        end else if (answer_empty_now) begin
+            an_push_data = {AN_EMPTY, entry_tag, 7'd0};
         end else begin
             an_push = 1'b0;
         end
@@ -962,7 +1001,7 @@ module rqc_bank #(
         .rst_n      (reset_n),
         .push       (an_push),
         .push_data  (an_push_data),
-        .pop        (grant_fifo),
+        .pop        (an_send),
         .head_valid (an_fifo_valid),
         .head_data  (an_fifo_head),
         .count      (an_count)
@@ -1076,9 +1115,11 @@ module rqc_bank #(
     always_comb begin
         entry_ticket = 32'd0;
         entry_line   = 7'd0;
+        entry_tag    = 16'd0;
         for (int i = 0; i < DEPTH; i++) begin
             entry_ticket = entry_ticket | ({32{s2_entry[i]}} & t_ticket[i]);
             entry_line   = entry_line | ({7{s2_entry[i]}} & t_line[i]);
+            entry_tag    = entry_tag | ({16{s2_entry[i]}} & t_tag[i]);
         end
     end
 
@@ -1187,7 +1228,7 @@ module rqc_bank #(
             atom_credit <= atom_credit + {2'd0, atom_crd_q} - {2'd0, atom_send};
             rd_credit   <= rd_credit + {2'd0, rd_crd_q} - {2'd0, rd_send};
             wr_credit   <= wr_credit + {2'd0, wr_crd_q} - {2'd0, wr_send};
-            an_credit   <= an_credit + {2'd0, an_crd_q} - {2'd0, grant_tracker || grant_fifo};
+            an_credit   <= an_credit + {2'd0, an_crd_q} - {2'd0, an_send || answer_go};
         end
     end
 
@@ -1211,7 +1252,7 @@ module rqc_bank #(
         .op_tag         (s2_tag),
         .take           (take),
         .ticket_write   (ticket_write),
-        .ticket_value   (ra_value + 32'd1),
+        .ticket_value   (ra_next),
         .vd_hit         (vd_hit),
         .vd_kind        (v2_kind),
         .convert        (convert),
@@ -1235,15 +1276,13 @@ module rqc_bank #(
         .head_queue     (load_head[22:16]),
         .loop_queue     (s2_queue),
         .resp_queue     (v2_queue),
-        .answer_queue   (t_queue[ans_index]),
         .resp_subject   (v2_valid ? v2_onehot : '0),
-        .answer_subject (ans_valid ? ans_onehot : '0),
+        .loop_subject   ((s2_valid && s2_kind == K_ANSWER) ? s2_entry : '0),
         .head_match     (head_match),
         .loop_match     (loop_match),
         .resp_match     (resp_match),
-        .answer_match   (answer_match),
         .resp_older     (resp_older),
-        .answer_older   (answer_older),
+        .loop_older     (loop_older),
         .busy           (entry_busy),
         .pick_write     (pick_write),
         .pick_read      (pick_read),
@@ -1282,7 +1321,7 @@ module rqc_bank #(
     assign ra_own   = ratom_valid_q && ratom_tag_q[7:6] == bank_q && ratom_tag_q[5:0] < 6'(DEPTH);
     assign ra_local = !ra_own && local_valid;
     assign ra_index = ra_own ? ratom_tag_q[5:0] : (ra_local ? local_entry : 6'd0);
-    assign ra_value = ra_own ? ratom_data_q : local_value;
+    assign ra_next  = ra_own ? ratom_data_q + 32'd1 : local_value + 32'd1;
     assign ra_hit   = (ra_own || ra_local) && t_valid[ra_index] && t_fa[ra_index];
 
     assign ticket_write = ra_hit ? decode(ra_index) : '0;
@@ -1332,11 +1371,14 @@ module rqc_bank #(
         v2_index <= v1_index;
         v2_kind  <= v1_kind;
         v2_queue <= t_queue[v1_index];
-        v2_tag   <= t_tag[v1_index];
         v2_word  <= rrd_word_q;
     end
 
     assign v2_reread = v2_valid && v2_kind == VD_REREAD;
+
+    // The tag is read here, after a kept slot taken in the previous cycle
+    // has its new load's tag.
+    assign v2_tag = t_tag[v2_index];
 
     // A match answers now only when every older load of its queue has
     // answered. A timeout turns the load and every younger load of its queue
@@ -1375,75 +1417,45 @@ module rqc_bank #(
     assign pk_hit = (pk_valid_q && pk_entry_q < 6'(DEPTH)) ? decode(pk_entry_q) : '0;
 
     // ------------------------------------------------------------------------
-    // Tracker answers
+    // Loop stage: answers of the tracker
     // ------------------------------------------------------------------------
 
-    // An entry with an answer is picked, and checked in the next cycle. A
-    // data answer waits until every older load of its queue has answered,
-    // and is marked blocked until some load answers.
-    assign ans_candidate = t_valid & ~t_store & (t_ans_empty | (t_host & t_park & ~t_blocked))
-                         & ~(ans_valid ? ans_onehot : '0);
-    assign ans_pick      = first_of(ans_candidate);
+    // A data answer leaves only when every older load of its queue has
+    // answered, and is marked blocked until some load answers. It goes
+    // straight to the lane register and only while the answer queue is
+    // empty, so that it leaves before any verdict that counts it as
+    // answered.
+    assign do_answer        = s2_valid && s2_kind == K_ANSWER;
+    assign answer_empty_now = do_answer && |(s2_entry & t_valid & t_ans_empty);
+    assign answer_data_now  = do_answer && |(s2_entry & t_valid & ~t_store & t_host & t_park & ~t_blocked & ~t_ans_empty);
+    assign answer_in_order  = !(|(loop_match & loop_older & t_pending));
+    assign answer_go        = answer_data_now && answer_in_order && !an_fifo_valid && an_credit != 3'd0;
 
-    always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            ans_valid  <= 1'b0;
-            ans_onehot <= '0;
-        end else begin
-            ans_valid  <= |ans_pick;
-            ans_onehot <= ans_pick;
-        end
-    end
-
-    assign ans_index       = index_of(ans_onehot);
-    assign ans_empty_ready = ans_valid && t_valid[ans_index] && t_ans_empty[ans_index];
-    assign ans_data_ready  = ans_valid && t_valid[ans_index] && !t_store[ans_index] && t_host[ans_index]
-                          && t_park[ans_index] && !t_blocked[ans_index] && !t_ans_empty[ans_index];
-    assign ans_in_order    = !(|(answer_match & answer_older & t_pending));
-    assign ans_want        = ans_empty_ready || (ans_data_ready && ans_in_order);
-
-    assign block_set   = (ans_data_ready && !ans_in_order) ? ans_onehot : '0;
-    assign block_clear = grant_tracker || (pk_valid_q && pk_result_q == PK_SENT);
+    assign answer_empty = answer_empty_now ? s2_entry : '0;
+    assign answer_data  = answer_go ? s2_entry : '0;
+    assign block_set    = (answer_data_now && !answer_in_order) ? s2_entry : '0;
+    assign block_clear  = answer_empty_now || answer_go || (pk_valid_q && pk_result_q == PK_SENT);
 
     // ------------------------------------------------------------------------
     // Answer lane
     // ------------------------------------------------------------------------
 
-    always_comb begin
-        grant_tracker = 1'b0;
-        grant_fifo    = 1'b0;
-        if (an_credit != 3'd0) begin
-            if (ans_want && an_fifo_valid) begin
-                grant_tracker = an_turn;
-                grant_fifo    = !an_turn;
-            end else begin
-                grant_tracker = ans_want;
-                grant_fifo    = an_fifo_valid;
-            end
-        end
-    end
-
-    assign answer_empty = (grant_tracker && ans_empty_ready) ? ans_onehot : '0;
-    assign answer_data  = (grant_tracker && !ans_empty_ready) ? ans_onehot : '0;
+    assign an_send = an_fifo_valid && an_credit != 3'd0;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             an_valid <= 1'b0;
-            an_turn  <= 1'b0;
         end else begin
-            an_valid <= grant_tracker || grant_fifo;
-            if (ans_want && an_fifo_valid && an_credit != 3'd0) begin
-                an_turn <= !an_turn;
-            end
+            an_valid <= an_send || answer_go;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (grant_tracker) begin
-            an_kind <= ans_empty_ready ? AN_EMPTY : AN_LINE;
-            an_tag  <= t_tag[ans_index];
-            an_line <= t_line[ans_index];
-        end else if (grant_fifo) begin
+        if (answer_go) begin
+            an_kind <= AN_LINE;
+            an_tag  <= entry_tag;
+            an_line <= entry_line;
+        end else if (an_send) begin
             an_kind <= an_fifo_head[25:23];
             an_tag  <= an_fifo_head[22:7];
             an_line <= an_fifo_head[6:0];

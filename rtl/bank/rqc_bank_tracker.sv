@@ -54,15 +54,13 @@ module rqc_bank_tracker #(
     input  logic [6:0]              head_queue,
     input  logic [6:0]              loop_queue,
     input  logic [6:0]              resp_queue,
-    input  logic [6:0]              answer_queue,
     input  logic [DEPTH-1:0]        resp_subject,
-    input  logic [DEPTH-1:0]        answer_subject,
+    input  logic [DEPTH-1:0]        loop_subject,
     output logic [DEPTH-1:0]        head_match,
     output logic [DEPTH-1:0]        loop_match,
     output logic [DEPTH-1:0]        resp_match,
-    output logic [DEPTH-1:0]        answer_match,
     output logic [DEPTH-1:0]        resp_older,
-    output logic [DEPTH-1:0]        answer_older,
+    output logic [DEPTH-1:0]        loop_older,
 
     // oldest of each request kind, entries in the issue pipeline left out
     input  logic [DEPTH-1:0]        busy,
@@ -185,7 +183,6 @@ module rqc_bank_tracker #(
         assign head_match[i]   = valid[i] && queue_index[i] == head_queue;
         assign loop_match[i]   = valid[i] && queue_index[i] == loop_queue;
         assign resp_match[i]   = valid[i] && queue_index[i] == resp_queue;
-        assign answer_match[i] = valid[i] && queue_index[i] == answer_queue;
     end
 
     // ------------------------------------------------------------------------
@@ -211,8 +208,8 @@ module rqc_bank_tracker #(
         .alloc   (alloc),
         .request (pick_request),
         .oldest  (pick_oldest),
-        .subject ({answer_subject, resp_subject}),
-        .older   ({answer_older, resp_older})
+        .subject ({loop_subject, resp_subject}),
+        .older   ({loop_older, resp_older})
     );
 
     assign pick_write = pick_oldest[0];
