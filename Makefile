@@ -16,6 +16,9 @@ STAMP        := $(PYTHON) $(FLOW_DIR)/common/stamp.py
 LEVELS       := rqc_bank rqc_linedata rqc_top
 CORNERS      := SS TT FF
 
+# Setup is repaired at SS and hold at SS and FF, in one session.
+REPAIR_CORNERS := SS FF
+
 # Thresholds: synthesis and repair take RVT and LVT; SLVT is left out until a
 # path needs it (at most 28% of cells).
 SYNTH_VT     ?= R L
@@ -32,6 +35,12 @@ SRAM_NAMES    = $(basename $(notdir $(SRAM_MODELS)))
 BANK_RTL      = $(sort $(wildcard rtl/bank/*.sv))
 LINEDATA_RTL  = $(sort $(wildcard rtl/linedata/*.sv))
 TOP_RTL       = $(sort $(wildcard rtl/top/*.sv))
+
+# Cell layouts for the GDS merge.  The SRAMs have no layout in the kit.
+CELL_LEFS       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS        = $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
 
 sram_libs = $(foreach macro,$(1),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 sram_lefs = $(foreach macro,$(1),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -57,6 +66,7 @@ rqc_top_MACROS       := rqc_bank rqc_linedata
 rqc_top_RTL           = $(SRAM_MODELS) $(COMMON_RTL) $(BANK_RTL) $(LINEDATA_RTL) $(TOP_RTL)
 rqc_top_LIBS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/abstract/$(level)_SS.lib)
 rqc_top_LEFS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/abstract/$(level).lef)
+rqc_top_GDS           = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/views/$(level).gds)
 rqc_top_PDN          := $(FLOW_DIR)/rqc_top/pdn.tcl
 rqc_top_CLOCKS       := clk pclk
 
@@ -71,7 +81,13 @@ $(foreach level,$(LEVELS),$(eval $(level)_SDC ?= constraints/$(level).func.sdc))
 level_env = LEVEL=$(1) LEVEL_DIR=$(FLOW_DIR)/$(1) SDC=$($(1)_SDC) \
     MACRO_LIBS="$($(1)_LIBS)" MACRO_LEFS="$($(1)_LEFS)" PDN_SCRIPT=$($(1)_PDN)
 
-FLOW_COMMON = $(wildcard $(FLOW_DIR)/common/*.tcl) $(FLOW_DIR)/common/stamp.py
+# Shared scripts by the stages that source them, so that an edit redoes only
+# the stages that read it.
+FLOW_BASE   = $(addprefix $(FLOW_DIR)/common/,setup.tcl checks.tcl query.tcl stamp.py)
+FLOW_COMMON = $(FLOW_BASE) $(addprefix $(FLOW_DIR)/common/,plan.tcl pins.tcl scan_swap.tcl \
+    scan_stitch.tcl report_placed.tcl pdn_partition.tcl) $(wildcard $(FLOW_DIR)/rqc_top/pdn.tcl)
+FLOW_REPAIR = $(FLOW_BASE) $(addprefix $(FLOW_DIR)/common/,clock.tcl report_stage.tcl)
+FLOW_VIEWS  = $(FLOW_BASE) $(FLOW_DIR)/common/abstract_lef.tcl
 
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
@@ -113,7 +129,8 @@ place-$(1): $$($(1)_DIR)/place/$(1).odb
 # abstract: LEF and one Liberty view a corner, each in a session of its own
 $$($(1)_DIR)/abstract.stamp: FORCE $$($(1)_DIR)/place/$(1).odb
 	@$$(STAMP) $$@ $$($(1)_DIR)/place/$(1).odb $$($(1)_SDC) $$($(1)_LIBS) \
-	    $(FLOW_DIR)/abstract.tcl --set vt="$$(LAYOUT_VT)"
+	    $(FLOW_DIR)/abstract.tcl $$(FLOW_VIEWS) $$(wildcard $(FLOW_DIR)/$(1)/settings.tcl) \
+	    --set vt="$$(LAYOUT_VT)"
 $$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	$$(foreach corner,$(CORNERS),$$(call level_env,$(1)) OUT_DIR=$$(@D) CORNER=$$(corner) \
@@ -121,6 +138,67 @@ $$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract.stamp
 	    $$(call layout,$(FLOW_DIR)/abstract.tcl,$$(@D)/abstract_$$(corner).log) &&) true
 $$($(1)_DIR)/abstract/$(1)_SS.lib: $$($(1)_DIR)/abstract/$(1).lef
 abstract-$(1): $$($(1)_DIR)/abstract/$(1).lef
+
+# clock tree, SRAM clocks on the register tree, repair at SS and FF
+$$($(1)_DIR)/cts.stamp: FORCE $$($(1)_DIR)/place/$(1).odb
+	@$$(STAMP) $$@ $$($(1)_DIR)/place/$(1).odb $$($(1)_SDC) $$($(1)_LIBS) \
+	    $(FLOW_DIR)/cts.tcl $$(FLOW_REPAIR) $$(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
+	    --set vt="$$(LAYOUT_VT)" --set threads=$$(THREADS) --set corners="$$(REPAIR_CORNERS)"
+$$($(1)_DIR)/cts/$(1).odb: $$($(1)_DIR)/cts.stamp
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	$$(call level_env,$(1)) OUT_DIR=$$(@D) PLACED_DB=$$($(1)_DIR)/place/$(1).odb \
+	    TIMING_CORNERS="$$(REPAIR_CORNERS)" \
+	    $$(call layout,$(FLOW_DIR)/cts.tcl,$$(@D)/cts.log)
+	cat $$(@D)/summary.txt
+cts-$(1): $$($(1)_DIR)/cts/$(1).odb
+
+# global route, repair on its parasitics, detailed route
+$$($(1)_DIR)/route.stamp: FORCE $$($(1)_DIR)/cts/$(1).odb
+	@$$(STAMP) $$@ $$($(1)_DIR)/cts/$(1).odb $$($(1)_SDC) $$($(1)_LIBS) \
+	    $(FLOW_DIR)/route.tcl $$(FLOW_REPAIR) $$(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
+	    --set vt="$$(LAYOUT_VT)" --set threads=$$(THREADS) --set corners="$$(REPAIR_CORNERS)"
+$$($(1)_DIR)/route/$(1).odb: $$($(1)_DIR)/route.stamp
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	$$(call level_env,$(1)) OUT_DIR=$$(@D) CTS_DB=$$($(1)_DIR)/cts/$(1).odb \
+	    TIMING_CORNERS="$$(REPAIR_CORNERS)" \
+	    $$(call layout,$(FLOW_DIR)/route.tcl,$$(@D)/route.log)
+	cat $$(@D)/summary.txt
+route-$(1): $$($(1)_DIR)/route/$(1).odb
+
+# fill, antenna check, final database, netlist, SPEF and the merged GDS
+$$($(1)_DIR)/final.stamp: FORCE $$($(1)_DIR)/route/$(1).odb $$($(1)_GDS)
+	@$$(STAMP) $$@ $$($(1)_DIR)/route/$(1).odb $$($(1)_SDC) $$($(1)_LIBS) $$($(1)_GDS) \
+	    $(FLOW_DIR)/final.tcl $(FLOW_DIR)/common/gds_merge.py $$(FLOW_REPAIR) \
+	    $$(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
+	    --set vt="$$(LAYOUT_VT)" --set threads=$$(THREADS) --set corners="$$(REPAIR_CORNERS)"
+$$($(1)_DIR)/final/$(1).odb: $$($(1)_DIR)/final.stamp
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	$$(call level_env,$(1)) OUT_DIR=$$(@D) ROUTED_DB=$$($(1)_DIR)/route/$(1).odb \
+	    TIMING_CORNERS="$$(REPAIR_CORNERS)" \
+	    $$(call layout,$(FLOW_DIR)/final.tcl,$$(@D)/final.log)
+	klayout -zz -rd def_file=$$(@D)/$(1).def -rd out=$$(@D)/$(1).gds \
+	    -rd lyt=$$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$$(CELL_LEFS) $$($(1)_LEFS)" -rd gds="$$(CELL_GDS) $$($(1)_GDS)" \
+	    -rd allow_empty='$$(GDS_ALLOW_EMPTY)' \
+	    -r $(FLOW_DIR)/common/gds_merge.py > $$(@D)/gds_merge.log 2>&1
+	cat $$(@D)/summary.txt
+final-$(1): $$($(1)_DIR)/final/$(1).odb
+
+# hand-off views: LEF with pin access, and one Liberty view a corner, each in
+# a session of its own
+$$($(1)_DIR)/views.stamp: FORCE $$($(1)_DIR)/final/$(1).odb
+	@$$(STAMP) $$@ $$($(1)_DIR)/final/$(1).odb $$($(1)_SDC) $$($(1)_LIBS) \
+	    $(FLOW_DIR)/views.tcl $$(FLOW_VIEWS) $$(wildcard $(FLOW_DIR)/$(1)/settings.tcl) --set vt="$$(LAYOUT_VT)"
+$$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views.stamp
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	$$(foreach corner,$(CORNERS),$$(call level_env,$(1)) OUT_DIR=$$(@D) CORNER=$$(corner) \
+	    FINAL_DB=$$($(1)_DIR)/final/$(1).odb FINAL_SPEF=$$($(1)_DIR)/final/$(1).spef \
+	    RQC_NO_PORT_DRIVERS=1 \
+	    $$(call layout,$(FLOW_DIR)/views.tcl,$$(@D)/views_$$(corner).log) &&) true
+	cp $$($(1)_DIR)/final/$(1).gds $$($(1)_DIR)/final/$(1).v $$(@D)/
+$$($(1)_DIR)/views/$(1)_SS.lib: $$($(1)_DIR)/views/$(1).lef
+$$($(1)_DIR)/views/$(1).gds: $$($(1)_DIR)/views/$(1).lef
+views-$(1): $$($(1)_DIR)/views/$(1).lef
 
 # equivalence of the placed netlist with the RTL, scan_en held at 0
 $(1)_EQ_LIBS = $$(foreach vt,$$(LAYOUT_VT),$$(foreach group,INVBUF SIMPLE AO OA SEQ, \
@@ -148,7 +226,8 @@ picture-$(1): $$($(1)_DIR)/place/$(1).odb
 $$($(1)_DIR):
 	mkdir -p $$@
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) eqcheck-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) cts-$(1) route-$(1) final-$(1) views-$(1) \
+        eqcheck-$(1) picture-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -184,7 +263,8 @@ model:
 	$(MAKE) -C model model
 
 help:
-	@echo "stages:  synth-LEVEL floorplan-LEVEL place-LEVEL abstract-LEVEL picture-LEVEL"
+	@echo "stages:  synth-LEVEL floorplan-LEVEL place-LEVEL abstract-LEVEL cts-LEVEL route-LEVEL"
+	@echo "         final-LEVEL views-LEVEL picture-LEVEL"
 	@echo "levels:  $(LEVELS)"
 	@echo "checks:  eqcheck eqcheck-LEVEL ci-flow ci model"
 

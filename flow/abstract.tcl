@@ -5,6 +5,7 @@
 # the slow clock-to-output.  The SDC is read with RQC_NO_PORT_DRIVERS set, so
 # no input arc carries the delay of the clock port's driver.
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/abstract_lef.tcl
 source $::env(LEVEL_DIR)/settings.tcl
 
 read_db  $::env(PLACED_DB)
@@ -19,20 +20,10 @@ write_timing_model -library_name ${level}_${corner} $::env(OUT_DIR)/${level}_${c
 # LEF
 # ----------------------------------------------------------------------------
 # The partition will route up to its top signal layer, so every layer up to
-# it is blocked over the whole core, not only where the placed layout has
-# shapes today.
+# it is blocked over the whole die, not only where the placed layout has
+# shapes today, except at the pins.
 if {$corner eq "SS"} {
-    set block [ord::get_db_block]
-    set tech  [ord::get_db_tech]
-    set core  [$block getCoreArea]
     lassign [split $signal_layers -] low_layer high_layer
-    set high_level [[$tech findLayer $high_layer] getRoutingLevel]
-    foreach layer [$tech getLayers] {
-        set level_number [$layer getRoutingLevel]
-        if {$level_number >= 1 && $level_number <= $high_level} {
-            odb::dbObstruction_create $block $layer \
-                [$core xMin] [$core yMin] [$core xMax] [$core yMax]
-        }
-    }
-    write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/$level.lef
+    block_layers_except_pins $high_layer
+    write_abstract_lef -bloat_factor 1 $::env(OUT_DIR)/$level.lef
 }

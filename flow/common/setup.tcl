@@ -19,16 +19,31 @@ foreach view $::env(MACRO_LEFS) {
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
-foreach vt $vt_list {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-        set views [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]]
-        read_liberty [lindex $views 0]
+# One corner a session, or several from TIMING_CORNERS (slow first) where
+# setup and hold are repaired together.  The SRAMs have one typical view for
+# every corner, derated in the SDC.
+proc read_corner_views {corner {scene ""}} {
+    set scene_words [expr {$scene eq "" ? {} : [list -corner $scene]}]
+    foreach vt $::vt_list {
+        foreach group {INVBUF SIMPLE AO OA SEQ} {
+            set views [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]]
+            read_liberty {*}$scene_words [lindex $views 0]
+        }
+    }
+    foreach view $::env(MACRO_LIBS) {
+        read_liberty {*}$scene_words $view
     }
 }
 
-# The SRAMs have one typical view for every corner, derated in the SDC.
-foreach view $::env(MACRO_LIBS) {
-    read_liberty $view
+if {[info exists ::env(TIMING_CORNERS)] && [llength $::env(TIMING_CORNERS)] > 1} {
+    set timing_corners $::env(TIMING_CORNERS)
+    define_corners {*}$timing_corners
+    foreach timing_corner $timing_corners {
+        read_corner_views $timing_corner $timing_corner
+    }
+} else {
+    set timing_corners [list $corner]
+    read_corner_views $corner
 }
 
 # ----------------------------------------------------------------------------

@@ -19,3 +19,18 @@ set scan_chains  {
     {scan_in[0] scan_out[0] clk}
     {scan_in[1] scan_out[1] clk}
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Skew is bounded so that port registers stay within the 30 ps that sign-off
+# allows around the mean arrival.  LVT buffers keep the insertion delay, and
+# with it the spread of the 5% derate, small.  Times in ps.
+set clock_root_buffer    BUFx12_ASAP7_75t_L
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set sram_clock_buffer    BUFx8_ASAP7_75t_L
+set clock_max_skew       25
+set clock_max_slew       60
+set setup_margin         10
+set hold_margin          5
+set hold_buffer_percent  40

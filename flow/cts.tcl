@@ -1,0 +1,65 @@
+# ============================================================================
+# cts.tcl : clock tree and timing repair of one level
+# ============================================================================
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/query.tcl
+source $::env(FLOW_DIR)/common/clock.tcl
+source $::env(LEVEL_DIR)/settings.tcl
+
+read_db $::env(PLACED_DB)
+read_sdc_checked $::env(SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The platform's clock wire value (51 ohm/um) is far above M5's, where the
+# trunks are routed.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well apart from the registers.  Their clock pins are taken off during the
+# build and joined to a register leaf afterwards.
+set sram_clock_pins [detach_macro_clock_pins]
+
+clock_tree_synthesis \
+    -root_buf      $clock_root_buffer \
+    -buf_list      $clock_buffers \
+    -max_skew      $clock_max_skew \
+    -max_sink_slew $clock_max_slew \
+    -no_inverters
+
+attach_to_register_leaves $sram_clock_pins $sram_clock_buffer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Port budgets count from the mean clock arrival once the tree stands.
+set ::clock_tree_built 1
+read_sdc_checked $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+# Setup at SS, hold at SS and FF.  Hold buffers for the SRAM inputs go into
+# the strips kept beside the pin edges.  Every input port needs a few as
+# well, since its hold counts from the mean clock arrival.
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+set result $::env(OUT_DIR)/$::env(LEVEL)
+write_db      $result.odb
+write_def     $result.def
+write_verilog $result.v
+
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/common/report_stage.tcl
+report_sram_clocks $::env(OUT_DIR)/sram_clocks.rpt
+check_constraints $::env(OUT_DIR)/constraints.rpt

@@ -1,0 +1,62 @@
+# ============================================================================
+# route.tcl : global and detailed routing of one level
+# ============================================================================
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(LEVEL_DIR)/settings.tcl
+
+read_db $::env(CTS_DB)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc_checked $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# No overflow is accepted, so a crowded layout stops here.
+set global_dir $::env(OUT_DIR)/global
+file mkdir $global_dir
+global_route -congestion_report_file $global_dir/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+set report_dir $global_dir
+source $::env(FLOW_DIR)/common/report_stage.tcl
+write_db $global_dir/$::env(LEVEL).odb
+
+# Repair on the routes' parasitics, then route the touched nets again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $global_dir/congestion_repaired.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route \
+    -output_drc $::env(OUT_DIR)/route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+set violations [detailed_route -check_only]
+if {![string is integer -strict $violations]} {
+    error "check: the router's violation count cannot be read ($violations)"
+}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+set result $::env(OUT_DIR)/$::env(LEVEL)
+write_db      $result.odb
+write_def     $result.def
+write_verilog $result.v
+
+estimate_parasitics -global_routing
+unset report_dir
+source $::env(FLOW_DIR)/common/report_stage.tcl
+if {$violations > 0} {
+    error "check: $violations routing violations left, see $::env(OUT_DIR)/route_drc.rpt"
+}
