@@ -106,7 +106,7 @@ proc attach_to_register_leaves {detached buffer_master} {
         }
 
         # buffer just outside the SRAM's pin edge
-        set name [string map {. _} [$inst getName]]_clock_buffer
+        set name [string map {. _} [$inst getName]]_${pin_name}_buffer
         set buffer [odb::dbInst_create $block $master $name]
         set sram_box [$inst getBBox]
         set dbu [$block getDbUnitsPerMicron]
