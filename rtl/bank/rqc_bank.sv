@@ -348,10 +348,8 @@ module rqc_bank #(
     // lane ops in the loop stage
     logic [31:0] entry_ticket;
     logic [6:0]  entry_line;
-    logic [15:0] slot_low;
     logic [15:0] slot_offset;
     logic [40:0] slot_addr;
-    logic [31:0] write_ticket;
     logic        full_by_row;
     logic        full_by_reread;
     logic        write_full_now;
@@ -415,13 +413,14 @@ module rqc_bank #(
     logic        ra_own;
     logic        ra_local;
     logic [5:0]  ra_index;
-    logic [31:0] ra_next;
+    logic [31:0] ra_ticket;
     logic        ra_hit;
     logic [DEPTH-1:0] ticket_write;
 
     // read responses
     logic        v1_own;
     logic [5:0]  v1_index;
+    logic [31:0] v1_word;
     logic [31:0] v1_diff;
     logic        v1_equal;
     logic        v1_ahead;
@@ -719,7 +718,7 @@ module rqc_bank #(
         end else if (bg_ratom_valid) begin
             bg_ratom_issue = 1'b1;
             s1_kind        = bg_ratom_head ? K_BG_HEAD : K_BG_TAIL;
-            s1_value       = bg_ratom_value;
+            s1_value       = bg_ratom_value + 32'd1;
         end else begin
             s1_valid = 1'b0;
         end
@@ -852,7 +851,7 @@ module rqc_bank #(
         if (ra_hit) begin
             bg_ratom_head  <= !t_store[ra_index];
             bg_ratom_queue <= t_queue[ra_index];
-            bg_ratom_value <= ra_next;
+            bg_ratom_value <= ra_ticket;
         end
         if (v2_reread) begin
             bg_reread_queue <= v2_queue;
@@ -1051,7 +1050,7 @@ module rqc_bank #(
             head_value = stage_head;
         end else if (save_ok) begin
             head_op    = OP_SET;
-            head_value = entry_ticket - 32'd1;
+            head_value = entry_ticket;
         end else if (s2_valid && s2_kind == K_BG_TAIL) begin
             tail_op = OP_MAX;
         end else if (s2_valid && s2_kind == K_BG_HEAD && !saved) begin
@@ -1123,16 +1122,14 @@ module rqc_bank #(
         end
     end
 
-    // The entry holds T + 1. Slot T mod size lies at base + 128 x (slot + 1).
-    assign slot_low    = entry_ticket[15:0] & ring_mask;
-    assign slot_offset = (slot_low == 16'd0) ? ring_size : slot_low;
+    // Slot T mod size lies at base + 128 x (slot + 1).
+    assign slot_offset = (entry_ticket[15:0] & ring_mask) + 16'd1;
     assign slot_addr   = {desc_base, 5'd0} + {25'd0, slot_offset};
 
     // The write waits while signed(T - head) >= size - reserve, by the row
     // head and by a head that a re-read of this queue has brought back.
-    assign write_ticket   = entry_ticket - 32'd1;
-    assign full_by_row    = $signed(write_ticket - cur_head) >= $signed({16'd0, ring_space});
-    assign full_by_reread = !rt_head_valid || $signed(write_ticket - rt_head) >= $signed({16'd0, ring_space});
+    assign full_by_row    = $signed(entry_ticket - cur_head) >= $signed({16'd0, ring_space});
+    assign full_by_reread = !rt_head_valid || $signed(entry_ticket - rt_head) >= $signed({16'd0, ring_space});
     assign write_full_now = full_by_row && full_by_reread;
 
     assign do_write  = s2_valid && s2_kind == K_WRITE && |(s2_entry & t_valid & t_store & t_try);
@@ -1213,7 +1210,7 @@ module rqc_bank #(
         end
         if (write_go) begin
             wr_addr <= slot_addr;
-            wr_seq  <= entry_ticket;
+            wr_seq  <= entry_ticket + 32'd1;
             wr_line <= entry_line;
         end
     end
@@ -1252,7 +1249,7 @@ module rqc_bank #(
         .op_tag         (s2_tag),
         .take           (take),
         .ticket_write   (ticket_write),
-        .ticket_value   (ra_next),
+        .ticket_value   (ra_ticket),
         .vd_hit         (vd_hit),
         .vd_kind        (v2_kind),
         .convert        (convert),
@@ -1321,7 +1318,7 @@ module rqc_bank #(
     assign ra_own   = ratom_valid_q && ratom_tag_q[7:6] == bank_q && ratom_tag_q[5:0] < 6'(DEPTH);
     assign ra_local = !ra_own && local_valid;
     assign ra_index = ra_own ? ratom_tag_q[5:0] : (ra_local ? local_entry : 6'd0);
-    assign ra_next  = ra_own ? ratom_data_q + 32'd1 : local_value + 32'd1;
+    assign ra_ticket  = ra_own ? ratom_data_q : local_value;
     assign ra_hit   = (ra_own || ra_local) && t_valid[ra_index] && t_fa[ra_index];
 
     assign ticket_write = ra_hit ? decode(ra_index) : '0;
@@ -1333,8 +1330,9 @@ module rqc_bank #(
     assign v1_own   = rrd_valid_q && rrd_tag_q[7:6] == bank_q && rrd_tag_q[5:0] < 6'(DEPTH);
     assign v1_index = v1_own ? rrd_tag_q[5:0] : 6'd0;
 
-    // The entry holds H + 1, the word that a written slot carries.
-    assign v1_diff    = rrd_word_q - t_ticket[v1_index];
+    // A written slot carries the sequence word H + 1.
+    assign v1_word    = rrd_word_q - 32'd1;
+    assign v1_diff    = v1_word - t_ticket[v1_index];
     assign v1_equal   = v1_diff == 32'd0;
     assign v1_ahead   = !v1_diff[31] && !v1_equal;
     assign v1_timeout = t_host[v1_index] && t_retry[v1_index] <= 6'd1;

@@ -301,7 +301,7 @@ module rqc_bank_entry (
         tag <= op_tag;
     end
 
-    // Ticket + 1, the sequence word of the slot
+    // Ticket returned by the fetch-add, or saved
     rqc_icg u_ticket_gate (
         .clk     (clk),
         .en      (ticket_write),
