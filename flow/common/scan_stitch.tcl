@@ -44,6 +44,32 @@ proc clock_root {iterm} {
     return ""
 }
 
+# Nearest clock gate above a clock pin, or an empty name for a flop on the
+# ungated tree.
+proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            return ""
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [$driver getInst]
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            return [$cell getName]
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+    return ""
+}
+
 # Net on a pin, made if the pin has none.
 proc net_of {iterm name} {
     set net [$iterm getNet]
@@ -57,15 +83,31 @@ proc net_of {iterm name} {
 # ----------------------------------------------------------------------------
 # Scan flops by clock port
 # ----------------------------------------------------------------------------
+# Flops behind one clock gate stay together in the chain, in serpentine
+# order, and the groups follow each other by their first flop's place.
+# Neighbours in the chain then share most of their clock path, which the
+# derates otherwise turn into thousands of hold buffers on SI.
 set flops_by_clock [dict create]
+set group_start [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
     set root [clock_root [$inst findITerm CLK]]
+    set gate [clock_gate_of [$inst findITerm CLK]]
     lassign [$inst getLocation] x y
-    dict lappend flops_by_clock $root [list $inst [expr {$y / $band_height}] $x]
+    set band [expr {$y / $band_height}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    if {![dict exists $group_start $gate]} {
+        dict set group_start $gate [list $band $along]
+    }
+    lassign [dict get $group_start $gate] start_band start_along
+    if {$band < $start_band || ($band == $start_band && $along < $start_along)} {
+        dict set group_start $gate [list $band $along]
+    }
+    dict lappend flops_by_clock $root [list $inst $band $x $gate]
 }
+puts "scan stitch: [dict size $group_start] clock gate groups"
 dict for {root flops} $flops_by_clock {
     puts "scan stitch: [llength $flops] scan flops on clock '$root'"
 }
@@ -78,10 +120,22 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 2}]] {
         error "scan stitch: no scan flop on clock $clock"
     }
 
-    # serpentine: bands from south to north, every other band west-going
+    # groups by their first flop, then serpentine: bands from south to north,
+    # every other band west-going
     set ordered [lsort -command {apply {{a b} {
-        lassign $a - band_a x_a
-        lassign $b - band_b x_b
+        lassign $a - band_a x_a gate_a
+        lassign $b - band_b x_b gate_b
+        if {$gate_a ne $gate_b} {
+            lassign [dict get $::group_start $gate_a] start_band_a start_along_a
+            lassign [dict get $::group_start $gate_b] start_band_b start_along_b
+            if {$start_band_a != $start_band_b} {
+                return [expr {$start_band_a - $start_band_b}]
+            }
+            if {$start_along_a != $start_along_b} {
+                return [expr {$start_along_a < $start_along_b ? -1 : 1}]
+            }
+            return [string compare $gate_a $gate_b]
+        }
         if {$band_a != $band_b} {
             return [expr {$band_a - $band_b}]
         }
