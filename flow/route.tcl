@@ -41,7 +41,13 @@ detailed_route \
     -output_drc $::env(OUT_DIR)/route_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
-set violations [detailed_route -check_only]
+
+set result $::env(OUT_DIR)/$::env(LEVEL)
+write_db $result.odb
+
+# The router's last markers are mended once more, and the count left
+# decides the stage, after the results are written.
+set violations [finish_route]
 if {![string is integer -strict $violations]} {
     error "check: the router's violation count cannot be read ($violations)"
 }
@@ -49,7 +55,6 @@ if {![string is integer -strict $violations]} {
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
-set result $::env(OUT_DIR)/$::env(LEVEL)
 write_db      $result.odb
 write_def     $result.def
 write_verilog $result.v
@@ -57,6 +62,8 @@ write_verilog $result.v
 estimate_parasitics -global_routing
 unset report_dir
 source $::env(FLOW_DIR)/common/report_stage.tcl
+detailed_route -check_only -output_drc $::env(OUT_DIR)/route_drc.rpt
+puts "route: $violations violations left"
 if {$violations > 0} {
     error "check: $violations routing violations left, see $::env(OUT_DIR)/route_drc.rpt"
 }
