@@ -407,6 +407,10 @@ module rqc_bank #(
     logic [DEPTH-1:0] loop_older;
     logic [DEPTH-1:0] pick_write;
     logic [DEPTH-1:0] pick_read;
+    logic [DEPTH-1:0] pick_write_q;
+    logic [DEPTH-1:0] pick_read_q;
+    logic [DEPTH-1:0] write_choice;
+    logic [DEPTH-1:0] read_choice;
     logic [DEPTH-1:0] pick_kept;
 
     // tickets returned
@@ -625,8 +629,9 @@ module rqc_bank #(
     assign atom_room   = ({1'b0, atom_count} + {3'd0, s2_op}) < 4'd4;
     assign cap_room    = ({1'b0, store_count} + {6'd0, store_alloc_q} + {6'd0, s2_store_op})
                        < {1'b0, store_cap};
-    assign read_room   = rd_credit > {2'd0, s2_valid && (s2_kind == K_READ || s2_kind == K_REREAD || s2_kind == K_STORE)};
-    assign write_room  = wr_credit > {2'd0, s2_valid && s2_kind == K_WRITE};
+    // Lane credits are counted down a cycle after each send.
+    assign read_room   = rd_credit > {1'b0, {1'b0, rd_valid} + {1'b0, s2_valid && (s2_kind == K_READ || s2_kind == K_REREAD || s2_kind == K_STORE)}};
+    assign write_room  = wr_credit > {1'b0, {1'b0, wr_valid} + {1'b0, s2_valid && s2_kind == K_WRITE}};
 
     assign store_ready = store_head_valid && an_room && atom_room && cap_room;
     assign load_ready  = load_head_valid && an_room && atom_room;
@@ -637,10 +642,25 @@ module rqc_bank #(
 
     // Slot reads of waiting loads are lane requests. Background reads of
     // kept slots share the lowest level with head re-reads, in turn.
-    assign host_read_any   = |(t_pending & t_rd & ~entry_busy);
-    assign write_ready     = |pick_write && write_room;
+    // The oldest slot write and slot read are picked a cycle ahead and
+    // checked again here. A pick is left out of the next pick, so that the
+    // same entry is not chosen twice in a row.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            pick_write_q <= '0;
+            pick_read_q  <= '0;
+        end else begin
+            pick_write_q <= pick_write;
+            pick_read_q  <= pick_read;
+        end
+    end
+
+    assign write_choice    = pick_write_q & t_valid & t_store & t_try & ~entry_busy;
+    assign read_choice     = pick_read_q & t_valid & ~t_store & t_rd & ~entry_busy;
+    assign host_read_any   = |(read_choice & t_host);
+    assign write_ready     = |write_choice && write_room;
     assign read_ready      = host_read_any && read_room;
-    assign kept_read_ready = !host_read_any && |pick_read && read_room;
+    assign kept_read_ready = !host_read_any && |read_choice && read_room;
     assign lane_ready      = write_ready || read_ready;
 
     // Answers of the tracker: empty answers and parked data of loads
@@ -697,17 +717,17 @@ module rqc_bank #(
             if (write_ready && (!read_ready || !prefer_read)) begin
                 pick_lane_write = 1'b1;
                 s1_kind         = K_WRITE;
-                s1_entry        = pick_write;
+                s1_entry        = write_choice;
             end else begin
                 s1_kind  = K_READ;
-                s1_entry = pick_read;
+                s1_entry = read_choice;
             end
         end else if (|reread_pick && read_room && (!kept_read_ready || low_turn)) begin
             s1_kind  = K_REREAD;
             s1_entry = reread_pick;
         end else if (kept_read_ready) begin
             s1_kind  = K_READ;
-            s1_entry = pick_read;
+            s1_entry = read_choice;
         end else if (|save_pick) begin
             s1_kind  = K_SAVE;
             s1_entry = save_pick;
@@ -873,8 +893,39 @@ module rqc_bank #(
     assign ring_mask  = ring_size - 16'd1;
     assign ring_space = ring_size - {8'd0, desc_reserve};
 
-    assign enabled = queue_enable[s2_queue];
-    assign saved   = queue_saved[s2_queue];
+    // The flags are read a stage ahead. The update that the previous op made
+    // to the same queue in that cycle is passed on here.
+    logic       enable_set;
+    logic       enable_clear;
+    logic       saved_set;
+    logic       saved_clear;
+    logic       enable_early;
+    logic       saved_early;
+    logic       flag_change;
+    logic [6:0] flag_queue;
+    logic       flag_enable;
+    logic       flag_saved;
+    logic       flag_enable_valid;
+    logic       flag_saved_valid;
+
+    assign enable_set   = cmd_write;
+    assign enable_clear = do_cmd && s2_code == CMD_DISABLE;
+    assign saved_set    = save_ok;
+    assign saved_clear  = cmd_write || (load_saved && load_alloc);
+
+    always_ff @(posedge clk) begin
+        enable_early      <= queue_enable[s1_queue];
+        saved_early       <= queue_saved[s1_queue];
+        flag_queue        <= s2_queue;
+        flag_enable       <= enable_set;
+        flag_saved        <= saved_set;
+        flag_enable_valid <= s2_valid && (enable_set || enable_clear);
+        flag_saved_valid  <= s2_valid && (saved_set || saved_clear);
+    end
+
+    assign flag_change = flag_queue == s2_queue;
+    assign enabled     = (flag_change && flag_enable_valid) ? flag_enable : enable_early;
+    assign saved       = (flag_change && flag_saved_valid) ? flag_saved : saved_early;
 
     // The previous op's new claim on the same queue is not yet in the count.
     assign claim_count = s2_claims + {5'd0, claim_alloc_q && claim_queue_q == s2_queue};
@@ -1083,14 +1134,14 @@ module rqc_bank #(
             queue_enable <= '0;
             queue_saved  <= '0;
         end else begin
-            if (cmd_write) begin
+            if (enable_set) begin
                 queue_enable[s2_queue] <= 1'b1;
-            end else if (do_cmd && s2_code == CMD_DISABLE) begin
+            end else if (enable_clear) begin
                 queue_enable[s2_queue] <= 1'b0;
             end
-            if (cmd_write || (load_saved && load_alloc)) begin
+            if (saved_clear) begin
                 queue_saved[s2_queue] <= 1'b0;
-            end else if (save_ok) begin
+            end else if (saved_set) begin
                 queue_saved[s2_queue] <= 1'b1;
             end
         end
@@ -1144,7 +1195,7 @@ module rqc_bank #(
 
     assign reread_blocked = do_reread && rt_busy;
     assign reread_go      = do_reread && !rt_busy && rt_free;
-    assign early_go       = store_alloc && pred_full && !rt_busy && rt_free && rd_credit != 3'd0;
+    assign early_go       = store_alloc && pred_full && !rt_busy && rt_free && rd_credit > {2'd0, rd_valid};
 
     assign write_sent  = write_go ? s2_entry : '0;
     assign write_full  = write_wait ? s2_entry : '0;
@@ -1223,8 +1274,8 @@ module rqc_bank #(
             an_credit   <= 3'd0;
         end else begin
             atom_credit <= atom_credit + {2'd0, atom_crd_q} - {2'd0, atom_send};
-            rd_credit   <= rd_credit + {2'd0, rd_crd_q} - {2'd0, rd_send};
-            wr_credit   <= wr_credit + {2'd0, wr_crd_q} - {2'd0, wr_send};
+            rd_credit   <= rd_credit + {2'd0, rd_crd_q} - {2'd0, rd_valid};
+            wr_credit   <= wr_credit + {2'd0, wr_crd_q} - {2'd0, wr_valid};
             an_credit   <= an_credit + {2'd0, an_crd_q} - {2'd0, an_send || answer_go};
         end
     end
@@ -1271,7 +1322,8 @@ module rqc_bank #(
         .block_set      (block_set),
         .block_clear    (block_clear),
         .head_queue     (load_head[22:16]),
-        .loop_queue     (s2_queue),
+        .issue_queue    (s1_queue),
+        .issue_joined   ((s2_queue == s1_queue) ? alloc : '0),
         .resp_queue     (v2_queue),
         .resp_subject   (v2_valid ? v2_onehot : '0),
         .loop_subject   ((s2_valid && s2_kind == K_ANSWER) ? s2_entry : '0),
@@ -1280,7 +1332,7 @@ module rqc_bank #(
         .resp_match     (resp_match),
         .resp_older     (resp_older),
         .loop_older     (loop_older),
-        .busy           (entry_busy),
+        .busy           (entry_busy | pick_write_q | pick_read_q),
         .pick_write     (pick_write),
         .pick_read      (pick_read),
         .pick_kept      (pick_kept),

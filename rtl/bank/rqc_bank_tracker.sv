@@ -52,7 +52,8 @@ module rqc_bank_tracker #(
 
     // queue and age lookups
     input  logic [6:0]              head_queue,
-    input  logic [6:0]              loop_queue,
+    input  logic [6:0]              issue_queue,
+    input  logic [DEPTH-1:0]        issue_joined,
     input  logic [6:0]              resp_queue,
     input  logic [DEPTH-1:0]        resp_subject,
     input  logic [DEPTH-1:0]        loop_subject,
@@ -181,9 +182,24 @@ module rqc_bank_tracker #(
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_match
         assign head_match[i]   = valid[i] && queue_index[i] == head_queue;
-        assign loop_match[i]   = valid[i] && queue_index[i] == loop_queue;
         assign resp_match[i]   = valid[i] && queue_index[i] == resp_queue;
     end
+
+    // The loop stage's compare is made a cycle ahead, on the queue being
+    // issued. An entry allocated to that queue meanwhile joins it, and an
+    // entry freed meanwhile leaves it.
+    logic [DEPTH-1:0] issue_match;
+    logic [DEPTH-1:0] loop_match_q;
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_issue_match
+        assign issue_match[i] = valid[i] && queue_index[i] == issue_queue;
+    end
+
+    always_ff @(posedge clk) begin
+        loop_match_q <= issue_match | issue_joined;
+    end
+
+    assign loop_match = loop_match_q & valid;
 
     // ------------------------------------------------------------------------
     // Age order
