@@ -24,7 +24,10 @@ SDC_HELPER_DIR := /opt/signoff
 # ----------------------------------------------------------------------------
 # $(call layout,SCRIPT,LOG): one session on an OpenROAD script, threads
 # pinned so that a run repeats exactly.
-layout = $(LAYOUT_TOOL) -no_splash -no_init -exit -threads $(THREADS) $(1) > $(2) 2>&1
+layout = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -no_splash -no_init -exit -threads $(THREADS) $(1) > $(2) 2>&1
+
+# The tool's own forms of the steps in flow/common/hooks.tcl.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # ----------------------------------------------------------------------------
 # Equivalence

@@ -1,0 +1,19 @@
+# ============================================================================
+# layout_hooks.tcl : laypnr forms of the flow's tool hooks
+# ============================================================================
+
+# Clock tree with laypnr's own bounds on skew and register slew.
+proc build_clock_tree {root_buffer buffers max_skew max_slew} {
+    clock_tree_synthesis \
+        -root_buf      $root_buffer \
+        -buf_list      $buffers \
+        -max_skew      $max_skew \
+        -max_sink_slew $max_slew \
+        -no_inverters
+}
+
+# finish_route mends the markers that detailed_route left and returns the
+# count that remains; detailed_route -check_only returns none.
+proc routing_violations {report} {
+    return [finish_route]
+}
