@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/query.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
+source $::env(FLOW_DIR)/common/hooks.tcl
 source $::env(LEVEL_DIR)/settings.tcl
 
 read_db $::env(PLACED_DB)
@@ -23,12 +24,7 @@ set_wire_rc -clock -layer M5
 # build and joined to a register leaf afterwards.
 set sram_clock_pins [detach_macro_clock_pins]
 
-clock_tree_synthesis \
-    -root_buf      $clock_root_buffer \
-    -buf_list      $clock_buffers \
-    -max_skew      $clock_max_skew \
-    -max_sink_slew $clock_max_slew \
-    -no_inverters
+build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
 
 attach_to_register_leaves $sram_clock_pins $sram_clock_buffer
 set_propagated_clock [all_clocks]

@@ -3,6 +3,7 @@
 # ============================================================================
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/hooks.tcl
 source $::env(LEVEL_DIR)/settings.tcl
 
 read_db $::env(CTS_DB)
@@ -45,9 +46,9 @@ detailed_route \
 set result $::env(OUT_DIR)/$::env(LEVEL)
 write_db $result.odb
 
-# The router's last markers are mended once more, and the count left
-# decides the stage, after the results are written.
-set violations [finish_route]
+# The count of markers left decides the stage, after the results are
+# written.
+set violations [routing_violations $::env(OUT_DIR)/route_drc.rpt]
 if {![string is integer -strict $violations]} {
     error "check: the router's violation count cannot be read ($violations)"
 }

@@ -1,0 +1,23 @@
+# ============================================================================
+# hooks.tcl : steps that a tool set may do its own way
+# ============================================================================
+# Plain OpenROAD forms.  The file named by LAYOUT_HOOKS, if any, replaces
+# them with the installed tool's own.
+
+# Clock tree from the given buffers.  Plain OpenROAD takes no skew or slew
+# bound here.
+proc build_clock_tree {root_buffer buffers max_skew max_slew} {
+    clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers
+}
+
+# Markers left in the router's report.
+proc routing_violations {report} {
+    set handle [open $report]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
