@@ -10,9 +10,13 @@ read_db $::env(ROUTED_DB)
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
+# Fillers of every threshold in use, since each row gap takes the implant
+# of its neighbours.
 set fill_cells {}
-foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${base}_ASAP7_75t_R
+foreach vt $vt_list {
+    foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${base}_ASAP7_75t_$vt
+    }
 }
 filler_placement $fill_cells
 global_connect
