@@ -11,3 +11,4 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-25,final-top,rqc_top,place,0.000,0.000,-0.005,-,-,447.984x197.370,3366.4,21396,14.8,2026-12-25-all-levels-placed.rst
 2026-12-25,bank-pins-0.096,rqc_bank,place,0.000,0.000,-0.011,-,-,107.568x110.160,5404.1,37640,50.3,2026-12-25-floorplan-spine-and-pins.rst
 2026-12-25,top-spine-12um,rqc_top,place,0.000,0.000,-0.006,-,-,441.072x200.610,3476.2,22086,16.4,2026-12-25-floorplan-spine-and-pins.rst
+2026-12-25,bank-first-route,rqc_bank,route,-0.038,-0.233,-0.005,0,300,107.136x109.620,5476.1,38465,51.5,2026-12-25-bank-first-route.rst
