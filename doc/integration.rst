@@ -79,7 +79,7 @@ scan_in     8 chain inputs, scan_out 8 chain outputs, used in scan modes only
 Each reset may be asserted alone or with the other.  Section 3 of the
 specification derives the minimum lengths and gives what each reset does
 alone.  Two effects concern the chip directly.  The block's valid and credit
-outputs follow the state before rst_n for up to 5 clk edges after it is
+outputs follow the state before rst_n for up to 6 clk edges after it is
 asserted, until the reset reaches the port registers.  After rst_n is
 released, an APB access whose enable phase falls within 4 pclk cycles can
 still complete with PSLVERR, and software repeats it.

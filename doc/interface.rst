@@ -246,7 +246,9 @@ outside it.
 A store is posted: its Cmp says only that the block holds the entry.  The
 bank fetch-adds the remote tail, and the returned value *T* is the store's
 ticket.  The ring is full while ``signed(T - head) >= size - reserve``,
-where *head* is the freshest head that the bank has seen.  While it is
+where *head* is the freshest head that the bank has seen.  That head may
+count the bank's own loads that have taken tickets ahead of their
+fetch-adds reaching remote memory.  While it is
 full the bank re-reads the remote head (word read) at most once in flight
 per queue, with at least ``LIMITS.GAP`` cycles between re-reads of the
 same queue.  When the ring is not full the bank writes slot ``T mod size``
@@ -260,7 +262,9 @@ stops returning m2s_rwd credits.
 5.2 Dequeue
 -----------
 
-A load takes the oldest kept slot of its queue if there is one.
+A load takes the oldest kept slot of its queue if there is one.  If the
+kept slot's data is held in a line, the load answers from it; otherwise
+the load goes on reading the slot with a new retry budget.
 Otherwise it fetch-adds the remote head, and the returned value *H* is
 its ticket.  It then reads the slot until the sequence word equals
 ``H + 1``, at most ``retry limit`` reads.
@@ -357,10 +361,10 @@ Address    Name                Access  Fields
 0x004      CTRL                RW      [0] WINDOW_EN, reset 0
 0x008      WINDOW_LO           RW      [31:15] window base bits [31:15], reset 0
 0x00C      WINDOW_HI           RW      [19:0] window base bits [51:32], reset 0
-0x010      IRQ_STATUS          W1C     [0] OVERRUN, [1] DECODE_ERROR
+0x010      IRQ_STATUS          W1C     [0] OVERRUN, [1] DECODE_ERROR, reset 0
 0x014      IRQ_ENABLE          RW      [1:0] as IRQ_STATUS, reset 0
-0x018      OVERRUN_COUNT       RO      [15:0] saturating; cleared by a write
-0x01C      DECODE_ERROR_COUNT  RO      [15:0] saturating; cleared by a write
+0x018      OVERRUN_COUNT       RO      [15:0] saturating, reset 0; a write clears
+0x01C      DECODE_ERROR_COUNT  RO      [15:0] saturating, reset 0; a write clears
 0x020      STATUS              RO      [0] idle (no operation held)
 0x100      bank 0 registers    \       see 6.2; bank b at 0x100 + 0x40 x b
 =========  ==================  ======  =============================================
@@ -392,8 +396,10 @@ Offset  Name        Access  Fields
 ======  ==========  ======  ====================================================
 
 A ``QCMD`` read command also returns the queue's enable in ``DESC_HI[31]``
-and its saved-ticket flag in ``DESC_HI[30]``.  A write of ``QCMD`` takes
-effect before the APB write completes.
+and its saved-ticket flag in ``DESC_HI[30]``, and the stored descriptor's
+other bits as written.  A write of ``QCMD`` takes effect before the APB
+write completes.  ``QCMD`` reads as zero.  A ``GAP`` written during traffic
+may leave a re-read that is already waiting on the old value.
 
 The descriptor fields are given in the following table.
 
