@@ -12,3 +12,7 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-25,bank-pins-0.096,rqc_bank,place,0.000,0.000,-0.011,-,-,107.568x110.160,5404.1,37640,50.3,2026-12-25-floorplan-spine-and-pins.rst
 2026-12-25,top-spine-12um,rqc_top,place,0.000,0.000,-0.006,-,-,441.072x200.610,3476.2,22086,16.4,2026-12-25-floorplan-spine-and-pins.rst
 2026-12-25,bank-first-route,rqc_bank,route,-0.038,-0.233,-0.005,0,300,107.136x109.620,5476.1,38465,51.5,2026-12-25-bank-first-route.rst
+2026-12-25,linedata-cts-leaf,rqc_linedata,cts,0.000,0.000,-0.072,-,-,241.920x68.850,4771.2,26966,48.9,2026-12-25-linedata-first-pass.rst
+2026-12-25,linedata-cts-sram-buffer,rqc_linedata,cts,0.000,0.000,0.008,-,-,241.920x68.850,5013.9,30740,51.3,2026-12-25-linedata-first-pass.rst
+2026-12-25,linedata-route-sram-buffer,rqc_linedata,route,-0.193,-2.926,-0.026,0,52,241.920x68.850,5013.9,30740,51.3,2026-12-25-linedata-first-pass.rst
+2026-12-25,linedata-cts-gate-chains,rqc_linedata,cts,0.000,0.000,0.011,-,-,241.920x68.850,4741.7,27471,48.6,2026-12-25-linedata-first-pass.rst
