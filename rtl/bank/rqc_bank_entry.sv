@@ -145,7 +145,7 @@ module rqc_bank_entry (
                 VD_AHEAD:   state_next = DONE;
                 VD_BEHIND:  state_next = RD;
                 VD_TIMEOUT: state_next = RD;
-                default:    state_next = state;
+                default:    ;
             endcase
         end
         if (retry_write && st_wait) begin
