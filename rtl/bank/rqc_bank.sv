@@ -477,6 +477,7 @@ module rqc_bank #(
     logic [DEPTH-1:0] answer_data;
     logic [DEPTH-1:0] block_set;
     logic        block_clear;
+    logic [2:0]  line_answer_ahead;
 
     // ------------------------------------------------------------------------
     // Port registers
@@ -1434,7 +1435,8 @@ module rqc_bank #(
     // answered. A timeout turns the load and every younger load of its queue
     // that holds a ticket into kept slots, which stay in age order.
     assign vd_now_next = v2_kind == VD_MATCH && |(v2_onehot & t_host)
-                      && !(|(resp_match & resp_older & t_pending));
+                      && !(|(resp_match & resp_older & t_pending))
+                      && line_answer_ahead == 3'd0;
 
     assign vd_hit      = (v2_valid && v2_kind != VD_STALE) ? v2_onehot : '0;
     assign convert     = (v2_valid && v2_kind == VD_TIMEOUT && |(v2_onehot & t_host))
@@ -1473,8 +1475,7 @@ module rqc_bank #(
     // A data answer leaves only when every older load of its queue has
     // answered, and is marked blocked until some load answers. It goes
     // straight to the lane register and only while the answer queue is
-    // empty, so that it leaves before any verdict that counts it as
-    // answered.
+    // empty.
     assign do_answer        = s2_valid && s2_kind == K_ANSWER;
     assign answer_empty_now = do_answer && |(s2_entry & t_valid & t_ans_empty);
     assign answer_data_now  = do_answer && |(s2_entry & t_valid & ~t_store & t_host & t_park & ~t_blocked & ~t_ans_empty);
@@ -1491,6 +1492,20 @@ module rqc_bank #(
     // ------------------------------------------------------------------------
 
     assign an_send = an_fifo_valid && an_credit != 3'd0;
+
+    // The top sends a verdict that may answer now ahead of the answers it
+    // holds, so no verdict may answer now until the last data answer has
+    // left the top. Credits return in answer order, and this counts the
+    // answers up to that one whose credit is still out.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            line_answer_ahead <= 3'd0;
+        end else if (answer_go) begin
+            line_answer_ahead <= 3'd5 - an_credit - {2'd0, an_crd_q};
+        end else if (an_crd_q && line_answer_ahead != 3'd0) begin
+            line_answer_ahead <= line_answer_ahead - 3'd1;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
