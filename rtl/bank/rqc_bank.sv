@@ -472,12 +472,13 @@ module rqc_bank #(
     logic        answer_data_now;
     logic        answer_in_order;
     logic        answer_go;
+    logic        answer_direct;
     logic        an_send;
     logic [DEPTH-1:0] answer_empty;
     logic [DEPTH-1:0] answer_data;
     logic [DEPTH-1:0] block_set;
     logic        block_clear;
-    logic [2:0]  line_answer_ahead;
+    logic [3:0]  line_answer_ahead;
 
     // ------------------------------------------------------------------------
     // Port registers
@@ -1036,6 +1037,8 @@ module rqc_bank #(
             an_push_data = {AN_EMPTY, v2_tag, 7'd0};
         end else if (answer_empty_now) begin
             an_push_data = {AN_EMPTY, entry_tag, 7'd0};
+        end else if (answer_go && !answer_direct) begin
+            an_push_data = {AN_LINE, entry_tag, entry_line};
         end else begin
             an_push = 1'b0;
         end
@@ -1277,7 +1280,7 @@ module rqc_bank #(
             atom_credit <= atom_credit + {2'd0, atom_crd_q} - {2'd0, atom_send};
             rd_credit   <= rd_credit + {2'd0, rd_crd_q} - {2'd0, rd_valid};
             wr_credit   <= wr_credit + {2'd0, wr_crd_q} - {2'd0, wr_valid};
-            an_credit   <= an_credit + {2'd0, an_crd_q} - {2'd0, an_send || answer_go};
+            an_credit   <= an_credit + {2'd0, an_crd_q} - {2'd0, an_send || answer_direct};
         end
     end
 
@@ -1436,7 +1439,7 @@ module rqc_bank #(
     // that holds a ticket into kept slots, which stay in age order.
     assign vd_now_next = v2_kind == VD_MATCH && |(v2_onehot & t_host)
                       && !(|(resp_match & resp_older & t_pending))
-                      && line_answer_ahead == 3'd0;
+                      && line_answer_ahead == 4'd0;
 
     assign vd_hit      = (v2_valid && v2_kind != VD_STALE) ? v2_onehot : '0;
     assign convert     = (v2_valid && v2_kind == VD_TIMEOUT && |(v2_onehot & t_host))
@@ -1474,13 +1477,15 @@ module rqc_bank #(
 
     // A data answer leaves only when every older load of its queue has
     // answered, and is marked blocked until some load answers. It goes
-    // straight to the lane register and only while the answer queue is
-    // empty.
+    // straight to the lane register while the answer queue is empty and a
+    // credit is free, and into the answer queue otherwise, since empty
+    // answers of a busy queue can keep the answer queue from ever draining.
     assign do_answer        = s2_valid && s2_kind == K_ANSWER;
     assign answer_empty_now = do_answer && |(s2_entry & t_valid & t_ans_empty);
     assign answer_data_now  = do_answer && |(s2_entry & t_valid & ~t_store & t_host & t_park & ~t_blocked & ~t_ans_empty);
     assign answer_in_order  = !(|(loop_match & loop_older & t_pending));
-    assign answer_go        = answer_data_now && answer_in_order && !an_fifo_valid && an_credit != 3'd0;
+    assign answer_go        = answer_data_now && answer_in_order;
+    assign answer_direct    = answer_go && !an_fifo_valid && an_credit != 3'd0;
 
     assign answer_empty = answer_empty_now ? s2_entry : '0;
     assign answer_data  = answer_go ? s2_entry : '0;
@@ -1496,14 +1501,15 @@ module rqc_bank #(
     // The top sends a verdict that may answer now ahead of the answers it
     // holds, so no verdict may answer now until the last data answer has
     // left the top. Credits return in answer order, and this counts the
-    // answers up to that one whose credit is still out.
+    // answers up to that one, queued here or sent, whose credit is still
+    // out.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            line_answer_ahead <= 3'd0;
+            line_answer_ahead <= 4'd0;
         end else if (answer_go) begin
-            line_answer_ahead <= 3'd5 - an_credit - {2'd0, an_crd_q};
-        end else if (an_crd_q && line_answer_ahead != 3'd0) begin
-            line_answer_ahead <= line_answer_ahead - 3'd1;
+            line_answer_ahead <= 4'd5 - {1'b0, an_credit} + {1'b0, an_count} - {3'd0, an_crd_q};
+        end else if (an_crd_q && line_answer_ahead != 4'd0) begin
+            line_answer_ahead <= line_answer_ahead - 4'd1;
         end
     end
 
@@ -1511,12 +1517,12 @@ module rqc_bank #(
         if (!reset_n) begin
             an_valid <= 1'b0;
         end else begin
-            an_valid <= an_send || answer_go;
+            an_valid <= an_send || answer_direct;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (answer_go) begin
+        if (answer_direct) begin
             an_kind <= AN_LINE;
             an_tag  <= entry_tag;
             an_line <= entry_line;
