@@ -478,7 +478,16 @@ module rqc_bank #(
     logic [DEPTH-1:0] answer_data;
     logic [DEPTH-1:0] block_set;
     logic        block_clear;
-    logic [3:0]  line_answer_ahead;
+    logic [2:0]  initial_credits;
+    logic        held_push;
+    logic        held_pop;
+    logic [3:0]  held_count;
+    logic [7:0]  held_data;
+    logic [7:0][6:0] held_queue;
+    logic [3:0]  held_count_next;
+    logic [7:0]  held_data_next;
+    logic [7:0][6:0] held_queue_next;
+    logic        held_line_answer;
 
     // ------------------------------------------------------------------------
     // Port registers
@@ -1439,7 +1448,7 @@ module rqc_bank #(
     // that holds a ticket into kept slots, which stay in age order.
     assign vd_now_next = v2_kind == VD_MATCH && |(v2_onehot & t_host)
                       && !(|(resp_match & resp_older & t_pending))
-                      && line_answer_ahead == 4'd0;
+                      && !held_line_answer;
 
     assign vd_hit      = (v2_valid && v2_kind != VD_STALE) ? v2_onehot : '0;
     assign convert     = (v2_valid && v2_kind == VD_TIMEOUT && |(v2_onehot & t_host))
@@ -1499,17 +1508,53 @@ module rqc_bank #(
     assign an_send = an_fifo_valid && an_credit != 3'd0;
 
     // The top sends a verdict that may answer now ahead of the answers it
-    // holds, so no verdict may answer now until the last data answer has
-    // left the top. Credits return in answer order, and this counts the
-    // answers up to that one, queued here or sent, whose credit is still
-    // out.
+    // holds, so a load may not answer now while a data answer of its queue
+    // is queued here or held in the top. Every answer is tracked here until
+    // its credit returns, since credits return in answer order. The first
+    // four credits after reset are the initial ones and free nothing.
+    assign held_push = an_push || answer_direct;
+    assign held_pop  = an_crd_q && initial_credits == 3'd0 && held_count != 4'd0;
+
+    always_comb begin
+        held_count_next = held_count;
+        held_data_next  = held_data;
+        held_queue_next = held_queue;
+        if (held_pop) begin
+            held_count_next = held_count - 4'd1;
+            held_data_next  = held_data >> 1;
+            held_queue_next = held_queue >> 7;
+        end
+        if (held_push) begin
+            held_data_next[held_count_next[2:0]]  = answer_go;
+            held_queue_next[held_count_next[2:0]] = s2_queue;
+            held_count_next                       = held_count_next + 4'd1;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            line_answer_ahead <= 4'd0;
-        end else if (answer_go) begin
-            line_answer_ahead <= 4'd5 - {1'b0, an_credit} + {1'b0, an_count} - {3'd0, an_crd_q};
-        end else if (an_crd_q && line_answer_ahead != 4'd0) begin
-            line_answer_ahead <= line_answer_ahead - 4'd1;
+            initial_credits <= 3'd4;
+            held_count      <= 4'd0;
+            held_data       <= '0;
+        end else begin
+            if (an_crd_q && initial_credits != 3'd0) begin
+                initial_credits <= initial_credits - 3'd1;
+            end
+            held_count <= held_count_next;
+            held_data  <= held_data_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        held_queue <= held_queue_next;
+    end
+
+    always_comb begin
+        held_line_answer = 1'b0;
+        for (int i = 0; i < 8; i++) begin
+            if (held_data[i] && held_queue[i] == v2_queue) begin
+                held_line_answer = 1'b1;
+            end
         end
     end
 
