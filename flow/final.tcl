@@ -44,8 +44,11 @@ write_verilog $result.v
 # ----------------------------------------------------------------------------
 # Parasitics and final timing
 # ----------------------------------------------------------------------------
-# ASAP7 has one set of extraction rules, read for both corners.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# ASAP7 has one set of extraction rules, read for both corners.  The route
+# stage stops on every router marker, so this stage meets shorts only when
+# it is run by hand over a failed route.  Extraction then keeps its result,
+# and the timing of the nets in the markers is approximate.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $result.spef
 read_spef $result.spef
 
