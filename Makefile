@@ -60,12 +60,13 @@ rqc_linedata_LEFS     = $(call sram_lefs,$(rqc_linedata_MACROS))
 rqc_linedata_PDN     := $(FLOW_DIR)/common/pdn_partition.tcl
 rqc_linedata_CLOCKS  := clk
 
-# The top takes the partitions as macros, by the views of their placed
-# layouts at the slow corner.
+# The top takes the partitions as macros, by their slow-corner views: those
+# of the placed layouts, or with PARTITION_VIEWS=views of the routed ones.
 rqc_top_MACROS       := rqc_bank rqc_linedata
 rqc_top_RTL           = $(SRAM_MODELS) $(COMMON_RTL) $(BANK_RTL) $(LINEDATA_RTL) $(TOP_RTL)
-rqc_top_LIBS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/abstract/$(level)_SS.lib)
-rqc_top_LEFS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/abstract/$(level).lef)
+PARTITION_VIEWS      ?= abstract
+rqc_top_LIBS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/$(PARTITION_VIEWS)/$(level)_SS.lib)
+rqc_top_LEFS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/$(PARTITION_VIEWS)/$(level).lef)
 rqc_top_GDS           = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/views/$(level).gds)
 rqc_top_PDN          := $(FLOW_DIR)/rqc_top/pdn.tcl
 rqc_top_CLOCKS       := clk pclk
