@@ -65,3 +65,38 @@ hold buffers.  Detailed routing of run 2 fell from 13,893 markers to 52 in
 columns.  Its stage then stopped before writing the routed database, because
 the router's check returned no count.  The route stage now writes the
 database first and takes the count from the tool's hook.
+
+Run 3 was routed at 8 threads.  Its detailed route took 58 minutes and
+ended with 49 markers, 46 of them in the column east of u_way0_hi's pin
+edge (x = 80 to 100 um): 13 shorts and 6 end-of-line keep-outs on M6,
+7 cut spacings on V5 and the rest on M4 and M5.  The route stage stopped on
+them as it must.  The final stage and the views were then run by hand over
+that routed database, so that the timing and the hand-off views could be
+read.  Extraction warned of 32 nets that touch another net's metal and kept
+its result, so those nets' parasitics are approximate.  The antenna check
+found 0 net and 0 pin violations, which says nothing here, since the ASAP7
+technology LEF has no antenna rules.  The GDS merge wrote 132 cells, the
+payload SRAMs as empty cells, since the kit has no layout for them.
+
+The figures after each stage of run 3 are given in the following table.
+The global route column is read before the repair on its parasitics.
+
+=======================  ==========  ==========  ==========  ==========
+Figure                   Clock tree  Global      Detailed    Final,
+                                     route       route       extracted
+=======================  ==========  ==========  ==========  ==========
+Setup at SS (ns)         0.015       -0.252      -0.015      0.027
+Hold at SS (ns)          0.045       0.039       0.044       0.047
+Hold at FF (ns)          0.011       0.006       0.011       0.012
+Cells                    27,471      27,471      28,263      28,263
+Utilization              48.6%       48.6%       49.8%       49.8%
+Router markers                                   49          49
+=======================  ==========  ==========  ==========  ==========
+
+The least setup slack at the final stage runs from ``vd_kind[1]`` into the
+SRAM ``u_way1_hi.u_ram`` (27.5 ps).  The utilization of 49.8% is over the
+44% target, which the placed layout meets (43.5%), because of the hold
+buffers and the repairs after the tree.  The partition's size must grow by
+about 6 points of utilization, or the hold buffers shrink, before the
+outline is frozen.  Not run here: the equivalence check of the routed
+netlist, DRC and LVS, and the scan shift simulation.
