@@ -44,6 +44,19 @@ set hold_strip 4.32
 set ticket     [the_inst_of_master fakeregfile_128x64]
 lassign [master_size $ticket] ticket_width ticket_height
 set ticket_x   [expr {$core_left + 0.054 * floor(($core_right - $ticket_width - $core_left) / 0.054)}]
+
+# The SRAM's M4 pins are 24 nm squares at its west edge, 24 nm from its own
+# M4 supply bars.  With an M5 track over that column the router lands on the
+# pins from M5 and leaves end-of-line markers against the bars, so the SRAM
+# moves west by whole sites until the column lies between two M5 tracks.
+set pin_half 0.012
+for {set step 0} {$step < 8} {incr step} {
+    set pin_x [expr {$ticket_x + $pin_half}]
+    if {abs($pin_x - [snap_to_track M5 $pin_x]) > $pin_half + 1e-6} {
+        break
+    }
+    set ticket_x [expr {$ticket_x - 0.054}]
+}
 set ticket_y   [expr {$core_bottom + $row_step * floor(($core_top - $ticket_height - $core_bottom) / $row_step) - $row_step}]
 place_macro -macro_name [$ticket getName] -location [list $ticket_x $ticket_y] -orientation R0
 soft_keepout [expr {$ticket_x - $hold_strip}] $ticket_y $ticket_x [expr {$ticket_y + $ticket_height}]
