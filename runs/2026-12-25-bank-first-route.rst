@@ -55,3 +55,45 @@ which ran before the detailed route.
 The route stage read the router's count with a check that returned nothing,
 and stopped before writing the routed database, so no routed bank exists
 yet.  That check has since been replaced.
+
+Second run
+==========
+
+The ticket SRAM now moves west by whole sites until its pin column lies
+between two M5 tracks.  The second run used the bank's working RTL at a
+TRACKER_DEPTH of 24, before its commit, so the outline shrank to 95.040 x
+88.290 um and the two runs differ in more than the SRAM's place.  It routed
+with no marker left (``route: 0 violations left``), and the final stage,
+the views and the sign-off command's slack and electrical checks followed.
+The sign-off run was made in a clean clone with tb/pending removed, for the
+reason given in *Sign-off slack and electrical, rqc_linedata*.
+
+::
+
+    FAIL  electrical   12 of 13 items passed, 198 s
+          fail port_buffers: 9 ports meet logic with no buffer or pad
+               between: an_crd, atom_crd, cfg_valid, op_valid, pk_valid and 4 more
+    PASS  slack        36 of 36 items passed, 198 s
+
+======================  ==========  ==========  ==========
+Figure                  First run   Second run  Second run,
+                        (global     (final)     sign-off
+                        route)
+======================  ==========  ==========  ==========
+TRACKER_DEPTH           40          24          24
+Die (um)                107.136 x   95.040 x
+                        109.620     88.290
+Setup at SS (ns)        -0.038      0.032       0.047
+Hold at SS (ns)         -0.003      0.023
+Hold at FF (ns)         -0.005      0.004       0.003
+Cells                   38,465      25,571
+Utilization             51.5%       50.5%
+Router markers          300         0
+======================  ==========  ==========  ==========
+
+Hold at FF (3.1 ps at sign-off) is under the 4 to 6 ps that flat timing at
+the top may take, so the bank's hold margin must rise before the top is
+closed on its views.  The unbuffered ports need a buffer at every port at
+placement.  The run must be repeated once the RTL at a depth of 24 is
+committed.  Not run: equivalence of the routed netlist, DRC, LVS and the
+remaining sign-off groups.

@@ -18,3 +18,5 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-25,linedata-cts-gate-chains,rqc_linedata,cts,0.000,0.000,0.011,-,-,241.920x68.850,4741.7,27471,48.6,2026-12-25-linedata-first-pass.rst
 2026-12-25,linedata-final-gate-chains,rqc_linedata,final,0.000,0.000,0.012,0,49,241.920x68.850,4864.9,28263,49.8,2026-12-25-linedata-first-pass.rst
 2026-12-25,linedata-signoff-slack,rqc_linedata,signoff,0.000,0.000,0.010,0,49,241.920x68.850,4864.9,28263,49.8,2026-12-25-linedata-signoff-slack.rst
+2026-12-25,bank-depth24-final,rqc_bank,final,0.000,0.000,0.004,0,0,95.040x88.290,3718.7,25571,50.5,2026-12-25-bank-first-route.rst
+2026-12-25,bank-depth24-signoff-slack,rqc_bank,signoff,0.000,0.000,0.003,0,0,95.040x88.290,3718.7,25571,50.5,2026-12-25-bank-first-route.rst
