@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rqc_bank #(
-    parameter int TRACKER_DEPTH = 40
+    parameter int TRACKER_DEPTH = 24
 ) (
     input  logic        clk,
     input  logic        rst_n,
