@@ -118,7 +118,8 @@ s2m_drs_crd            in     1      one credit returned per pulse
 
 The fabric request has three lanes and the response two.  Every fabric
 tag is ``{bank[1:0], entry[5:0]}``.  The transport engine returns each
-response with the tag of its request, in any order.  The slot write is
+response with the tag of its request, in any order, but performs the
+fetch-adds of one lane on one word in the order sent.  The slot write is
 posted and has no response.  The following table lists the fabric ports.
 
 =====================  =====  =====  ============================================
@@ -279,7 +280,8 @@ ahead of H + 1                     overrun: empty (meta 01), claim dropped,
 =================================  ============================================
 
 A load that passes the retry limit returns empty, and so does every
-younger load of its queue that holds a ticket at that moment.  Their
+younger load of its queue that holds a ticket at that moment or whose
+fetch-add is still out (its ticket becomes a kept slot when it returns).  Their
 tickets become kept slots of the queue, in ticket order.  The bank
 re-reads kept slots in the background and holds a matching entry in a
 payload line until the next load of the queue takes it.
@@ -311,8 +313,8 @@ A store and a load to one queue in     order free; a load issued after a
 flight together                        store's Cmp may still return empty
 Answers on s2m_ndr and s2m_drs of      order free, matched by tag
 different queues
-Two producers or consumers on one      each fetch-add gives a distinct ticket;
-ring in different blocks               order is the remote memory's
+Two producers on one ring, in one or   each fetch-add gives a distinct ticket;
+in different blocks                    order is the remote memory's
 One payload line                       held by one store or one parked entry
 One tracker entry                      not reused while any of its fabric
                                        requests is in flight; a response for
@@ -329,9 +331,19 @@ in flight                              between two operations; software must
 The block does not prevent every lost entry on a shared ring.  Software
 keeps the following rules.
 
-* The reserve of a ring is at least the number of slots that all its
-  consumers together may hold claimed but unread (the sum of their claim
-  limits).
+* A ring has exactly one consuming queue, in one block, and any number of
+  producers.  Its reserve is at least that queue's claim limit.  With two
+  consuming queues no reserve protects a claimed but unread slot: a
+  producer a lap ahead can overwrite it, and the load then answers empty
+  and counts an overrun.
+* ``STORE_CAP + KEPT_LIMIT`` is at most ``TRACKER_DEPTH - 4``, so that a
+  ring's own consumer always finds a tracker entry.  The reset values
+  (16 and 16 at a depth of 24) do not meet this, and software writes
+  ``LIMITS`` before it enables a queue.
+* A bank's head copy of a ring is safe only while it lags the remote head
+  by less than 2^31 tickets.  A ring that other blocks move on by that
+  much while this bank holds no store of it must be re-written with
+  ``QCMD`` before this bank stores to it again.
 * A queue is written with ``QCMD`` write only while no operation of it is
   in flight, and ``TAIL`` and ``HEAD`` then give the ring's current remote
   tail and head.
