@@ -40,7 +40,7 @@ LINEDATA_DATA_PORTS = ["m2s_rwd_valid", "m2s_rwd_data*", "s2m_drs_data*", "fab_r
 PORT_SIDES = {
     "rqc_top": TOP_SIDES,
     "rqc_bank": [(["*"], "south")],
-    "rqc_linedata": [(LINEDATA_DATA_PORTS, "south"), (["*"], "north")],
+    "rqc_linedata": [(LINEDATA_DATA_PORTS, "south"), (["*"], "west")],
 }
 
 PARTITION_MASTERS = ("rqc_bank", "rqc_linedata")
