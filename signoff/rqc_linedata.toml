@@ -39,6 +39,15 @@ load_ff   = 5.0
 name  = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+# The top's bench holds the banks beside the line-data partition.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
