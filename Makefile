@@ -247,7 +247,7 @@ eqcheck: eqcheck-rqc_bank
 # ----------------------------------------------------------------------------
 # ci-flow takes the bank through placement and proves its placed netlist.
 # ci adds the other levels' placements, the floorplan and scan check of each
-# placed level, and the sign-off command's lock, design and bench groups and
+# placed level, and the sign-off command's lock, design, bench and mutants checks and
 # its early checks on every level's placed DEF.
 ci-flow:
 	@start=$$(date +%s); \
@@ -258,7 +258,7 @@ ci: ci-flow
 	$(MAKE) --no-print-directory place-rqc_linedata place-rqc_top
 	$(PYTHON) scripts/check_floorplan.py --selftest
 	$(foreach level,$(LEVELS),$(PYTHON) scripts/check_floorplan.py $(BUILD)/$(level)/place/$(level).def &&) true
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench &&) true
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench,mutants -j $(THREADS) &&) true
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --early $(BUILD)/$(level)/place/$(level).def &&) true
 
 model:
