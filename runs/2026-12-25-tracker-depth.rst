@@ -1,0 +1,48 @@
+.. ============================================================================
+.. 2026-12-25-tracker-depth.rst : choice of TRACKER_DEPTH
+.. ============================================================================
+
+==========================
+Tracker depth of rqc_bank
+==========================
+
+The bank's first synthesis at 40 entries (commit e50bb89) gave 48,804
+cells, and its first placement 61,865, against the estimate of 20,000.
+Most of it came from fields held in every entry and read through wide
+multiplexers: ring base, size and limits, a recheck engine for waiting
+stores, and a re-read timer per queue.  The entries now keep ticket, tag,
+line, queue and retry budget alone, and slot writes, reads and re-reads
+take the ring's fields from the descriptor SRAM as they pass the issue
+slot (commits 7777841, 8735f7c and f279ecf).
+
+==========  ==================  ===============  =========================
+Depth       Synthesized cells   Placed cells     Run
+==========  ==================  ===============  =========================
+40, first   48,804              61,865           bank-depth40
+40          31,903              37,918           final-bank
+32          26,016              not placed       one synthesis
+24          21,598              24,295           CI flow at commit f0ca29c
+==========  ==================  ===============  =========================
+
+Depth 24 brings the bank nearest its estimate, so it is the RTL default.
+The bank is still 21% over the estimate at 24 entries.
+
+The testbench was run at 24 and at 40 entries on the same RTL.  Every run
+passes at both depths.  The throughput figures are given in the following
+table.
+
+==========================  ===========  ===========
+Figure (GB/s)               Depth 40     Depth 24
+==========================  ===========  ===========
+throughput_gbps (80, 79)    54.56        38.12
+throughput_rt95_gbps        54.42        54.04
+throughput_fa100_gbps       54.29        35.48
+load_only_gbps              39.56        28.44
+polled_throughput_gbps      53.44        21.61
+==========================  ===========  ===========
+
+The requirements accept 24 entries with the target held for round trips
+under 96 cycles, which the 48 and 47 cycle run meets.  The workload at 80
+and 79 cycles misses the specification's goal of 54 GB/s at 24 entries and
+stands in the list of open items with its figure.  The loads-alone rate is
+bound by the eight read-response credits as well as by the entries.
