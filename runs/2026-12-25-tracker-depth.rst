@@ -27,8 +27,9 @@ Depth       Synthesized cells   Placed cells     Run
 Depth 24 brings the bank nearest its estimate, so it is the RTL default.
 The bank is still 21% over the estimate at 24 entries.
 
-The testbench was run at 24 and at 40 entries on the same RTL.  Every run
-passes at both depths.  The throughput figures are given in the following
+The testbench was run at 40 entries on the bank RTL of the hour before the
+depth changed, which held uncommitted edits, and at 24 entries on commit
+edfdec4.  Every run passes at both depths.  The throughput figures are given in the following
 table.
 
 ==========================  ===========  ===========
