@@ -65,7 +65,6 @@ module rqc_bank_tracker #(
 
     // oldest of each request kind, entries in the issue pipeline left out
     input  logic [DEPTH-1:0]        busy,
-    input  logic                    kept_pause,
     output logic [DEPTH-1:0]        pick_write,
     output logic [DEPTH-1:0]        pick_read,
     output logic [DEPTH-1:0]        pick_kept,
@@ -208,9 +207,9 @@ module rqc_bank_tracker #(
 
     // Slot reads of waiting loads come first. Kept slots read in the
     // background only while no load waits, and never while marked for the
-    // saved ticket or while entries run short.
+    // saved ticket.
     assign read_host = pending_load & st_rd & ~busy;
-    assign read_kept = kept & st_rd & ~at_limit & ~busy & {DEPTH{!kept_pause}};
+    assign read_kept = kept & st_rd & ~at_limit & ~busy;
 
     assign pick_request[0] = valid & is_store & st_try & ~busy;
     assign pick_request[1] = (|read_host) ? read_host : read_kept;
