@@ -247,8 +247,9 @@ eqcheck: eqcheck-rqc_bank
 # ----------------------------------------------------------------------------
 # ci-flow takes the bank through placement and proves its placed netlist.
 # ci adds the other levels' placements, the floorplan and scan check of each
-# placed level, and the sign-off command's lock, design, bench and mutants checks and
-# its early checks on every level's placed DEF.
+# placed level, and the sign-off command's lock, design and bench checks and
+# its early checks on every level's placed DEF.  Mutants are drawn at the top,
+# whose design holds every partition's RTL, so one draw covers all modules.
 ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory place-rqc_bank eqcheck; \
@@ -258,7 +259,8 @@ ci: ci-flow
 	$(MAKE) --no-print-directory place-rqc_linedata place-rqc_top
 	$(PYTHON) scripts/check_floorplan.py --selftest
 	$(foreach level,$(LEVELS),$(PYTHON) scripts/check_floorplan.py $(BUILD)/$(level)/place/$(level).def &&) true
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench,mutants -j $(THREADS) &&) true
+	$(foreach level,rqc_bank rqc_linedata,signoff run signoff/$(level).toml --only lock,design,bench -j $(THREADS) &&) true
+	signoff run signoff/rqc_top.toml --only lock,design,bench,mutants -j $(THREADS)
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --early $(BUILD)/$(level)/place/$(level).def &&) true
 
 model:
