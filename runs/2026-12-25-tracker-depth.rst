@@ -21,7 +21,7 @@ Depth       Synthesized cells   Placed cells     Run
 40, first   48,804              61,865           bank-depth40
 40          31,903              37,918           final-bank
 32          26,016              not placed       one synthesis
-24          21,598              24,295           CI flow at commit f0ca29c
+24          21,598              24,295           CI flow at commits f0ca29c and bdd981c
 ==========  ==================  ===============  =========================
 
 Depth 24 brings the bank nearest its estimate, so it is the RTL default.
@@ -47,3 +47,9 @@ under 96 cycles, which the 48 and 47 cycle run meets.  The workload at 80
 and 79 cycles misses the specification's goal of 54 GB/s at 24 entries and
 stands in the list of open items with its figure.  The loads-alone rate is
 bound by the eight read-response credits as well as by the entries.
+
+The CI run of commit bdd981c placed every level from a clean checkout at
+this depth.  Setup WNS at placement was 0.000 ns at each level (SS, ideal
+clocks, placement parasitics), and the floorplan check passed with the
+bank at 48.3% and the line-data partition at 43.3% utilization.  The top
+came out at 390.960 x 177.930 um, an aspect of 2.20.

@@ -20,3 +20,6 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-25,linedata-signoff-slack,rqc_linedata,signoff,0.000,0.000,0.010,0,49,241.920x68.850,4864.9,28263,49.8,2026-12-25-linedata-signoff-slack.rst
 2026-12-25,bank-depth24-final,rqc_bank,final,0.000,0.000,0.004,0,0,95.040x88.290,3718.7,25571,50.5,2026-12-25-bank-first-route.rst
 2026-12-25,bank-depth24-signoff-slack,rqc_bank,signoff,0.000,0.000,0.003,0,0,95.040x88.290,3718.7,25571,50.5,2026-12-25-bank-first-route.rst
+2026-12-25,ci-bdd981c-bank,rqc_bank,place,0.000,0.000,-0.010,-,-,95.040x88.020,3544.3,24295,48.3,2026-12-25-tracker-depth.rst
+2026-12-25,ci-bdd981c-linedata,rqc_linedata,place,0.000,0.000,-0.006,-,-,241.920x68.850,4230.4,21611,43.3,2026-12-25-tracker-depth.rst
+2026-12-25,ci-bdd981c-top,rqc_top,place,0.000,0.000,-0.005,-,-,390.960x177.930,3746.8,24850,20.6,2026-12-25-tracker-depth.rst
