@@ -79,6 +79,7 @@ module rqc_bank #(
 );
 
     localparam int DEPTH = TRACKER_DEPTH;
+    localparam int IW    = $clog2(DEPTH);
 
     // Issue kinds
     localparam logic [3:0] K_STORE   = 4'd0;
@@ -259,6 +260,10 @@ module rqc_bank #(
     logic [DEPTH-1:0] answer_last;
     logic [DEPTH-1:0] save_candidate;
     logic [DEPTH-1:0] save_pick;
+    logic [DEPTH-1:0] save_last;
+    logic [5:0]  cap_limit;
+    logic        entries_short;
+    logic        store_room;
     logic [DEPTH-1:0] queue_source;
     logic [6:0]  entry_queue;
     logic        bg_ratom_valid;
@@ -417,6 +422,7 @@ module rqc_bank #(
     logic        ra_own;
     logic        ra_local;
     logic [5:0]  ra_index;
+    logic [IW-1:0] ra_pos;
     logic [31:0] ra_ticket;
     logic        ra_hit;
     logic [DEPTH-1:0] ticket_write;
@@ -424,6 +430,7 @@ module rqc_bank #(
     // read responses
     logic        v1_own;
     logic [5:0]  v1_index;
+    logic [IW-1:0] v1_pos;
     logic [31:0] v1_word;
     logic [31:0] v1_diff;
     logic        v1_equal;
@@ -433,6 +440,7 @@ module rqc_bank #(
     logic        v2_valid;
     logic [DEPTH-1:0] v2_onehot;
     logic [5:0]  v2_index;
+    logic [IW-1:0] v2_pos;
     logic [2:0]  v2_kind;
     logic [6:0]  v2_queue;
     logic [15:0] v2_tag;
@@ -639,12 +647,18 @@ module rqc_bank #(
     assign an_room     = ({1'b0, an_count} + {3'd0, s2_op}) < 4'd4;
     assign atom_room   = ({1'b0, atom_count} + {3'd0, s2_op}) < 4'd4;
     assign cap_room    = ({1'b0, store_count} + {6'd0, store_alloc_q} + {6'd0, s2_store_op})
-                       < {1'b0, store_cap};
+                       < {1'b0, cap_limit};
     // Lane credits are counted down a cycle after each send.
     assign read_room   = rd_credit > {1'b0, {1'b0, rd_valid} + {1'b0, s2_valid && (s2_kind == K_READ || s2_kind == K_REREAD || s2_kind == K_STORE)}};
     assign write_room  = wr_credit > {1'b0, {1'b0, wr_valid} + {1'b0, s2_valid && s2_kind == K_WRITE}};
 
-    assign store_ready = store_head_valid && an_room && atom_room && cap_room;
+    // A store leaves three entries free. Once only two are left, loads claim
+    // as at the kept-slot limit, so the last entries only pass through loads
+    // that end with data or a saved ticket, and the load that would free
+    // the stores always gets one.
+    assign entries_short = 7'(DEPTH) - {1'b0, used_count} <= 7'd2;
+    assign store_room    = ({1'b0, used_count} + {6'd0, store_alloc_q} + {6'd0, s2_op}) <= 7'(DEPTH - 3);
+    assign store_ready   = store_head_valid && an_room && atom_room && cap_room && store_room;
     assign load_ready  = load_head_valid && an_room && atom_room;
     assign op_ready    = store_ready || load_ready;
 
@@ -683,11 +697,15 @@ module rqc_bank #(
                             & ((t_wait & ~t_reread_hold) | (t_fa & t_reread_early));
     assign reread_pick      = next_of(reread_candidate, reread_last);
 
+    // Store cap in force: never above the entries that the store room
+    // check below leaves anyway.
+    assign cap_limit = (store_cap > 6'(DEPTH - 3)) ? 6'(DEPTH - 3) : store_cap;
+
     assign save_candidate = t_kept & t_at_limit & t_rd & ~t_ans_empty & ~entry_busy;
-    assign save_pick      = first_of(save_candidate);
+    assign save_pick      = next_of(save_candidate, save_last);
 
     // A store whose fetch-add returns now tries its slot write next.
-    assign fast_write = ra_hit && t_store[ra_index] && write_room;
+    assign fast_write = ra_hit && t_store[ra_pos] && write_room;
 
     // ------------------------------------------------------------------------
     // Issue stage: choice
@@ -788,12 +806,16 @@ module rqc_bank #(
             low_turn    <= 1'b0;
             reread_last <= '0;
             answer_last <= '0;
+            save_last   <= '0;
         end else begin
             if (s1_kind == K_REREAD) begin
                 reread_last <= s1_entry;
             end
             if (s1_kind == K_ANSWER) begin
                 answer_last <= s1_entry;
+            end
+            if (s1_kind == K_SAVE) begin
+                save_last <= s1_entry;
             end
             if (store_issue) begin
                 prefer_load <= 1'b1;
@@ -880,8 +902,8 @@ module rqc_bank #(
 
     always_ff @(posedge clk) begin
         if (ra_hit) begin
-            bg_ratom_head  <= !t_store[ra_index];
-            bg_ratom_queue <= t_queue[ra_index];
+            bg_ratom_head  <= !t_store[ra_pos];
+            bg_ratom_queue <= t_queue[ra_pos];
             bg_ratom_value <= ra_ticket;
         end
         if (v2_reread) begin
@@ -942,7 +964,7 @@ module rqc_bank #(
     assign claim_count = s2_claims + {5'd0, claim_alloc_q && claim_queue_q == s2_queue};
     assign claim_any   = |(loop_match & t_claim);
     assign claim_full  = {2'd0, desc_claim} <= claim_count;
-    assign kept_full   = kept_limit <= kept_count;
+    assign kept_full   = kept_limit <= kept_count || entries_short;
 
     // A load that times out in this cycle turns into the oldest kept slot of
     // its queue, so a load of that queue here takes it at once.
@@ -1091,7 +1113,7 @@ module rqc_bank #(
     // ------------------------------------------------------------------------
 
     assign cmd_write = do_cmd && s2_code == CMD_WRITE;
-    assign save_ok   = s2_valid && s2_kind == K_SAVE && |(s2_entry & t_kept & t_at_limit & t_rd & ~t_ans_empty)
+    assign save_ok   = s2_valid && s2_kind == K_SAVE && |(s2_entry & t_kept & t_rd & ~t_ans_empty)
                     && !(|(loop_match & t_claim & ~s2_entry)) && !saved && !convert_hit;
 
     assign save      = save_ok ? s2_entry : '0;
@@ -1384,7 +1406,8 @@ module rqc_bank #(
     assign ra_local = !ra_own && local_valid;
     assign ra_index = ra_own ? ratom_tag_q[5:0] : (ra_local ? local_entry : 6'd0);
     assign ra_ticket  = ra_own ? ratom_data_q : local_value;
-    assign ra_hit   = (ra_own || ra_local) && t_valid[ra_index] && t_fa[ra_index];
+    assign ra_pos   = ra_index[IW-1:0];
+    assign ra_hit   = (ra_own || ra_local) && t_valid[ra_pos] && t_fa[ra_pos];
 
     assign ticket_write = ra_hit ? decode(ra_index) : '0;
 
@@ -1395,17 +1418,19 @@ module rqc_bank #(
     assign v1_own   = rrd_valid_q && rrd_tag_q[7:6] == bank_q && rrd_tag_q[5:0] < 6'(DEPTH);
     assign v1_index = v1_own ? rrd_tag_q[5:0] : 6'd0;
 
+    assign v1_pos = v1_index[IW-1:0];
+
     // A written slot carries the sequence word H + 1.
     assign v1_word    = rrd_word_q - 32'd1;
-    assign v1_diff    = v1_word - t_ticket[v1_index];
+    assign v1_diff    = v1_word - t_ticket[v1_pos];
     assign v1_equal   = v1_diff == 32'd0;
     assign v1_ahead   = !v1_diff[31] && !v1_equal;
-    assign v1_timeout = t_host[v1_index] && t_retry[v1_index] <= 6'd1;
+    assign v1_timeout = t_host[v1_pos] && t_retry[v1_pos] <= 6'd1;
 
     always_comb begin
-        if (t_valid[v1_index] && t_store[v1_index] && t_reread_flight[v1_index]) begin
+        if (t_valid[v1_pos] && t_store[v1_pos] && t_reread_flight[v1_pos]) begin
             v1_kind = VD_REREAD;
-        end else if (t_valid[v1_index] && !t_store[v1_index] && t_rdf[v1_index]) begin
+        end else if (t_valid[v1_pos] && !t_store[v1_pos] && t_rdf[v1_pos]) begin
             if (v1_equal) begin
                 v1_kind = VD_MATCH;
             end else if (v1_ahead) begin
@@ -1433,7 +1458,7 @@ module rqc_bank #(
     always_ff @(posedge clk) begin
         v2_index <= v1_index;
         v2_kind  <= v1_kind;
-        v2_queue <= t_queue[v1_index];
+        v2_queue <= t_queue[v1_pos];
         v2_word  <= rrd_word_q;
     end
 
@@ -1441,7 +1466,8 @@ module rqc_bank #(
 
     // The tag is read here, after a kept slot taken in the previous cycle
     // has its new load's tag.
-    assign v2_tag = t_tag[v2_index];
+    assign v2_pos = v2_index[IW-1:0];
+    assign v2_tag = t_tag[v2_pos];
 
     // A match answers now only when every older load of its queue has
     // answered. A timeout turns the load and every younger load of its queue
