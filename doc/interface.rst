@@ -249,15 +249,15 @@ bank fetch-adds the remote tail, and the returned value *T* is the store's
 ticket.  The ring is full while ``signed(T - head) >= size - reserve``,
 where *head* is the freshest head that the bank has seen.  That head may
 count the bank's own loads that have taken tickets ahead of their
-fetch-adds reaching remote memory.  While it is
-full the bank re-reads the remote head (word read) at most once in flight
-per queue, with at least ``LIMITS.GAP`` cycles between re-reads of the
-same queue.  When the ring is not full the bank writes slot ``T mod size``
+fetch-adds reaching remote memory.  While it is full the bank re-reads
+the remote head (word read) at most once in flight per queue, with at
+least ``LIMITS.GAP`` cycles from the send of one re-read of the queue to
+the next.  When the ring is not full the bank writes slot ``T mod size``
 with the entry and the sequence word ``T + 1``.
 
 A store to a full ring keeps its tracker entry and its line until it can
 write.  Stores that hold tracker entries are capped at ``LIMITS.STORE_CAP``
-per bank.  Beyond the cap, further stores wait in the top and the block
+per bank, and a store never takes one of the last three free entries.  Beyond the cap, further stores wait in the top and the block
 stops returning m2s_rwd credits.
 
 5.2 Dequeue
@@ -288,11 +288,12 @@ payload line until the next load of the queue takes it.
 
 A load returns empty at once, with no fetch-add, when its queue holds
 ``claim limit`` tickets (loads in flight and kept slots), or when the
-bank's kept slots are at ``LIMITS.KEPT_LIMIT`` and the queue has already
-one kept slot or saved ticket.  A queue with neither may still claim one
-ticket at the kept-slot limit; if that load ends empty its ticket is
-saved in the queue's ticket row instead of a tracker entry, and the next
-load of the queue takes it.
+bank's kept slots are at ``LIMITS.KEPT_LIMIT`` and the queue already holds
+a ticket (a load in flight, a kept slot or a saved ticket).  A queue with
+none may still claim one ticket at the kept-slot limit.  If that load ends
+empty its ticket is saved in the queue's ticket row instead of a tracker
+entry, and the next load of the queue takes it.  Loads also claim as at
+the kept-slot limit while two or fewer tracker entries are free.
 
 5.3 Ordering and shared resources
 ---------------------------------
@@ -377,7 +378,8 @@ Address    Name                Access  Fields
 0x014      IRQ_ENABLE          RW      [1:0] as IRQ_STATUS, reset 0
 0x018      OVERRUN_COUNT       RO      [15:0] saturating, reset 0; a write clears
 0x01C      DECODE_ERROR_COUNT  RO      [15:0] saturating, reset 0; a write clears
-0x020      STATUS              RO      [0] idle (no operation held)
+0x020      STATUS              RO      [0] idle (no operation held, kept
+                                       slots aside)
 0x100      bank 0 registers    \       see 6.2; bank b at 0x100 + 0x40 x b
 =========  ==================  ======  =============================================
 

@@ -159,8 +159,8 @@ For each ``rrd`` beat of its own, the bank gives exactly one verdict, 3
 cycles after the beat at its input pins.  A verdict with ``vd_keep`` = 0
 drops the data (a mismatch, a word read, or a response for an entry that
 no longer waits).  With ``vd_keep`` = 1 the data matched.  ``vd_now`` = 1
-then says that the load may answer at once, because every older load of
-its queue has answered; ``vd_tag`` is its CXL tag.  ``vd_now`` = 0 asks to
+then says that the load may answer at once, because the answer of every
+older load of its queue has left the top.  ``vd_tag`` is its CXL tag.  ``vd_now`` = 0 asks to
 park the data in a line (a younger load, or a kept slot's background
 re-read).
 

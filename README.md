@@ -31,7 +31,7 @@ views, so they are estimates.
 | Store to fetch-add, uncontended | at most 10 cycles | 8 | bench `test=latency` |
 | Fetch-add response to slot write, uncontended | at most 10 cycles | 9 | bench `test=latency` |
 | Testbench runs | pass, under 40 s together | 11 of 11 pass, about 27 s in Verilator | bench |
-| Mutants | 26 of 30 and 14 of 20 caught | MUTANTS | `signoff --only mutants` |
+| Mutants, drawn at the top over every module | 26 of 30, and 14 of 20 in control logic | 20 of 30 (open), control draw passes | `signoff --only mutants` |
 | rqc_bank cells (estimate 20,000) | TRACKER_DEPTH 24 to 40, nearest 20,000 | 21,598 synthesized, 24,295 placed at depth 24 | CI flow |
 | rqc_linedata cells (estimate 19,000) | | 16,602 synthesized, 21,611 placed | CI flow |
 | rqc_top own cells (estimate 12,000) | | 12,038 synthesized, 24,850 placed with taps | CI flow |
