@@ -53,3 +53,25 @@ this depth.  Setup WNS at placement was 0.000 ns at each level (SS, ideal
 clocks, placement parasitics), and the floorplan check passed with the
 bank at 48.3% and the line-data partition at 43.3% utilization.  The top
 came out at 390.960 x 177.930 um, an aspect of 2.20.
+
+Commit 8ac0f7c then changed the bank's entry rules (a store never takes
+one of the last three free entries, and loads claim as at the kept-slot
+limit while two or fewer are free), which closes a deadlock between
+waiting stores and other queues' kept slots.  Its CI run gave the figures
+in the following table.
+
+=================================  ===========
+Figure                             8ac0f7c
+=================================  ===========
+rqc_bank cells, synthesized        21,456
+rqc_bank cells, placed             24,568
+throughput_gbps (80, 79)           39.97
+throughput_rt95_gbps               54.42
+throughput_fa100_gbps              36.90
+load_only_gbps                     25.93
+polled_throughput_gbps             15.35
+fullring_reread_rate               0.2466
+=================================  ===========
+
+The polled figure fell from 21.61 GB/s because loads now keep entries
+free for the consumer of a full ring while sixteen kept slots are held.

@@ -23,3 +23,6 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-25,ci-bdd981c-bank,rqc_bank,place,0.000,0.000,-0.010,-,-,95.040x88.020,3544.3,24295,48.3,2026-12-25-tracker-depth.rst
 2026-12-25,ci-bdd981c-linedata,rqc_linedata,place,0.000,0.000,-0.006,-,-,241.920x68.850,4230.4,21611,43.3,2026-12-25-tracker-depth.rst
 2026-12-25,ci-bdd981c-top,rqc_top,place,0.000,0.000,-0.005,-,-,390.960x177.930,3746.8,24850,20.6,2026-12-25-tracker-depth.rst
+2026-12-25,ci-8ac0f7c-bank,rqc_bank,place,0.000,0.000,-0.010,-,-,95.040x88.290,3600.2,24568,48.9,2026-12-25-tracker-depth.rst
+2026-12-25,ci-8ac0f7c-linedata,rqc_linedata,place,0.000,0.000,-0.006,-,-,241.920x68.850,4230.4,21611,43.3,2026-12-25-tracker-depth.rst
+2026-12-25,ci-8ac0f7c-top,rqc_top,place,0.000,0.000,-0.005,-,-,391.824x177.930,3631.1,24771,19.9,2026-12-25-tracker-depth.rst

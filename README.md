@@ -13,30 +13,30 @@ APB3 on its own clock.
 ![Placed rqc_top](doc/images/rqc_top_placed.png)
 
 The picture shows `rqc_top` after global placement (CI flow at commit
-bdd981c): the four banks along the north edge, `rqc_linedata` on the
+8ac0f7c): the four banks along the north edge, `rqc_linedata` on the
 south edge over the wide pins, and the top's own cells in the spine and the
 south-west and south-east regions.
 
 ## Targets and measured figures
 
-The figures below were measured at commit bdd981c, by the CI run of that
+The figures below were measured at commit 8ac0f7c, by the CI run of that
 commit unless the run column names another.  Placed figures are at the
 slow corner with ideal clocks, placement parasitics and the SRAMs' typical
 views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, equal mix, round trips 80 + 79 cycles | at least 54 GB/s | 38.12 GB/s (open) | bench `test=workload` |
-| Throughput, round trips 48 + 47 cycles (the envelope at 24 entries) | 54 GB/s | 54.04 GB/s | bench `test=roundtrips` |
+| Throughput, equal mix, round trips 80 + 79 cycles | at least 54 GB/s | 39.97 GB/s (open) | bench `test=workload` |
+| Throughput, round trips 48 + 47 cycles (the envelope at 24 entries) | 54 GB/s | 54.42 GB/s | bench `test=roundtrips` |
 | Store to fetch-add, uncontended | at most 10 cycles | 8 | bench `test=latency` |
 | Fetch-add response to slot write, uncontended | at most 10 cycles | 9 | bench `test=latency` |
-| Testbench runs | pass, under 40 s together | 11 of 11 pass, about 27 s in Verilator | bench |
+| Testbench runs | pass, under 40 s together | 11 of 11 pass, about 30 s in Verilator | bench |
 | Mutants, drawn at the top over every module | 26 of 30, and 14 of 20 in control logic | 20 of 30 (open), control draw passes | `signoff --only mutants` |
-| rqc_bank cells (estimate 20,000) | TRACKER_DEPTH 24 to 40, nearest 20,000 | 21,598 synthesized, 24,295 placed at depth 24 | CI flow |
+| rqc_bank cells (estimate 20,000) | TRACKER_DEPTH 24 to 40, nearest 20,000 | 21,456 synthesized, 24,568 placed at depth 24 | CI flow |
 | rqc_linedata cells (estimate 19,000) | | 16,602 synthesized, 21,611 placed | CI flow |
-| rqc_top own cells (estimate 12,000) | | 12,038 synthesized, 24,850 placed with taps | CI flow |
+| rqc_top own cells (estimate 12,000) | | 12,039 synthesized, 24,771 placed with taps | CI flow |
 | Placed setup WNS at SS, every level | no worse than -59 ps | 0.000 / 0.000 / 0.000 ns (bank / line data / top) | CI flow |
-| Utilization, banks / line data | 51% / 44% | 48.3% / 43.3% | floorplan check in CI |
+| Utilization, banks / line data | 51% / 44% | 48.9% / 43.3% | floorplan check in CI |
 | Spine and channels between partitions | at most 12 um | 12.00 um | floorplan check in CI |
 | SLVT share | at most 28% of cells | 0% (RVT and LVT only) | floorplan check in CI |
 | Placed bank netlist equal to the RTL | proved | proved | CI flow |
