@@ -206,7 +206,7 @@ views-$(1): $$($(1)_DIR)/views/$(1).lef
 $(1)_EQ_LIBS = $$(foreach vt,$$(LAYOUT_VT),$$(foreach group,INVBUF SIMPLE AO OA SEQ, \
     $$(firstword $$(sort $$(wildcard $$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$$(group)_$$(vt)VT_SS_nldm_*.lib*))))) \
     $$($(1)_LIBS)
-$$($(1)_DIR)/eqcheck/pass: $$($(1)_DIR)/place/$(1).odb
+$$($(1)_DIR)/equiv/pass: $$($(1)_DIR)/place/$(1).odb
 	rm -rf $$(@D) && mkdir -p $$(@D)/in
 	$$(call equivalence_reference,$(1),$$(sort $$($(1)_MACROS) $$(SRAM_NAMES)),scan_out,$$(@D)/in/ref.v,$$(@D)/reference.log,$$($(1)_RTL),$$($(1)_EQ_LIBS))
 	$$(call level_env,$(1)) PLACED_DB=$$($(1)_DIR)/place/$(1).odb \
@@ -217,7 +217,7 @@ $$($(1)_DIR)/eqcheck/pass: $$($(1)_DIR)/place/$(1).odb
 	$$(call equivalence_check,$$(@D),check.log)
 	tail -3 $$(@D)/check.log
 	touch $$@
-eqcheck-$(1): $$($(1)_DIR)/eqcheck/pass
+equiv-$(1): $$($(1)_DIR)/equiv/pass
 
 # picture of the placed layout
 picture-$(1): $$($(1)_DIR)/place/$(1).odb
@@ -229,7 +229,7 @@ $$($(1)_DIR):
 	mkdir -p $$@
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) cts-$(1) route-$(1) final-$(1) views-$(1) \
-        eqcheck-$(1) picture-$(1)
+        equiv-$(1) picture-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -240,7 +240,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # CI proves the bank's placed netlist, which holds scan flops and the
 # stitched chain.  With scan_en held at 0 and the scan outputs taken off both
 # sides, it must equal the RTL.
-eqcheck: eqcheck-rqc_bank
+equiv: equiv-rqc_bank
 
 # ----------------------------------------------------------------------------
 # Continuous integration and models
@@ -252,7 +252,7 @@ eqcheck: eqcheck-rqc_bank
 # whose design holds every partition's RTL, so one draw covers all modules.
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory place-rqc_bank eqcheck; \
+	$(MAKE) --no-print-directory place-rqc_bank equiv; \
 	echo "ci-flow: rqc_bank placed and proved in $$(( $$(date +%s) - start )) s"
 
 ci: ci-flow
@@ -270,8 +270,8 @@ help:
 	@echo "stages:  synth-LEVEL floorplan-LEVEL place-LEVEL abstract-LEVEL cts-LEVEL route-LEVEL"
 	@echo "         final-LEVEL views-LEVEL picture-LEVEL"
 	@echo "levels:  $(LEVELS)"
-	@echo "checks:  eqcheck eqcheck-LEVEL ci-flow ci model"
+	@echo "checks:  equiv equiv-LEVEL ci-flow ci model"
 
 FORCE:
 
-.PHONY: eqcheck ci-flow ci model help FORCE
+.PHONY: equiv ci-flow ci model help FORCE

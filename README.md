@@ -81,7 +81,7 @@ design, bench and mutants checks and its early checks on every level.
 
 Other targets: `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`,
 `abstract-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `final-LEVEL`,
-`views-LEVEL`, `picture-LEVEL`, `eqcheck` and `model` (protocol models,
+`views-LEVEL`, `picture-LEVEL`, `equiv` and `model` (protocol models,
 outside CI).  Each stage saves its database under `build/LEVEL/` and is
 redone only when the content of its inputs changes.
 
