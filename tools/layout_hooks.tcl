@@ -17,3 +17,15 @@ proc build_clock_tree {root_buffer buffers max_skew max_slew} {
 proc routing_violations {report} {
     return [finish_route]
 }
+
+# repair_routed_timing extracts the routed design, repairs slew and
+# capacitance with a margin, then setup and hold, and routes the touched
+# nets again; rounds that make things worse are undone.
+proc repair_after_route {setup_margin hold_margin} {
+    repair_routed_timing \
+        -rounds        3 \
+        -setup_margin  $setup_margin \
+        -hold_margin   $hold_margin \
+        -extract_args  [list -ext_model_file $::platform/rcx_patterns.rules] \
+        -design_args   {-slew_margin 15 -cap_margin 15}
+}
