@@ -3,6 +3,7 @@
 # ============================================================================
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/query.tcl
 source $::env(LEVEL_DIR)/settings.tcl
 
 read_db $::env(FLOORPLAN_DB)
@@ -19,6 +20,10 @@ source $::env(FLOW_DIR)/common/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
+# A port that meets plain gates gets a buffer of its own, so that the
+# logic outside sees one known load and driver.
+buffer_logic_ports $port_buffer
+
 # The fan-out limit gives scan_en and the reset their buffer trees.
 set_max_fanout $max_fanout [current_design]
 global_placement -timing_driven -density $place_density

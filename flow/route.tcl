@@ -29,7 +29,7 @@ write_db $global_dir/$::env(LEVEL).odb
 
 # Repair on the routes' parasitics, then route the touched nets again.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
@@ -44,6 +44,12 @@ detailed_route \
     -verbose 1
 
 set result $::env(OUT_DIR)/$::env(LEVEL)
+write_db $result.odb
+
+# Slew and timing repair on the routed wires' own parasitics: the design
+# repair before the detailed route left slew misses on single pins, up to
+# 487 ps against 320 ps at SS on the line-data partition's first pass.
+repair_after_route $setup_margin $hold_margin
 write_db $result.odb
 
 # The count of markers left decides the stage, after the results are

@@ -18,6 +18,13 @@ proc routing_violations {report} {
     return $count
 }
 
+# Repair of slew, capacitance, setup and hold on the extracted parasitics
+# of the routed design, with the touched nets routed again.  Plain OpenROAD
+# has no such step; the final stage's timing report then shows what is left.
+proc repair_after_route {setup_margin hold_margin} {
+    puts "route: no repair after the detailed route in this tool set"
+}
+
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }

@@ -79,3 +79,44 @@ proc netlist_macro_area {} {
 proc round_up {value step} {
     return [expr {$step * ceil($value / $step - 1e-9)}]
 }
+
+# True when an instance terminal belongs to a register, a clock gate or a
+# macro, which sign-off counts as a port's proper first or last stage.
+proc iterm_is_stage {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]}]
+}
+
+# Puts a buffer between every input port and the logic behind it where the
+# port meets plain gates, as sign-off's port check asks.  Inputs that meet
+# only registers, clock gates and macros, clock ports and supply ports are
+# left out.  Returns the number of buffers.
+proc buffer_logic_ports {buffer_cell} {
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set pin [sta::find_pin [$bterm getName]]
+        if {$pin ne "" && [sta::is_clock $pin]} {
+            continue
+        }
+        set logic 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![iterm_is_stage $iterm]} {
+                set logic 1
+            }
+        }
+        if {$logic} {
+            insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name port_buf
+            incr count
+        }
+    }
+    # Repair would otherwise take the buffers out again.
+    if {$count > 0} {
+        set_dont_touch [get_cells port_buf*]
+    }
+    puts "place: $count input ports buffered from the logic behind them"
+    return $count
+}

@@ -9,6 +9,7 @@ set signal_layers  M2-M6
 set clock_layers   M4-M6
 set place_density  0.55
 set max_fanout     24
+set port_buffer    BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Scan
