@@ -19,6 +19,12 @@ set placement_growth   1.10
 # Its width is set by the south pin row, its height by its utilization.
 set linedata_width   241.920
 
+# The line-data partition is sized for its final layout, whose cell area
+# was 1.25 times its netlist's, scan twins counted (3,894 um2 of netlist,
+# 4,865 um2 at the final stage of its first full pass): each of the 2,100
+# or so SRAM inputs takes hold buffers after the clock tree.
+set linedata_growth  1.25
+
 # ----------------------------------------------------------------------------
 # Top outline
 # ----------------------------------------------------------------------------
@@ -33,9 +39,9 @@ set bank_gap         2.160
 
 # The bank's width is chosen so that the top comes out at its aspect.  This
 # needs the line-data partition's height, which its floorplan derives from
-# its netlist (68.85 um for the current netlist).  The top pads whatever
+# its netlist (74.52 um for the current netlist).  The top pads whatever
 # difference is left at its north edge.
-set linedata_height 68.850
+set linedata_height 74.520
 
 proc top_aspect_for_bank {bank_width bank_height} {
     set width  [expr {4 * $bank_width + 3 * $::bank_gap + 2 * $::edge_margin}]

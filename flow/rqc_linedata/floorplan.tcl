@@ -9,10 +9,10 @@ source $::env(FLOW_DIR)/common/plan.tcl
 # Outline
 # ----------------------------------------------------------------------------
 # The width follows the south pin row.  The height is sized from the
-# netlist: cells at placement over the core less the SRAMs meet the 44%
+# netlist: cells of the final layout over the core less the SRAMs meet the 44%
 # target.
 set target_utilization 0.44
-set core_area  [expr {[netlist_cell_area] * $placement_growth / $target_utilization + [netlist_macro_area]}]
+set core_area  [expr {[netlist_cell_area] * $linedata_growth / $target_utilization + [netlist_macro_area]}]
 set die_width  $linedata_width
 set die_height [round_up [expr {$core_area / ($die_width - 2 * $partition_margin) + 2 * $partition_margin}] $row_step]
 puts [format "outline: %.3f x %.3f um for %.0f um2 of core" $die_width $die_height $core_area]
