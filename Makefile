@@ -60,18 +60,21 @@ rqc_linedata_LEFS     = $(call sram_lefs,$(rqc_linedata_MACROS))
 rqc_linedata_PDN     := $(FLOW_DIR)/common/pdn_partition.tcl
 rqc_linedata_CLOCKS  := clk
 
-# The top takes the partitions as macros, by their slow-corner views: those
-# of the placed layouts, or with PARTITION_VIEWS=views of the routed ones.
+# The top takes the partitions as macros.  Its floorplan and placement use
+# the placed partitions' views, so that the top can be placed while they are
+# routed.  Its clock tree, routes and final timing use the routed ones, whose
+# clock latencies the tree must balance.
 rqc_top_MACROS       := rqc_bank rqc_linedata
 rqc_top_RTL           = $(SRAM_MODELS) $(COMMON_RTL) $(BANK_RTL) $(LINEDATA_RTL) $(TOP_RTL)
-PARTITION_VIEWS      ?= abstract
-rqc_top_LIBS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/$(PARTITION_VIEWS)/$(level)_SS.lib)
-rqc_top_LEFS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/$(PARTITION_VIEWS)/$(level).lef)
+rqc_top_LIBS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/abstract/$(level)_SS.lib)
+rqc_top_LEFS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/abstract/$(level).lef)
+rqc_top_TREE_LIBS     = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/views/$(level)_SS.lib)
 rqc_top_GDS           = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/views/$(level).gds)
 rqc_top_PDN          := $(FLOW_DIR)/rqc_top/pdn.tcl
 rqc_top_CLOCKS       := clk pclk
 
 $(foreach level,$(LEVELS),$(eval $(level)_SDC ?= constraints/$(level).func.sdc))
+$(foreach level,rqc_bank rqc_linedata,$(eval $(level)_TREE_LIBS = $$($(level)_LIBS)))
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -142,40 +145,40 @@ $$($(1)_DIR)/abstract/$(1)_SS.lib: $$($(1)_DIR)/abstract/$(1).lef
 abstract-$(1): $$($(1)_DIR)/abstract/$(1).lef
 
 # clock tree, SRAM clocks on the register tree, repair at SS and FF
-$$($(1)_DIR)/cts.stamp: FORCE $$($(1)_DIR)/place/$(1).odb
-	@$$(STAMP) $$@ $$($(1)_DIR)/place/$(1).odb $$($(1)_SDC) $$($(1)_LIBS) \
+$$($(1)_DIR)/cts.stamp: FORCE $$($(1)_DIR)/place/$(1).odb $$($(1)_TREE_LIBS)
+	@$$(STAMP) $$@ $$($(1)_DIR)/place/$(1).odb $$($(1)_SDC) $$($(1)_TREE_LIBS) \
 	    $(FLOW_DIR)/cts.tcl $$(FLOW_REPAIR) $$(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
 	    --set vt="$$(LAYOUT_VT)" --set threads=$$(THREADS) --set corners="$$(REPAIR_CORNERS)"
 $$($(1)_DIR)/cts/$(1).odb: $$($(1)_DIR)/cts.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)
-	$$(call level_env,$(1)) OUT_DIR=$$(@D) PLACED_DB=$$($(1)_DIR)/place/$(1).odb \
+	$$(call level_env,$(1)) MACRO_LIBS="$$($(1)_TREE_LIBS)" OUT_DIR=$$(@D) PLACED_DB=$$($(1)_DIR)/place/$(1).odb \
 	    TIMING_CORNERS="$$(REPAIR_CORNERS)" \
 	    $$(call layout,$(FLOW_DIR)/cts.tcl,$$(@D)/cts.log)
 	cat $$(@D)/summary.txt
 cts-$(1): $$($(1)_DIR)/cts/$(1).odb
 
 # global route, repair on its parasitics, detailed route
-$$($(1)_DIR)/route.stamp: FORCE $$($(1)_DIR)/cts/$(1).odb
-	@$$(STAMP) $$@ $$($(1)_DIR)/cts/$(1).odb $$($(1)_SDC) $$($(1)_LIBS) \
+$$($(1)_DIR)/route.stamp: FORCE $$($(1)_DIR)/cts/$(1).odb $$($(1)_TREE_LIBS)
+	@$$(STAMP) $$@ $$($(1)_DIR)/cts/$(1).odb $$($(1)_SDC) $$($(1)_TREE_LIBS) \
 	    $(FLOW_DIR)/route.tcl $$(FLOW_REPAIR) $$(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
 	    --set vt="$$(LAYOUT_VT)" --set threads=$$(THREADS) --set corners="$$(REPAIR_CORNERS)"
 $$($(1)_DIR)/route/$(1).odb: $$($(1)_DIR)/route.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)
-	$$(call level_env,$(1)) OUT_DIR=$$(@D) CTS_DB=$$($(1)_DIR)/cts/$(1).odb \
+	$$(call level_env,$(1)) MACRO_LIBS="$$($(1)_TREE_LIBS)" OUT_DIR=$$(@D) CTS_DB=$$($(1)_DIR)/cts/$(1).odb \
 	    TIMING_CORNERS="$$(REPAIR_CORNERS)" \
 	    $$(call layout,$(FLOW_DIR)/route.tcl,$$(@D)/route.log)
 	cat $$(@D)/summary.txt
 route-$(1): $$($(1)_DIR)/route/$(1).odb
 
 # fill, antenna check, final database, netlist, SPEF and the merged GDS
-$$($(1)_DIR)/final.stamp: FORCE $$($(1)_DIR)/route/$(1).odb $$($(1)_GDS)
-	@$$(STAMP) $$@ $$($(1)_DIR)/route/$(1).odb $$($(1)_SDC) $$($(1)_LIBS) $$($(1)_GDS) \
+$$($(1)_DIR)/final.stamp: FORCE $$($(1)_DIR)/route/$(1).odb $$($(1)_TREE_LIBS) $$($(1)_GDS)
+	@$$(STAMP) $$@ $$($(1)_DIR)/route/$(1).odb $$($(1)_SDC) $$($(1)_TREE_LIBS) $$($(1)_GDS) \
 	    $(FLOW_DIR)/final.tcl $(FLOW_DIR)/common/gds_merge.py $$(FLOW_REPAIR) \
 	    $$(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
 	    --set vt="$$(LAYOUT_VT)" --set threads=$$(THREADS) --set corners="$$(REPAIR_CORNERS)"
 $$($(1)_DIR)/final/$(1).odb: $$($(1)_DIR)/final.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)
-	$$(call level_env,$(1)) OUT_DIR=$$(@D) ROUTED_DB=$$($(1)_DIR)/route/$(1).odb \
+	$$(call level_env,$(1)) MACRO_LIBS="$$($(1)_TREE_LIBS)" OUT_DIR=$$(@D) ROUTED_DB=$$($(1)_DIR)/route/$(1).odb \
 	    TIMING_CORNERS="$$(REPAIR_CORNERS)" \
 	    $$(call layout,$(FLOW_DIR)/final.tcl,$$(@D)/final.log)
 	klayout -zz -rd def_file=$$(@D)/$(1).def -rd out=$$(@D)/$(1).gds \

@@ -30,8 +30,9 @@ proc read_corner_views {corner {scene ""}} {
             read_liberty {*}$scene_words [lindex $views 0]
         }
     }
+    # A partition's views are named by corner; the SRAMs have one view.
     foreach view $::env(MACRO_LIBS) {
-        read_liberty {*}$scene_words $view
+        read_liberty {*}$scene_words [regsub {_SS\.lib$} $view _${corner}.lib]
     }
 }
 
