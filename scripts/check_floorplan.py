@@ -13,14 +13,16 @@ import sys
 # Targets
 # ----------------------------------------------------------------------------
 # Utilization is standard-cell area with taps, without fill and decap, over
-# the core less the macros.  The tolerance covers the clock tree and hold
-# buffers that are added after placement.
+# the core less the macros.  The line-data partition is sized for its final
+# layout, whose cells grow 1.25/1.10 times from placement (hold buffers at
+# the SRAM inputs), so its placed figure is held to the target over that
+# growth.  The tolerance covers the clock tree and the other repairs.
 UTILIZATION_TOLERANCE = 3.0
 
 LEVELS = {
-    "rqc_bank": {"utilization": 51.0, "signal_layer": 6, "supply_layer": 6},
-    "rqc_linedata": {"utilization": 44.0, "signal_layer": 6, "supply_layer": 6},
-    "rqc_top": {"utilization": None, "signal_layer": 7, "supply_layer": 9},
+    "rqc_bank": {"utilization": 51.0, "growth": 1.0, "signal_layer": 6, "supply_layer": 6},
+    "rqc_linedata": {"utilization": 44.0, "growth": 1.25 / 1.10, "signal_layer": 6, "supply_layer": 6},
+    "rqc_top": {"utilization": None, "growth": 1.0, "signal_layer": 7, "supply_layer": 9},
 }
 
 SLVT_SHARE_LIMIT = 28.0
@@ -375,6 +377,12 @@ class Report:
             self.failures.append((key, text))
 
 
+def placed_target(level):
+    if level["utilization"] is None:
+        return None
+    return level["utilization"] / level["growth"]
+
+
 def check_utilization(design, masters, target, report):
     dbu2 = design["dbu"] ** 2
     core = core_box(design)
@@ -398,7 +406,7 @@ def check_utilization(design, masters, target, report):
         report.check("utilization", True, text + ", no target at this level")
     else:
         report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                     text + f", target {target:.0f}% within {UTILIZATION_TOLERANCE:.0f} points")
+                     text + f", {target:.1f}% at placement within {UTILIZATION_TOLERANCE:.0f} points")
 
 
 def check_macros(design, masters, keepout_width, report):
@@ -761,7 +769,7 @@ def run(def_path, level, settings_path, floorplan_path, lef_paths):
         report.check("placed", not unplaced, f"{len(design['components']) - len(unplaced)} of "
                                              f"{len(design['components'])} components placed")
 
-        check_utilization(design, masters, LEVELS[level]["utilization"], report)
+        check_utilization(design, masters, placed_target(LEVELS[level]), report)
         srams = any(SRAM_MASTER.match(c["master"]) for c in design["components"].values())
         keepout = float(setting(floorplan, "hold_strip", floorplan_path)) if srams else 0.0
         if srams and keepout <= 0:
