@@ -192,15 +192,16 @@ final-$(1): $$($(1)_DIR)/final/$(1).odb
 # hand-off views: LEF with pin access, and one Liberty view a corner, each in
 # a session of its own
 $$($(1)_DIR)/views.stamp: FORCE $$($(1)_DIR)/final/$(1).odb
-	@$$(STAMP) $$@ $$($(1)_DIR)/final/$(1).odb $$($(1)_SDC) $$($(1)_LIBS) \
+	@$$(STAMP) $$@ $$($(1)_DIR)/final/$(1).odb $$($(1)_SDC) $$($(1)_TREE_LIBS) \
 	    $(FLOW_DIR)/views.tcl $$(FLOW_VIEWS) $$(wildcard $(FLOW_DIR)/$(1)/settings.tcl) --set vt="$$(LAYOUT_VT)"
 $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)
-	$$(foreach corner,$(CORNERS),$$(call level_env,$(1)) OUT_DIR=$$(@D) CORNER=$$(corner) \
+	$$(foreach corner,$(CORNERS),$$(call level_env,$(1)) MACRO_LIBS="$$($(1)_TREE_LIBS)" OUT_DIR=$$(@D) CORNER=$$(corner) \
 	    FINAL_DB=$$($(1)_DIR)/final/$(1).odb FINAL_SPEF=$$($(1)_DIR)/final/$(1).spef \
 	    RQC_NO_PORT_DRIVERS=1 \
 	    $$(call layout,$(FLOW_DIR)/views.tcl,$$(@D)/views_$$(corner).log) &&) true
-	cp $$($(1)_DIR)/final/$(1).gds $$($(1)_DIR)/final/$(1).v $$(@D)/
+	cp $$($(1)_DIR)/final/$(1).gds $$($(1)_DIR)/final/$(1).v $$($(1)_DIR)/final/$(1).spef \
+	    constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(@D)/
 $$($(1)_DIR)/views/$(1)_SS.lib: $$($(1)_DIR)/views/$(1).lef
 $$($(1)_DIR)/views/$(1).gds: $$($(1)_DIR)/views/$(1).lef
 views-$(1): $$($(1)_DIR)/views/$(1).lef
@@ -269,12 +270,34 @@ ci: ci-flow
 model:
 	$(MAKE) -C model model
 
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level from its RTL to GDS and hand-off views, then the sign-off
+# command on each level, partitions first (the top reads their power), and
+# the project's own checks.  Every step runs even when one before it fails,
+# and the target fails if any did.
+SIGNOFF_CHECKS := layout-checks scan-shift flat-timing xcheck
+
+signoff:
+	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),views-$(level))
+	@failed=""; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(THREADS) > $(BUILD)/signoff_$$level.log 2>&1 || failed="$$failed $$level"; \
+	    tail -n 1 $(BUILD)/signoff_$$level.log; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check > $(BUILD)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	    echo "$$check: $$(tail -n 1 $(BUILD)/$$check.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
 help:
 	@echo "stages:  synth-LEVEL floorplan-LEVEL place-LEVEL abstract-LEVEL cts-LEVEL route-LEVEL"
 	@echo "         final-LEVEL views-LEVEL picture-LEVEL"
 	@echo "levels:  $(LEVELS)"
-	@echo "checks:  equiv equiv-LEVEL ci-flow ci model"
+	@echo "checks:  equiv equiv-LEVEL ci-flow ci model signoff"
 
 FORCE:
 
-.PHONY: equiv ci-flow ci model help FORCE
+.PHONY: equiv ci-flow ci model signoff help FORCE
