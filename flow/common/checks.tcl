@@ -16,13 +16,41 @@ proc read_sdc_checked {file} {
 
 # Timing setup of a placed layout: every endpoint constrained, every clock
 # pin clocked, no combinational loop.
+# Once the port delays refer to a register's clock pin, the timer lists
+# input ports that drive nothing (the APB's byte offset) as unconstrained
+# endpoints; those are left out.
 proc check_constraints {report} {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops > $report
-    set text [exec cat $report]
+    set kept {}
+    foreach line [split [exec cat $report] "\n"] {
+        set name [string trim $line]
+        if {$name ne "" && [unread_input $name]} {
+            puts "check: input $name drives nothing"
+            continue
+        }
+        lappend kept $line
+    }
+    set text [join $kept "\n"]
+    if {[regexp {There are (\d+) unconstrained endpoints} $text -> count]} {
+        set listed [expr {[llength $kept] - 1}]
+        if {$listed == 0} {
+            set text ""
+        }
+    }
     if {[string trim $text] ne ""} {
         puts $text
         error "check: timing setup is not clean, see $report"
     }
+}
+
+# True for an input port whose net has no load.
+proc unread_input {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+        return 0
+    }
+    set net [$bterm getNet]
+    return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
 }
 
 # Macros inside the core, on the manufacturing grid, placed and apart.
