@@ -108,11 +108,12 @@ def channels(boxes):
                 raise ReadError(f"partitions {name} and {other} overlap")
 
             # b east of a, or b north of a, where they face each other
+            # gaps rounded to 0.1 nm, below the DEF's 1 nm unit
             if min(a[3], b[3]) > max(a[1], b[1]) and b[0] >= a[2]:
-                gap, between = b[0] - a[2], (a[2], max(a[1], b[1]), b[0], min(a[3], b[3]))
+                gap, between = round(b[0] - a[2], 4), (a[2], max(a[1], b[1]), b[0], min(a[3], b[3]))
                 kind = "side"
             elif min(a[2], b[2]) > max(a[0], b[0]) and b[1] >= a[3]:
-                gap, between = b[1] - a[3], (max(a[0], b[0]), a[3], min(a[2], b[2]), b[1])
+                gap, between = round(b[1] - a[3], 4), (max(a[0], b[0]), a[3], min(a[2], b[2]), b[1])
                 kind = "spine" if {PARTITIONS[name], PARTITIONS[other]} == {"rqc_bank", "rqc_linedata"} \
                     else "above"
             else:

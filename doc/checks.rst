@@ -1,0 +1,153 @@
+.. ============================================================================
+.. checks.rst : project checks of the final layouts
+.. ============================================================================
+
+=====================================
+Sodalite-RQC final layout checks
+=====================================
+
+1 Design
+========
+
+The sign-off command measures timing, electrical limits, the power grid,
+DRC and LVS.  Five figures that the specification and the design review
+set lie outside it, and the project checks them on the final layouts with
+scripts of its own.  Three
+read the final DEFs in Python (``scripts/check_layout.py``).  Two run in the
+layout tool as OpenROAD scripts (``flow/checks/spine.tcl`` and
+``flow/checks/sram_hold.tcl``), because they need the global route's guides
+or static timing.  Each check writes a report, prints one line that reads
+PASS or FAIL, and exits non-zero on a miss.  A missing or unreadable input
+is a miss.
+
+The following table lists the checks with their rules.
+
+=============  ==================================================  ===========================
+Check          Rule                                                Reads
+=============  ==================================================  ===========================
+utilization    rqc_bank 48% to 52%, rqc_linedata 41% to 45%        final DEF of every level
+slvt           at most 28% SLVT cells per level and for the block  final DEF of every level
+channels       every gap between partitions at most 12 um          final DEF of rqc_top
+spine          every cut and layer under 70% of the tracks         global-routed rqc_top
+sram_hold      hold slack at least 0 ps at every SRAM input, FF    final database and SPEF
+=============  ==================================================  ===========================
+
+2 Utilization
+=============
+
+Utilization is the standard-cell area over the core area less the area of
+the macros inside it.  Tap cells count as standard cells, while fill and
+decap cells are left out.  The core is the bounding box of the rows.  A
+partition passes when its figure lies between its target less 3 points and
+its target plus 1 point (51% for rqc_bank, 44% for rqc_linedata).  The top
+has no target, and its figure is reported only.
+
+3 SLVT share
+============
+
+The share is the count of SLVT cells (masters ending in ``_SL``) over the
+count of standard cells.  Fill, decap and tap cells and all macros are left
+out of both counts.  It is given for each level and for the whole block,
+which counts every partition as many times as the top instantiates it
+(four banks and one rqc_linedata).  Each figure must be at most 28%.  The
+block figure needs the top's DEF, so the check fails without it.
+
+4 Channels
+==========
+
+The check places u_bank0 to u_bank3 and u_linedata by their DEF positions
+and the sizes of their LEFs, the same LEFs from which the top was built.
+For every pair that faces the other across a gap with no third partition
+in between, it measures the gap.  This covers the gaps between neighbouring
+banks and the spine between the bank row and u_linedata, for each bank
+that lies above u_linedata.  Every gap must be at most 12 um, and
+partitions that overlap are a failure.
+
+5 Spine congestion
+==================
+
+This check covers finding DR-8 of the design review.  It reads the top's
+database as written right after the global route
+(``build/rqc_top/route/global/rqc_top.odb``), whose guides give each net's
+gcells on each layer.  The band runs from the north edge of u_linedata to
+the south edge of the lowest bank, and is taken as the gcell rows whose
+middle lies inside it.  The cuts are vertical lines at the middle of each
+gap between neighbouring banks and at both ends of u_linedata, each moved
+to the nearest gcell edge.
+
+For each cut and each horizontal routing layer up to the highest layer
+that carries guides (M2, M4 and M6 at the top), a net counts once in each
+gcell row where its guides on that layer, joined, reach past the cut on
+both sides.  A guide that only touches the cut is not counted.  The count
+is compared with the layer's tracks inside the band.  The check fails when
+any cut and layer reaches 70%.  The report also gives the total over the
+layers for each cut.
+
+On a partition, which has no spine, ``SPINE_BAND`` (low and high y in um)
+and ``SPINE_CUTS`` (names and x in um) give the band and the cuts in
+place of the partitions' positions.
+
+6 SRAM hold at FF
+=================
+
+This check covers finding DR-12 of the design review.  It loads a
+partition's final database and its SPEF, the FF Liberty views alone, and
+the functional constraints with the clock tree taken as built and the
+clocks propagated.  For every SRAM (masters ``fakeram*`` and
+``fakeregfile*``) it reads the worst hold slack over each data, address
+and control input, which is every input but the clock.  The derates and
+hold uncertainty of the constraints apply.  An SRAM fails when its worst
+slack is below 0 ps.  An input with no hold check fails too, unless a tie
+cell drives it, as on the ticket SRAM's write mask.  The top holds no SRAM
+of its own, so the check runs on rqc_bank and rqc_linedata.
+
+7 Running the checks
+====================
+
+``make layout-checks`` runs every check on the current build and fails
+after the last one if any failed.  Each check also has a target of its own,
+as the following table shows.  Reports are written to
+``build/checks/reports`` (``LAYOUT_CHECKS_DIR``).  ``LAYOUT_CHECK_BUILD``
+names another build folder to read the layouts from.
+
+=====================================  ======================================
+Target                                 Report
+=====================================  ======================================
+layout-check-utilization               utilization.rpt
+layout-check-slvt                      slvt.rpt
+layout-check-channels                  channels.rpt
+layout-check-spine                     spine.rpt and spine.log
+layout-check-sram-hold-rqc_bank        sram_hold_rqc_bank.rpt and its log
+layout-check-sram-hold-rqc_linedata    sram_hold_rqc_linedata.rpt and its log
+layout-check-sram-hold                 both of the above
+layout-checks                          all of the above
+layout-checks-selftest                 ``selftest/`` below the reports
+=====================================  ======================================
+
+8 Test cases
+============
+
+``make layout-checks-selftest`` runs a good case and at least one bad case
+of every check, and fails when a good case fails or a bad case passes or
+fails for another reason than its own fault.  The cases of the first four
+checks are small DEFs and guide files in ``tests/cases/layout``, written
+by ``make_cases.py`` in the same folder, with stand-in LEFs of the
+partitions.  The following table lists the bad cases.
+
+=================================  ==========================================
+Bad case                           Fault
+=================================  ==========================================
+bank_dense.def                     utilization 52.6%, above 52%
+bank_sparse.def                    utilization 47.5%, below 48%
+bank_slvt.def                      34% SLVT in the bank, 29% in the block
+top_wide_spine.def                 spine 12.96 um wide
+top_wide_gap.def                   12.96 um between u_bank1 and u_bank2
+spine_crowded.guide                160 nets on M4 along the spine, 71%
+sram_clocks_late.sdc               SRAM clock pins 400 ps late
+=================================  ==========================================
+
+The SRAM hold cases run on the bank's final database.  A clock latency set
+on a pin replaces the propagated arrival there, so the late case moves the
+SRAM clocks past the tree's insertion delay and every SRAM input must fail,
+and the early case sets them to 0 ps and every input must pass.  These two
+cases need a final bank layout, and fail without one.
