@@ -1,0 +1,159 @@
+.. ============================================================================
+.. scan_and_flat.rst : scan shift simulation and flat timing
+.. ============================================================================
+
+==========================================
+Sodalite-RQC scan shift and flat timing
+==========================================
+
+1 Scan shift simulation
+=======================
+
+1.1 Method
+----------
+
+``scripts/scan_shift.py`` checks every scan chain of a level on its
+netlist.  It reads the chains of the level from ``flow/LEVEL/settings.tcl``
+and walks each one back from its scan_out port, through buffers,
+inverters and the SI pin of each scan flop, to a scan input.  At the top,
+chains 0 to 5 carry no setting of their own.  They are paired by bit, and
+the walk enters each partition at its scan_out pin and leaves it at the
+scan_in pin that the partition's own walk ends on.  The walk fails when a
+net is undriven or tied, when it is driven by any other cell, when it
+ends on another scan_in than its pair, or when a scan flop lies on no
+chain or on two.  The walk gives each chain's length in flops and its
+count of inversions (one for each SDFH, whose only output is QN, and one
+for each inverter).
+
+The netlist is then simulated in four states from X, in shift mode.  The
+testbench ``tb/scan/rqc_scan_tb.sv`` holds scan_en and test_mode at 1 and
+both resets released, ties every other input low and drives each chain on
+its own clock.  clk runs at 10 ns and pclk at 13 ns, so that a flop on
+the other clock than the rest of its chain breaks the pattern.  Each chain
+takes 256 bits: a walking one in 32 zeros, a walking zero in 32 ones and
+192 random bits.  Bit n must appear at scan_out exactly L cycles after it
+was loaded, for a chain of L flops, inverted when the count of inversions
+is odd.  An unknown value counts as a mismatch.
+
+The cell models are the kit's Verilog models, copied into the build
+folder once for each threshold.  The copy delays each flop output by
+20 ps, because the models switch in zero time and a flop on a deeper
+clock branch could otherwise load the value that its neighbour took on
+the same edge.  The simulation gave the same results without the delay on
+the netlists below.  The SRAMs run on the behavioural models of
+``rtl/models``.
+
+1.2 Results
+-----------
+
+The chains measured are listed in the following table.  They come from
+the final netlists of rqc_bank and rqc_linedata and the placed netlist of
+rqc_top, which was not yet routed.  Every chain passed all 256 bits.
+
+============  ================  =====  =====  ==========  ======
+Level         Chain             Clock  Flops  Inversions  Result
+============  ================  =====  =====  ==========  ======
+rqc_bank      scan_out          clk     4558        4786  pass
+rqc_linedata  scan_out[0]       clk     4197        4201  pass
+rqc_linedata  scan_out[1]       clk     4198        4240  pass
+rqc_top       scan_out[0] to 3  clk     4558        4786  pass
+rqc_top       scan_out[4]       clk     4197        4201  pass
+rqc_top       scan_out[5]       clk     4198        4240  pass
+rqc_top       scan_out[6]       clk     5590        5590  pass
+rqc_top       scan_out[7]       pclk      78          78  pass
+============  ================  =====  =====  ==========  ======
+
+The self test runs the cases of ``tests/cases/scan/cases.txt`` on copies
+of the bank netlist, in which ``cut_chain.py`` ties one pin of the
+middle flop of the chain low.  The outcomes are given in the following
+table.
+
+==========  =====================================  ========  ======
+Case        Change                                 Expected  Result
+==========  =====================================  ========  ======
+intact      none                                   pass      pass
+si_cut      SI of flop 2279 of 4558 tied low       fail      fail
+se_low      SE of the same flop tied low           fail      fail
+==========  =====================================  ========  ======
+
+The SI cut fails in the walk.  The SE case passes the walk and fails in
+simulation, with all 256 bits wrong.  A copy of the top with one flop of
+chain 7 moved to clk also failed, with 92 of 256 bits wrong.
+
+2 Flat timing
+=============
+
+2.1 Method
+----------
+
+``flow/checks/flat_timing.tcl`` times rqc_top with its partitions as one
+design.  It links the top's netlist with the final netlists of rqc_bank
+and rqc_linedata, keeping the partitions as modules, and reads each
+partition's SPEF under every instance of it (``read_spef -path``), then
+the top's own SPEF.  The constraints are those of the top in each mode,
+read after the clock tree is declared built, so that port budgets count
+from the mean clock arrival over the registers of every level.  Each mode
+and corner (func and shift, SS, TT and FF) runs in a session of its own.
+
+A run fails when a partition instance is not linked to its netlist, when
+a cell with a function has no timing view, when a SPEF is missing, when
+more than 2% of a level's nets have no parasitics or have loads that no
+resistor reaches, when a constraint matches nothing, or when setup or hold
+slack is negative.  Each run still writes its report, which gives the
+annotation by level, worst slack, total negative slack and violating
+endpoints for setup and hold, the latency of every register clock pin by
+clock and level, the clock skew between registers joined by a path, and
+the ten worst setup and hold paths.  Latencies carry the derates of the
+constraints.  The spread of a level is taken over late arrivals alone.
+The summary ``summary.csv`` holds one row for each mode and corner.
+
+The self test times the bank alone against its own constraints at TT,
+with its SPEF whole (expected to pass), with every second net left out by
+``tests/cases/scan/cut_spef.py`` and with no SPEF (both expected to
+fail).  All three cases gave the expected result.
+
+2.2 Results
+-----------
+
+The first flat runs are listed in the following table.  The top was only
+placed, so it had no clock tree and no SPEF.  Its clock port drives every
+register of the top and the clock pins of the partitions through one
+unbuffered net, which alone makes the slack and latency figures far
+from those of a finished layout.  Every run failed for that reason and
+on the missing SPEF.
+
+=====  ======  =========  ==========  =========  ==========  ===========  ======
+Mode   Corner  Setup WNS  Setup       Hold WNS   Hold        clk latency  clk
+               (ps)       endpoints   (ps)       endpoints   max (ps)     spread
+=====  ======  =========  ==========  =========  ==========  ===========  ======
+func   SS        -1562.4        9233    -1058.9       12801       2966.3   826.0
+func   TT         -505.6        2430     -664.1       12801       1885.2   479.0
+func   FF          -58.9         144     -471.9       12801       1345.3   324.2
+shift  SS         3869.6           0    -1058.9       12805       2966.3   826.0
+shift  TT         4491.1           0     -664.1       12805       1885.2   479.0
+shift  FF         4732.6           0     -471.9       12805       1345.3   324.2
+=====  ======  =========  ==========  =========  ==========  ===========  ======
+
+Inside the partitions the late clock arrival spreads by 17.4 ps over the
+4558 flops of each bank and by 52.3 ps over the 8395 flops of
+rqc_linedata, at SS.  The line-data SPEF leaves 1044 drivers (3.98% of
+its nets) with loads that no resistor reaches, because that layout was
+extracted over router markers, so it fails the annotation limit on its
+own.  Flat timing of the routed top has not been run.
+
+3 Make targets
+==============
+
+The targets are listed in the following table.  ``SCANFLAT_FROM`` names
+the build folder that the layouts are read from, and results go to
+``build/scanflat``.
+
+======================  ======================================================
+Target                  Action
+======================  ======================================================
+scan-shift-LEVEL        walk and simulate every chain of one level
+scan-shift              the same for every level
+scan-shift-selftest     the scan cases on copies of the bank netlist
+flat-timing             flat timing in every mode and corner, and the summary
+flat-timing-selftest    the flat timing cases on the bank alone
+======================  ======================================================
