@@ -121,6 +121,7 @@ layout-check-sram-hold-rqc_bank        sram_hold_rqc_bank.rpt and its log
 layout-check-sram-hold-rqc_linedata    sram_hold_rqc_linedata.rpt and its log
 layout-check-sram-hold                 both of the above
 layout-checks                          all of the above
+layout-checks-selftest-cases           ``selftest/`` below the reports
 layout-checks-selftest                 ``selftest/`` below the reports
 =====================================  ======================================
 
@@ -151,3 +152,5 @@ on a pin replaces the propagated arrival there, so the late case moves the
 SRAM clocks past the tree's insertion delay and every SRAM input must fail,
 and the early case sets them to 0 ps and every input must pass.  These two
 cases need a final bank layout, and fail without one.
+``make layout-checks-selftest-cases`` runs the other cases alone, which
+need no build.

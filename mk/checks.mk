@@ -71,7 +71,8 @@ $(foreach level,$(SRAM_HOLD_LEVELS),$(eval LAYOUT_CHECK_sram-hold-$(level) = \
     $$(call layout_check,sram_hold_$(level),$$(FLOW_DIR)/checks/sram_hold.tcl,$$(call sram_hold_env,$(level)))))
 
 # The checks are light, so two threads are enough.
-$(addprefix layout-check-,$(LAYOUT_CHECKS)) layout-checks layout-checks-selftest: THREADS = 2
+$(addprefix layout-check-,$(LAYOUT_CHECKS)) layout-checks layout-checks-selftest \
+layout-checks-selftest-cases: THREADS = 2
 
 $(addprefix layout-check-,$(LAYOUT_CHECKS)): layout-check-%:
 	@$(LAYOUT_CHECK_$*)
@@ -88,9 +89,10 @@ layout-checks:
 # ----------------------------------------------------------------------------
 # Self test
 # ----------------------------------------------------------------------------
-# Good and bad cases of every check.  The SRAM hold cases use the bank's
-# final database, with its SRAM clocks moved early or late.
-layout-checks-selftest:
+# Good and bad cases of every check.  The cases of the first four checks
+# need no build.  The SRAM hold cases use the bank's final database, with its
+# SRAM clocks moved early or late.
+layout-checks-selftest-cases:
 	$(PYTHON) scripts/check_layout.py --selftest $(LAYOUT_SELFTEST)
 	@$(call layout_case,spine_good,$(FLOW_DIR)/checks/spine.tcl,PASS, \
 	    CHECK_LEFS="$(LAYOUT_CASE_LEFS)" CHECK_DEF=$(LAYOUT_CASES)/top_good.def \
@@ -98,11 +100,13 @@ layout-checks-selftest:
 	@$(call layout_case,spine_crowded,$(FLOW_DIR)/checks/spine.tcl,FAIL, \
 	    CHECK_LEFS="$(LAYOUT_CASE_LEFS)" CHECK_DEF=$(LAYOUT_CASES)/top_good.def \
 	    CHECK_GUIDES=$(LAYOUT_CASES)/spine_crowded.guide)
+
+layout-checks-selftest: layout-checks-selftest-cases
 	@$(call layout_case,sram_hold_early,$(FLOW_DIR)/checks/sram_hold.tcl,PASS, \
 	    $(call sram_hold_env,rqc_bank) EXTRA_SDC=$(LAYOUT_CASES)/sram_clocks_early.sdc)
 	@$(call layout_case,sram_hold_late,$(FLOW_DIR)/checks/sram_hold.tcl,FAIL, \
 	    $(call sram_hold_env,rqc_bank) EXTRA_SDC=$(LAYOUT_CASES)/sram_clocks_late.sdc)
 	@echo "layout-checks-selftest: pass"
 
-.PHONY: layout-checks layout-checks-selftest \
+.PHONY: layout-checks layout-checks-selftest layout-checks-selftest-cases \
         layout-check-sram-hold $(addprefix layout-check-,$(LAYOUT_CHECKS))

@@ -20,6 +20,7 @@ Each check writes a report, prints one PASS or FAIL line and exits 1 on a
 miss or on anything that it cannot read.
 """
 import argparse
+import glob
 import os
 import re
 import sys
@@ -128,6 +129,16 @@ def channels(boxes):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+def platform_lefs():
+    """Cell and SRAM LEFs of the platform; the technology LEF holds no macro."""
+    platform = os.environ.get("PLATFORM_DIR") or os.path.join(
+        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+    lefs = [path for path in sorted(glob.glob(os.path.join(platform, "lef", "*.lef"))) if "_tech_" not in path]
+    if not lefs:
+        raise ReadError(f"no LEF in {platform}/lef")
+    return lefs
+
+
 def load(paths, extra_lefs):
     """The designs that could be read, their masters, and a line for each DEF that could not."""
     masters = {}
@@ -143,9 +154,8 @@ def load(paths, extra_lefs):
         if design["name"] in designs:
             raise ReadError(f"two DEFs of {design['name']}")
         designs[design["name"]] = design
-    lefs = floorplan.default_lefs(os.path.join("no", "build", "here", "x.def"))
     known = {}
-    for path in lefs:
+    for path in platform_lefs():
         floorplan.read_lef(path, known)
     known.update(masters)
     for design in designs.values():
