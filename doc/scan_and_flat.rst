@@ -47,18 +47,19 @@ the netlists below.  The SRAMs run on the behavioural models of
 -----------
 
 The chains measured are listed in the following table.  They come from
-the final netlists of rqc_bank and rqc_linedata and the placed netlist of
-rqc_top, which was not yet routed.  Every chain passed all 256 bits.
+the final netlists of rqc_bank and rqc_linedata and the netlist of rqc_top
+after its clock tree, which was not yet routed.  Every chain passed all
+256 bits.
 
 ============  ================  =====  =====  ==========  ======
 Level         Chain             Clock  Flops  Inversions  Result
 ============  ================  =====  =====  ==========  ======
-rqc_bank      scan_out          clk     4558        4786  pass
-rqc_linedata  scan_out[0]       clk     4197        4201  pass
-rqc_linedata  scan_out[1]       clk     4198        4240  pass
-rqc_top       scan_out[0] to 3  clk     4558        4786  pass
-rqc_top       scan_out[4]       clk     4197        4201  pass
-rqc_top       scan_out[5]       clk     4198        4240  pass
+rqc_bank      scan_out          clk     4557        4843  pass
+rqc_linedata  scan_out[0]       clk     4197        4205  pass
+rqc_linedata  scan_out[1]       clk     4198        4232  pass
+rqc_top       scan_out[0] to 3  clk     4557        4843  pass
+rqc_top       scan_out[4]       clk     4197        4205  pass
+rqc_top       scan_out[5]       clk     4198        4232  pass
 rqc_top       scan_out[6]       clk     5590        5590  pass
 rqc_top       scan_out[7]       pclk      78          78  pass
 ============  ================  =====  =====  ==========  ======
@@ -72,13 +73,13 @@ table.
 Case        Change                                 Expected  Result
 ==========  =====================================  ========  ======
 intact      none                                   pass      pass
-si_cut      SI of flop 2279 of 4558 tied low       fail      fail
+si_cut      SI of flop 2278 of 4557 tied low       fail      fail
 se_low      SE of the same flop tied low           fail      fail
 ==========  =====================================  ========  ======
 
 The SI cut fails in the walk.  The SE case passes the walk and fails in
-simulation, with all 256 bits wrong.  A copy of the top with one flop of
-chain 7 moved to clk also failed, with 92 of 256 bits wrong.
+simulation, with all 256 bits wrong.  A copy of the placed top with one
+flop of chain 7 moved to clk also failed, with 92 of 256 bits wrong.
 
 2 Flat timing
 =============
@@ -115,31 +116,36 @@ fail).  All three cases gave the expected result.
 2.2 Results
 -----------
 
-The first flat runs are listed in the following table.  The top was only
-placed, so it had no clock tree and no SPEF.  Its clock port drives every
-register of the top and the clock pins of the partitions through one
-unbuffered net, which alone makes the slack and latency figures far
-from those of a finished layout.  Every run failed for that reason and
-on the missing SPEF.
+The first flat runs are listed in the following table.  The top had its
+clock tree but was not yet routed, so it had no SPEF, and its own nets
+carried pin loads alone.  Every run failed on the missing SPEF and on
+hold.  The partitions are the same final layouts as in section 1.2.
 
 =====  ======  =========  ==========  =========  ==========  ===========  ======
 Mode   Corner  Setup WNS  Setup       Hold WNS   Hold        clk latency  clk
                (ps)       endpoints   (ps)       endpoints   max (ps)     spread
 =====  ======  =========  ==========  =========  ==========  ===========  ======
-func   SS        -1562.4        9233    -1058.9       12801       2966.3   826.0
-func   TT         -505.6        2430     -664.1       12801       1885.2   479.0
-func   FF          -58.9         144     -471.9       12801       1345.3   324.2
-shift  SS         3869.6           0    -1058.9       12805       2966.3   826.0
-shift  TT         4491.1           0     -664.1       12805       1885.2   479.0
-shift  FF         4732.6           0     -471.9       12805       1345.3   324.2
+func   SS           35.0           0       -4.6           1        417.0   127.1
+func   TT          300.4           0       -7.9           1        311.9    99.9
+func   FF          374.4           0       -9.5         248        251.8    84.5
+shift  SS         4973.1           0      -33.6           5        417.0   127.1
+shift  TT         5135.3           0      -28.3           5        311.9    99.9
+shift  FF         5219.6           0      -23.9         252        251.8    84.5
 =====  ======  =========  ==========  =========  ==========  ===========  ======
 
-Inside the partitions the late clock arrival spreads by 17.4 ps over the
-4558 flops of each bank and by 52.3 ps over the 8395 flops of
-rqc_linedata, at SS.  The line-data SPEF leaves 1044 drivers (3.98% of
-its nets) with loads that no resistor reaches, because that layout was
-extracted over router markers, so it fails the annotation limit on its
-own.  Flat timing of the routed top has not been run.
+The ten worst setup paths at SS lie inside the banks, from a tracker
+entry's state to ``enable_early`` and ``saved_early``, with the 35 ps that
+the bank has on its own.  The worst hold path in func runs from
+``scan_in[7]`` to the SI pin of ``u_apb.request``, which the top's repair
+has not yet reached.  The late clock arrival of clk at SS spreads by
+56.2 ps over the top's 5606 flops, 21.1 ps over the 4557 flops of each
+bank and 46.2 ps over the 8395 flops of rqc_linedata, and by 127.1 ps over
+all of them.
+
+Without the top's SPEF every output port of rqc_linedata (1044 drivers,
+4.32% of its nets) counts as partly annotated, because its loads in the
+top are not joined to it by resistors.  The same holds for the top's own
+nets (89%).  Flat timing of the routed top has not been run.
 
 3 Make targets
 ==============
