@@ -18,7 +18,7 @@ scan_rqc_linedata_NETLISTS = $(call scan_netlist,rqc_linedata)
 scan_rqc_top_NETLISTS      = $(call scan_netlist,rqc_top) $(call scan_netlist,rqc_bank) \
     $(call scan_netlist,rqc_linedata)
 
-SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --platform $(PLATFORM_DIR) --settings $(FLOW_DIR) \
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --platform $(PLATFORM_DIR) --settings $(FLOW_DIR) --constraints constraints \
     $(addprefix --sram-model ,$(SRAM_MODELS)) --testbench tb/scan/rqc_scan_tb.sv \
     --simulate '$(SCAN_SIMULATE)' --seed $(SCAN_SEED)
 

@@ -437,9 +437,26 @@ def write_cell_models(platform, out_dir):
     return files
 
 
-def write_harness(module, chains, path):
+def read_case_analysis(path):
+    """Ports that an SDC holds constant, with their values."""
+    held = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^\s*set_case_analysis\s+([01])\s+\[get_ports\s+\{?(\w+)\}?\]\s*$", line)
+            if match:
+                held[match.group(2)] = f"1'b{match.group(1)}"
+            elif line.strip().startswith("set_case_analysis"):
+                raise CheckError(f"{path}: cannot read {line.strip()}")
+    for port in ("scan_en", "test_mode"):
+        if held.get(port) != "1'b1":
+            raise CheckError(f"{path}: {port} is not held at 1")
+    return held
+
+
+def write_harness(module, chains, held_by_sdc, path):
     """Wrapper that holds the netlist in shift mode with one scan vector."""
-    held = {"scan_en": "1'b1", "test_mode": "1'b1", "rst_n": "1'b1", "presetn": "1'b1"}
+    # Resets stay released, since a shift must not depend on them.
+    held = {"rst_n": "1'b1", "presetn": "1'b1"} | held_by_sdc
     clocks = {"clk", "pclk"}
     if len(chains) > 15:
         raise CheckError(f"{module.name}: more chains than the testbench takes")
@@ -510,7 +527,8 @@ def run_simulation(args, level, top, chains, netlists, out_dir):
     os.makedirs(model_dir, exist_ok=True)
     models = write_cell_models(args.platform, model_dir)
     harness = os.path.join(out_dir, "rqc_scan_harness.sv")
-    write_harness(top.module, chains, harness)
+    held = read_case_analysis(os.path.join(args.constraints, f"{level}.shift.sdc"))
+    write_harness(top.module, chains, held, harness)
     table = os.path.join(out_dir, "chains.txt")
     write_chain_table(chains, args.seed, table)
     file_list = os.path.join(out_dir, "files.f")
@@ -656,6 +674,7 @@ def main():
     parser.add_argument("--netlist", action="append", required=True,
                         help="the level's netlist first, then the partitions'")
     parser.add_argument("--settings", default="flow", help="folder of LEVEL/settings.tcl")
+    parser.add_argument("--constraints", default="constraints", help="folder of LEVEL.shift.sdc")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     parser.add_argument("--sram-model", dest="sram_models", action="append", default=[])
     parser.add_argument("--testbench", default="tb/scan/rqc_scan_tb.sv")
