@@ -111,7 +111,10 @@ The summary ``summary.csv`` holds one row for each mode and corner.
 The self test times the bank alone against its own constraints at TT,
 with its SPEF whole (expected to pass), with every second net left out by
 ``tests/cases/scan/cut_spef.py`` and with no SPEF (both expected to
-fail).  All three cases gave the expected result.
+fail).  All three cases gave the expected result.  Timed alone at SS
+with its whole SPEF, the bank gives 35.0 ps of setup slack and 32.5 ps of
+hold slack, which agree with the 0.035 ns and 0.033 ns of its own final
+stage.
 
 2.2 Results
 -----------

@@ -631,8 +631,8 @@ def selftest(args):
     with open(os.path.join(case_dir, "cases.txt")) as handle:
         cases = [line.split() for line in handle
                  if line.strip() and not line.startswith("#")]
-    if not cases:
-        raise CheckError(f"{case_dir}/cases.txt holds no case")
+    if not cases or any(len(case) != 3 for case in cases):
+        raise CheckError(f"{case_dir}/cases.txt holds no case, or a line without three fields")
     level = args.level
     netlists = args.netlist
     outcomes = []
