@@ -140,7 +140,12 @@ The ten worst setup paths at SS lie inside the banks, from a tracker
 entry's state to ``enable_early`` and ``saved_early``, with the 35 ps that
 the bank has on its own.  The worst hold path in func runs from
 ``scan_in[7]`` to the SI pin of ``u_apb.request``, which the top's repair
-has not yet reached.  The late clock arrival of clk at SS spreads by
+has not yet reached.  At FF the fabric request outputs of the top join it
+(248 endpoints, worst -7.1 ps at ``fab_rsp_atom_crd``), because their
+budgets count from the mean clock arrival over the registers of every
+level, which lies later than that of the top's own registers.  In shift
+mode the worst hold paths run from ``presetn`` and ``rst_n`` into the
+reset synchronizers (-33.6 ps and -25.2 ps at SS).  The late clock arrival of clk at SS spreads by
 56.2 ps over the top's 5606 flops, 21.1 ps over the 4557 flops of each
 bank and 46.2 ps over the 8395 flops of rqc_linedata, and by 127.1 ps over
 all of them.
