@@ -140,7 +140,7 @@ The ten worst setup paths at SS lie inside the banks, from a tracker
 entry's state to ``enable_early`` and ``saved_early``, with the 35 ps that
 the bank has on its own.  The worst hold path in func runs from
 ``scan_in[7]`` to the SI pin of ``u_apb.request``, which the top's repair
-has not yet reached.  At FF the fabric request outputs of the top join it
+has not yet reached.  At FF the fabric outputs of the top join it
 (248 endpoints, worst -7.1 ps at ``fab_rsp_atom_crd``), because their
 budgets count from the mean clock arrival over the registers of every
 level, which lies later than that of the top's own registers.  In shift
