@@ -8,6 +8,7 @@ include tools/scanflat.mk
 SCANFLAT_FROM ?= $(BUILD)
 SCANFLAT_OUT  ?= $(BUILD)/scanflat
 SCAN_SEED     ?= 1
+SCAN_LEVELS   := rqc_bank rqc_linedata rqc_top
 
 scan_netlist = $(firstword $(wildcard $(SCANFLAT_FROM)/$(1)/final/$(1).v \
     $(if $(filter rqc_top,$(1)),$(foreach stage,route cts place,$(SCANFLAT_FROM)/$(1)/$(stage)/$(1).v))) \
@@ -27,14 +28,14 @@ SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --platform $(PLATFORM_DIR) --settin
 # ----------------------------------------------------------------------------
 define scan_rules
 scan-shift-$(1):
-	rm -rf $(SCANFLAT_OUT)/scan/$(1) && mkdir -p $(SCANFLAT_OUT)/scan/$(1)
+	rm -rf $$(SCANFLAT_OUT)/scan/$(1) && mkdir -p $$(SCANFLAT_OUT)/scan/$(1)
 	$$(SCAN_SHIFT) --level $(1) $$(addprefix --netlist ,$$(scan_$(1)_NETLISTS)) \
-	    --out $(SCANFLAT_OUT)/scan/$(1)
+	    --out $$(SCANFLAT_OUT)/scan/$(1)
 .PHONY: scan-shift-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+$(foreach level,$(SCAN_LEVELS),$(eval $(call scan_rules,$(level))))
 
-scan-shift: $(addprefix scan-shift-,$(LEVELS))
+scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
 
 # The cases of tests/cases/scan run on a copy of the bank's netlist.
 scan-shift-selftest:
