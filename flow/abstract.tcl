@@ -24,6 +24,6 @@ write_timing_model -library_name ${level}_${corner} $::env(OUT_DIR)/${level}_${c
 # shapes today, except at the pins.
 if {$corner eq "SS"} {
     lassign [split $signal_layers -] low_layer high_layer
-    block_layers_except_pins $high_layer
+    block_layers_except_pins $high_layer [top_bands]
     write_abstract_lef -bloat_factor 1 $::env(OUT_DIR)/$level.lef
 }

@@ -22,7 +22,7 @@ write_timing_model -library_name ${level}_${corner} $::env(OUT_DIR)/${level}_${c
 # ----------------------------------------------------------------------------
 if {$corner eq "SS"} {
     lassign [split $signal_layers -] low_layer high_layer
-    block_layers_except_pins $high_layer
+    block_layers_except_pins $high_layer [top_bands]
 
     # A larger bloat factor grows the obstructions across the pin notches.
     write_abstract_lef -bloat_factor 1 $::env(OUT_DIR)/$level.lef

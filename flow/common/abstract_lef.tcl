@@ -7,11 +7,35 @@
 # reach the pin from outside.  The partition's signal wires are taken out of
 # this session first, because the obstructions stand for them.  Never write
 # the database afterwards.
-proc block_layers_except_pins {high_layer} {
+#
+# Bands listed in open_bands ({layer x0 y0 x1 y1} in um) stay open for the
+# top's wires: the partition's own blockages there are taken out, and only
+# its supply pins remain.
+proc block_layers_except_pins {high_layer {open_bands {}}} {
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
     set die   [$block getDieArea]
+    set dbu   [$block getDbUnitsPerMicron]
     set high_level [[$tech findLayer $high_layer] getRoutingLevel]
+
+    set open_boxes {}
+    foreach band $open_bands {
+        lassign $band layer_name x0 y0 x1 y1
+        lappend open_boxes [list $layer_name \
+            [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        foreach open $open_boxes {
+            lassign $open layer_name x0 y0 x1 y1
+            if {[[$box getTechLayer] getName] eq $layer_name &&
+                [$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+                odb::dbObstruction_destroy $obstruction
+                break
+            }
+        }
+    }
 
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -42,6 +66,12 @@ proc block_layers_except_pins {high_layer} {
                         [expr {min([$die xMax], [$box xMax] + $gap)}] \
                         [expr {min([$die yMax], [$box yMax] + $gap)}]]
                 }
+            }
+        }
+        foreach open $open_boxes {
+            lassign $open layer_name x0 y0 x1 y1
+            if {$layer_name eq [$layer getName]} {
+                lappend notches [list $x0 $y0 $x1 $y1]
             }
         }
         foreach box [die_less_notches $die $notches] {
@@ -95,4 +125,11 @@ proc die_less_notches {die notches} {
         }
     }
     return $boxes
+}
+
+# The band that a partition leaves to the top, if any.
+proc top_bands {} {
+    uplevel #0 [list source $::env(FLOW_DIR)/common/plan.tcl]
+    set band [top_band_box]
+    return [expr {$band eq "" ? {} : [list $band]}]
 }

@@ -32,8 +32,45 @@ set linedata_growth  1.25
 # line-data partition, the spine and the bank row.  The spine is exactly the
 # 12 um that channels between partitions may take.
 set top_aspect       2.2
-set south_strip      6.480
+set south_strip     13.500
 set spine_height    12.000
+
+# Each partition keeps M6 free in a band along its edge on the spine, the
+# bank's south edge and the line-data partition's north edge, where the top
+# runs east-west wires beside the spine: the spine's own tracks would carry
+# under 60% of the wires that cross it.
+set top_band_height 12.000
+
+# The band of the current block as {layer x0 y0 x1 y1} in um, from the
+# level's top_band setting {layer edge}; none if it has no such setting.
+proc top_band_box {} {
+    if {![info exists ::top_band]} {
+        return {}
+    }
+    lassign $::top_band layer edge
+    set block  [ord::get_db_block]
+    set die    [$block getDieArea]
+    set dbu    [$block getDbUnitsPerMicron]
+    set width  [expr {[$die xMax] / double($dbu)}]
+    set height [expr {[$die yMax] / double($dbu)}]
+    switch $edge {
+        south { return [list $layer 0 0 $width $::top_band_height] }
+        north { return [list $layer 0 [expr {$height - $::top_band_height}] $width $height] }
+    }
+    error "top band: unknown edge $edge"
+}
+
+# Blocks the band for the partition's own wires.
+proc block_top_band {} {
+    set band [top_band_box]
+    if {$band eq ""} {
+        return
+    }
+    lassign $band layer x0 y0 x1 y1
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
 set edge_margin      2.160
 set bank_gap         2.160
 

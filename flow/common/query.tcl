@@ -34,6 +34,41 @@ proc soft_keepout {x_low y_low x_high y_high} {
     return $blockage
 }
 
+# Takes the rows out of a box in um, keeping the parts of each row on
+# either side of it, so that neither cells nor taps stand there.
+proc remove_rows {x_low y_low x_high y_high} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set box_x0 [expr {round($x_low * $dbu)}]
+    set box_y0 [expr {round($y_low * $dbu)}]
+    set box_x1 [expr {round($x_high * $dbu)}]
+    set box_y1 [expr {round($y_high * $dbu)}]
+    foreach row [$block getRows] {
+        set bounds [$row getBBox]
+        if {[$bounds yMax] <= $box_y0 || [$bounds yMin] >= $box_y1 ||
+            [$bounds xMax] <= $box_x0 || [$bounds xMin] >= $box_x1} {
+            continue
+        }
+        set site    [$row getSite]
+        set step    [$row getSpacing]
+        set name    [$row getName]
+        set orient  [$row getOrient]
+        set x0      [$bounds xMin]
+        set x1      [$bounds xMax]
+        set y0      [$bounds yMin]
+        odb::dbRow_destroy $row
+        set left_sites  [expr {($box_x0 - $x0) / $step}]
+        set right_start [expr {$x0 + $step * int(ceil(($box_x1 - $x0) / double($step)))}]
+        set right_sites [expr {($x1 - $right_start) / $step}]
+        if {$left_sites > 0} {
+            odb::dbRow_create $block ${name}_a $site $x0 $y0 $orient HORIZONTAL $left_sites $step
+        }
+        if {$right_sites > 0} {
+            odb::dbRow_create $block ${name}_b $site $right_start $y0 $orient HORIZONTAL $right_sites $step
+        }
+    }
+}
+
 # Width and height of an instance's master in um.
 proc master_size {inst} {
     set master [$inst getMaster]

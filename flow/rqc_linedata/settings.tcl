@@ -11,6 +11,9 @@ set place_density  0.55
 set max_fanout     24
 set port_buffer    BUFx2_ASAP7_75t_R
 
+# Band left to the top on the spine side
+set top_band       {M6 north}
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

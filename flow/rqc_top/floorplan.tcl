@@ -55,6 +55,26 @@ foreach bank $banks {
     set bank_x [expr {$bank_x + $bank_width + $bank_gap}]
 }
 
+# No rows beside, between or above the banks: cells there would stand in
+# narrow channels walled by the banks up to M6.
+set bank_bottom $bank_y
+set bank_top    [expr {$bank_y + $bank_height}]
+set core_right  [expr {$top_width - $core_margin}]
+set core_top    [expr {$top_height - $core_margin}]
+set walls       [list $core_margin]
+foreach bank $banks {
+    set box [$bank getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lappend walls [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+}
+lappend walls $core_right
+foreach {left right} $walls {
+    if {$right > $left} {
+        remove_rows $left $bank_bottom $right $core_top
+    }
+}
+remove_rows $core_margin $bank_top $core_right $core_top
+
 set linedata_x [expr {$site_step * round(($top_width - $linedata_width) / 2.0 / $site_step)}]
 set linedata_y $south_strip
 place_macro -macro_name [$linedata getName] -location [list $linedata_x $linedata_y] -orientation R0 -exact
