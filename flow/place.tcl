@@ -26,7 +26,7 @@ buffer_logic_ports $port_buffer
 
 # The fan-out limit gives scan_en and the reset their buffer trees.
 set_max_fanout $max_fanout [current_design]
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement
 repair_design

@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 set signal_layers  M2-M7
 set clock_layers   M4-M7
-set place_density  0.60
+set place_density  0.35
 set max_fanout     24
 set port_buffer    BUFx2_ASAP7_75t_R
 
