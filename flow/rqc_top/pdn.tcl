@@ -26,15 +26,19 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Cut pitches above M6 keep the via arrays within the kit's spacing rules
 # (V6 and V7 at 0.078 um, V8 at 0.114 um), which the default arrays break.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+# M6 is joined to the upright M9 straps, so that the stacks stand at their
+# crossings only: joined to the flat M8 straps above them, rows of vias along
+# every strap left no M7 track across the block.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
-# Each partition's M6 supply pins are joined straight from the M8 straps.
+# Each partition's M6 supply pins are joined to the M9 straps that cross
+# them.
 define_pdn_grid -name partitions -macro -cells {rqc_bank rqc_linedata} \
     -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid partitions -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114
 
 pdngen
