@@ -283,7 +283,7 @@ signoff:
 	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),views-$(level))
 	@failed=""; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(THREADS) > $(BUILD)/signoff_$$level.log 2>&1 || failed="$$failed $$level"; \
+	    signoff run signoff/$$level.toml --record -j $(THREADS) > $(BUILD)/signoff_$$level.log 2>&1 || failed="$$failed $$level"; \
 	    tail -n 1 $(BUILD)/signoff_$$level.log; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
