@@ -38,24 +38,24 @@ set spine_height    12.000
 # Each partition keeps M6 free in a band along its edge on the spine, the
 # bank's south edge and the line-data partition's north edge, where the top
 # runs east-west wires beside the spine: the spine's own tracks would carry
-# under 60% of the wires that cross it.
-set top_band_height 12.000
+# under 60% of the wires that cross it.  A level's top_band setting gives
+# the layer, the edge and the band's height in um.
 
 # The band of the current block as {layer x0 y0 x1 y1} in um, from the
-# level's top_band setting {layer edge}; none if it has no such setting.
+# level's top_band setting; none if it has no such setting.
 proc top_band_box {} {
     if {![info exists ::top_band]} {
         return {}
     }
-    lassign $::top_band layer edge
+    lassign $::top_band layer edge band_height
     set block  [ord::get_db_block]
     set die    [$block getDieArea]
     set dbu    [$block getDbUnitsPerMicron]
     set width  [expr {[$die xMax] / double($dbu)}]
     set height [expr {[$die yMax] / double($dbu)}]
     switch $edge {
-        south { return [list $layer 0 0 $width $::top_band_height] }
-        north { return [list $layer 0 [expr {$height - $::top_band_height}] $width $height] }
+        south { return [list $layer 0 0 $width $band_height] }
+        north { return [list $layer 0 [expr {$height - $band_height}] $width $height] }
     }
     error "top band: unknown edge $edge"
 }
