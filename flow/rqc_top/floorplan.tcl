@@ -31,6 +31,11 @@ if {$top_width / $top_height > $top_aspect} {
     set top_width [round_up [expr {$top_height * $top_aspect}] $site_step]
 }
 set south_strip [expr {$top_height - $edge_margin - $bank_height - $spine_height - $linedata_height}]
+
+# The line-data partition's west pins stay on the top's M4 and M6 tracks
+# only where it stands at a multiple of both pitches (0.192 um).  The north
+# margin takes what the strip gives up.
+set south_strip [expr {0.192 * floor($south_strip / 0.192 + 1e-9)}]
 puts [format "outline: %.3f x %.3f um, aspect %.3f, south strip %.3f um" \
     $top_width $top_height [expr {$top_width / $top_height}] $south_strip]
 
@@ -74,6 +79,10 @@ foreach {left right} $walls {
     }
 }
 remove_rows $core_margin $bank_top $core_right $core_top
+
+# The spine is kept for wires: the global placer fills at most 30% of it.
+set spine_blockage [soft_keepout $core_margin [expr {$bank_bottom - $spine_height}] $core_right $bank_bottom]
+$spine_blockage setMaxDensity 30
 
 set linedata_x [expr {$site_step * round(($top_width - $linedata_width) / 2.0 / $site_step)}]
 set linedata_y $south_strip
