@@ -17,10 +17,16 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# No overflow is accepted, so a crowded layout stops here.
+# No overflow is accepted, so a crowded layout stops here, unless the
+# level keeps tracks in hand and lets the detailed router judge.
 set global_dir $::env(OUT_DIR)/global
 file mkdir $global_dir
-global_route -congestion_report_file $global_dir/congestion.rpt -verbose
+set congestion_words {}
+if {[info exists route_adjustment]} {
+    set_global_routing_layer_adjustment $signal_layers $route_adjustment
+    lappend congestion_words -allow_congestion
+}
+global_route -congestion_report_file $global_dir/congestion.rpt -verbose {*}$congestion_words
 
 estimate_parasitics -global_routing
 set report_dir $global_dir

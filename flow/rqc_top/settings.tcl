@@ -11,6 +11,13 @@ set place_density  0.35
 set max_fanout     24
 set port_buffer    BUFx2_ASAP7_75t_R
 
+# The global router keeps a quarter of each layer's tracks in hand: with
+# all of them counted, its clean result left 164,066 markers to the
+# detailed router, most of them shorts on M6 beside the spine.  The few
+# tracks that it still lacks at the spine's ends then lie within that
+# reserve, so the detailed router decides.
+set route_adjustment 0.25
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
