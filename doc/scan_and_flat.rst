@@ -48,18 +48,18 @@ the netlists below.  The SRAMs run on the behavioural models of
 
 The chains measured are listed in the following table.  They come from
 the final netlists of rqc_bank and rqc_linedata and the netlist of rqc_top
-after its clock tree, which was not yet routed.  Every chain passed all
-256 bits.
+after its first detailed route, which had not reached its final stage.
+Every chain passed all 256 bits.
 
 ============  ================  =====  =====  ==========  ======
 Level         Chain             Clock  Flops  Inversions  Result
 ============  ================  =====  =====  ==========  ======
-rqc_bank      scan_out          clk     4557        4843  pass
+rqc_bank      scan_out          clk     4557        4851  pass
 rqc_linedata  scan_out[0]       clk     4197        4205  pass
-rqc_linedata  scan_out[1]       clk     4198        4232  pass
-rqc_top       scan_out[0] to 3  clk     4557        4843  pass
+rqc_linedata  scan_out[1]       clk     4198        4234  pass
+rqc_top       scan_out[0] to 3  clk     4557        4851  pass
 rqc_top       scan_out[4]       clk     4197        4205  pass
-rqc_top       scan_out[5]       clk     4198        4232  pass
+rqc_top       scan_out[5]       clk     4198        4234  pass
 rqc_top       scan_out[6]       clk     5590        5590  pass
 rqc_top       scan_out[7]       pclk      78          78  pass
 ============  ================  =====  =====  ==========  ======
@@ -112,48 +112,49 @@ The self test times the bank alone against its own constraints at TT,
 with its SPEF whole (expected to pass), with every second net left out by
 ``tests/cases/scan/cut_spef.py`` and with no SPEF (both expected to
 fail).  All three cases gave the expected result.  Timed alone at SS
-with its whole SPEF, the bank gives 35.0 ps of setup slack and 32.5 ps of
-hold slack, which agree with the 0.035 ns and 0.033 ns of its own final
+with its whole SPEF, the bank gives 46.4 ps of setup slack and 37.9 ps of
+hold slack, which agree with the 0.046 ns and 0.038 ns of its own final
 stage.
 
 2.2 Results
 -----------
 
-The first flat runs are listed in the following table.  The top had its
-clock tree but was not yet routed, so it had no SPEF, and its own nets
-carried pin loads alone.  Every run failed on the missing SPEF and on
-hold.  The partitions are the same final layouts as in section 1.2.
+The top had no final stage yet, so the runs below take the netlist of
+its first detailed route, which left 3996 router markers, and a SPEF
+extracted from that route in the check's own build folder with
+connection faults allowed.  The partitions are the final layouts of
+section 1.2.  Every net of every level was annotated.  The results are
+listed in the following table.
 
 =====  ======  =========  ==========  =========  ==========  ===========  ======
 Mode   Corner  Setup WNS  Setup       Hold WNS   Hold        clk latency  clk
                (ps)       endpoints   (ps)       endpoints   max (ps)     spread
 =====  ======  =========  ==========  =========  ==========  ===========  ======
-func   SS           35.0           0       -4.6           1        417.0   127.1
-func   TT          300.4           0       -7.9           1        311.9    99.9
-func   FF          374.4           0       -9.5         248        251.8    84.5
-shift  SS         4973.1           0      -33.6           5        417.0   127.1
-shift  TT         5135.3           0      -28.3           5        311.9    99.9
-shift  FF         5219.6           0      -23.9         252        251.8    84.5
+func   SS         -614.2         372     -238.3         191       1261.7   830.1
+func   TT         -371.1          79     -285.4         353       1049.7   727.3
+func   FF         -231.8           5     -333.1         657        925.1   669.0
+shift  SS         4181.8           0     -238.3         195       1261.7   830.1
+shift  TT         4422.9           0     -285.4         357       1049.7   727.3
+shift  FF         4562.2           0     -333.1         661        925.1   669.0
 =====  ======  =========  ==========  =========  ==========  ===========  ======
 
-The ten worst setup paths at SS lie inside the banks, from a tracker
-entry's state to ``enable_early`` and ``saved_early``, with the 35 ps that
-the bank has on its own.  The worst hold path in func runs from
-``scan_in[7]`` to the SI pin of ``u_apb.request``, which the top's repair
-has not yet reached.  At FF the fabric outputs of the top join it
-(248 endpoints, worst -7.1 ps at ``fab_rsp_atom_crd``), because their
-budgets count from the mean clock arrival over the registers of every
-level, which lies later than that of the top's own registers.  In shift
-mode the worst hold paths run from ``presetn`` and ``rst_n`` into the
-reset synchronizers (-33.6 ps and -25.2 ps at SS).  The late clock arrival of clk at SS spreads by
-56.2 ps over the top's 5606 flops, 21.1 ps over the 4557 flops of each
-bank and 46.2 ps over the 8395 flops of rqc_linedata, and by 127.1 ps over
-all of them.
+The clock reaches the partitions unevenly.  At SS it arrives at the
+flops of u_bank2 between 1103 ps (earliest, early) and 1262 ps (latest,
+late), against 459 to 546 ps in u_bank0 and 377 to 466 ps in
+rqc_linedata, while the late arrival spreads by no more than 34 ps inside
+each partition.  The worst setup paths therefore start in
+u_bank2 (``vd_valid`` to ``u_answers.verdict_entry[4]``, -614 ps at SS),
+and the worst hold paths end there (``u_fabric_rsp.rrd_word[0]`` to
+``u_bank2/rrd_word_q[0]``, -333 ps at FF).  The top's own flops spread by
+330 ps.  These figures rest on a route that had not finished, and the
+check must be run again on the top's final stage.
 
-Without the top's SPEF every output port of rqc_linedata (1044 drivers,
-4.32% of its nets) counts as partly annotated, because its loads in the
-top are not joined to it by resistors.  The same holds for the top's own
-nets (89%).  Flat timing of the routed top has not been run.
+An earlier run on the top after its clock tree, without a SPEF of the
+top and with the partitions' previous final layouts, met setup (39.4 ps at
+SS) and hold in func at SS (8.1 ps).  Hold failed at FF by up to 11.8 ps
+on the top's output registers, whose budgets count from the mean clock
+arrival over every level, and in shift mode by up to 33.3 ps from
+``presetn`` and ``rst_n`` into the reset synchronizers.
 
 3 Make targets
 ==============
