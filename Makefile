@@ -183,7 +183,7 @@ $$($(1)_DIR)/final/$(1).odb: $$($(1)_DIR)/final.stamp
 	    $$(call layout,$(FLOW_DIR)/final.tcl,$$(@D)/final.log)
 	klayout -zz -rd def_file=$$(@D)/$(1).def -rd out=$$(@D)/$(1).gds \
 	    -rd lyt=$$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    -rd lefs="$$(CELL_LEFS) $$($(1)_LEFS)" -rd gds="$$(CELL_GDS) $$($(1)_GDS)" \
+	    -rd lefs="$$(abspath $$(CELL_LEFS) $$($(1)_LEFS))" -rd gds="$$(abspath $$(CELL_GDS) $$($(1)_GDS))" \
 	    -rd allow_empty='$$(GDS_ALLOW_EMPTY)' \
 	    -r $(FLOW_DIR)/common/gds_merge.py > $$(@D)/gds_merge.log 2>&1
 	cat $$(@D)/summary.txt

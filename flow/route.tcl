@@ -35,7 +35,7 @@ write_db $global_dir/$::env(LEVEL).odb
 
 # Repair on the routes' parasitics, then route the touched nets again.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
