@@ -47,9 +47,7 @@ the netlists below.  The SRAMs run on the behavioural models of
 -----------
 
 The chains measured are listed in the following table.  They come from
-the final netlists of rqc_bank and rqc_linedata and the netlist of rqc_top
-after its first detailed route, which had not reached its final stage.
-Every chain passed all 256 bits.
+the final netlists of every level.  Every chain passed all 256 bits.
 
 ============  ================  =====  =====  ==========  ======
 Level         Chain             Clock  Flops  Inversions  Result
@@ -119,42 +117,51 @@ stage.
 2.2 Results
 -----------
 
-The top had no final stage yet, so the runs below take the netlist of
-its first detailed route, which left 3996 router markers, and a SPEF
-extracted from that route in the check's own build folder with
-connection faults allowed.  The partitions are the final layouts of
-section 1.2.  Every net of every level was annotated.  The results are
-listed in the following table.
+The results on the final layouts of every level are listed in the
+following table.  Every level was annotated, with at most 0.03% of its
+nets left without parasitics, and every run failed on slack.
 
 =====  ======  =========  ==========  =========  ==========  ===========  ======
 Mode   Corner  Setup WNS  Setup       Hold WNS   Hold        clk latency  clk
                (ps)       endpoints   (ps)       endpoints   max (ps)     spread
 =====  ======  =========  ==========  =========  ==========  ===========  ======
-func   SS         -614.2         372     -238.3         191       1261.7   830.1
-func   TT         -371.1          79     -285.4         353       1049.7   727.3
-func   FF         -231.8           5     -333.1         657        925.1   669.0
-shift  SS         4181.8           0     -238.3         195       1261.7   830.1
-shift  TT         4422.9           0     -285.4         357       1049.7   727.3
-shift  FF         4562.2           0     -333.1         661        925.1   669.0
+func   SS         -210.8         328      -15.3          49        721.8   296.8
+func   TT           16.3           0      -50.3          83        575.7   256.6
+func   FF          148.4           0      -64.6          84        490.5   235.6
+shift  SS         4461.2           0      -48.2          53        721.8   296.8
+shift  TT         4810.3           0      -50.3          87        575.7   256.6
+shift  FF         4942.4           0      -64.6          88        490.5   235.6
 =====  ======  =========  ==========  =========  ==========  ===========  ======
 
-The clock reaches the partitions unevenly.  At SS it arrives at the
-flops of u_bank2 between 1103 ps (earliest, early) and 1262 ps (latest,
-late), against 459 to 546 ps in u_bank0 and 377 to 466 ps in
-rqc_linedata, while the late arrival spreads by no more than 34 ps inside
-each partition.  The worst setup paths therefore start in
-u_bank2 (``vd_valid`` to ``u_answers.verdict_entry[4]``, -614 ps at SS),
-and the worst hold paths end there (``u_fabric_rsp.rrd_word[0]`` to
-``u_bank2/rrd_word_q[0]``, -333 ps at FF).  The top's own flops spread by
-330 ps.  These figures rest on a route that had not finished, and the
-check must be run again on the top's final stage.
+The clock reaches the partitions unevenly.  The arrival of clk at SS, from
+the earliest early to the latest late arrival at their flops, is given in
+the following table.  Inside each partition the late arrival spreads by
+no more than 34 ps, so the spread of the whole design comes from the
+top's tree to the partitions' clock pins.
 
-An earlier run on the top after its clock tree, without a SPEF of the
-top and with the partitions' previous final layouts, met setup (39.4 ps at
-SS) and hold in func at SS (8.1 ps).  Hold failed at FF by up to 11.8 ps
-on the top's output registers, whose budgets count from the mean clock
-arrival over every level, and in shift mode by up to 33.3 ps from
-``presetn`` and ``rst_n`` into the reset synchronizers.
+============  =====  ===========  ===========  ===========
+Level         Flops  Earliest     Latest       Late spread
+                     (ps)         (ps)         (ps)
+============  =====  ===========  ===========  ===========
+rqc_top        5606        426.6        622.8        135.2
+u_bank0        4557        406.0        486.9         18.7
+u_bank1        4557        420.4        503.0         18.7
+u_bank2        4557        617.1        721.8         18.7
+u_bank3        4557        519.0        612.9         18.7
+u_linedata     8395        370.9        459.0         34.0
+============  =====  ===========  ===========  ===========
+
+The worst setup paths at SS leave the late banks.  The last flop of
+u_bank3's chain reaches ``scan_out[3]`` with -210.8 ps, because the
+functional constraints give chains 0 to 6 the 470 ps budget of the
+CXL.mem channels.  ``u_bank3/u_regs.cfg_rdata`` into the top's register
+response hold (-189.9 ps) and ``u_bank2/vd_entry`` into ``u_answers``
+(-152.1 ps) follow, with top paths into the same late banks
+(``u_ingress`` to ``u_bank2/op_load_q``, -166.2 ps) and fabric request
+outputs of the top (-165.5 ps).  The worst hold paths run from the fabric
+response inputs into their port registers (-15.3 ps at SS, -64.6 ps at
+FF), and in shift mode from ``rst_n`` and ``presetn`` into the reset
+synchronizers (-48.2 ps at SS).
 
 3 Make targets
 ==============
