@@ -1,0 +1,292 @@
+.. ============================================================================
+.. verification.rst : coverage, four-state check and mutant results
+.. ============================================================================
+
+=======================================
+Sodalite-RQC verification results
+=======================================
+
+1 Testbench
+===========
+
+The self-checking testbench (``tb/rqc_tb.sv``) holds rqc_top as ``dut``
+beside a CXL.mem host, the network stop with its remote memory, an APB
+master and protocol assertions on every port.  Its reference model keeps a
+plain ring for each queue and checks every answer and fabric request
+against that ring's history.  A run is chosen by ``+test=NAME`` and is a
+list of parts that run one after another.  The eleven runs of the design
+configuration are run by the sign-off command in two-state simulation, each
+ending with ``BENCH PASS`` or ``BENCH FAIL``.
+
+The parts added or extended for the four-state check and the mutants are
+listed in the following table.
+
+=============  ========  =====================================================
+Part           Run       What it checks
+=============  ========  =====================================================
+bank_caps      fullring  Four full rings in every bank take five stores each.
+                         Every bank holds exactly ``STORE_CAP`` of them, with
+                         a head re-read of each of its four queues.
+dropped_lines  fullring  Stores held on full rings and stores outside the
+                         window take turns.  The block must then hold 68
+                         stores with their lines, 20 of them in bank 0, whose
+                         cap is raised by four.
+fairness       order     Two banks stream at full rate on round trips of 8
+                         cycles.  A store and a load of each other bank must
+                         be answered while the stream goes on.
+apb_traffic    apb       A queue of every bank is enabled, used, disabled and
+                         then loaded, which must answer with meta 10.
+power_up       none      Both resets from an unknown start, for the
+                         four-state check of section 3.
+store_room     none      Fails on the current RTL (section 5).
+=============  ========  =====================================================
+
+Three faults of the testbench were mended on the way.  The order run set
+its three lane credits and two DRS places after the link had come up, when
+the peers had already granted their full counts, so it never ran short of
+credits.  The settings now come before the reset.  The credit check at the
+end of a part failed when a background re-read of a kept slot had just
+been answered, so it now allows the credits of fab_rsp_rd beats of the last
+64 cycles while claims are left.  The loads that free stores waiting on
+full rings went to one ring at a time, which hangs when a store of that
+ring waits in the top behind another queue's stores at its bank's cap.
+They now go to every such ring in each round.
+
+2 Coverage
+==========
+
+2.1 Figures
+-----------
+
+Line and branch coverage are measured by the sign-off command over all
+runs together.  The partitions' own configurations count only their first
+instance (``dut.u_bank0`` and ``dut.u_linedata``).  The limit is 90% of
+lines and of branches.  The figures at commit 58a5306 are given in the
+following table.  They are the same as before the new parts, which add no
+line or branch that was missed.
+
+============  ====================  ====================
+Level         Lines                 Branches
+============  ====================  ====================
+rqc_top       99.3% (1214 of 1223)  98.3% (527 of 536)
+rqc_bank      99.9% (755 of 756)    99.2% (362 of 365)
+rqc_linedata  100% (130 of 130)     97.6% (41 of 42)
+============  ====================  ====================
+
+2.2 Code not reached
+--------------------
+
+The points that no run reaches are listed in the following table with the
+reason.  Every level passes without exclusions.
+
+==============================  ================================================
+Place                           Reason
+==============================  ================================================
+rqc_bank_entry.sv, dropped      A park result of dropped, given when no line is
+park result                     free in the way that is not being read.  The
+                                line_reserve part holds 64 lines with waiting
+                                stores, which leaves the other 64 free, and no
+                                run fills all 128.
+rqc_reset_sync.sv, test_mode    Scan bypass of the reset synchronizers.  The
+arm                             functional runs hold test_mode at 0.
+rqc_bank.sv, save_fail          A saved-ticket write picked in one cycle and
+                                refused in the next, because a load of the same
+                                queue claimed a ticket in between.  No run lines
+                                the two up.
+rqc_reg_unit.sv, request drop   The request falls in the one clk cycle after
+in ST_EXEC                      the register unit took it.  The request is a
+                                pclk flop and stays up for at least 8 clk
+                                cycles, so the specified clocks never reach it.
+rqc_reg_unit.sv, request drop   The request falls, through presetn, while a
+in ST_BANK                      bank register access waits for the bank's
+                                answer.  No run times an APB reset into that
+                                wait.
+rqc_reg_unit.sv, saturation of  OVERRUN_COUNT and DECODE_ERROR_COUNT saturate
+both counters                   after 65535 events, which no short run makes.
+==============================  ================================================
+
+3 Four-state check
+==================
+
+3.1 Method
+----------
+
+The two-state runs start from random register values, so they cannot show
+a register that is never reset.  The four-state check simulates rqc_top in
+four states from power-up, with every register and SRAM word unknown.  It
+runs the testbench part ``power_up`` under a monitor
+(``tb/xcheck/rqc_xcheck.sv``, top module ``rqc_xcheck``).
+
+The part runs the clocks from time zero with idle inputs.  It asserts rst_n
+for exactly 32 clk cycles and presetn for exactly 4 pclk cycles together,
+which are their minimum lengths, and releases them.  It then waits for the
+credits, idles for 300 cycles and reads every global register.  A store and
+a load to one queue, a load that returns empty, a load to a disabled queue
+with its interrupt, and an interrupt clear follow, before a last idle of 300
+cycles.  The testbench's own checks run as in every other run.
+
+The monitor samples the outputs on the falling edge of their clock, so a
+fault is reported before the testbench takes the value.  The control
+outputs in the following table must be 0 or 1 at every sample, from the
+sixth rising clk edge of rst_n or the fourth pclk edge of presetn to the
+end of the run.  Data buses are judged only with their valid.
+
+====================  =====  ==================================================
+Output                Clock  Rule
+====================  =====  ==================================================
+m2s_req_crd,          clk    known at every sample
+m2s_rwd_crd
+s2m_ndr_valid,        clk    known at every sample, and header known while
+s2m_drs_valid                valid (s2m_drs_meta and s2m_drs_data included)
+fab_req_atom_valid,   clk    known at every sample, and tag, address, slot
+fab_req_rd_valid,            flag, sequence word and data known while valid
+fab_req_wr_valid
+fab_rsp_atom_crd,     clk    known at every sample
+fab_rsp_rd_crd
+sb_irq, sb_idle       clk    known at every sample
+scan_out[7:0]         clk    known at every sample
+apb_pready,           pclk   known at every sample, and apb_prdata known
+apb_pslverr                  while PREADY ends a read
+====================  =====  ==================================================
+
+A run passes only if it also shows that it tested something.  At least one
+control output must be unknown before the reset, which shows that the start
+was unknown.  At least 500 clk edges must follow the release of rst_n,
+every channel of the table must carry a beat, and the testbench must end
+with ``BENCH PASS``.
+
+3.2 Running it
+--------------
+
+``make xcheck`` runs the check, and ``make xcheck-selftest`` runs it on the
+design and on every case in ``tests/cases/xcheck/``.  A case names one RTL
+file, a line to take out of a copy of it made in the build folder at run
+time, and the output that its failure must name.  The self-test fails when
+the design fails, when a case passes, or when a case fails without naming
+that output.  The simulator command is set in the tools folder, and
+``scripts/xcheck.py`` runs it.
+
+3.3 Results
+-----------
+
+The results at commit 58a5306 are given in the following table.
+
+=============================  =======  ======================================
+Input                          Verdict  Figures
+=============================  =======  ======================================
+design                         pass     41 unknown samples in the 4 clk edges
+                                        before the reset, 3397 clk edges after
+                                        its release, 399 pclk edges, 1 NDR,
+                                        4 DRS, 3 fetch-add, 6 read and 1 write
+                                        beats, 21 APB reads
+case fifo_count_reset (count   fail     sb_idle unknown 10 clk edges after the
+of the bank's request queue             release of rst_n
+without its reset)
+=============================  =======  ======================================
+
+4 Mutants
+=========
+
+4.1 Figures
+-----------
+
+The sign-off command draws 30 mutants over all modules and 20 more in
+control logic, and needs 26 and 14 of them caught.  The figures before and
+after the new parts are given in the following table.
+
+=========================  ============  ============
+Testbench                  All modules   Control
+=========================  ============  ============
+commit 326f956             20 of 30      16 of 20
+commit 58a5306             22 of 30      18 of 20
+=========================  ============  ============
+
+The new parts catch mutants 6 (way 0 never takes back a line freed
+without a read), 12 (the read lane's credit counter never counts up) and
+27 (the atomic lane always prefers the upper bank pair), and the control
+mutants 93 (bank 0 ignores its store cap) and 100 (bank 3 never disables a
+queue).  Mutant 19 was caught before only through the hang of the
+testbench mended in section 1, and is now a survivor.  Seven of the eight
+survivors below are invisible at the ports or change only timing, so 26 of
+30 cannot be reached with this draw, and the bar stays open.
+
+4.2 Survivors
+-------------
+
+The mutants that no run catches are listed in the following table.
+Numbers are those of the sign-off command's mutant list.
+
+=====  ==========================================  ===========================
+No.    Change                                      Reason
+=====  ==========================================  ===========================
+1      Entry 21 of bank 1 does not mark a head     Not reached.  A store gets
+       re-read sent after its allocation as in     entry 21 only with 21
+       flight.                                     entries in use (section 5).
+                                                   The mark matters only if
+                                                   the store then finishes
+                                                   while that re-read is out,
+                                                   but a waiting store retries
+                                                   only on the answer to a
+                                                   head re-read of its queue,
+                                                   and the queue has one out
+                                                   at a time.
+2      Bit 0 of the line field of a held-store     Invisible.  The field
+       answer is inverted.                         reaches only the line-data
+                                                   partition's free pins,
+                                                   which are read only with a
+                                                   dropped-store answer.
+4      The top's lane credit registers lose        Invisible.  They follow the
+       their reset.                                peers' credit wires, which
+                                                   the peers hold low through
+                                                   rst_n and until the block's
+                                                   first credit.
+5      The age bit of entries 5 and 23 of bank 0   Invisible.  Entry 23 is
+       always calls entry 23 older.                taken only with two entries
+                                                   free, when a load claims
+                                                   only for a queue without a
+                                                   ticket, so it never holds a
+                                                   younger load of the queue
+                                                   of entry 5.  Across queues
+                                                   the age only orders lane
+                                                   requests, which no port
+                                                   rule fixes.
+18     Way 1 counts as full when line 7 is its     Timing only.  The write
+       only free line.                             goes to way 0 or waits, or
+                                                   a park is dropped and read
+                                                   again, all of which end
+                                                   with the same answers.
+20     The APB unit takes the request fields       Invisible.  It loads the
+       again in every cycle of a transfer.         same values, since APB holds
+                                                   them through the transfer.
+19     Bank 1's read-lane places in the top        Timing only.  Bank 1 gets
+       return 2 initial credits instead of 4.      two places for its reads in
+                                                   the top instead of four,
+                                                   which delays its reads but
+                                                   changes no answer.
+29     Way 0's high SRAM is written in every       Invisible.  The SRAM reads
+       cycle in which way 0 is read.               first, so the read data is
+                                                   right, and the read frees
+                                                   the line that is written.
+=====  ==========================================  ===========================
+
+Control survivors 102 (the read lane always prefers the upper bank pair)
+and 108 (a head re-read slot of bank 0 drops its in-flight mark at once)
+remain.  The fairness part loads the read lane with one read per load,
+which leaves it idle in some cycles, and bank 0 still keeps each store's
+own in-flight mark.
+
+5 Findings
+==========
+
+The part ``store_room`` fails on the current RTL.  The interface
+specification (section 5.1) says that a store never takes one of the last
+three free entries.  With 21 of the 24 entries of bank 1 held by loads, a
+store still takes one, and BSTATUS reads 22 entries in use with one store.
+The bank's room check counts the other entries in use against
+``DEPTH - 3``.  With ``DEPTH - 4`` the part passes, and so does every run.
+
+The specification (section 4.2) states when the peers hold their credit
+counts at zero, but not when they may first return credits after rst_n
+rises.  The block drops a credit that arrives before its reset has passed
+the synchronizer and its pipeline.  The testbench's peers return their
+first credit only after the block's first credit on the same link.
