@@ -239,6 +239,13 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ----------------------------------------------------------------------------
+# The project's own checks
+# ----------------------------------------------------------------------------
+# Final-layout checks, scan shift and flat timing, and the four-state
+# power-up simulation.
+include mk/checks.mk mk/scanflat.mk mk/verify.mk
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 # CI proves the bank's placed netlist, which holds scan flops and the
@@ -288,7 +295,7 @@ signoff:
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check > $(BUILD)/$$check.log 2>&1 || failed="$$failed $$check"; \
-	    echo "$$check: $$(tail -n 1 $(BUILD)/$$check.log)"; \
+	    tail -n 1 $(BUILD)/$$check.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
