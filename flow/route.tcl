@@ -35,7 +35,9 @@ write_db $global_dir/$::env(LEVEL).odb
 
 # Repair on the routes' parasitics, then route the touched nets again.
 global_route -start_incremental
-repair_design
+if {![info exists route_design_repair] || $route_design_repair} {
+    repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement

@@ -18,6 +18,12 @@ set port_buffer    BUFx2_ASAP7_75t_R
 # reserve, so the detailed router decides.
 set route_adjustment 0.25
 
+# No design repair on the global routes: over the partitions it buffered
+# 22,553 nets and took the worst setup slack from -112 to -1,839 ps, which
+# timing repair then brought back only to -103 ps.  Timing repair alone
+# reached +41 ps.  Slew and load are repaired after the detailed route.
+set route_design_repair 0
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
