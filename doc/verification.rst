@@ -283,7 +283,10 @@ specification (section 5.1) says that a store never takes one of the last
 three free entries.  With 21 of the 24 entries of bank 1 held by loads, a
 store still takes one, and BSTATUS reads 22 entries in use with one store.
 The bank's room check counts the other entries in use against
-``DEPTH - 3``.  With ``DEPTH - 4`` the part passes, and so does every run.
+``DEPTH - 3``.  With ``DEPTH - 4`` the part passes, but the reset_apb run
+then hangs: in banks 2 and 3 one store holds its Cmp and is never written
+while eight loads of its queue wait on the tickets after it.  The change
+therefore needs more than the one limit.
 
 The specification (section 4.2) states when the peers hold their credit
 counts at zero, but not when they may first return credits after rst_n
