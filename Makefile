@@ -8,6 +8,8 @@ SHELL        := /bin/bash
 include tools/tools.mk
 
 THREADS      ?= 8
+PICTURE_STAGE      ?= place
+PICTURE_RESOLUTION ?= 0.15
 PYTHON       ?= python3
 BUILD        := build
 FLOW_DIR     := flow
@@ -223,11 +225,13 @@ $$($(1)_DIR)/equiv/pass: $$($(1)_DIR)/place/$(1).odb
 	touch $$@
 equiv-$(1): $$($(1)_DIR)/equiv/pass
 
-# picture of the placed layout
-picture-$(1): $$($(1)_DIR)/place/$(1).odb
-	$$(call level_env,$(1)) DEF=$$($(1)_DIR)/place/$(1).def PICTURE=$$($(1)_DIR)/place/$(1).png \
-	    RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $$($(1)_DIR)/place/picture.log 2>&1
+# picture of a stage's layout, the placed one unless PICTURE_STAGE names
+# another
+picture-$(1): $$($(1)_DIR)/$$(PICTURE_STAGE)/$(1).odb
+	$$(call level_env,$(1)) DEF=$$($(1)_DIR)/$$(PICTURE_STAGE)/$(1).def \
+	    PICTURE=$$($(1)_DIR)/$$(PICTURE_STAGE)/$(1).png \
+	    RESOLUTION=$$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl > $$($(1)_DIR)/$$(PICTURE_STAGE)/picture.log 2>&1
 
 $$($(1)_DIR):
 	mkdir -p $$@
