@@ -119,49 +119,52 @@ stage.
 
 The results on the final layouts of every level are listed in the
 following table.  Every level was annotated, with at most 0.03% of its
-nets left without parasitics, and every run failed on slack.
+nets left without parasitics.  Func mode passes at every corner, and
+shift mode fails on hold.
 
 =====  ======  =========  ==========  =========  ==========  ===========  ======
 Mode   Corner  Setup WNS  Setup       Hold WNS   Hold        clk latency  clk
                (ps)       endpoints   (ps)       endpoints   max (ps)     spread
 =====  ======  =========  ==========  =========  ==========  ===========  ======
-func   SS         -210.8         328      -15.3          49        721.8   296.8
-func   TT           16.3           0      -50.3          83        575.7   256.6
-func   FF          148.4           0      -64.6          84        490.5   235.6
-shift  SS         4461.2           0      -48.2          53        721.8   296.8
-shift  TT         4810.3           0      -50.3          87        575.7   256.6
-shift  FF         4942.4           0      -64.6          88        490.5   235.6
+func   SS           15.0           0       37.9           0        532.7    82.0
+func   TT          190.4           0       19.6           0        401.0    60.6
+func   FF          296.1           0       10.1           0        324.8    51.8
+shift  SS         4674.2           0      -87.9           4        532.7    82.0
+shift  TT         4943.0           0      -69.9           5        401.0    60.6
+shift  FF         5090.9           0      -56.2           5        324.8    51.8
 =====  ======  =========  ==========  =========  ==========  ===========  ======
 
-The clock reaches the partitions unevenly.  The arrival of clk at SS, from
-the earliest early to the latest late arrival at their flops, is given in
-the following table.  Inside each partition the late arrival spreads by
-no more than 34 ps, so the spread of the whole design comes from the
-top's tree to the partitions' clock pins.
+The arrival of clk at SS, from the earliest early to the latest late
+arrival at the flops of each level, is given in the following table.
+The partitions' trees add no more than 34 ps of spread, and the latest
+arrivals of the five partitions lie within 39.1 ps of each other.
 
 ============  =====  ===========  ===========  ===========
 Level         Flops  Earliest     Latest       Late spread
                      (ps)         (ps)         (ps)
 ============  =====  ===========  ===========  ===========
-rqc_top        5606        426.6        622.8        135.2
-u_bank0        4557        406.0        486.9         18.7
-u_bank1        4557        420.4        503.0         18.7
-u_bank2        4557        617.1        721.8         18.7
-u_bank3        4557        519.0        612.9         18.7
-u_linedata     8395        370.9        459.0         34.0
+rqc_top        5606        446.2        532.7         21.7
+u_bank0        4557        435.9        520.6         18.7
+u_bank1        4557        438.9        523.9         18.7
+u_bank2        4557        438.3        523.0         18.7
+u_bank3        4557        438.1        523.2         18.7
+u_linedata     8395        394.0        484.8         34.0
+all           32229        394.0        532.7         82.0
 ============  =====  ===========  ===========  ===========
 
-The worst setup paths at SS leave the late banks.  The last flop of
-u_bank3's chain reaches ``scan_out[3]`` with -210.8 ps, because the
-functional constraints give chains 0 to 6 the 470 ps budget of the
-CXL.mem channels.  ``u_bank3/u_regs.cfg_rdata`` into the top's register
-response hold (-189.9 ps) and ``u_bank2/vd_entry`` into ``u_answers``
-(-152.1 ps) follow, with top paths into the same late banks
-(``u_ingress`` to ``u_bank2/op_load_q``, -166.2 ps) and fabric request
-outputs of the top (-165.5 ps).  The worst hold paths run from the fabric
-response inputs into their port registers (-15.3 ps at SS, -64.6 ps at
-FF), and in shift mode from ``rst_n`` and ``presetn`` into the reset
-synchronizers (-48.2 ps at SS).
+The worst setup paths at SS are the top's fabric request outputs
+(``fab_req_atom_addr[33]``, 15.0 ps), and the worst hold paths in func
+lie inside rqc_linedata (10.1 ps at FF).  In shift mode the removal
+checks of the reset synchronizers fail: ``rst_n`` reaches
+``u_reset.u_core_sync`` 87.9 ps early at SS and ``presetn`` reaches
+``u_reset.u_apb_sync`` 29.9 ps early, because the tester's edge is taken
+at the mean clock arrival while the synchronizers' clock comes 79 ps
+later.  At FF ``u_reset.register_rst_n`` fails hold by 9.4 ps as well.
+
+An earlier final layout of the top, whose tree brought clk to u_bank2
+about 230 ps after u_bank0, missed setup by 210.8 ps at SS in the flat
+run, against 191 ps in its own final stage, which times the partitions by
+their views.
 
 3 Make targets
 ==============
