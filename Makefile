@@ -76,6 +76,13 @@ rqc_top_PDN          := $(FLOW_DIR)/rqc_top/pdn.tcl
 rqc_top_CLOCKS       := clk pclk
 
 $(foreach level,$(LEVELS),$(eval $(level)_SDC ?= constraints/$(level).func.sdc))
+$(foreach level,$(LEVELS),$(eval $(level)_SHIFT_SDC ?= constraints/$(level).shift.sdc))
+
+# The final stage starts from the routed database, or at the top from the
+# scan shift repair, whose removal checks at the bypassed reset
+# synchronizers fail after the route.
+$(foreach level,rqc_bank rqc_linedata,$(eval $(level)_FINAL_FROM := route))
+rqc_top_FINAL_FROM := eco
 $(foreach level,rqc_bank rqc_linedata,$(eval $(level)_TREE_LIBS = $$($(level)_LIBS)))
 
 # ----------------------------------------------------------------------------
@@ -172,15 +179,28 @@ $$($(1)_DIR)/route/$(1).odb: $$($(1)_DIR)/route.stamp
 	cat $$(@D)/summary.txt
 route-$(1): $$($(1)_DIR)/route/$(1).odb
 
+# scan shift repair on the routed database, for the levels that need it
+$$($(1)_DIR)/eco.stamp: FORCE $$($(1)_DIR)/route/$(1).odb $$($(1)_TREE_LIBS)
+	@$$(STAMP) $$@ $$($(1)_DIR)/route/$(1).odb $$($(1)_SDC) $$($(1)_SHIFT_SDC) $$($(1)_TREE_LIBS) \
+	    $(FLOW_DIR)/eco.tcl $$(FLOW_REPAIR) $$(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
+	    --set vt="$$(LAYOUT_VT)" --set threads=$$(THREADS) --set corners="$$(REPAIR_CORNERS)"
+$$($(1)_DIR)/eco/$(1).odb: $$($(1)_DIR)/eco.stamp
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	$$(call level_env,$(1)) MACRO_LIBS="$$($(1)_TREE_LIBS)" OUT_DIR=$$(@D) ROUTED_DB=$$($(1)_DIR)/route/$(1).odb \
+	    SHIFT_SDC=$$($(1)_SHIFT_SDC) TIMING_CORNERS="$$(REPAIR_CORNERS)" \
+	    $$(call layout,$(FLOW_DIR)/eco.tcl,$$(@D)/eco.log)
+	cat $$(@D)/summary.txt
+eco-$(1): $$($(1)_DIR)/eco/$(1).odb
+
 # fill, antenna check, final database, netlist, SPEF and the merged GDS
-$$($(1)_DIR)/final.stamp: FORCE $$($(1)_DIR)/route/$(1).odb $$($(1)_TREE_LIBS) $$($(1)_GDS)
-	@$$(STAMP) $$@ $$($(1)_DIR)/route/$(1).odb $$($(1)_SDC) $$($(1)_TREE_LIBS) $$($(1)_GDS) \
+$$($(1)_DIR)/final.stamp: FORCE $$($(1)_DIR)/$$($(1)_FINAL_FROM)/$(1).odb $$($(1)_TREE_LIBS) $$($(1)_GDS)
+	@$$(STAMP) $$@ $$($(1)_DIR)/$$($(1)_FINAL_FROM)/$(1).odb $$($(1)_SDC) $$($(1)_TREE_LIBS) $$($(1)_GDS) \
 	    $(FLOW_DIR)/final.tcl $(FLOW_DIR)/common/gds_merge.py $$(FLOW_REPAIR) \
 	    $$(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
 	    --set vt="$$(LAYOUT_VT)" --set threads=$$(THREADS) --set corners="$$(REPAIR_CORNERS)"
 $$($(1)_DIR)/final/$(1).odb: $$($(1)_DIR)/final.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)
-	$$(call level_env,$(1)) MACRO_LIBS="$$($(1)_TREE_LIBS)" OUT_DIR=$$(@D) ROUTED_DB=$$($(1)_DIR)/route/$(1).odb \
+	$$(call level_env,$(1)) MACRO_LIBS="$$($(1)_TREE_LIBS)" OUT_DIR=$$(@D) ROUTED_DB=$$($(1)_DIR)/$$($(1)_FINAL_FROM)/$(1).odb \
 	    TIMING_CORNERS="$$(REPAIR_CORNERS)" \
 	    $$(call layout,$(FLOW_DIR)/final.tcl,$$(@D)/final.log)
 	klayout -zz -rd def_file=$$(@D)/$(1).def -rd out=$$(@D)/$(1).gds \
@@ -236,7 +256,7 @@ picture-$(1): $$($(1)_DIR)/$$(PICTURE_STAGE)/$(1).odb
 $$($(1)_DIR):
 	mkdir -p $$@
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) cts-$(1) route-$(1) final-$(1) views-$(1) \
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) views-$(1) \
         equiv-$(1) picture-$(1)
 endef
 
@@ -304,7 +324,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 help:
-	@echo "stages:  synth-LEVEL floorplan-LEVEL place-LEVEL abstract-LEVEL cts-LEVEL route-LEVEL"
+	@echo "stages:  synth-LEVEL floorplan-LEVEL place-LEVEL abstract-LEVEL cts-LEVEL route-LEVEL eco-LEVEL"
 	@echo "         final-LEVEL views-LEVEL picture-LEVEL"
 	@echo "levels:  $(LEVELS)"
 	@echo "checks:  equiv equiv-LEVEL ci-flow ci model signoff"
