@@ -29,3 +29,13 @@ proc repair_after_route {setup_margin hold_margin} {
         -extract_args  [list -ext_model_file $::platform/rcx_patterns.rules] \
         -design_args   {-slew_margin 15 -cap_margin 15}
 }
+
+# The same repair for hold alone: no slew or capacitance pass, whose
+# resizing in shift mode cost the functional mode 175 ps on the top.
+proc repair_hold_after_route {hold_margin} {
+    repair_routed_timing \
+        -rounds        3 \
+        -hold_margin   $hold_margin \
+        -skip_design \
+        -extract_args  [list -ext_model_file $::platform/rcx_patterns.rules]
+}
