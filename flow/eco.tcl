@@ -18,7 +18,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc_checked $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
-repair_after_route $setup_margin $hold_margin
+repair_hold_after_route $hold_margin
 
 set result $::env(OUT_DIR)/$::env(LEVEL)
 write_db $result.odb

@@ -25,6 +25,12 @@ proc repair_after_route {setup_margin hold_margin} {
     puts "route: no repair after the detailed route in this tool set"
 }
 
+# Hold repair alone on the routed design, for a mode other than the one
+# that the earlier stages repaired.  Plain OpenROAD has no such step.
+proc repair_hold_after_route {hold_margin} {
+    puts "eco: no hold repair on the routed design in this tool set"
+}
+
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }
