@@ -58,7 +58,7 @@ of the partitions and of the top were joined to the flat M8 straps that lie
 over them, and the rows of vias along each overlap left no M7 track across
 the line-data partition at y = 37, 55 and 72 um.
 
-The floorplan now keeps a south strip of 13.5 um (13.44 um once aligned),
+The floorplan now keeps a south strip of 13.5 um (13.82 um once aligned),
 and each partition leaves M6 to the top in a 12 um band along its spine
 edge, where the partition's own router is kept out by an obstruction and its
 LEF has only its supply pins.  Both partitions still routed with no marker.
