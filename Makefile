@@ -282,9 +282,12 @@ equiv: equiv-rqc_bank
 # ----------------------------------------------------------------------------
 # ci-flow takes the bank through placement and proves its placed netlist.
 # ci adds the other levels' placements, the floorplan and scan check of each
-# placed level, and the sign-off command's lock, design and bench checks and
-# its early checks on every level's placed DEF.  Mutants are drawn at the top,
-# whose design holds every partition's RTL, so one draw covers all modules.
+# placed level, the sign-off command's lock, design and bench checks, and
+# from the RTL freeze on its coverage check, its early checks on every
+# level's placed DEF, the layout checks' self test and the four-state check.
+# Mutants and coverage are measured at the top, whose design holds every
+# partition's RTL, so one run covers all modules.  The top is judged there
+# with the placed partitions' views that CI builds.
 ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory place-rqc_bank equiv; \
@@ -295,8 +298,10 @@ ci: ci-flow
 	$(PYTHON) scripts/check_floorplan.py --selftest
 	$(foreach level,$(LEVELS),$(PYTHON) scripts/check_floorplan.py $(BUILD)/$(level)/place/$(level).def &&) true
 	$(foreach level,rqc_bank rqc_linedata,signoff run signoff/$(level).toml --only lock,design,bench -j $(THREADS) &&) true
-	signoff run signoff/rqc_top.toml --only lock,design,bench,mutants -j $(THREADS)
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --early $(BUILD)/$(level)/place/$(level).def &&) true
+	signoff run signoff/rqc_top.toml -D views=abstract --only lock,design,bench,mutants,coverage -j $(THREADS)
+	$(foreach level,rqc_bank rqc_linedata,signoff run signoff/$(level).toml --early $(BUILD)/$(level)/place/$(level).def &&) true
+	signoff run signoff/rqc_top.toml -D views=abstract --early $(BUILD)/rqc_top/place/rqc_top.def
+	$(MAKE) --no-print-directory layout-checks-selftest-cases xcheck xcheck-selftest
 
 model:
 	$(MAKE) -C model model

@@ -4,9 +4,12 @@
 include = "signoff/rqc_top.limits.toml"
 design  = "designs/rqc_top.json"
 
-# Folder of the partitions' builds, whose views the top is timed with
+# Folder of the partitions' builds, whose views the top is timed with, and
+# which views: the routed ones, or with views = "abstract" the placed ones
+# that CI builds
 [vars]
 partitions = "build"
+views      = "views"
 
 [files]
 synth = "build/rqc_top/synth/rqc_top.v"
@@ -96,15 +99,15 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 # own layouts at each corner.
 [[macro]]
 name = "rqc_bank"
-lef  = "$partitions/rqc_bank/views/rqc_bank.lef"
-gds  = "$partitions/rqc_bank/views/rqc_bank.gds"
-lib  = { slow = "$partitions/rqc_bank/views/rqc_bank_SS.lib", typical = "$partitions/rqc_bank/views/rqc_bank_TT.lib", fast = "$partitions/rqc_bank/views/rqc_bank_FF.lib" }
+lef  = "$partitions/rqc_bank/$views/rqc_bank.lef"
+gds  = "$partitions/rqc_bank/$views/rqc_bank.gds"
+lib  = { slow = "$partitions/rqc_bank/$views/rqc_bank_SS.lib", typical = "$partitions/rqc_bank/$views/rqc_bank_TT.lib", fast = "$partitions/rqc_bank/$views/rqc_bank_FF.lib" }
 
 [[macro]]
 name = "rqc_linedata"
-lef  = "$partitions/rqc_linedata/views/rqc_linedata.lef"
-gds  = "$partitions/rqc_linedata/views/rqc_linedata.gds"
-lib  = { slow = "$partitions/rqc_linedata/views/rqc_linedata_SS.lib", typical = "$partitions/rqc_linedata/views/rqc_linedata_TT.lib", fast = "$partitions/rqc_linedata/views/rqc_linedata_FF.lib" }
+lef  = "$partitions/rqc_linedata/$views/rqc_linedata.lef"
+gds  = "$partitions/rqc_linedata/$views/rqc_linedata.gds"
+lib  = { slow = "$partitions/rqc_linedata/$views/rqc_linedata_SS.lib", typical = "$partitions/rqc_linedata/$views/rqc_linedata_TT.lib", fast = "$partitions/rqc_linedata/$views/rqc_linedata_FF.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings
