@@ -32,6 +32,13 @@ tapcell \
 
 source $::env(PDN_SCRIPT)
 
+# A partition's band for the top's wires is blocked for its own router only
+# once its supply straps stand, which the grid would otherwise leave out of
+# the band (the bank's static drop then read 1.9%).
+if {[info procs block_top_band] ne ""} {
+    block_top_band
+}
+
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------

@@ -29,7 +29,6 @@ initialize_floorplan \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-block_top_band
 
 # ----------------------------------------------------------------------------
 # SRAMs

@@ -27,7 +27,6 @@ initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-block_top_band
 
 # ----------------------------------------------------------------------------
 # SRAMs
