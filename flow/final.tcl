@@ -35,14 +35,6 @@ if {$antenna_violations > 0} {
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
-# Partial blockages only steered the global placer.  DEF cannot carry one
-# that is also soft, and readers refuse the file.
-foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-        odb::dbBlockage_destroy $blockage
-    }
-}
-
 # Written before the extraction, which drops the router's patches.
 set result $::env(OUT_DIR)/$::env(LEVEL)
 write_db      $result.odb

@@ -30,12 +30,18 @@ tapcell \
     -halo_width_x   1.08 \
     -halo_width_y   1.08
 
+# A partition's band for the top's wires is blocked for its own router
+# before or after the supply grid, which leaves its straps out of a blocked
+# band.  The bank's band needs the straps (its static drop read 1.9% without
+# them), while the line-data partition's detailed route stalled at some 270
+# markers with them in its 12 um band.
+set band_before_grid [expr {[info procs block_top_band] ne "" && ![top_band_has_straps]}]
+set band_after_grid  [expr {[info procs block_top_band] ne "" && [top_band_has_straps]}]
+if {$band_before_grid} {
+    block_top_band
+}
 source $::env(PDN_SCRIPT)
-
-# A partition's band for the top's wires is blocked for its own router only
-# once its supply straps stand, which the grid would otherwise leave out of
-# the band (the bank's static drop then read 1.9%).
-if {[info procs block_top_band] ne ""} {
+if {$band_after_grid} {
     block_top_band
 }
 

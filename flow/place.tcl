@@ -28,6 +28,14 @@ buffer_logic_ports $port_buffer
 set_max_fanout $max_fanout [current_design]
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Partial blockages only steer the global placer.  DEF cannot carry one that
+# is also soft, and its readers refuse the file.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10

@@ -39,7 +39,8 @@ set spine_height    12.000
 # bank's south edge and the line-data partition's north edge, where the top
 # runs east-west wires beside the spine: the spine's own tracks would carry
 # under 60% of the wires that cross it.  A level's top_band setting gives
-# the layer, the edge and the band's height in um.
+# the layer, the edge, the band's height in um and whether the supply grid
+# keeps its straps there (straps or bare).
 
 # The band of the current block as {layer x0 y0 x1 y1} in um, from the
 # level's top_band setting; none if it has no such setting.
@@ -58,6 +59,11 @@ proc top_band_box {} {
         north { return [list $layer 0 [expr {$height - $band_height}] $width $height] }
     }
     error "top band: unknown edge $edge"
+}
+
+# True when the level's band keeps its supply straps.
+proc top_band_has_straps {} {
+    return [expr {[info exists ::top_band] && [lindex $::top_band 3] eq "straps"}]
 }
 
 # Blocks the band for the partition's own wires.

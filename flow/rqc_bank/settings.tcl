@@ -12,7 +12,7 @@ set max_fanout     24
 set port_buffer    BUFx2_ASAP7_75t_R
 
 # Band left to the top on the spine side
-set top_band       {M6 south 36.0}
+set top_band       {M6 south 36.0 straps}
 
 # ----------------------------------------------------------------------------
 # Scan
