@@ -21,25 +21,36 @@ ending with ``BENCH PASS`` or ``BENCH FAIL``.
 The parts added or extended for the four-state check and the mutants are
 listed in the following table.
 
-=============  ========  =====================================================
-Part           Run       What it checks
-=============  ========  =====================================================
-bank_caps      fullring  Four full rings in every bank take five stores each.
-                         Every bank holds exactly ``STORE_CAP`` of them, with
-                         a head re-read of each of its four queues.
-dropped_lines  fullring  Stores held on full rings and stores outside the
-                         window take turns.  The block must then hold 68
-                         stores with their lines, 20 of them in bank 0, whose
-                         cap is raised by four.
-fairness       order     Two banks stream at full rate on round trips of 8
-                         cycles.  A store and a load of each other bank must
-                         be answered while the stream goes on.
-apb_traffic    apb       A queue of every bank is enabled, used, disabled and
-                         then loaded, which must answer with meta 10.
-power_up       none      Both resets from an unknown start, for the
-                         four-state check of section 3.
-store_room     none      Fails on the current RTL (section 5).
-=============  ========  =====================================================
+=============  =========  =====================================================
+Part           Run        What it checks
+=============  =========  =====================================================
+bank_caps      fullring   Four full rings in every bank take five stores each.
+                          Every bank holds exactly ``STORE_CAP`` of them, with
+                          a head re-read of each of its four queues.
+dropped_lines  fullring   Stores held on full rings and stores outside the
+                          window take turns.  The block must then hold 68
+                          stores with their lines, 20 of them in bank 0, whose
+                          cap is raised by four.
+fairness       order      Two banks stream at full rate on round trips of 8
+                          cycles.  A store and a load of each other bank must
+                          be answered while the stream goes on.
+apb_traffic    apb        A queue of every bank is enabled, used, disabled and
+                          then loaded, which must answer with meta 10.
+power_up       none       Both resets from an unknown start, for the
+                          four-state check of section 3.
+store_room     none       Fails on the current RTL (section 5).
+saved_ticket   keptslots  Six stores on a full ring hold entries 0 to 5 of
+                          bank 0 at a kept-slot limit of 0.  An empty load of
+                          queue 220 must save its ticket (``DESC_HI[30]`` set,
+                          no kept slot), a store must then fill the ring's
+                          last free slot, and two loads sent back to back
+                          must take the saved ticket and clear the flag.
+large_ring     fullring   Twelve stores to a ring of 8192 slots without
+                          reserve must be written with no head re-read.
+latency        latency    Now fails when an uncontended store takes more than
+                          10 cycles to its fetch-add, or from the fetch-add
+                          response to its slot write.
+=============  =========  =====================================================
 
 Three faults of the testbench were mended on the way.  The order run set
 its three lane credits and two DRS places after the link had come up, when
@@ -274,6 +285,130 @@ and 108 (a head re-read slot of bank 0 drops its in-flight mark at once)
 remain.  The fairness part loads the read lane with one read per load,
 which leaves it idle in some cycles, and bank 0 still keeps each store's
 own in-flight mark.
+
+4.3 Partition draws
+-------------------
+
+The bank's and the line-data partition's configurations draw their
+mutants in the partition's RTL and judge each with the whole testbench,
+with the mutant placed in ``dut.u_bank0`` or ``dut.u_linedata`` only.  They
+need the same 26 of 30 and 14 of 20.  The figures before and after the
+parts ``saved_ticket``, ``large_ring`` and the latency limit (commit
+e00d1aa) are given in the following table.
+
+============  =======  ===========  ===========
+Partition     Draw     Before       After
+============  =======  ===========  ===========
+rqc_bank      all      23 of 30     26 of 30
+rqc_bank      control  13 of 20     15 of 20
+rqc_linedata  all      25 of 30     25 of 30
+rqc_linedata  control  17 of 20     17 of 20
+============  =======  ===========  ===========
+
+In the bank's draw the new parts catch mutants 0 (entry 6 drops its
+kept-slot limit mark a cycle after its allocation, so an empty load there
+keeps a kept slot instead of saving its ticket), 25 (the saved-ticket
+flag of queue index 55 is never cleared) and 26 (bit 13 of the ring space
+is lost in the row's full check, so a ring of 8192 slots without reserve
+always looks full), and the control mutants 100 (no ticket is ever saved)
+and 108 (a store's slot write no longer follows its fetch-add response at
+once, which takes 11 cycles).  The testbench now takes rings of up to
+8192 slots, which large_ring needs.
+
+The survivors of both partition draws are listed in the following table,
+where level "line" stands for the line-data partition.
+
+=====  =======  ===============================  ==============================
+No.    Level    Change                           Reason
+=====  =======  ===============================  ==============================
+7      bank     The ticket loop loses its        Timing only, or not reached.
+                bypass from the write            An op one cycle behind another
+                register.                        of its queue reads the row
+                                                 before that op's update, so
+                                                 the row's tail or head lags by
+                                                 one.  A lagging tail only
+                                                 delays the early re-read, a
+                                                 lagging head only adds a
+                                                 re-read, and the fetch-add
+                                                 returns raise both again.  A
+                                                 load one cycle after its
+                                                 queue's save would take a
+                                                 wrong ticket, but the save is
+                                                 a background op that no part
+                                                 can time.
+14     bank     Head re-reads always go ahead    Timing only.  Kept slots are
+                of background reads of kept      read later while stores wait,
+                slots.                           and each queue's re-reads are
+                                                 spaced by ``LIMITS.GAP``.
+17     bank     Entry 17 never sends a head      Timing only.  The store
+                re-read with its fetch-add.      re-reads once its write finds
+                                                 the ring full.
+20     bank     Every op in the loop stage       Timing only.  The answer,
+                counts against the answer,       fetch-add and store room
+                fetch-add and entry room.        checks only become stricter
+                                                 by one for a cycle.
+90     bank     Bit 0 of entry 22's retry count  Not reached.  Entry 22 is
+                is inverted.                     used only with 22 entries of
+                                                 bank 0 in use, and no part
+                                                 fills bank 0 that far.
+92     bank     A re-read slot is never found    Not caught.  Re-reads of a
+                for its queue.                   queue are no longer held back
+                                                 by a busy slot, and a head
+                                                 that a re-read brings back is
+                                                 not used.  The stores of every
+                                                 part were still written, and
+                                                 no part saw two re-reads of a
+                                                 queue in flight or closer
+                                                 than ``LIMITS.GAP``.
+99     bank     A held data answer of any queue  Timing only.  A load that
+                stops a load from answering      could answer at once waits
+                at once.                         for the held answers first.
+103    bank     A re-read slot's gap count       Invisible.  An idle slot's
+                resets to 16.                    count is never read, and a
+                                                 claim loads the gap.
+107    bank     The saved-flag bypass of the     Not caught.  It matters only
+                loop stage is inverted.          for two ops of a queue with a
+                                                 saved ticket in consecutive
+                                                 loop cycles.  The back-to-back
+                                                 loads of saved_ticket did not
+                                                 show it, and the cause was
+                                                 not traced.
+3      line     The slot-write data register     Invisible.  fab_req_wr_data
+                also loads with reads for        is only taken with
+                s2m_drs.                         fab_req_wr_valid, in the cycle
+                                                 after its own read.
+15     line     Line 31 of way 1 is lost once    Not reached.  One of the 128
+                it is freed without a read.      lines is lost, which matters
+                                                 only while the other 127 are
+                                                 held at once.  The banks' 96
+                                                 entries hold one line at most
+                                                 each, so only answers waiting
+                                                 in the top could hold the
+                                                 rest.
+23     line     Way 1's free count goes up       Timing only.  The counts only
+                every cycle.                     choose between two writable
+                                                 ways.
+25     line     Bit 4 of way 1's free count is   Timing only, as for 23.
+                lost.
+26     line     Bit 1 of way 0's free count is   Timing only, as for 23.
+                lost.
+95     line     A line write is started with no  Not reached.  It needs both
+                writable way.                    ways full, or one full and the
+                                                 other being read, and no part
+                                                 holds 64 lines in both.
+103    line     Place 7 of the verdict buffer    Invisible.  The place takes
+                loads in every cycle in which    the same beat again when it is
+                it is the tail.                  pushed.
+106    line     The s2m_drs data register also   Invisible, as for 3.
+                loads with reads for slot
+                writes.
+=====  =======  ===============================  ==============================
+
+Both bank draws now meet their bars, the draw over all modules with no
+margin.  The line-data partition's draw over all modules sets aside
+mutants 1 and 24 and draws two others.  Its five survivors change nothing
+at the ports, change only timing, or need all 128 lines held, so that draw
+cannot reach 26 of 30 and its bar stays open.
 
 5 Findings
 ==========
