@@ -5,6 +5,14 @@ source $::env(FLOW_DIR)/common/query.tcl
 source $::env(FLOW_DIR)/common/pins.tcl
 source $::env(FLOW_DIR)/common/plan.tcl
 
+# The reset synchronizers' scan bypass cells keep their form: rebuilt into
+# other gates, they could let the raw reset reach the flops behind them.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *u_bypass [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------

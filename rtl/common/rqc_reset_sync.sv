@@ -32,7 +32,20 @@ module rqc_reset_sync (
         aligned_n <= stage;
     end
 
-    // Scan bypass
-    assign rst_n_sync = test_mode ? arst_n : aligned_n;
+    // Scan bypass on a kit AND-OR cell.  As plain logic, synthesis built it
+    // with a consensus term that kept arst_n on the output with test_mode
+    // low, so that the raw reset reached the flops behind it in functional
+    // mode.
+    logic functional;
+
+    assign functional = ~test_mode;
+
+    AO22x1_ASAP7_75t_R u_bypass (
+        .A1 (test_mode),
+        .A2 (arst_n),
+        .B1 (functional),
+        .B2 (aligned_n),
+        .Y  (rst_n_sync)
+    );
 
 endmodule
