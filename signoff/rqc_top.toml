@@ -152,6 +152,19 @@ from   = ["u_registers.u_response_hold.q*"]
 reason = "read data and error are held while the acknowledge is up and taken in pclk only after the synchronized acknowledge"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s2m_ndr_opcode*", "s2m_drs_opcode*"]
+reason = "the block answers every store with Cmp on S2M NDR and every load with MemData on S2M DRS, both opcode 0 (interface specification, section 3.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr*"]
+reason = "the registers are 32-bit words, so the APB byte offset (bits 1 and 0) is not decoded"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
