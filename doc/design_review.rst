@@ -87,7 +87,12 @@ read and write lanes, and the response has atomic and read lanes.
 against about 561 usable tracks.  Requests are now merged per lane for each
 pair of banks, each response lane is one broadcast bus, the host-side buses
 travel on common buses or in the south strip, and every cut stays within 70% of
-the adjusted tracks (specification, section 6.3).
+the adjusted tracks (specification, section 6.3).  The first global route
+of the top found about 600 logical nets across the cut under u_bank1, and
+the spine and strip alone could not carry them.  The partitions now leave
+M6 to the top in bands beside the spine, and the final layout's worst cut
+in the spine uses 67.1% of its M4 tracks (record *First full pass of every
+level*).
 
 **DR-9.**  Load L1 of a queue mismatches while L2 matches.  rqc_linedata
 sent L2's data at once while the bank held L2's header behind L1, so header
@@ -111,7 +116,9 @@ alternate M5 and M3 (specification, section 6.2).
 With derate and uncertainty 63 ps are needed at FF, against about 43 ps
 from a flop, so every SRAM input needs hold buffers.  The buffers are
 counted in the sizes and areas, with room beside the SRAM pin edges, and
-early SRAM clocks are the fallback (specification, section 5.5).
+early SRAM clocks are the fallback (specification, section 5.5).  After
+the tree, on the final layouts, hold at FF at every SRAM input is met with
+18.6 ps to spare in the bank and 18.1 ps in rqc_linedata.
 
 **DR-13.**  Load L1 turns into a kept slot in the cycle in which load L5 of
 the same queue allocates.  L5 takes a fresh ticket, and the host sees entry
@@ -129,7 +136,7 @@ Partitions sized from synthesis also grow 8 to 24% through routing.
 Utilization is now the standard-cell area over the core less the macros,
 measured by the project's own script, and the partitions are sized from
 placed area with growth and hold buffers (specification, sections 2.2 and
-6.5).
+6.5).  The final layouts read 50.8% (bank) and 43.0% (rqc_linedata).
 
 2 Second review
 ===============

@@ -27,10 +27,11 @@ positions (section 5).
 2 Hand-off views
 ================
 
-Each revision is handed over with the views in the following table.  None
-of them has been built yet.  A make target that rebuilds all views of a
-revision from a clean checkout into ``build/handoff/REVISION/`` is
-planned, and the README will name it once it exists.
+Each revision is handed over with the views in the following table.
+``make views-rqc_top`` builds them for the base revision from a clean
+checkout into ``build/rqc_top/views/``, after every partition's own views
+in ``build/rqc_bank/views/`` and ``build/rqc_linedata/views/``.  The second
+revision has no views yet.
 
 ===========  ===============================================================
 View         Content
@@ -41,7 +42,8 @@ LEF          abstract of rqc_top with its pins, routing blockages up to M7
 Liberty      timing views of rqc_top in func mode at the slow (SS, 0.63 V,
              100 C), typical and fast (FF) corners
 Netlist      final Verilog netlist of every level
-SPEF         extracted parasitics of every level at each corner
+SPEF         extracted parasitics of every level (ASAP7 has one set of
+             extraction rules for every corner)
 SDC          constraints of the block boundary in func and shift mode
 ===========  ===============================================================
 
