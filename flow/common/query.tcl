@@ -115,16 +115,18 @@ proc round_up {value step} {
     return [expr {$step * ceil($value / $step - 1e-9)}]
 }
 
-# True when an instance terminal belongs to a register, a clock gate or a
-# macro, which sign-off counts as a port's proper first or last stage.
+# True when an instance terminal belongs to a register or a clock gate,
+# which sign-off counts as a port's proper first stage.  A macro is not one:
+# at the top, 1,024 data inputs that ran straight into the line-data
+# partition failed sign-off's port check.
 proc iterm_is_stage {iterm} {
     set master [[$iterm getInst] getMaster]
-    return [expr {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]}]
+    return [expr {[$master isSequential] || [string match ICG* [$master getName]]}]
 }
 
 # Puts a buffer between every input port and the logic behind it where the
-# port meets plain gates, as sign-off's port check asks.  Inputs that meet
-# only registers, clock gates and macros, clock ports and supply ports are
+# port meets plain gates or macros, as sign-off's port check asks.  Inputs
+# that meet only registers and clock gates, clock ports and supply ports are
 # left out.  Returns the number of buffers.
 proc buffer_logic_ports {buffer_cell} {
     set count 0
