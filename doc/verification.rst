@@ -45,6 +45,9 @@ saved_ticket   keptslots  Six stores on a full ring hold entries 0 to 5 of
                           no kept slot), a store must then fill the ring's
                           last free slot, and two loads sent back to back
                           must take the saved ticket and clear the flag.
+deep_entry     keptslots  Twenty stores on a full ring and two loads hold
+                          entries 0 to 21 of bank 0.  A load in entry 22 with
+                          a retry limit of 2 must read its slot exactly twice.
 large_ring     fullring   Twelve stores to a ring of 8192 slots without
                           reserve must be written with no head re-read.
 latency        latency    Now fails when an uncontended store takes more than
@@ -293,14 +296,14 @@ The bank's and the line-data partition's configurations draw their
 mutants in the partition's RTL and judge each with the whole testbench,
 with the mutant placed in ``dut.u_bank0`` or ``dut.u_linedata`` only.  They
 need the same 26 of 30 and 14 of 20.  The figures before and after the
-parts ``saved_ticket``, ``large_ring`` and the latency limit (commit
-e00d1aa) are given in the following table.
+parts ``saved_ticket``, ``deep_entry``, ``large_ring`` and the latency
+limit (commit dea3b3d) are given in the following table.
 
 ============  =======  ===========  ===========
 Partition     Draw     Before       After
 ============  =======  ===========  ===========
 rqc_bank      all      23 of 30     26 of 30
-rqc_bank      control  13 of 20     15 of 20
+rqc_bank      control  13 of 20     16 of 20
 rqc_linedata  all      25 of 30     25 of 30
 rqc_linedata  control  17 of 20     17 of 20
 ============  =======  ===========  ===========
@@ -310,10 +313,12 @@ kept-slot limit mark a cycle after its allocation, so an empty load there
 keeps a kept slot instead of saving its ticket), 25 (the saved-ticket
 flag of queue index 55 is never cleared) and 26 (bit 13 of the ring space
 is lost in the row's full check, so a ring of 8192 slots without reserve
-always looks full), and the control mutants 100 (no ticket is ever saved)
-and 108 (a store's slot write no longer follows its fetch-add response at
-once, which takes 11 cycles).  The testbench now takes rings of up to
-8192 slots, which large_ring needs.
+always looks full), and the control mutants 90 (bit 0 of entry 22's retry
+count is inverted, so the load there reads its slot too often), 100 (no
+ticket is ever saved) and 108 (a store's slot write no longer follows its
+fetch-add response at once, and the latency run exceeds its 10-cycle
+limit).  The testbench now takes rings of up to 8192 slots, which
+large_ring needs.
 
 The survivors of both partition draws are listed in the following table,
 where level "line" stands for the line-data partition.
@@ -347,10 +352,6 @@ No.    Level    Change                           Reason
                 counts against the answer,       fetch-add and store room
                 fetch-add and entry room.        checks only become stricter
                                                  by one for a cycle.
-90     bank     Bit 0 of entry 22's retry count  Not reached.  Entry 22 is
-                is inverted.                     used only with 22 entries of
-                                                 bank 0 in use, and no part
-                                                 fills bank 0 that far.
 92     bank     A re-read slot is never found    Not caught.  Re-reads of a
                 for its queue.                   queue are no longer held back
                                                  by a busy slot, and a head
