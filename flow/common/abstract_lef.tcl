@@ -4,8 +4,7 @@
 
 # Blocks every routing layer up to high_layer over the whole die, except a
 # notch at each pin on the pin's own layer, so that the top's router can
-# reach the pin from outside.  Notches of neighbouring pins may merge into
-# one along the edge.  The partition's signal wires are taken out of
+# reach the pin from outside.  The partition's signal wires are taken out of
 # this session first, because the obstructions stand for them.  Never write
 # the database afterwards.
 #
@@ -49,11 +48,12 @@ proc block_layers_except_pins {high_layer {open_bands {}}} {
         if {$level < 1 || $level > $high_level} {
             continue
         }
-        # Notch: the pin grown by four times the layer's spacing, at least
-        # 0.096 um, clipped to the die.  The obstruction counts as wide metal,
-        # which keeps 0.072 um from a wire on M3 to M5, so a notch of twice
-        # the spacing left every M5 pin with two spacing markers at the top.
-        set gap [expr {max(4 * [$layer getSpacing], round(0.096 * $dbu))}]
+        # Notch: the pin grown by the wide-metal spacing of the obstruction
+        # (0.072 um on M3 to M5), clipped to the die.  Twice the layer's
+        # spacing left every M5 pin with two spacing markers at the top.
+        # Notches must not merge: across merged notches the top's wires
+        # reached over a neighbouring pin's own wire and shorted in the GDS.
+        set gap [expr {max(2 * [$layer getSpacing], round(0.072 * $dbu))}]
         set notches {}
         foreach bterm [$block getBTerms] {
             if {[$bterm getSigType] in {POWER GROUND}} {
