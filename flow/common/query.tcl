@@ -121,6 +121,9 @@ proc round_up {value step} {
 # partition failed sign-off's port check.
 proc iterm_is_stage {iterm} {
     set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        return 0
+    }
     return [expr {[$master isSequential] || [string match ICG* [$master getName]]}]
 }
 
