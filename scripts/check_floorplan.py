@@ -554,7 +554,7 @@ class Netlist:
                 return input_pin, output_pin
         return None
 
-    def forward(self, net, depth=12):
+    def forward(self, net, depth=64):
         """Loads reached from a net through buffers, inverters and lockup latches."""
         found, frontier, seen = [], [net], set()
         for _ in range(depth):
