@@ -91,7 +91,7 @@ the adjusted tracks (specification, section 6.3).  The first global route
 of the top found about 600 logical nets across the cut under u_bank1, and
 the spine and strip alone could not carry them.  The partitions now leave
 M6 to the top in bands beside the spine, and the final layout's worst cut
-in the spine uses 67.1% of its M4 tracks (record *First full pass of every
+in the spine uses 69.5% of its M4 tracks (record *First full pass of every
 level*).
 
 **DR-9.**  Load L1 of a queue mismatches while L2 matches.  rqc_linedata

@@ -30,12 +30,12 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-25,top-route-all-tracks,rqc_top,route,-,-,-,0,164066,409.968x186.570,-,-,-,2026-12-25-top-spine-congestion.rst
 2026-12-25,top-route-quarter-in-hand,rqc_top,route,-,-,-,1108,3996,409.968x186.570,-,-,-,2026-12-25-top-spine-congestion.rst
 2026-12-25,top-route-design-repair,rqc_top,route,-0.234,-15.931,0.005,1108,0,409.968x186.570,5984.6,48795,25.3,2026-12-25-first-full-pass.rst
-2026-12-25,final-bank,rqc_bank,final,0.045,0.000,0.011,0,0,99.792x83.970,3728.6,25430,50.8,2026-12-25-first-full-pass.rst
-2026-12-25,final-linedata,rqc_linedata,final,0.127,0.000,0.011,0,0,241.920x74.520,4783.4,27557,43.0,2026-12-25-first-full-pass.rst
-2026-12-25,final-top,rqc_top,final,0.024,0.000,0.008,0,0,409.968x186.570,4368.5,32850,18.5,2026-12-25-first-full-pass.rst
-2026-12-25,flat-func-SS,rqc_top,flat,0.0167,0.000,0.0309,-,-,409.968x186.570,-,-,-,2026-12-25-first-full-pass.rst
-2026-12-25,flat-func-TT,rqc_top,flat,0.2000,0.000,0.0150,-,-,409.968x186.570,-,-,-,2026-12-25-first-full-pass.rst
-2026-12-25,flat-func-FF,rqc_top,flat,0.2999,0.000,0.0081,-,-,409.968x186.570,-,-,-,2026-12-25-first-full-pass.rst
-2026-12-25,flat-shift-SS,rqc_top,flat,4.7103,0.000,0.0309,-,-,409.968x186.570,-,-,-,2026-12-25-first-full-pass.rst
-2026-12-25,flat-shift-TT,rqc_top,flat,4.9683,0.000,0.0150,-,-,409.968x186.570,-,-,-,2026-12-25-first-full-pass.rst
-2026-12-25,flat-shift-FF,rqc_top,flat,5.1096,0.000,0.0081,-,-,409.968x186.570,-,-,-,2026-12-25-first-full-pass.rst
+2026-12-25,full-pass-bank,rqc_bank,final,0.045,0.000,0.011,0,0,99.792x83.970,3728.6,25430,50.8,2026-12-25-first-full-pass.rst
+2026-12-25,full-pass-linedata,rqc_linedata,final,0.127,0.000,0.011,0,0,241.920x74.520,4783.4,27557,43.0,2026-12-25-first-full-pass.rst
+2026-12-25,full-pass-top,rqc_top,final,0.026,0.000,0.008,0,0,409.968x186.570,4388.9,33088,18.6,2026-12-25-first-full-pass.rst
+2026-12-25,flat-func-SS,rqc_top,flat,0.0183,0.000,0.0286,-,-,409.968x186.570,-,-,-,2026-12-25-first-full-pass.rst
+2026-12-25,flat-func-TT,rqc_top,flat,0.1924,0.000,0.0137,-,-,409.968x186.570,-,-,-,2026-12-25-first-full-pass.rst
+2026-12-25,flat-func-FF,rqc_top,flat,0.2973,0.000,0.0085,-,-,409.968x186.570,-,-,-,2026-12-25-first-full-pass.rst
+2026-12-25,flat-shift-SS,rqc_top,flat,4.6650,0.000,0.0286,-,-,409.968x186.570,-,-,-,2026-12-25-first-full-pass.rst
+2026-12-25,flat-shift-TT,rqc_top,flat,4.9401,0.000,0.0137,-,-,409.968x186.570,-,-,-,2026-12-25-first-full-pass.rst
+2026-12-25,flat-shift-FF,rqc_top,flat,5.0926,0.000,0.0085,-,-,409.968x186.570,-,-,-,2026-12-25-first-full-pass.rst
