@@ -155,7 +155,9 @@ Level          Verdict                 Failed checks
 =============  ======================  ============================================
 rqc_bank       SIGNOFF PASS            none (28 passed)
 rqc_linedata   SIGNOFF FAIL            mutants: 25 of 30 caught, 26 needed
-rqc_top        see below               lvs: 1 short; mutants: 22 of 30 (CI draw)
+rqc_top        SIGNOFF FAIL            drc: 329 M7.W.2 and 3,641 V6.S.1-2-3;
+                                       lvs: 1 short; levels; mutants open
+                                       (22 of 30); goals open (throughput)
 =============  ======================  ============================================
 
 Sign-off lines of the three runs:
@@ -174,9 +176,24 @@ Other figures: static IR drop 0.23% (bank), 0.22% (line data) and 0.16%
 (top, fed over all its M9 straps), clock skew 19.7 ps (bank) and 32.4 ps
 (line data), port skew 7.1 and 24.2 ps, clock slew at the registers 26.7
 and 28.5 ps, power 14.9 mW (bank) and 25.6 mW (line data) in the workload.
-The top's crossings, structure, port buffers, slack, clocks, IR and
-gate-level simulation passed.  Its DRC deck, mutants and level checks had
-not ended when this record was written.
+The top passed 24 checks, among them crossings, structure, port buffers,
+slack, clocks, IR and gate-level simulation.
+
+::
+
+    fail rule/M7.W.2: 329 of 'Max. horizontal width of M7 : 640nm'
+    fail rule/V6.S.1-2-3: 3641 of 'Min. spacing between V6 : 45nm'
+    fail rqc_bank: no run of its own has judged this GDS
+    SIGNOFF FAIL rqc_top (not signed off): 24 passed; failed: drc, lvs,
+    levels; open: mutants, goals
+
+Both DRC rules fail in the via stacks that join the M6 supply straps to the
+upright M9 straps, a change of this pass that freed M7 for the top's
+signals: each stack's M7 pad is as wide as the 1.6 um M9 strap, and the
+V6 arrays at a cut pitch of 0.114 um stand too close.  The level check
+failed because the top's configuration took each partition's GDS from its
+views folder, a copy, while the partitions' own runs judged the file of
+their final stage; the configuration now names that file.
 
 The one short sits where a top wire lands on the M3 pin of cfg_wdata[18]
 beside the M5 pin of cfg_wdata[19], whose net reaches it through a patch

@@ -39,3 +39,6 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-25,flat-shift-SS,rqc_top,flat,4.6650,0.000,0.0286,-,-,409.968x186.570,-,-,-,2026-12-25-first-full-pass.rst
 2026-12-25,flat-shift-TT,rqc_top,flat,4.9401,0.000,0.0137,-,-,409.968x186.570,-,-,-,2026-12-25-first-full-pass.rst
 2026-12-25,flat-shift-FF,rqc_top,flat,5.0926,0.000,0.0085,-,-,409.968x186.570,-,-,-,2026-12-25-first-full-pass.rst
+2026-12-25,signoff-top,rqc_top,signoff,0.039,0.000,0.008,0,3970,409.968x186.570,4388.9,33088,18.6,2026-12-25-first-full-pass.rst
+2026-12-25,signoff-bank,rqc_bank,signoff,0.055,0.000,0.013,0,0,99.792x83.970,3728.6,25430,50.8,2026-12-25-first-full-pass.rst
+2026-12-25,signoff-linedata,rqc_linedata,signoff,0.127,0.000,0.010,0,0,241.920x74.520,4783.4,27557,43.0,2026-12-25-first-full-pass.rst

@@ -100,13 +100,13 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "rqc_bank"
 lef  = "$partitions/rqc_bank/$views/rqc_bank.lef"
-gds  = "$partitions/rqc_bank/$views/rqc_bank.gds"
+gds  = "$partitions/rqc_bank/final/rqc_bank.gds"
 lib  = { slow = "$partitions/rqc_bank/$views/rqc_bank_SS.lib", typical = "$partitions/rqc_bank/$views/rqc_bank_TT.lib", fast = "$partitions/rqc_bank/$views/rqc_bank_FF.lib" }
 
 [[macro]]
 name = "rqc_linedata"
 lef  = "$partitions/rqc_linedata/$views/rqc_linedata.lef"
-gds  = "$partitions/rqc_linedata/$views/rqc_linedata.gds"
+gds  = "$partitions/rqc_linedata/final/rqc_linedata.gds"
 lib  = { slow = "$partitions/rqc_linedata/$views/rqc_linedata_SS.lib", typical = "$partitions/rqc_linedata/$views/rqc_linedata_TT.lib", fast = "$partitions/rqc_linedata/$views/rqc_linedata_FF.lib" }
 
 # ----------------------------------------------------------------------------

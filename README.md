@@ -34,6 +34,7 @@ their typical-only views and are estimates.
 | Hold at FF, func and shift, every level | met | 13 / 10 / 8 ps at FF, both modes | sign-off slack |
 | Flat timing across the hierarchy | met | setup 18.3 ps at SS, hold 8.5 ps at FF | `make flat-timing` |
 | Router markers | none | 0 / 0 / 0 (bank / line data / top) | sign-off routing |
+| DRC beyond a stock block | none | 0 / 0 / 3,970 (top: M7.W.2 329, V6.S.1-2-3 3,641; open) | sign-off drc |
 | Utilization, banks / line data, final layout | 51% / 44% | 50.8% / 43.0% | `make layout-checks` |
 | Channels between partitions | at most 12 um | 12.00 um spine, 2.16 um between banks | `make layout-checks` |
 | Spine crossing (review DR-8) | under 70% of the tracks | 69.5% of M4 between u_bank2 and u_bank3 | `make layout-checks` |
@@ -76,8 +77,11 @@ Open, each listed in `signoff/pending` with its figure:
   its nets at the pins cfg_wdata[18] and [19] of u_bank3, which the
   router's own check does not see.
 * rqc_bank is signed off (SIGNOFF PASS).  rqc_linedata failed only its
-  mutants, which are now listed, and the top failed its LVS trace and
-  is open on its mutants and on the partitions' verdicts.
+  mutants, which are now listed.  The top failed its DRC deck (329 M7
+  width and 3,641 V6 spacing markers in the via stacks that join the M6
+  supply straps to the M9 straps), its LVS trace (one short) and its level
+  check, which read the partitions' GDS from their views folder rather than
+  the files that their own runs judged; the configuration now names those.
 * A store can still take one of the last three free tracker entries, which
   the interface specification forbids (part `store_room`, kept out of every
   run).  The limit of the room check alone cannot be moved: at `DEPTH - 4`
