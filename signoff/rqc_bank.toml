@@ -64,12 +64,3 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the bank holds no reset synchronizer to bypass; the port keeps the partitions' test ports alike"
-
-# ----------------------------------------------------------------------------
-# Outline at RTL freeze
-# ----------------------------------------------------------------------------
-# The die that the sizing rules give for the frozen netlist (the plan,
-# section 6.6).
-[[goal]]
-figure = "die_area_um2"
-max    = 8380.0

@@ -172,12 +172,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement; the RTL ties the top's own scan outputs low"
-
-# ----------------------------------------------------------------------------
-# Outline at RTL freeze
-# ----------------------------------------------------------------------------
-# The die that the sizing rules give for the frozen netlist (the plan,
-# section 6.6).
-[[goal]]
-figure = "die_area_um2"
-max    = 76488.0
