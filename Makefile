@@ -98,7 +98,7 @@ level_env = LEVEL=$(1) LEVEL_DIR=$(FLOW_DIR)/$(1) SDC=$($(1)_SDC) \
 # the stages that read it.
 FLOW_BASE   = $(addprefix $(FLOW_DIR)/common/,setup.tcl checks.tcl query.tcl stamp.py)
 FLOW_COMMON = $(FLOW_BASE) $(addprefix $(FLOW_DIR)/common/,plan.tcl pins.tcl scan_swap.tcl \
-    scan_stitch.tcl report_placed.tcl pdn_partition.tcl) $(wildcard $(FLOW_DIR)/rqc_top/pdn.tcl)
+    scan_stitch.tcl report_placed.tcl pdn_partition.tcl)
 FLOW_REPAIR = $(FLOW_BASE) $(addprefix $(FLOW_DIR)/common/,clock.tcl report_stage.tcl hooks.tcl) \
     $(LAYOUT_HOOKS)
 FLOW_VIEWS  = $(FLOW_BASE) $(FLOW_DIR)/common/abstract_lef.tcl

@@ -25,12 +25,18 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Cut pitches above M6 keep the via arrays within the kit's spacing rules
-# (V6 and V7 at 0.078 um, V8 at 0.114 um), which the default arrays break.
 # M6 is joined to the upright M9 straps, so that the stacks stand at their
 # crossings only: joined to the flat M8 straps above them, rows of vias along
 # every strap left no M7 track across the block.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+#
+# V6 cuts are bars as wide as the M6 strap (0.288 um), and the M7 pad above
+# them must stay within the layer's 0.64 um maximum width.  Two columns of
+# bars 0.34 um apart keep 52 nm between bars (45 needed) and a 0.628 um pad.
+# The single pitch of 0.114 um applied only across the strap, and left
+# five columns 34 nm apart under a 1.58 um pad.  V7 and V8 in the stack
+# take the same pitches, which keep their spacing too.
+set stack_cuts {-cut_pitch {0.34 0.114} -max_columns 2}
+add_pdn_connect -grid core -layers {M6 M9} {*}$stack_cuts
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -40,6 +46,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # them.
 define_pdn_grid -name partitions -macro -cells {rqc_bank rqc_linedata} \
     -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid partitions -layers {M6 M9} {*}$stack_cuts
 
 pdngen
