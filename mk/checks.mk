@@ -110,3 +110,24 @@ layout-checks-selftest: layout-checks-selftest-cases
 
 .PHONY: layout-checks layout-checks-selftest layout-checks-selftest-cases \
         layout-check-sram-hold $(addprefix layout-check-,$(LAYOUT_CHECKS))
+
+# ----------------------------------------------------------------------------
+# Partition pin notches
+# ----------------------------------------------------------------------------
+# Metal of another net left open beside a partition pin in its hand-off LEF.
+# PIN_NOTCH_LEF can name another LEF of the same partition, such as an older
+# one, to probe it against the same layout.
+PIN_NOTCH_LEVELS := rqc_bank rqc_linedata
+PIN_NOTCH_LEF    ?=
+
+pin-notches: $(addprefix pin-notches-,$(PIN_NOTCH_LEVELS))
+
+$(addprefix pin-notches-,$(PIN_NOTCH_LEVELS)): THREADS = 2
+$(addprefix pin-notches-,$(PIN_NOTCH_LEVELS)): pin-notches-%:
+	mkdir -p $(LAYOUT_CHECKS_DIR)
+	FINAL_DB=$(LAYOUT_CHECK_BUILD)/$*/final/$*.odb REACH=0.3 REPORT=$(LAYOUT_CHECKS_DIR)/pin_neighbours_$*.txt \
+	    $(call layout,$(FLOW_DIR)/checks/pin_neighbours.tcl,$(LAYOUT_CHECKS_DIR)/pin_neighbours_$*.log)
+	$(PYTHON) scripts/probe_pin_notches.py $(LAYOUT_CHECKS_DIR)/pin_neighbours_$*.txt \
+	    $(or $(PIN_NOTCH_LEF),$(LAYOUT_CHECK_BUILD)/$*/views/$*.lef) | tee $(LAYOUT_CHECKS_DIR)/pin_notches_$*.rpt | tail -n 1
+
+.PHONY: pin-notches $(addprefix pin-notches-,$(PIN_NOTCH_LEVELS))
