@@ -16,6 +16,8 @@ FLOW_DIR     := flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 STAMP        := $(PYTHON) $(FLOW_DIR)/common/stamp.py
 LEVELS       := rqc_bank rqc_linedata rqc_top
+R2_LEVELS    := $(addsuffix _r2,$(LEVELS))
+ALL_LEVELS   := $(LEVELS) $(R2_LEVELS)
 CORNERS      := SS TT FF
 
 # Setup is repaired at SS and hold at SS and FF, in one session.
@@ -77,6 +79,9 @@ rqc_top_CLOCKS       := clk pclk
 
 $(foreach level,$(LEVELS),$(eval $(level)_SDC ?= constraints/$(level).func.sdc))
 $(foreach level,$(LEVELS),$(eval $(level)_SHIFT_SDC ?= constraints/$(level).shift.sdc))
+$(foreach level,$(LEVELS),$(eval $(level)_DESIGN := $(level)))
+$(foreach level,$(LEVELS),$(eval $(level)_NETLIST := $(BUILD)/$(level)/synth/$(level).v))
+$(foreach level,$(LEVELS),$(eval $(level)_FLOW_FILES := $(wildcard $(FLOW_DIR)/$(level)/*.tcl)))
 
 # The final stage starts from the routed database, or at the top from the
 # scan shift repair, whose removal checks at the bypassed reset
@@ -86,12 +91,42 @@ rqc_top_FINAL_FROM := eco
 $(foreach level,rqc_bank rqc_linedata,$(eval $(level)_TREE_LIBS = $$($(level)_LIBS)))
 
 # ----------------------------------------------------------------------------
+# Second revision
+# ----------------------------------------------------------------------------
+# The DMA engine takes a strip along the north edge.  Each level of the
+# second revision lays out the base level's netlist under its own name, with
+# its own settings on top of the base level's, and the top takes the second
+# revision's partitions.
+define revision_levels
+$(1)_r2_DESIGN     := $(1)
+$(1)_r2_NETLIST    := $$($(1)_NETLIST)
+$(1)_r2_FLOW_FILES := $$(wildcard $(FLOW_DIR)/$(1)_r2/*.tcl) $$($(1)_FLOW_FILES)
+$(1)_r2_MACROS     := $$($(1)_MACROS)
+$(1)_r2_RTL         = $$($(1)_RTL)
+$(1)_r2_PDN        := $$($(1)_PDN)
+$(1)_r2_CLOCKS     := $$($(1)_CLOCKS)
+$(1)_r2_SDC        := $$($(1)_SDC)
+$(1)_r2_SHIFT_SDC  := $$($(1)_SHIFT_SDC)
+$(1)_r2_FINAL_FROM := $$($(1)_FINAL_FROM)
+endef
+$(foreach level,$(LEVELS),$(eval $(call revision_levels,$(level))))
+
+$(foreach level,rqc_bank rqc_linedata,$(eval $(level)_r2_LIBS = $$($(level)_LIBS)))
+$(foreach level,rqc_bank rqc_linedata,$(eval $(level)_r2_LEFS = $$($(level)_LEFS)))
+$(foreach level,rqc_bank rqc_linedata,$(eval $(level)_r2_TREE_LIBS = $$($(level)_LIBS)))
+rqc_top_r2_PARTITIONS := rqc_bank_r2 rqc_linedata_r2
+rqc_top_r2_LIBS        = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/abstract/$(level)_SS.lib)
+rqc_top_r2_LEFS        = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef)
+rqc_top_r2_TREE_LIBS   = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/views/$(level)_SS.lib)
+rqc_top_r2_GDS         = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/views/$(level).gds)
+
+# ----------------------------------------------------------------------------
 # Stages of one level
 # ----------------------------------------------------------------------------
 # Each stage's target depends on a stamp that holds the digests of its
 # inputs.  The stamp is rewritten only when they change, so a stage is
 # redone on a change of content, never on a date alone.
-level_env = LEVEL=$(1) LEVEL_DIR=$(FLOW_DIR)/$(1) SDC=$($(1)_SDC) \
+level_env = LEVEL=$(1) DESIGN=$($(1)_DESIGN) LEVEL_DIR=$(FLOW_DIR)/$(1) SDC=$($(1)_SDC) \
     MACRO_LIBS="$($(1)_LIBS)" MACRO_LEFS="$($(1)_LEFS)" PDN_SCRIPT=$($(1)_PDN)
 
 # Shared scripts by the stages that source them, so that an edit redoes only
@@ -103,9 +138,7 @@ FLOW_REPAIR = $(FLOW_BASE) $(addprefix $(FLOW_DIR)/common/,clock.tcl report_stag
     $(LAYOUT_HOOKS)
 FLOW_VIEWS  = $(FLOW_BASE) $(FLOW_DIR)/common/abstract_lef.tcl
 
-define level_rules
-$(1)_DIR := $(BUILD)/$(1)
-
+define synth_rules
 # synthesis
 $$($(1)_DIR)/synth.stamp: FORCE $$($(1)_LIBS) | $$($(1)_DIR)
 	@$$(STAMP) $$@ $$($(1)_RTL) $$($(1)_SDC) $$($(1)_LIBS) tools/synth.tcl \
@@ -116,22 +149,25 @@ $$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/synth.stamp
 	    $$(call synthesize,$$(@D)/synth.log)
 	grep -E 'FLOW-04[0-2]' $$(@D)/synth.log || true
 synth-$(1): $$($(1)_DIR)/synth/$(1).v
+.PHONY: synth-$(1)
+endef
 
+define level_rules
 # floorplan, scan swap, taps and supply grid
-$$($(1)_DIR)/floorplan.stamp: FORCE $$($(1)_DIR)/synth/$(1).v $$($(1)_LEFS)
-	@$$(STAMP) $$@ $$($(1)_DIR)/synth/$(1).v $$($(1)_SDC) $$($(1)_LEFS) $$($(1)_LIBS) \
-	    $(FLOW_DIR)/floorplan.tcl $$(FLOW_COMMON) $$(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
+$$($(1)_DIR)/floorplan.stamp: FORCE $$($(1)_NETLIST) $$($(1)_LEFS) | $$($(1)_DIR)
+	@$$(STAMP) $$@ $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_LEFS) $$($(1)_LIBS) \
+	    $(FLOW_DIR)/floorplan.tcl $$(FLOW_COMMON) $$($(1)_FLOW_FILES) \
 	    --set vt="$$(LAYOUT_VT)" --set threads=$$(THREADS)
 $$($(1)_DIR)/floorplan/$(1).odb: $$($(1)_DIR)/floorplan.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)
-	$$(call level_env,$(1)) OUT_DIR=$$(@D) NETLIST=$$($(1)_DIR)/synth/$(1).v \
+	$$(call level_env,$(1)) OUT_DIR=$$(@D) NETLIST=$$($(1)_NETLIST) \
 	    $$(call layout,$(FLOW_DIR)/floorplan.tcl,$$(@D)/floorplan.log)
 floorplan-$(1): $$($(1)_DIR)/floorplan/$(1).odb
 
 # placement, scan stitch, timing at placement
 $$($(1)_DIR)/place.stamp: FORCE $$($(1)_DIR)/floorplan/$(1).odb
 	@$$(STAMP) $$@ $$($(1)_DIR)/floorplan/$(1).odb $$($(1)_SDC) $$($(1)_LIBS) \
-	    $(FLOW_DIR)/place.tcl $$(FLOW_COMMON) $$(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
+	    $(FLOW_DIR)/place.tcl $$(FLOW_COMMON) $$($(1)_FLOW_FILES) \
 	    --set vt="$$(LAYOUT_VT)" --set threads=$$(THREADS)
 $$($(1)_DIR)/place/$(1).odb: $$($(1)_DIR)/place.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)
@@ -143,7 +179,7 @@ place-$(1): $$($(1)_DIR)/place/$(1).odb
 # abstract: LEF and one Liberty view a corner, each in a session of its own
 $$($(1)_DIR)/abstract.stamp: FORCE $$($(1)_DIR)/place/$(1).odb
 	@$$(STAMP) $$@ $$($(1)_DIR)/place/$(1).odb $$($(1)_SDC) $$($(1)_LIBS) \
-	    $(FLOW_DIR)/abstract.tcl $$(FLOW_VIEWS) $$(wildcard $(FLOW_DIR)/$(1)/settings.tcl) \
+	    $(FLOW_DIR)/abstract.tcl $$(FLOW_VIEWS) $$($(1)_FLOW_FILES) \
 	    --set vt="$$(LAYOUT_VT)"
 $$($(1)_DIR)/abstract/$(1).lef: $$($(1)_DIR)/abstract.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)
@@ -156,7 +192,7 @@ abstract-$(1): $$($(1)_DIR)/abstract/$(1).lef
 # clock tree, SRAM clocks on the register tree, repair at SS and FF
 $$($(1)_DIR)/cts.stamp: FORCE $$($(1)_DIR)/place/$(1).odb $$($(1)_TREE_LIBS)
 	@$$(STAMP) $$@ $$($(1)_DIR)/place/$(1).odb $$($(1)_SDC) $$($(1)_TREE_LIBS) \
-	    $(FLOW_DIR)/cts.tcl $$(FLOW_REPAIR) $$(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
+	    $(FLOW_DIR)/cts.tcl $$(FLOW_REPAIR) $$($(1)_FLOW_FILES) \
 	    --set vt="$$(LAYOUT_VT)" --set threads=$$(THREADS) --set corners="$$(REPAIR_CORNERS)"
 $$($(1)_DIR)/cts/$(1).odb: $$($(1)_DIR)/cts.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)
@@ -169,7 +205,7 @@ cts-$(1): $$($(1)_DIR)/cts/$(1).odb
 # global route, repair on its parasitics, detailed route
 $$($(1)_DIR)/route.stamp: FORCE $$($(1)_DIR)/cts/$(1).odb $$($(1)_TREE_LIBS)
 	@$$(STAMP) $$@ $$($(1)_DIR)/cts/$(1).odb $$($(1)_SDC) $$($(1)_TREE_LIBS) \
-	    $(FLOW_DIR)/route.tcl $$(FLOW_REPAIR) $$(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
+	    $(FLOW_DIR)/route.tcl $$(FLOW_REPAIR) $$($(1)_FLOW_FILES) \
 	    --set vt="$$(LAYOUT_VT)" --set threads=$$(THREADS) --set corners="$$(REPAIR_CORNERS)"
 $$($(1)_DIR)/route/$(1).odb: $$($(1)_DIR)/route.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)
@@ -182,7 +218,7 @@ route-$(1): $$($(1)_DIR)/route/$(1).odb
 # scan shift repair on the routed database, for the levels that need it
 $$($(1)_DIR)/eco.stamp: FORCE $$($(1)_DIR)/route/$(1).odb $$($(1)_TREE_LIBS)
 	@$$(STAMP) $$@ $$($(1)_DIR)/route/$(1).odb $$($(1)_SDC) $$($(1)_SHIFT_SDC) $$($(1)_TREE_LIBS) \
-	    $(FLOW_DIR)/eco.tcl $$(FLOW_REPAIR) $$(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
+	    $(FLOW_DIR)/eco.tcl $$(FLOW_REPAIR) $$($(1)_FLOW_FILES) \
 	    --set vt="$$(LAYOUT_VT)" --set threads=$$(THREADS) --set corners="$$(REPAIR_CORNERS)"
 $$($(1)_DIR)/eco/$(1).odb: $$($(1)_DIR)/eco.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)
@@ -196,7 +232,7 @@ eco-$(1): $$($(1)_DIR)/eco/$(1).odb
 $$($(1)_DIR)/final.stamp: FORCE $$($(1)_DIR)/$$($(1)_FINAL_FROM)/$(1).odb $$($(1)_TREE_LIBS) $$($(1)_GDS)
 	@$$(STAMP) $$@ $$($(1)_DIR)/$$($(1)_FINAL_FROM)/$(1).odb $$($(1)_SDC) $$($(1)_TREE_LIBS) $$($(1)_GDS) \
 	    $(FLOW_DIR)/final.tcl $(FLOW_DIR)/common/gds_merge.py $$(FLOW_REPAIR) \
-	    $$(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
+	    $$($(1)_FLOW_FILES) \
 	    --set vt="$$(LAYOUT_VT)" --set threads=$$(THREADS) --set corners="$$(REPAIR_CORNERS)"
 $$($(1)_DIR)/final/$(1).odb: $$($(1)_DIR)/final.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)
@@ -215,7 +251,7 @@ final-$(1): $$($(1)_DIR)/final/$(1).odb
 # a session of its own
 $$($(1)_DIR)/views.stamp: FORCE $$($(1)_DIR)/final/$(1).odb
 	@$$(STAMP) $$@ $$($(1)_DIR)/final/$(1).odb $$($(1)_SDC) $$($(1)_TREE_LIBS) \
-	    $(FLOW_DIR)/views.tcl $$(FLOW_VIEWS) $$(wildcard $(FLOW_DIR)/$(1)/settings.tcl) --set vt="$$(LAYOUT_VT)"
+	    $(FLOW_DIR)/views.tcl $$(FLOW_VIEWS) $$($(1)_FLOW_FILES) --set vt="$$(LAYOUT_VT)"
 $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	$$(foreach corner,$(CORNERS),$$(call level_env,$(1)) MACRO_LIBS="$$($(1)_TREE_LIBS)" OUT_DIR=$$(@D) CORNER=$$(corner) \
@@ -223,7 +259,7 @@ $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views.stamp
 	    RQC_NO_PORT_DRIVERS=1 \
 	    $$(call layout,$(FLOW_DIR)/views.tcl,$$(@D)/views_$$(corner).log) &&) true
 	cp $$($(1)_DIR)/final/$(1).gds $$($(1)_DIR)/final/$(1).v $$($(1)_DIR)/final/$(1).spef \
-	    constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(@D)/
+	    $$($(1)_SDC) $$($(1)_SHIFT_SDC) $$(@D)/
 $$($(1)_DIR)/views/$(1)_SS.lib: $$($(1)_DIR)/views/$(1).lef
 $$($(1)_DIR)/views/$(1).gds: $$($(1)_DIR)/views/$(1).lef
 views-$(1): $$($(1)_DIR)/views/$(1).lef
@@ -256,11 +292,13 @@ picture-$(1): $$($(1)_DIR)/$$(PICTURE_STAGE)/$(1).odb
 $$($(1)_DIR):
 	mkdir -p $$@
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) views-$(1) \
+.PHONY: floorplan-$(1) place-$(1) abstract-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) views-$(1) \
         equiv-$(1) picture-$(1)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(level)_DIR := $(BUILD)/$(level)))
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call level_rules,$(level))))
 
 # ----------------------------------------------------------------------------
 # The project's own checks

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(LEVEL_DIR)/settings.tcl
 
 read_verilog $::env(NETLIST)
-link_design  $::env(LEVEL)
+link_design  $::env(DESIGN)
 read_sdc_checked $::env(SDC)
 
 # ----------------------------------------------------------------------------

@@ -35,6 +35,17 @@ set top_aspect       2.2
 set south_strip     13.500
 set spine_height    12.000
 
+# The second revision gives a strip along the north edge to the DMA engine,
+# 8% of the base's height.  Its outline keeps the base's width and
+# south-west corner, and its height is rounded down to the row grid.
+set base_outline    {409.968 186.570}
+set r2_outline      [list [lindex $base_outline 0] \
+    [expr {$row_step * floor([lindex $base_outline 1] * 0.92 / $row_step + 1e-9)}]]
+
+# West pins are centred beside the base's line-data partition (13.824 um up,
+# 74.52 um high) in both revisions, so that none moves in the second.
+set west_pin_middle [expr {13.824 + 74.520 / 2.0}]
+
 # Each partition keeps M6 free in a band along its edge on the spine, the
 # bank's south edge and the line-data partition's north edge, where the top
 # runs east-west wires beside the spine: the spine's own tracks would carry

@@ -9,11 +9,18 @@ source $::env(FLOW_DIR)/common/plan.tcl
 # Outline
 # ----------------------------------------------------------------------------
 # The core is sized from the netlist, so that cells at placement over the
-# core less the SRAMs meet the 51% target, and shaped so that the top comes
-# out at its aspect.
-set target_utilization 0.51
+# core less the SRAMs meet the level's utilization target, and shaped so
+# that the top comes out at its aspect.  In the second revision the bank row
+# spans the top's fixed width instead.
 set core_area  [expr {[netlist_cell_area] * $placement_growth / $target_utilization + [netlist_macro_area]}]
-set die_width  [round_up [bank_width_for_top $core_area] $site_step]
+if {[info exists revision]} {
+    set die_width [expr {([lindex $r2_outline 0] - 3 * $bank_gap - 2 * $edge_margin) / 4.0}]
+    if {abs($die_width - [round_up $die_width $site_step]) > 1e-6} {
+        error "bank width $die_width is off the site grid"
+    }
+} else {
+    set die_width [round_up [bank_width_for_top $core_area] $site_step]
+}
 set die_height [round_up [expr {$core_area / ($die_width - 2 * $partition_margin) + 2 * $partition_margin}] $row_step]
 puts [format "outline: %.3f x %.3f um for %.0f um2 of core, top aspect %.3f" \
     $die_width $die_height $core_area [top_aspect_for_bank $die_width $die_height]]

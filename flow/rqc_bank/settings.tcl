@@ -11,6 +11,9 @@ set place_density  0.62
 set max_fanout     24
 set port_buffer    BUFx2_ASAP7_75t_R
 
+# Cells of the final layout over the core less the SRAMs
+set target_utilization 0.51
+
 # Band left to the top on the spine side
 set top_band       {M6 south 36.0 straps}
 

@@ -9,9 +9,8 @@ source $::env(FLOW_DIR)/common/plan.tcl
 # Outline
 # ----------------------------------------------------------------------------
 # The width follows the south pin row.  The height is sized from the
-# netlist: cells of the final layout over the core less the SRAMs meet the 44%
-# target.
-set target_utilization 0.44
+# netlist: cells of the final layout over the core less the SRAMs meet the
+# level's utilization target.
 set core_area  [expr {[netlist_cell_area] * $linedata_growth / $target_utilization + [netlist_macro_area]}]
 set die_width  $linedata_width
 set die_height [round_up [expr {$core_area / ($die_width - 2 * $partition_margin) + 2 * $partition_margin}] $row_step]

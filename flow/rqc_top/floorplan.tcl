@@ -31,12 +31,21 @@ lassign [master_size [lindex $banks 0]] bank_width bank_height
 lassign [master_size $linedata] linedata_width linedata_height
 
 set bank_row_width [expr {4 * $bank_width + 3 * $bank_gap}]
-set top_width  [round_up [expr {$bank_row_width + 2 * $edge_margin}] $site_step]
-set top_height [round_up [expr {$south_strip + $linedata_height + $spine_height + $bank_height + $edge_margin}] $row_step]
-if {$top_width / $top_height > $top_aspect} {
-    set top_height [round_up [expr {$top_width / $top_aspect}] $row_step]
+if {[info exists revision]} {
+    # The second revision's outline is fixed, and the strip takes what the
+    # partitions leave.
+    lassign $r2_outline top_width top_height
+    if {$bank_row_width + 2 * $edge_margin > $top_width + 1e-6} {
+        error "the bank row does not fit the second revision's width"
+    }
 } else {
-    set top_width [round_up [expr {$top_height * $top_aspect}] $site_step]
+    set top_width  [round_up [expr {$bank_row_width + 2 * $edge_margin}] $site_step]
+    set top_height [round_up [expr {$south_strip + $linedata_height + $spine_height + $bank_height + $edge_margin}] $row_step]
+    if {$top_width / $top_height > $top_aspect} {
+        set top_height [round_up [expr {$top_width / $top_aspect}] $row_step]
+    } else {
+        set top_width [round_up [expr {$top_height * $top_aspect}] $site_step]
+    }
 }
 set south_strip [expr {$top_height - $edge_margin - $bank_height - $spine_height - $linedata_height}]
 
@@ -44,6 +53,9 @@ set south_strip [expr {$top_height - $edge_margin - $bank_height - $spine_height
 # only where it stands at a multiple of both pitches (0.192 um).  The north
 # margin takes what the strip gives up.
 set south_strip [expr {0.192 * floor($south_strip / 0.192 + 1e-9)}]
+if {$south_strip < 4.32} {
+    error "south strip of $south_strip um is too narrow for the port registers"
+}
 puts [format "outline: %.3f x %.3f um, aspect %.3f, south strip %.3f um" \
     $top_width $top_height [expr {$top_width / $top_height}] $south_strip]
 
@@ -115,8 +127,12 @@ foreach name $south_names {
 set west [ports_matching {clk pclk rst_n presetn test_mode scan_en scan_in* scan_out* apb_*}]
 set west_pitch 0.288
 # West pins stand beside the southwest region, the host logic's place, and
-# below the north strip that the second revision takes.
-set west_start [expr {$south_strip + ($linedata_height - [llength $west] * $west_pitch) / 2.0}]
+# below the north strip that the second revision takes.  They keep the
+# base's places in the second revision.
+if {![info exists revision] && abs($south_strip + $linedata_height / 2.0 - $west_pin_middle) > 1e-6} {
+    error "west pins would leave the middle of the line-data partition"
+}
+set west_start [expr {$west_pin_middle - [llength $west] * $west_pitch / 2.0}]
 place_pin_row west $west $west_start $west_pitch {M4 M6}
 
 # North: sideband.
