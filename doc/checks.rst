@@ -154,3 +154,104 @@ and the early case sets them to 0 ps and every input must pass.  These two
 cases need a final bank layout, and fail without one.
 ``make layout-checks-selftest-cases`` runs the other cases alone, which
 need no build.
+
+9 Pins of the second revision
+=============================
+
+The second revision of the top (rqc_top_r2) gives a strip along the north
+edge to the DMA engine, and every south, east and west pin must stay exactly
+where the base top has it.  ``scripts/compare_pins.py`` reads the PINS
+sections of the two final DEFs and compares each such pin of the base with
+the pin of the same name in the second revision.  A pin belongs to the edge
+of the base's die that one of its shapes reaches.  A pin that reaches the
+north edge and another edge belongs to the other edge.  North pins move
+down with the edge, so they are counted and not compared.  Supply pins whose
+shapes reach no edge are counted and left out as well, because their
+stripes follow the outline.
+
+A pin passes when the second layout holds it with the same direction, use
+and shapes.  A shape is compared by its layer, its mask, spacing or design
+rule width where one is given, and its rectangle or polygon in absolute
+coordinates, after the placement and orientation of its port are applied.
+The ports of a pin are compared as a set, so the order of ports and shapes
+does not matter, and a polygon may start at any vertex.  A via in a pin is
+compared by its name and placed point alone.  The check also fails in the
+following cases:
+
+* a pin of the base is missing from the second layout or is not placed there
+* the second layout has a signal pin on its south, east or west edge that
+  the base does not have
+* the south, east or west edge of the die has moved
+* a signal pin of the base reaches no edge of its die, or the base has no
+  south, east or west pin at all
+
+Every difference is printed on a line of its own, with the shapes that only
+the base holds (``first has``) and those that only the second layout holds
+(``second has``).  The last line gives the verdict and the number of pins
+compared on each edge.  The script exits with 0 on a pass and 1 on a
+difference.  A DEF that is missing or unreadable, a PINS section without
+``END PINS`` or with another number of pins than it declares, and a
+statement that cannot be parsed give ``pins: FAIL (cannot check: ...)``
+and exit 2.
+
+``make pins-compare`` runs the check on the two DEFs that the following
+table names.  The design name inside the second DEF stays rqc_top, and the
+check does not read it.
+
+=============  ==========================================
+Variable       Default
+=============  ==========================================
+PINS_BASE      ``build/rqc_top/final/rqc_top.def``
+PINS_NEW       ``build/rqc_top_r2/final/rqc_top_r2.def``
+=============  ==========================================
+
+The base top's final layout compared with itself gives the counts below
+(``make pins-compare`` with both variables set to that DEF, at commit
+2b12c15, on the layout built from the flow of commit 0de1c96).  The second
+revision has not been compared yet, since its layout has not been built.
+
+==========  ======  ==================================
+Edge        Pins    Treatment
+==========  ======  ==================================
+south       2,500   compared
+east        0       compared
+west        103     compared
+north       2       skipped (sb_idle, sb_irq)
+no edge     2       skipped (VDD, VSS)
+==========  ======  ==================================
+
+``make pins-compare-selftest`` first writes the cases again with
+``tests/cases/pins/make_case.py`` into ``build/checks/pins/cases`` and
+fails when they differ from the committed DEFs.  It then runs every case of
+``tests/cases/pins/cases.txt`` and fails unless each ends as listed, with
+the exit code, the verdict and one given line of output.  The base case
+holds six south, four west and two north pins at positions of the top's
+final layout, and two supply pins.  Two east pins and a west pin of two
+ports (``east_test`` and ``west_two_ports``) stand in for shapes that the
+top does not have.  The good second revision is 15.12 um lower, with its
+north pins moved down, its pins in reverse order and six pins written with
+another placement and orientation, so that the two layouts use all eight
+orientations between them.  Each other case holds one fault, as the
+following table lists, where an outcome of error stands for exit 2.
+
+===================  ============================================  =======
+Case                 Fault                                         Outcome
+===================  ============================================  =======
+base.def             none, the base against itself                 pass
+r2_good.def          none                                          pass
+r2_moved.def         m2s_req_opcode[0] one M3 track (36 nm) east   fail
+r2_missing.def       apb_pwrite left out                           fail
+r2_port.def          a rectangle of west_two_ports on M5, not M4   fail
+r2_polygon.def       west_two_ports polygon on M6 changed by 8 nm  fail
+r2_port_dropped.def  one port of west_two_ports left out           fail
+r2_flipped.def       east_test[0] flipped to FS at the same point  fail
+r2_direction.def     clk an output                                 fail
+r2_extra.def         an added south pin                            fail
+r2_narrow.def        east edge of the die 36 nm to the west        fail
+north_only.def       a base with north pins alone                  fail
+base_inner.def       a signal pin of the base 1 um inside the die  fail
+r2_truncated.def     PINS section without ``END PINS``             error
+r2_count.def         PINS declares one pin more than it holds      error
+r2_malformed.def     a rectangle with one point                    error
+absent.def           no such file, as either layout                error
+===================  ============================================  =======
