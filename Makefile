@@ -305,7 +305,7 @@ $(foreach level,$(ALL_LEVELS),$(eval $(call level_rules,$(level))))
 # ----------------------------------------------------------------------------
 # Final-layout checks, scan shift and flat timing, and the four-state
 # power-up simulation.
-include mk/checks.mk mk/scanflat.mk mk/verify.mk
+include mk/checks.mk mk/scanflat.mk mk/verify.mk mk/pins.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -339,28 +339,49 @@ ci: ci-flow
 	signoff run signoff/rqc_top.toml -D views=abstract --only lock,design,bench,mutants,coverage -j $(THREADS)
 	$(foreach level,rqc_bank rqc_linedata,signoff run signoff/$(level).toml --early $(BUILD)/$(level)/place/$(level).def &&) true
 	signoff run signoff/rqc_top.toml -D views=abstract --early $(BUILD)/rqc_top/place/rqc_top.def
-	$(MAKE) --no-print-directory layout-checks-selftest-cases xcheck xcheck-selftest
+	$(MAKE) --no-print-directory layout-checks-selftest-cases pins-compare-selftest xcheck xcheck-selftest
 
 model:
 	$(MAKE) -C model model
 
 # ----------------------------------------------------------------------------
-# Sign-off
+# Hand-off views and sign-off
 # ----------------------------------------------------------------------------
-# Every level from its RTL to GDS and hand-off views, then the sign-off
-# command on each level, partitions first (the top reads their power), and
-# the project's own checks.  Every step runs even when one before it fails,
-# and the target fails if any did.
-SIGNOFF_CHECKS := layout-checks scan-shift flat-timing xcheck
+# Either revision can be built alone.  handoff gathers the top's views of
+# both revisions for chip integration.
+views-base: $(addprefix views-,$(LEVELS))
+views-r2: $(addprefix views-,$(R2_LEVELS))
+
+HANDOFF := $(BUILD)/handoff
+handoff: views-base views-r2
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/r2
+	cp $(BUILD)/rqc_top/views/* $(HANDOFF)/base/
+	cp $(BUILD)/rqc_top_r2/views/* $(HANDOFF)/r2/
+	rm -f $(HANDOFF)/*/*.log
+	ls -l $(HANDOFF)/base $(HANDOFF)/r2
+
+# Every level of both revisions from its RTL to GDS and hand-off views,
+# then the sign-off command on each level, partitions first (the top reads
+# their power), and the project's own checks on each revision.  The
+# four-state check runs once, on the RTL that both revisions share.  Every
+# step runs even when one before it fails, and the target fails if any did.
+SIGNOFF_CHECKS := layout-checks scan-shift flat-timing
 
 signoff:
-	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),views-$(level))
+	$(MAKE) --no-print-directory views-base views-r2
 	@failed=""; \
-	for level in $(LEVELS); do \
+	for level in $(ALL_LEVELS); do \
 	    signoff run signoff/$$level.toml --record -j $(THREADS) > $(BUILD)/signoff_$$level.log 2>&1 || failed="$$failed $$level"; \
 	    tail -n 1 $(BUILD)/signoff_$$level.log; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
+	    for revision in "" _r2; do \
+	        $(MAKE) --no-print-directory $$check REVISION=$$revision > $(BUILD)/$$check$$revision.log 2>&1 \
+	            || failed="$$failed $$check$$revision"; \
+	        tail -n 1 $(BUILD)/$$check$$revision.log; \
+	    done; \
+	done; \
+	for check in xcheck pins-compare; do \
 	    $(MAKE) --no-print-directory $$check > $(BUILD)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	    tail -n 1 $(BUILD)/$$check.log; \
 	done; \
@@ -369,9 +390,10 @@ signoff:
 help:
 	@echo "stages:  synth-LEVEL floorplan-LEVEL place-LEVEL abstract-LEVEL cts-LEVEL route-LEVEL eco-LEVEL"
 	@echo "         final-LEVEL views-LEVEL picture-LEVEL"
-	@echo "levels:  $(LEVELS)"
+	@echo "levels:  $(LEVELS) (base) $(R2_LEVELS) (second revision)"
+	@echo "views:   views-base views-r2 handoff"
 	@echo "checks:  equiv equiv-LEVEL ci-flow ci model signoff"
 
 FORCE:
 
-.PHONY: equiv ci-flow ci model signoff help FORCE
+.PHONY: equiv ci-flow ci model views-base views-r2 handoff signoff help FORCE

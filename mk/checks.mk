@@ -3,16 +3,19 @@
 # ============================================================================
 # Reports go to LAYOUT_CHECKS_DIR.  LAYOUT_CHECK_BUILD names the build
 # folder whose layouts are read, so that a saved copy can be checked too.
-LAYOUT_CHECKS_DIR  ?= $(BUILD)/checks/reports
+# REVISION=_r2 checks the second revision's levels against its targets.
+REVISION           ?=
+LAYOUT_CHECKS_DIR  ?= $(BUILD)/checks/reports$(REVISION)
 LAYOUT_CHECK_BUILD ?= $(BUILD)
+LAYOUT_REVISION    := $(if $(REVISION),$(patsubst _%,%,$(REVISION)),base)
 LAYOUT_CASES       := tests/cases/layout
 LAYOUT_SELFTEST    := $(LAYOUT_CHECKS_DIR)/selftest
 
-final_def         = $(LAYOUT_CHECK_BUILD)/$(1)/final/$(1).def
+final_def         = $(LAYOUT_CHECK_BUILD)/$(1)$(REVISION)/final/$(1)$(REVISION).def
 LAYOUT_FINAL_DEFS = $(foreach level,$(LEVELS),$(call final_def,$(level)))
 
 # The top's DEF is read with the partition LEFs that the top was built on.
-LAYOUT_PARTITION_LEFS = $(addprefix --lef ,$(patsubst $(BUILD)/%,$(LAYOUT_CHECK_BUILD)/%,$(rqc_top_LEFS)))
+LAYOUT_PARTITION_LEFS = $(addprefix --lef ,$(patsubst $(BUILD)/%,$(LAYOUT_CHECK_BUILD)/%,$(rqc_top$(REVISION)_LEFS)))
 
 # Partitions whose SRAM inputs are checked; the top holds no SRAM.
 SRAM_HOLD_LEVELS := rqc_bank rqc_linedata
@@ -46,8 +49,9 @@ layout_case = mkdir -p $(LAYOUT_SELFTEST) && rm -f $(LAYOUT_SELFTEST)/$(1).rpt &
         false; \
     fi
 
-sram_hold_env = $(call level_env,$(1)) CORNER=FF \
-    FINAL_DB=$(LAYOUT_CHECK_BUILD)/$(1)/final/$(1).odb FINAL_SPEF=$(LAYOUT_CHECK_BUILD)/$(1)/final/$(1).spef
+sram_hold_env = $(call level_env,$(1)$(REVISION)) CORNER=FF \
+    FINAL_DB=$(LAYOUT_CHECK_BUILD)/$(1)$(REVISION)/final/$(1)$(REVISION).odb \
+    FINAL_SPEF=$(LAYOUT_CHECK_BUILD)/$(1)$(REVISION)/final/$(1)$(REVISION).spef
 
 # The test cases' LEFs: technology, cells and the partitions' stand-ins
 LAYOUT_CASE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -59,14 +63,14 @@ LAYOUT_CASE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # ----------------------------------------------------------------------------
 LAYOUT_CHECKS := utilization slvt channels spine $(addprefix sram-hold-,$(SRAM_HOLD_LEVELS))
 
-LAYOUT_CHECK_utilization = $(PYTHON) scripts/check_layout.py utilization $(LAYOUT_FINAL_DEFS) \
+LAYOUT_CHECK_utilization = $(PYTHON) scripts/check_layout.py utilization --revision $(LAYOUT_REVISION) $(LAYOUT_FINAL_DEFS) \
     $(LAYOUT_PARTITION_LEFS) --report $(LAYOUT_CHECKS_DIR)/utilization.rpt
 LAYOUT_CHECK_slvt = $(PYTHON) scripts/check_layout.py slvt $(LAYOUT_FINAL_DEFS) \
     $(LAYOUT_PARTITION_LEFS) --report $(LAYOUT_CHECKS_DIR)/slvt.rpt
 LAYOUT_CHECK_channels = $(PYTHON) scripts/check_layout.py channels $(call final_def,rqc_top) \
     $(LAYOUT_PARTITION_LEFS) --report $(LAYOUT_CHECKS_DIR)/channels.rpt
 LAYOUT_CHECK_spine = $(call layout_check,spine,$(FLOW_DIR)/checks/spine.tcl, \
-    GLOBAL_DB=$(LAYOUT_CHECK_BUILD)/rqc_top/route/global/rqc_top.odb)
+    GLOBAL_DB=$(LAYOUT_CHECK_BUILD)/rqc_top$(REVISION)/route/global/rqc_top$(REVISION).odb)
 $(foreach level,$(SRAM_HOLD_LEVELS),$(eval LAYOUT_CHECK_sram-hold-$(level) = \
     $$(call layout_check,sram_hold_$(level),$$(FLOW_DIR)/checks/sram_hold.tcl,$$(call sram_hold_env,$(level)))))
 
@@ -125,9 +129,9 @@ pin-notches: $(addprefix pin-notches-,$(PIN_NOTCH_LEVELS))
 $(addprefix pin-notches-,$(PIN_NOTCH_LEVELS)): THREADS = 2
 $(addprefix pin-notches-,$(PIN_NOTCH_LEVELS)): pin-notches-%:
 	mkdir -p $(LAYOUT_CHECKS_DIR)
-	FINAL_DB=$(LAYOUT_CHECK_BUILD)/$*/final/$*.odb REACH=0.3 REPORT=$(LAYOUT_CHECKS_DIR)/pin_neighbours_$*.txt \
+	FINAL_DB=$(LAYOUT_CHECK_BUILD)/$*$(REVISION)/final/$*$(REVISION).odb REACH=0.3 REPORT=$(LAYOUT_CHECKS_DIR)/pin_neighbours_$*.txt \
 	    $(call layout,$(FLOW_DIR)/checks/pin_neighbours.tcl,$(LAYOUT_CHECKS_DIR)/pin_neighbours_$*.log)
 	$(PYTHON) scripts/probe_pin_notches.py $(LAYOUT_CHECKS_DIR)/pin_neighbours_$*.txt \
-	    $(or $(PIN_NOTCH_LEF),$(LAYOUT_CHECK_BUILD)/$*/views/$*.lef) | tee $(LAYOUT_CHECKS_DIR)/pin_notches_$*.rpt | tail -n 1
+	    $(or $(PIN_NOTCH_LEF),$(LAYOUT_CHECK_BUILD)/$*$(REVISION)/views/$*$(REVISION).lef) | tee $(LAYOUT_CHECKS_DIR)/pin_notches_$*.rpt | tail -n 1
 
 .PHONY: pin-notches $(addprefix pin-notches-,$(PIN_NOTCH_LEVELS))

@@ -5,14 +5,16 @@ include tools/scanflat.mk
 
 # Layouts are read from SCANFLAT_FROM/LEVEL/STAGE.  The partitions are taken
 # from their final stage, and the top from its latest stage until it has one.
+# REVISION=_r2 takes the second revision's layouts.
+REVISION      ?=
 SCANFLAT_FROM ?= $(BUILD)
-SCANFLAT_OUT  ?= $(BUILD)/scanflat
+SCANFLAT_OUT  ?= $(BUILD)/scanflat$(REVISION)
 SCAN_SEED     ?= 1
 SCAN_LEVELS   := rqc_bank rqc_linedata rqc_top
 
-scan_netlist = $(firstword $(wildcard $(SCANFLAT_FROM)/$(1)/final/$(1).v \
-    $(if $(filter rqc_top,$(1)),$(foreach stage,route cts place,$(SCANFLAT_FROM)/$(1)/$(stage)/$(1).v))) \
-    $(SCANFLAT_FROM)/$(1)/final/$(1).v)
+scan_netlist = $(firstword $(wildcard $(SCANFLAT_FROM)/$(1)$(REVISION)/final/$(1)$(REVISION).v \
+    $(if $(filter rqc_top,$(1)),$(foreach stage,route cts place,$(SCANFLAT_FROM)/$(1)$(REVISION)/$(stage)/$(1)$(REVISION).v))) \
+    $(SCANFLAT_FROM)/$(1)$(REVISION)/final/$(1)$(REVISION).v)
 
 scan_rqc_bank_NETLISTS     = $(call scan_netlist,rqc_bank)
 scan_rqc_linedata_NETLISTS = $(call scan_netlist,rqc_linedata)
@@ -57,7 +59,7 @@ FLAT_PARTITIONS := rqc_bank rqc_linedata
 FLAT_OUT         = $(SCANFLAT_OUT)/flat
 FLAT_COLUMNS    := mode,corner,setup_wns_ps,setup_violations,hold_wns_ps,hold_violations,clk_latency_max_ps,clk_spread_ps,result
 
-flat_spef = $(wildcard $(SCANFLAT_FROM)/$(1)/final/$(1).spef)
+flat_spef = $(wildcard $(SCANFLAT_FROM)/$(1)$(REVISION)/final/$(1)$(REVISION).spef)
 
 flat_env = MODE=$(1) CORNER=$(2) OUT_DIR=$(FLAT_OUT) LEVEL=rqc_top TOP=rqc_top \
     PARTITIONS="$(FLAT_PARTITIONS)" SDC=constraints/rqc_top.$(1).sdc \

@@ -32,6 +32,10 @@ import check_floorplan as floorplan  # noqa: E402
 # Targets
 # ----------------------------------------------------------------------------
 UTILIZATION_TARGETS = {"rqc_bank": 51.0, "rqc_linedata": 44.0, "rqc_top": None}
+REVISION_TARGETS = {
+    "base": UTILIZATION_TARGETS,
+    "r2": {"rqc_bank": 55.0, "rqc_linedata": 48.0, "rqc_top": None},
+}
 UTILIZATION_ABOVE = 1.0
 UTILIZATION_BELOW = 3.0
 
@@ -326,6 +330,8 @@ def main():
     parser.add_argument("defs", nargs="*", help="final DEFs, one for each level")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the partitions")
     parser.add_argument("--report", help="report file")
+    parser.add_argument("--revision", choices=sorted(REVISION_TARGETS), default="base",
+                        help="utilization targets of the base or the second revision")
     parser.add_argument("--selftest", metavar="DIR", help="run the cases of tests/cases/layout, reports in DIR")
     args = parser.parse_args()
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -333,6 +339,7 @@ def main():
         return selftest(root, args.selftest)
     if not args.check or not args.defs:
         parser.error("a check and its DEFs, or --selftest, are needed")
+    UTILIZATION_TARGETS.update(REVISION_TARGETS[args.revision])
     return 0 if run(args.check, args.defs, args.lef, args.report) else 1
 
 
