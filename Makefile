@@ -322,21 +322,46 @@ equiv: equiv-rqc_bank
 # ci adds the other levels' placements, the floorplan and scan check of each
 # placed level, the sign-off command's lock, design and bench checks, and
 # from the RTL freeze on its coverage check, its early checks on every
-# level's placed DEF, the layout checks' self test and the four-state check.
-# Mutants and coverage are measured at the top, whose design holds every
-# partition's RTL, so one run covers all modules.  The top is judged there
-# with the placed partitions' views that CI builds.
+# level's placed DEF, the self tests of the layout and pin checks and the
+# four-state check.  Mutants and coverage are measured at the top, whose
+# design holds every partition's RTL, so one run covers all modules.  The
+# top is judged there with the placed partitions' views that CI builds.
+#
+# The sign-off command's RTL checks need no layout, so they run beside the
+# flow, each level in a run of its own, and CI waits for them at the end.
+CI_OUT     := $(BUILD)/ci
+CI_THREADS := 3
+
 ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory place-rqc_bank equiv; \
 	echo "ci-flow: rqc_bank placed and proved in $$(( $$(date +%s) - start )) s"
 
-ci: ci-flow
+ci-rtl-rqc_bank ci-rtl-rqc_linedata: ci-rtl-%:
+	signoff run signoff/$*.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/$* > $(CI_OUT)/$*.log 2>&1 \
+	    || { tail -n 30 $(CI_OUT)/$*.log; false; }
+	tail -n 1 $(CI_OUT)/$*.log
+
+ci-rtl-rqc_top:
+	signoff run signoff/rqc_top.toml -D views=abstract --only lock,design,bench,mutants,coverage -j $(CI_THREADS) \
+	    --out $(CI_OUT)/rqc_top > $(CI_OUT)/rqc_top.log 2>&1 || { tail -n 30 $(CI_OUT)/rqc_top.log; false; }
+	tail -n 1 $(CI_OUT)/rqc_top.log
+
+ci:
+	rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 3 ci-rtl-rqc_bank ci-rtl-rqc_linedata ci-rtl-rqc_top > $(CI_OUT)/rtl.log 2>&1 & rtl=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory ci-flow ci-layout || status=1; \
+	wait $$rtl || status=1; \
+	cat $(CI_OUT)/rtl.log; \
+	echo "ci: done in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+ci-layout:
 	$(MAKE) --no-print-directory place-rqc_linedata place-rqc_top
 	$(PYTHON) scripts/check_floorplan.py --selftest
 	$(foreach level,$(LEVELS),$(PYTHON) scripts/check_floorplan.py $(BUILD)/$(level)/place/$(level).def &&) true
-	$(foreach level,rqc_bank rqc_linedata,signoff run signoff/$(level).toml --only lock,design,bench -j $(THREADS) &&) true
-	signoff run signoff/rqc_top.toml -D views=abstract --only lock,design,bench,mutants,coverage -j $(THREADS)
 	$(foreach level,rqc_bank rqc_linedata,signoff run signoff/$(level).toml --early $(BUILD)/$(level)/place/$(level).def &&) true
 	signoff run signoff/rqc_top.toml -D views=abstract --early $(BUILD)/rqc_top/place/rqc_top.def
 	$(MAKE) --no-print-directory layout-checks-selftest-cases pins-compare-selftest xcheck xcheck-selftest
@@ -396,4 +421,4 @@ help:
 
 FORCE:
 
-.PHONY: equiv ci-flow ci model views-base views-r2 handoff signoff help FORCE
+.PHONY: equiv ci-flow ci ci-layout ci-rtl-rqc_bank ci-rtl-rqc_linedata ci-rtl-rqc_top model views-base views-r2 handoff signoff help FORCE
