@@ -146,7 +146,7 @@ reason = "the block answers every store with Cmp on S2M NDR and every load with 
 
 [[allow]]
 what   = "unread_input"
-names  = ["apb_paddr*"]
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the registers are 32-bit words, so the APB byte offset (bits 1 and 0) is not decoded"
 
 # ----------------------------------------------------------------------------
