@@ -39,6 +39,15 @@ const
   CAP_ALL_STORES  : true;
   ROW_START_AHEAD : 0;
 
+  -- Entry rules.  A store never takes one of the last STORE_ROOM free
+  -- entries, and loads claim as at the kept-slot limit while STORE_ROOM - 1
+  -- or fewer are free, or, with CLAIM_BOUND, while loads and kept slots
+  -- hold ENTRIES - STORE_ROOM - 1 entries or more.  SAVED_AT_LIMIT marks a
+  -- load that takes a saved ticket at the limit as one that claimed there.
+  STORE_ROOM      : 0;
+  CLAIM_BOUND     : true;
+  SAVED_AT_LIMIT  : true;
+
 -- ----------------------------------------------------------------------------
 -- Types
 -- ----------------------------------------------------------------------------
@@ -259,6 +268,26 @@ begin
     return ENTRIES - live() - 1;
   end;
   return ENTRIES - live();
+end;
+
+function claim_entries () : count_t;
+var n : count_t;
+begin
+  n := 0;
+  for e : entry_t do
+    if is_claim(tr[e].st) then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- Loads claim as at the kept-slot limit: only a queue without a ticket
+-- may claim one, and that load saves its ticket if it ends empty.
+function claim_at_limit () : boolean;
+begin
+  return kept_count() >= KEPT_LIMIT
+       | (STORE_ROOM > 0 & ENTRIES - live() < STORE_ROOM)
+       | (STORE_ROOM > 0 & CLAIM_BOUND
+          & claim_entries() >= ENTRIES - STORE_ROOM - 1);
 end;
 
 function spare_kept (q : queue_t) : delta_t;
@@ -792,7 +821,7 @@ ruleset op : op_t; fa_pick : pick_t; rd_pick : pick_t do
         elsif first_free() = ENTRIES
               & (saved[q]
                  | !(claims(q) >= CLAIM_LIMIT
-                     | (kept_count() >= KEPT_LIMIT
+                     | (claim_at_limit()
                         & (!SAVED_TICKET | claims(q) > 0)))) then
           stall := true;
         elsif saved[q] then
@@ -801,13 +830,13 @@ ruleset op : op_t; fa_pick : pick_t; rd_pick : pick_t do
           tr[e].tk    := r.head;
           tr[e].tries := 1;
           tr[e].held  := false;
-          tr[e].limit := false;
+          tr[e].limit := SAVED_AT_LIMIT & STORE_ROOM > 0 & claim_at_limit();
           tr[e].rd    := SLOT;
           saved[q] := false;
           r.head := plus(r.head, 1);
           changed := true;
         elsif claims(q) >= CLAIM_LIMIT
-              | (kept_count() >= KEPT_LIMIT
+              | (claim_at_limit()
                  & (!SAVED_TICKET | claims(q) > 0)) then
           -- answers empty at once
         else
@@ -815,7 +844,7 @@ ruleset op : op_t; fa_pick : pick_t; rd_pick : pick_t do
           allocate(e, LD_FA, q);
           tr[e].fa    := FA_SENT;
           tr[e].held  := false;
-          tr[e].limit := kept_count() >= KEPT_LIMIT;
+          tr[e].limit := claim_at_limit();
           r.head := plus(r.head, 1);
           changed := true;
         end;
@@ -882,7 +911,7 @@ ruleset op : op_t; fa_pick : pick_t; rd_pick : pick_t do
     if op = 0 then
       accept := false;
     elsif op <= QUEUES then
-      accept := capped_stores() < STORE_CAP & spare_entries() > 0;
+      accept := capped_stores() < STORE_CAP & spare_entries() > STORE_ROOM;
     else
       accept := spare_entries() > 0 | spare_kept(op - QUEUES - 1) > 0;
     end;

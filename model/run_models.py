@@ -37,6 +37,9 @@ PIPE_CLAIMS = {"QUEUES": 1, "RING_SIZE": 4, "RESERVE": 2, "CLAIM_LIMIT": 2,
                "KEPT_LIMIT": 2, "IDLE_QUEUE0": "false"}
 POLLED = {"HOST_STORES": "false", "OTHER_PRODUCER": "true", "OTHER_RING": 1,
           "ENTRIES": 2}
+# The entry rules with a store room of one entry, the smallest at which a
+# store, a claim of an idle queue and a claim waiting for that store meet.
+ROOM = {"STORE_ROOM": 1}
 
 # Each expected failure reproduces a fault that a rule of the specification
 # excludes.  Such a run fails when its model no longer finds that fault.
@@ -99,6 +102,10 @@ RUNS = [
     Run("pipe_stale_row", "rqc_bank_pipe.m",
         {**ONE_QUEUE, "ROW_START_AHEAD": 3},
         LOST),
+    Run("pipe_entry_rules", "rqc_bank_pipe.m", ROOM),
+    Run("pipe_store_room_only", "rqc_bank_pipe.m",
+        {**ROOM, "CLAIM_BOUND": "false"},
+        'liveness property "queue 1 drains" violated'),
 ]
 
 

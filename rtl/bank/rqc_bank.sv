@@ -221,6 +221,9 @@ module rqc_bank #(
     logic [5:0]  used_count;
     logic [5:0]  kept_count;
     logic [5:0]  store_count;
+    logic        claims_at_bound;
+    logic        claims_near_bound;
+    logic        claims_full;
 
     // issue stage
     logic        s1_valid;
@@ -634,6 +637,21 @@ module rqc_bank #(
         end
     end
 
+    // Claim bound, a cycle old like the counts. The second flag adds the
+    // claim allocated in the previous cycle, so the bound is exact with no
+    // adder in front of the load decisions.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            claims_at_bound   <= 1'b0;
+            claims_near_bound <= 1'b0;
+        end else begin
+            claims_at_bound   <= count_of(t_claim) >= 6'(DEPTH - 4);
+            claims_near_bound <= count_of(t_claim) >= 6'(DEPTH - 5);
+        end
+    end
+
+    assign claims_full = claims_at_bound || (claim_alloc_q && claims_near_bound);
+
     // ------------------------------------------------------------------------
     // Issue stage: sources
     // ------------------------------------------------------------------------
@@ -652,12 +670,14 @@ module rqc_bank #(
     assign read_room   = rd_credit > {1'b0, {1'b0, rd_valid} + {1'b0, s2_valid && (s2_kind == K_READ || s2_kind == K_REREAD || s2_kind == K_STORE)}};
     assign write_room  = wr_credit > {1'b0, {1'b0, wr_valid} + {1'b0, s2_valid && s2_kind == K_WRITE}};
 
-    // A store leaves three entries free. Once only two are left, loads claim
-    // as at the kept-slot limit, so the last entries only pass through loads
-    // that end with data or a saved ticket, and the load that would free
-    // the stores always gets one.
+    // A store leaves three entries free. Loads claim as at the kept-slot
+    // limit once only two are free, or once loads and kept slots hold
+    // DEPTH - 4 entries. The last entries then only pass through loads that
+    // end with data or a saved ticket, so the load that frees a full ring's
+    // stores always gets one, and claims waiting for a store always leave
+    // that store its entry.
     assign entries_short = 7'(DEPTH) - {1'b0, used_count} <= 7'd2;
-    assign store_room    = ({1'b0, used_count} + {6'd0, store_alloc_q} + {6'd0, s2_op}) <= 7'(DEPTH - 3);
+    assign store_room    = ({1'b0, used_count} + {6'd0, store_alloc_q} + {6'd0, s2_op}) <= 7'(DEPTH - 4);
     assign store_ready   = store_head_valid && an_room && atom_room && cap_room && store_room;
     assign load_ready  = load_head_valid && an_room && atom_room;
     assign op_ready    = store_ready || load_ready;
@@ -964,7 +984,7 @@ module rqc_bank #(
     assign claim_count = s2_claims + {5'd0, claim_alloc_q && claim_queue_q == s2_queue};
     assign claim_any   = |(loop_match & t_claim);
     assign claim_full  = {2'd0, desc_claim} <= claim_count;
-    assign kept_full   = kept_limit <= kept_count || entries_short;
+    assign kept_full   = kept_limit <= kept_count || entries_short || claims_full;
 
     // A load that times out in this cycle turns into the oldest kept slot of
     // its queue, so a load of that queue here takes it at once.
@@ -1327,7 +1347,7 @@ module rqc_bank #(
         .scan_en        (scan_en),
         .alloc          (alloc),
         .alloc_store    (do_store),
-        .alloc_at_limit (load_fresh && kept_full),
+        .alloc_at_limit ((load_fresh || load_saved) && kept_full),
         .alloc_reread   (store_alloc && pred_full),
         .alloc_queue    (s2_queue),
         .alloc_limit    (desc_retry),
