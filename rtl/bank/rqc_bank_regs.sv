@@ -51,7 +51,9 @@ module rqc_bank_regs #(
     localparam logic [3:0] REG_LIMITS  = 4'd5;
     localparam logic [3:0] REG_BSTATUS = 4'd6;
 
-    localparam logic [5:0] STORE_CAP_RESET = 6'(DEPTH - 8);
+    // Reset limits keep STORE_CAP + KEPT_LIMIT <= DEPTH - 4
+    localparam logic [5:0] STORE_CAP_RESET  = 6'(DEPTH / 2);
+    localparam logic [5:0] KEPT_LIMIT_RESET = 6'(DEPTH / 2 - 4);
 
     logic       write_lo;
     logic       write_hi;
@@ -135,7 +137,7 @@ module rqc_bank_regs #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            kept_limit <= 6'd16;
+            kept_limit <= KEPT_LIMIT_RESET;
             store_cap  <= STORE_CAP_RESET;
             gap        <= 8'd16;
         end else if (cfg_valid && cfg_write && cfg_addr == REG_LIMITS) begin
