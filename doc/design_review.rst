@@ -211,3 +211,34 @@ again.  rst_n now disables every queue, and software stops every user of
 an affected ring and re-initializes ring, descriptors and ticket rows
 before enabling it (interface specification, section 5.4).  The run uses a
 ring with a second producer in another block.
+
+3 Changes after the freeze
+==========================
+
+The bank's entry rules changed after the RTL freeze at 4659f3e.  The
+following table lists the change for review, with the runs that cover it.
+Its findings are entered once the review is done.
+
+=====  ====================================================  ==========================================  ========
+ID     Change                                                Covered by                                  Findings
+=====  ====================================================  ==========================================  ========
+C-1    A store leaves the last three free tracker entries,   test=store_room, pipeline model runs
+       loads claim as at the kept-slot limit once loads and  pipe_entry_rules and pipe_store_room_only
+       kept slots hold ``TRACKER_DEPTH - 4`` entries, and
+       ``LIMITS`` resets to ``TRACKER_DEPTH / 2`` and
+       ``TRACKER_DEPTH / 2 - 4``
+=====  ====================================================  ==========================================  ========
+
+**C-1.**  With 21 of bank 1's 24 entries held by loads, a store still took
+one of the last three free entries, which the interface specification
+forbids.  Moving the room check alone to ``DEPTH - 4`` leaves a deadlock:
+loads of idle or empty queues claim freely until only two entries are
+free, so 21 or 22 claims can wait for stores that cannot take an entry,
+and their kept slots never free one.  Loads now claim as at the kept-slot
+limit once loads and kept slots hold ``TRACKER_DEPTH - 4`` entries, and a
+load that takes a saved ticket there counts as one that claimed at the
+limit.  The reset values of ``LIMITS`` now keep
+``STORE_CAP + KEPT_LIMIT <= TRACKER_DEPTH - 4``.  The roundtrips figure
+falls from 54.42 to 51.67 GB/s with the room check, and the runs
+reset_apb, fullring and polled fail on faults of the testbench (Sodalite-RQC
+verification results, section 5).

@@ -257,8 +257,10 @@ with the entry and the sequence word ``T + 1``.
 
 A store to a full ring keeps its tracker entry and its line until it can
 write.  Stores that hold tracker entries are capped at ``LIMITS.STORE_CAP``
-per bank, and a store never takes one of the last three free entries.  Beyond the cap, further stores wait in the top and the block
-stops returning m2s_rwd credits.
+per bank, and a store never takes one of the last three free entries.
+Beyond the cap, and while three or fewer entries are free, further stores
+wait in the top in arrival order and the block stops returning m2s_rwd
+credits.
 
 5.2 Dequeue
 -----------
@@ -292,8 +294,15 @@ bank's kept slots are at ``LIMITS.KEPT_LIMIT`` and the queue already holds
 a ticket (a load in flight, a kept slot or a saved ticket).  A queue with
 none may still claim one ticket at the kept-slot limit.  If that load ends
 empty its ticket is saved in the queue's ticket row instead of a tracker
-entry, and the next load of the queue takes it.  Loads also claim as at
-the kept-slot limit while two or fewer tracker entries are free.
+entry, and the next load of the queue takes it.
+
+Loads also claim as at the kept-slot limit while two or fewer tracker
+entries are free, and while loads and kept slots together hold
+``TRACKER_DEPTH - 4`` entries or more.  A load that takes its queue's saved
+ticket in any of these states counts as one that claimed at the limit, so
+it saves the ticket again if it ends empty.  The claims that wait for
+stores therefore never hold more than ``TRACKER_DEPTH - 4`` entries, and a
+store finds the entry that it may take once the other entries drain.
 
 5.3 Ordering and shared resources
 ---------------------------------
@@ -338,9 +347,8 @@ keeps the following rules.
   producer a lap ahead can overwrite it, and the load then answers empty
   and counts an overrun.
 * ``STORE_CAP + KEPT_LIMIT`` is at most ``TRACKER_DEPTH - 4``, so that a
-  ring's own consumer always finds a tracker entry.  The reset values
-  (16 and 16 at a depth of 24) do not meet this, and software writes
-  ``LIMITS`` before it enables a queue.
+  ring's own consumer always finds a tracker entry.  The reset values of
+  ``LIMITS`` meet this.
 * A bank's head copy of a ring is safe only while it lags the remote head
   by less than 2^31 tickets.  A ring that other blocks move on by that
   much while this bank holds no store of it must be re-written with
@@ -403,11 +411,22 @@ Offset  Name        Access  Fields
                             1 write descriptor and ticket row and enable,
                             2 read descriptor and ticket row into staging,
                             3 disable
-0x14    LIMITS      RW      [5:0] KEPT_LIMIT reset 16, [13:8] STORE_CAP reset
-                            TRACKER_DEPTH - 8, [23:16] GAP reset 16
+0x14    LIMITS      RW      [5:0] KEPT_LIMIT, [13:8] STORE_CAP, [23:16] GAP;
+                            reset values in the table below
 0x18    BSTATUS     RO      [5:0] entries in use, [13:8] kept slots,
                             [21:16] stores holding entries
 ======  ==========  ======  ====================================================
+
+The reset values of ``LIMITS`` follow from the tracker depth, as given in
+the following table.
+
+==========  ==========================  =================
+Field       Reset value                 At a depth of 24
+==========  ==========================  =================
+KEPT_LIMIT  ``TRACKER_DEPTH / 2 - 4``   8
+STORE_CAP   ``TRACKER_DEPTH / 2``       12
+GAP         16                          16
+==========  ==========================  =================
 
 A ``QCMD`` read command also returns the queue's enable in ``DESC_HI[31]``
 and its saved-ticket flag in ``DESC_HI[30]``, and the stored descriptor's

@@ -108,9 +108,18 @@ waits in its entry until its update issues.
 
 An operation enters the read stage only while an entry is free for it,
 counting the op in the loop stage, or while it is a load that will take a
-kept slot of its queue.  Stores also count against the store cap there.
-The loop stage stalls only if a kept slot has gone in between, and then
-keeps the row that it has merged.
+kept slot of its queue.  Stores also count against the store cap there,
+and with a store room of *r* entries a store enters only while more than
+*r* are free.  The loop stage stalls only if a kept slot has gone in
+between, and then keeps the row that it has merged.
+
+A load that needs a new ticket claims as at the kept-slot limit while the
+kept slots are at ``KEPT_LIMIT``.  With a store room it also does so while
+fewer than *r* entries are free, and, with the claim bound, while loads
+and kept slots hold ``ENTRIES - r - 1`` entries or more.  A store room of 1
+at 3 entries stands for the block's 3 at 24: a store leaves *r* entries,
+loads that claim freely can take the first of them, and the claim bound
+leaves exactly one entry for a store when every claim waits for one.
 
 Each cycle one host operation can arrive, one fetch-add response and one
 read response can return, one slot write leaves and one load answers.
@@ -140,8 +149,15 @@ pipe_polled_queue      as pipe_idle_queue with 2 entries, loads only, and
                        another block storing into ring 1
 =====================  ===================================================
 
+The entry rules are checked in pipe_idle_queue with a store room of 1
+(pipe_entry_rules), where the polled claim of the idle queue, a claim of
+queue 1 and a store of queue 1 meet in 3 entries.  Its store cap and kept
+limit add up to 2, above ``ENTRIES - 4`` scaled to 1, so the run also
+shows that the claim bound does not rest on D13 at this size.
+
 The other runs each break one rule in one of these configurations.
-pipe_caps_fill_tracker is pipe_idle_queue with 2 entries.
+pipe_caps_fill_tracker is pipe_idle_queue with 2 entries, and
+pipe_store_room_only is pipe_entry_rules without the claim bound.
 
 The checks are those of the message model, each queue's ring must drain
 on its own, and every head copy (row, write register and store entries)
@@ -153,7 +169,14 @@ fetch-add has not been performed.
 
 Reads are answered when their response returns.  Read requests are not
 limited per cycle, and the gap between head re-reads, credits, payload
-lines, the descriptor SRAM and register access are not modelled.
+lines, the descriptor SRAM and register access are not modelled.  The
+entry counts are exact, where the bank's are a cycle old and corrected for
+the allocation of the previous cycle.  The entry rules are checked with two
+queues only, so a tracker full of claims of many idle queues, each with a
+saved ticket, is not reached.  The bank marks a load that takes a saved
+ticket at the claim bound as one that claimed at the limit, from that
+case.  pipe_entry_rules with the mark turned off also drained (612,040
+states in 117 seconds), which was not traced further.
 
 4 Results
 =========
@@ -189,6 +212,28 @@ pipe_caps_fill_tracker          47,264        8  queue 1 cannot drain
 pipe_cap_waiting_only          852,950      204  queue 0 cannot drain
 pipe_stale_row                     455        0  unread entry overwritten
 ==========================  ==========  =======  ==============================
+
+The runs of the entry rules were made at commit 77dcb57 with
+``python3 run_models.py --threads 3 --timeout 400 --only
+pipe_store_room_only pipe_entry_rules`` in ``model/``, and are given in
+the following table.  The runs above were not repeated.  Their model text
+changed only where a store room of 0 leaves the old behaviour.
+
+==========================  ==========  =======  ==============================
+Run                         States      Seconds  Result
+==========================  ==========  =======  ==============================
+pipe_store_room_only           519,713       95  queue 1 cannot drain
+pipe_entry_rules               571,882       97  no error
+==========================  ==========  =======  ==============================
+
+The counterexample of pipe_store_room_only runs as follows.  A store and a
+load of queue 1 pass with ticket 0.  The poll of idle queue 0 claims ticket
+0 of its ring in entry 0, and a load of queue 1 claims ticket 1 in entry
+1, both freely, since no kept slot exists yet.  One entry is free, and a
+store needs two.  The poll's ticket is never written, because queue 0 has
+no producer, and queue 1's claim waits for the store of ticket 1, which
+waits for an entry.  Both claims time out into kept slots, and loads of
+queue 1 take the kept slot and give it back, so no entry is ever freed.
 
 5 Rules for the specification
 =============================
@@ -267,10 +312,16 @@ D13   Stores up to the store cap and kept slots must leave an   pipe_caps_fill_t
 D14   Row updates issue in cycles without a host operation and  pipe runs
       pass the loop.  An op enters the read stage only with an
       entry for it, or to take a kept slot.
+D15   A store room alone deadlocks when claims that wait for    pipe_store_room_only,
+      stores fill the entries that stores may take.  Loads      pipe_entry_rules
+      therefore claim as at the kept-slot limit once loads and
+      kept slots hold ``TRACKER_DEPTH - 4`` entries, and a load
+      that takes a saved ticket there counts as one that
+      claimed at the limit.
 ====  ========================================================  ================================
 
-The reset values of ``LIMITS`` break D13, since ``TRACKER_DEPTH - 8`` and
-16 add up to more than ``TRACKER_DEPTH``.  Under D14 a continuous stream
+The reset values of ``LIMITS`` (``TRACKER_DEPTH / 2`` and
+``TRACKER_DEPTH / 2 - 4``) keep D13.  Under D14 a continuous stream
 of host operations delays row updates, and a saved ticket holds its entry
 meanwhile, so the read stage should give updates a turn at a fixed
 interval.
@@ -368,6 +419,14 @@ entry, and the ring drains.
 model moves the remote tail and head of the ring by 2^31 + 8 and leaves
 it full, then one store arrives.  Expected: the store re-reads the head
 and does not write into the full ring.
+
+**T16, pipe_store_room_only (D15).**  Kept limit 24, and 21 idle queues
+of one bank on zeroed rings, polled back to back so that every poll
+claims before the first one times out.  A store to a further queue of the
+bank follows, then loads of that queue.  Expected: the polls after the
+20th claim as at the limit and save their tickets, the store takes an
+entry and is written, and its load answers the entry.  This part is not
+yet in the testbench.
 
 7 Review cases
 ==============

@@ -14,46 +14,49 @@ beside a CXL.mem host, the network stop with its remote memory, an APB
 master and protocol assertions on every port.  Its reference model keeps a
 plain ring for each queue and checks every answer and fabric request
 against that ring's history.  A run is chosen by ``+test=NAME`` and is a
-list of parts that run one after another.  The eleven runs of the design
+list of parts that run one after another.  The twelve runs of the design
 configuration are run by the sign-off command in two-state simulation, each
 ending with ``BENCH PASS`` or ``BENCH FAIL``.
 
 The parts added or extended for the four-state check and the mutants are
 listed in the following table.
 
-=============  =========  =====================================================
-Part           Run        What it checks
-=============  =========  =====================================================
-bank_caps      fullring   Four full rings in every bank take five stores each.
-                          Every bank holds exactly ``STORE_CAP`` of them, with
-                          a head re-read of each of its four queues.
-dropped_lines  fullring   Stores held on full rings and stores outside the
-                          window take turns.  The block must then hold 68
-                          stores with their lines, 20 of them in bank 0, whose
-                          cap is raised by four.
-fairness       order      Two banks stream at full rate on round trips of 8
-                          cycles.  A store and a load of each other bank must
-                          be answered while the stream goes on.
-apb_traffic    apb        A queue of every bank is enabled, used, disabled and
-                          then loaded, which must answer with meta 10.
-power_up       none       Both resets from an unknown start, for the
-                          four-state check of section 3.
-store_room     none       Fails on the current RTL (section 5).
-saved_ticket   keptslots  Six stores on a full ring hold entries 0 to 5 of
-                          bank 0 at a kept-slot limit of 0.  An empty load of
-                          queue 220 must save its ticket (``DESC_HI[30]`` set,
-                          no kept slot), a store must then fill the ring's
-                          last free slot, and two loads sent back to back
-                          must take the saved ticket and clear the flag.
-deep_entry     keptslots  Twenty stores on a full ring and two loads hold
-                          entries 0 to 21 of bank 0.  A load in entry 22 with
-                          a retry limit of 2 must read its slot exactly twice.
-large_ring     fullring   Twelve stores to a ring of 8192 slots without
-                          reserve must be written with no head re-read.
-latency        latency    Now fails when an uncontended store takes more than
-                          10 cycles to its fetch-add, or from the fetch-add
-                          response to its slot write.
-=============  =========  =====================================================
+=============  ==========  =====================================================
+Part           Run         What it checks
+=============  ==========  =====================================================
+bank_caps      fullring    Four full rings in every bank take five stores each.
+                           Every bank holds exactly ``STORE_CAP`` of them, with
+                           a head re-read of each of its four queues.
+dropped_lines  fullring    Stores held on full rings and stores outside the
+                           window take turns.  The block must then hold four
+                           times ``STORE_CAP`` and four more stores with their
+                           lines, four of them beyond the cap of bank 0, whose
+                           cap is raised by four.
+fairness       order       Two banks stream at full rate on round trips of 8
+                           cycles.  A store and a load of each other bank must
+                           be answered while the stream goes on.
+apb_traffic    apb         A queue of every bank is enabled, used, disabled and
+                           then loaded, which must answer with meta 10.
+power_up       none        Both resets from an unknown start, for the
+                           four-state check of section 3.
+store_room     store_room  Loads hold 20 and then 21 entries of bank 1.  A
+                           store must take an entry with four free and wait
+                           with three free.
+saved_ticket   keptslots   Six stores on a full ring hold entries 0 to 5 of
+                           bank 0 at a kept-slot limit of 0.  An empty load of
+                           queue 220 must save its ticket (``DESC_HI[30]`` set,
+                           no kept slot), a store must then fill the ring's
+                           last free slot, and two loads sent back to back
+                           must take the saved ticket and clear the flag.
+deep_entry     keptslots   Twenty stores on a full ring and two loads hold
+                           entries 0 to 21 of bank 0.  A load in entry 22 with
+                           a retry limit of 2 must read its slot exactly twice.
+large_ring     fullring    Twelve stores to a ring of 8192 slots without
+                           reserve must be written with no head re-read.
+latency        latency     Now fails when an uncontended store takes more than
+                           10 cycles to its fetch-add, or from the fetch-add
+                           response to its slot write.
+=============  ==========  =====================================================
 
 Three faults of the testbench were mended on the way.  The order run set
 its three lane credits and two DRS places after the link had come up, when
@@ -414,15 +417,41 @@ cannot reach 26 of 30 and its bar stays open.
 5 Findings
 ==========
 
-The part ``store_room`` fails on the current RTL.  The interface
-specification (section 5.1) says that a store never takes one of the last
-three free entries.  With 21 of the 24 entries of bank 1 held by loads, a
-store still takes one, and BSTATUS reads 22 entries in use with one store.
-The bank's room check counts the other entries in use against
-``DEPTH - 3``.  With ``DEPTH - 4`` the part passes, but the reset_apb run
-then hangs: in banks 2 and 3 one store holds its Cmp and is never written
-while eight loads of its queue wait on the tickets after it.  The change
-therefore needs more than the one limit.
+The part ``store_room`` now passes and is a run of its own
+(``+test=store_room``).  A store never takes one of the last three free
+entries, and loads claim as at the kept-slot limit once loads and kept
+slots hold ``TRACKER_DEPTH - 4`` entries (interface specification, section
+5.2).  Without that bound, loads to idle queues can hold 21 or 22 entries
+with claims that no store has reached, every store of the bank then waits
+for an entry, and nothing frees one.  The bank pipeline model shows this
+(run pipe_store_room_only), and the RTL frozen at 4659f3e has the same
+fault at 22 claims.  No testbench part reaches it yet (test T16 of the
+protocol models).
+
+The reset_apb run hangs with the new room check, at the same cycle with
+and without the claim bound.  This is not a fault of the entry rules.
+After the traffic stops, the part moves ``WINDOW_LO`` while the host model
+still holds stores that wait for m2s_rwd credits.  Two of them (tags 10fc
+and 10fd, to queues 2 and 3) reach the port after the write has landed,
+and the block drops them as outside the window, as section 4.3 of the
+interface specification requires.  The testbench decodes them with the
+old window and counts them as enqueued, so the drain's eight loads of each
+queue claim tickets that no store will write.  With the old room check the
+stores arrived before the write.  The part has to wait for the host's
+stores before it moves the window.
+
+Two parts rest on the old reset values of ``LIMITS``.  polled expects
+exactly ``KEPT_LIMIT`` kept slots after sixteen polls, which holds only
+when the limit is 16, since every poll claims before the first one times
+out.  bank_caps drains the rings of a bank one at a time, which needs a
+store cap of at least 13 at four stores waiting on each of the other three
+rings.  With the reset values 8 and 12 both fail, and they must follow the
+new values.
+
+The roundtrips run gives ``FIGURE throughput_rt95_gbps`` 51.67 against
+54.42 before, below the goal of 54.  The room check alone at ``DEPTH - 4``
+gives the same figure, so the cost is the entry that stores now leave to
+loads.
 
 The specification (section 4.2) states when the peers hold their credit
 counts at zero, but not when they may first return credits after rst_n

@@ -82,18 +82,22 @@ Open, each listed in `signoff/pending` with its figure:
   supply straps to the M9 straps), its LVS trace (one short) and its level
   check, which read the partitions' GDS from their views folder rather than
   the files that their own runs judged; the configuration now names those.
-* A store can still take one of the last three free tracker entries, which
-  the interface specification forbids (part `store_room`, kept out of every
-  run).  The limit of the room check alone cannot be moved: at `DEPTH - 4`
-  the reset_apb run hangs, so the entry rules need another change.
+* The bank's entry rules changed after the RTL freeze: a store leaves the
+  last three free tracker entries to loads, and loads claim as at the
+  kept-slot limit once loads and kept slots hold `TRACKER_DEPTH - 4`
+  entries.  The run `store_room` passes and is in the regular runs.  Three
+  runs fail with the change (Sodalite-RQC verification results, section 5): reset_apb
+  on a race of the testbench's own, and fullring and polled in parts that
+  rest on the old reset values of `LIMITS`.  The roundtrips figure falls
+  to 51.67 GB/s, below the goal of 54.  The partitions' layouts predate
+  the change.
 * The specification does not say when a peer may return its first credit
   after rst_n rises.  The testbench's peers wait for the block's first
   credit.
 * The top's static IR drop (0.16%) is fed over all its M9 straps; no bump
   positions are given, so the figure is optimistic.
-* `STORE_CAP + KEPT_LIMIT` at their reset values exceeds the bound that
-  the protocol models give, and a bank's head copy is safe only within
-  2^31 tickets of the remote head.  Both are rules for software.
+* A bank's head copy is safe only within 2^31 tickets of the remote head,
+  which is a rule for software.
 * The second revision (the DMA strip at the north edge) has not been
   started.
 
