@@ -446,7 +446,11 @@ when the limit is 16, since every poll claims before the first one times
 out.  bank_caps drains the rings of a bank one at a time, which needs a
 store cap of at least 13 at four stores waiting on each of the other three
 rings.  With the reset values 8 and 12 both fail, and they must follow the
-new values.
+new values.  The parts after bank_caps in the fullring run (dropped_lines
+and large_ring) pass when run alone.  The runs of this section were made at
+commit 4a17824 with ``signoff run signoff/rqc_top.toml -D views=abstract
+--only design,bench``, and the same three runs fail in the partitions'
+configurations.
 
 The roundtrips run gives ``FIGURE throughput_rt95_gbps`` 51.67 against
 54.42 before, below the goal of 54.  The room check alone at ``DEPTH - 4``
