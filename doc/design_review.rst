@@ -222,7 +222,7 @@ Its findings are entered once the review is done.
 =====  ====================================================  ==========================================  ========
 ID     Change                                                Covered by                                  Findings
 =====  ====================================================  ==========================================  ========
-C-1    A store leaves the last three free tracker entries,   test=store_room, pipeline model runs
+C-1    A store leaves the last two free tracker entries,   test=store_room, pipeline model runs
        loads claim as at the kept-slot limit once loads and  pipe_entry_rules and pipe_store_room_only
        kept slots hold ``TRACKER_DEPTH - 4`` entries, and
        ``LIMITS`` resets to ``TRACKER_DEPTH / 2`` and

@@ -257,8 +257,8 @@ with the entry and the sequence word ``T + 1``.
 
 A store to a full ring keeps its tracker entry and its line until it can
 write.  Stores that hold tracker entries are capped at ``LIMITS.STORE_CAP``
-per bank, and a store never takes one of the last three free entries.
-Beyond the cap, and while three or fewer entries are free, further stores
+per bank, and a store never takes one of the last two free entries.
+Beyond the cap, and while two or fewer entries are free, further stores
 wait in the top in arrival order and the block stops returning m2s_rwd
 credits.
 

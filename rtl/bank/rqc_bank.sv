@@ -670,14 +670,15 @@ module rqc_bank #(
     assign read_room   = rd_credit > {1'b0, {1'b0, rd_valid} + {1'b0, s2_valid && (s2_kind == K_READ || s2_kind == K_REREAD || s2_kind == K_STORE)}};
     assign write_room  = wr_credit > {1'b0, {1'b0, wr_valid} + {1'b0, s2_valid && s2_kind == K_WRITE}};
 
-    // A store leaves three entries free. Loads claim as at the kept-slot
+    // A store leaves two entries free. Loads claim as at the kept-slot
     // limit once only two are free, or once loads and kept slots hold
     // DEPTH - 4 entries. The last entries then only pass through loads that
     // end with data or a saved ticket, so the load that frees a full ring's
     // stores always gets one, and claims waiting for a store always leave
-    // that store its entry.
+    // that store its entry. Leaving three free cost the equal mix at 48 + 47
+    // cycles of round trip 5% of its rate (51.67 against 54.39 GB/s).
     assign entries_short = 7'(DEPTH) - {1'b0, used_count} <= 7'd2;
-    assign store_room    = ({1'b0, used_count} + {6'd0, store_alloc_q} + {6'd0, s2_op}) <= 7'(DEPTH - 4);
+    assign store_room    = ({1'b0, used_count} + {6'd0, store_alloc_q} + {6'd0, s2_op}) <= 7'(DEPTH - 3);
     assign store_ready   = store_head_valid && an_room && atom_room && cap_room && store_room;
     assign load_ready  = load_head_valid && an_room && atom_room;
     assign op_ready    = store_ready || load_ready;
