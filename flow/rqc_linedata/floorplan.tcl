@@ -37,7 +37,6 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # half facing west (R0).  Each pin edge faces a logic column of its own,
 # whose strip beside the pins is kept for the SRAM hold buffers.  The port
 # registers of the four data buses fill the strip along the south edge.
-set hold_strip   4.32
 set sram_columns [expr {($core_right - $core_left - 4 * 33.25) / 4.0}]
 
 set place_order {

@@ -14,6 +14,10 @@ set port_buffer    BUFx2_ASAP7_75t_R
 # Cells of the final layout over the core less the SRAMs
 set target_utilization 0.44
 
+# Strip kept free of cells at each SRAM pin edge in global placement, for
+# the hold buffers of the SRAM inputs (about five buffers deep)
+set hold_strip 4.32
+
 # Band left to the top on the spine side
 set top_band       {M6 north 12.0 bare}
 
