@@ -64,14 +64,16 @@ rqc_linedata_LEFS     = $(call sram_lefs,$(rqc_linedata_MACROS))
 rqc_linedata_PDN     := $(FLOW_DIR)/common/pdn_partition.tcl
 rqc_linedata_CLOCKS  := clk
 
-# The top takes the partitions as macros.  Its floorplan and placement use
-# the placed partitions' views, so that the top can be placed while they are
-# routed.  Its clock tree, routes and final timing use the routed ones, whose
-# clock latencies the tree must balance.
+# The top takes the partitions as macros, with the routed partitions' views
+# from its floorplan on: its router must see the partitions' own wires
+# beside their pins, which a placed partition's abstract does not show.  CI
+# places the top on the placed partitions' abstracts (TOP_VIEWS=abstract),
+# so that it needs no routed partition.
+TOP_VIEWS            ?= views
 rqc_top_MACROS       := rqc_bank rqc_linedata
 rqc_top_RTL           = $(SRAM_MODELS) $(COMMON_RTL) $(BANK_RTL) $(LINEDATA_RTL) $(TOP_RTL)
-rqc_top_LIBS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/abstract/$(level)_SS.lib)
-rqc_top_LEFS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/abstract/$(level).lef)
+rqc_top_LIBS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/$(TOP_VIEWS)/$(level)_SS.lib)
+rqc_top_LEFS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/$(TOP_VIEWS)/$(level).lef)
 rqc_top_TREE_LIBS     = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/views/$(level)_SS.lib)
 rqc_top_GDS           = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/views/$(level).gds)
 rqc_top_PDN          := $(FLOW_DIR)/rqc_top/pdn.tcl
@@ -115,8 +117,8 @@ $(foreach level,rqc_bank rqc_linedata,$(eval $(level)_r2_LIBS = $$($(level)_LIBS
 $(foreach level,rqc_bank rqc_linedata,$(eval $(level)_r2_LEFS = $$($(level)_LEFS)))
 $(foreach level,rqc_bank rqc_linedata,$(eval $(level)_r2_TREE_LIBS = $$($(level)_LIBS)))
 rqc_top_r2_PARTITIONS := rqc_bank_r2 rqc_linedata_r2
-rqc_top_r2_LIBS        = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/abstract/$(level)_SS.lib)
-rqc_top_r2_LEFS        = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef)
+rqc_top_r2_LIBS        = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/$(TOP_VIEWS)/$(level)_SS.lib)
+rqc_top_r2_LEFS        = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/$(TOP_VIEWS)/$(level).lef)
 rqc_top_r2_TREE_LIBS   = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/views/$(level)_SS.lib)
 rqc_top_r2_GDS         = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/views/$(level).gds)
 
@@ -359,7 +361,7 @@ ci:
 	exit $$status
 
 ci-layout:
-	$(MAKE) --no-print-directory place-rqc_linedata place-rqc_top
+	$(MAKE) --no-print-directory place-rqc_linedata place-rqc_top TOP_VIEWS=abstract
 	$(PYTHON) scripts/check_floorplan.py --selftest
 	$(foreach level,$(LEVELS),$(PYTHON) scripts/check_floorplan.py $(BUILD)/$(level)/place/$(level).def &&) true
 	$(foreach level,rqc_bank rqc_linedata,signoff run signoff/$(level).toml --early $(BUILD)/$(level)/place/$(level).def &&) true

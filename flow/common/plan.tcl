@@ -66,10 +66,46 @@ proc top_band_box {} {
     set width  [expr {[$die xMax] / double($dbu)}]
     set height [expr {[$die yMax] / double($dbu)}]
     switch $edge {
-        south { return [list $layer 0 0 $width $band_height] }
-        north { return [list $layer 0 [expr {$height - $band_height}] $width $height] }
+        south { set box [list 0 0 $width $band_height] }
+        north { set box [list 0 [expr {$height - $band_height}] $width $height] }
+        default { error "top band: unknown edge $edge" }
     }
-    error "top band: unknown edge $edge"
+
+    # The band stays 0.5 um clear of every edge that carries signal pins.
+    # Where it reached the pins' notches, the top's router ran wires of
+    # other nets up through a notch into the band, past the pin's own
+    # wires (two shorts in the top's GDS).
+    lassign $box x0 y0 x1 y1
+    set clear 0.5
+    foreach edge [signal_pin_edges] {
+        switch $edge {
+            west  { set x0 [expr {max($x0, $clear)}] }
+            east  { set x1 [expr {min($x1, $width - $clear)}] }
+            south { set y0 [expr {max($y0, $clear)}] }
+            north { set y1 [expr {min($y1, $height - $clear)}] }
+        }
+    }
+    return [list $layer $x0 $y0 $x1 $y1]
+}
+
+# Die edges that signal pins touch.
+proc signal_pin_edges {} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set edges {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            if {[$box xMin] <= [$die xMin]} { lappend edges west }
+            if {[$box xMax] >= [$die xMax]} { lappend edges east }
+            if {[$box yMin] <= [$die yMin]} { lappend edges south }
+            if {[$box yMax] >= [$die yMax]} { lappend edges north }
+        }
+    }
+    return [lsort -unique $edges]
 }
 
 # True when the level's band keeps its supply straps.
