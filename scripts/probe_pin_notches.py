@@ -3,7 +3,9 @@
 # probe_pin_notches.py : partition LEF against metal beside its pins
 # ============================================================================
 """Every shape of another net near a partition pin must lie under the LEF's
-obstructions, or the top's router can draw over it."""
+obstructions, or the top's router can draw over it.  The layers just above
+and below each pin's notch must be blocked as well, or the notch becomes a
+passage for the top's wires of other nets."""
 import argparse
 import re
 import sys
@@ -13,12 +15,15 @@ def read_obstructions(path):
     layers = {}
     in_obs = False
     layer = None
+    size = None
     with open(path) as lef:
         for line in lef:
             words = line.split()
             if not words:
                 continue
-            if words[0] == "OBS":
+            if words[0] == "SIZE" and len(words) >= 4:
+                size = (round(float(words[1]) * 1000), round(float(words[3]) * 1000))
+            elif words[0] == "OBS":
                 in_obs = True
             elif in_obs and words[0] == "END":
                 in_obs = False
@@ -27,9 +32,9 @@ def read_obstructions(path):
             elif in_obs and words[0] == "RECT":
                 box = tuple(round(float(value) * 1000) for value in words[1:5])
                 layers.setdefault(layer, []).append(box)
-    if not layers:
-        raise SystemExit(f"probe: no obstructions read from {path}")
-    return layers
+    if not layers or size is None:
+        raise SystemExit(f"probe: no obstructions or size read from {path}")
+    return layers, size
 
 
 def subtract(piece, cut):
@@ -72,7 +77,7 @@ def main():
                         help="um around a pin in which open metal belongs to that pin (the notch)")
     args = parser.parse_args()
 
-    obstructions = read_obstructions(args.lef)
+    obstructions, (die_width, die_height) = read_obstructions(args.lef)
     margin = round(args.pocket * 1000)
     number = r"(-?[\d.]+)"
     pin_line = re.compile(r"pin (\S+) (\S+) (\S+) " + " ".join([number] * 4) + "$")
@@ -107,6 +112,19 @@ def main():
             owners = [pin for pin in pins if pin[2] == layer and near(piece, pin[3], margin)]
             if not owners or any(pin[1] != net for pin in owners):
                 hazards.append((net, layer, piece, [pin[0] for pin in owners]))
+
+    # Passages: the notch of a pin, on the routing layers next to the pin's,
+    # up to the partition's top layer, must lie under the obstructions.
+    order = ["M1", "M2", "M3", "M4", "M5", "M6"]
+    for name, net, layer, box in pins:
+        if layer not in order:
+            raise SystemExit(f"probe: pin {name} on unknown layer {layer}")
+        notch = (max(box[0] - margin, 0), max(box[1] - margin, 0),
+                 min(box[2] + margin, die_width), min(box[3] + margin, die_height))
+        level = order.index(layer)
+        for other in order[max(level - 1, 0):level] + order[level + 1:level + 2]:
+            if uncovered(notch, obstructions.get(other, [])):
+                hazards.append((net, other, notch, [name + " (open above or below its notch)"]))
 
     for net, layer, piece, owners in hazards:
         print(f"open: {net} on {layer} at {[v / 1000 for v in piece]} in the pocket of "
