@@ -224,6 +224,7 @@ module rqc_bank #(
     logic        claims_at_bound;
     logic        claims_near_bound;
     logic        claims_full;
+    logic [6:0]  entries_now;
 
     // issue stage
     logic        s1_valid;
@@ -677,8 +678,10 @@ module rqc_bank #(
     // stores always gets one, and claims waiting for a store always leave
     // that store its entry. Leaving three free cost the equal mix at 48 + 47
     // cycles of round trip 5% of its rate (51.67 against 54.39 GB/s).
-    assign entries_short = 7'(DEPTH) - {1'b0, used_count} <= 7'd2;
-    assign store_room    = ({1'b0, used_count} + {6'd0, store_alloc_q} + {6'd0, s2_op}) <= 7'(DEPTH - 3);
+    // The counts are a cycle old, so the last cycle's allocations are added.
+    assign entries_now   = {1'b0, used_count} + {6'd0, store_alloc_q} + {6'd0, claim_alloc_q};
+    assign entries_short = 7'(DEPTH) - entries_now <= 7'd2;
+    assign store_room    = entries_now + {6'd0, s2_op} <= 7'(DEPTH - 3);
     assign store_ready   = store_head_valid && an_room && atom_room && cap_room && store_room;
     assign load_ready  = load_head_valid && an_room && atom_room;
     assign op_ready    = store_ready || load_ready;
