@@ -425,8 +425,9 @@ of one bank on zeroed rings, polled back to back so that every poll
 claims before the first one times out.  A store to a further queue of the
 bank follows, then loads of that queue.  Expected: the polls after the
 20th claim as at the limit and save their tickets, the store takes an
-entry and is written, and its load answers the entry.  This part is not
-yet in the testbench.
+entry and is written, and its load answers the entry.  The testbench
+part claim_bound (run store_room) follows it at the reset value of
+``KEPT_LIMIT``.
 
 7 Review cases
 ==============

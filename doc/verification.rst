@@ -18,15 +18,17 @@ list of parts that run one after another.  The twelve runs of the design
 configuration are run by the sign-off command in two-state simulation, each
 ending with ``BENCH PASS`` or ``BENCH FAIL``.
 
-The parts added or extended for the four-state check and the mutants are
-listed in the following table.
+The parts added or extended for the four-state check, the mutants and the
+tracker's entry rules are listed in the following table.
 
 =============  ==========  =====================================================
 Part           Run         What it checks
 =============  ==========  =====================================================
 bank_caps      fullring    Four full rings in every bank take five stores each.
                            Every bank holds exactly ``STORE_CAP`` of them, with
-                           a head re-read of each of its four queues.
+                           a head re-read of each of its four queues.  Loads
+                           then go to all sixteen rings in each round until
+                           every store is written.
 dropped_lines  fullring    Stores held on full rings and stores outside the
                            window take turns.  The block must then hold four
                            times ``STORE_CAP`` and four more stores with their
@@ -39,9 +41,20 @@ apb_traffic    apb         A queue of every bank is enabled, used, disabled and
                            then loaded, which must answer with meta 10.
 power_up       none        Both resets from an unknown start, for the
                            four-state check of section 3.
-store_room     store_room  Loads hold 20 and then 21 entries of bank 1.  A
-                           store must take an entry with four free and wait
-                           with three free.
+store_room     store_room  Loads hold 21 and then 22 entries of bank 1.  A
+                           store must take an entry with three free and wait
+                           with two free, and must hold an entry once the 22
+                           loads have answered.
+claim_bound    store_room  Twenty-one idle queues of bank 2 are polled back to
+                           back.  The bank must hold 20 kept slots and a saved
+                           ticket, a store of a further queue must take an
+                           entry beside the polls, and stores to the polled
+                           queues must then reach their loads.
+polled         polled      The first ``KEPT_LIMIT`` of sixteen polls fill the
+                           kept slots.  The other eight must claim at the
+                           limit and save their tickets.
+reset_apb      reset_apb   Every host operation is answered before
+                           ``WINDOW_LO`` is written under APB resets.
 saved_ticket   keptslots   Six stores on a full ring hold entries 0 to 5 of
                            bank 0 at a kept-slot limit of 0.  An empty load of
                            queue 220 must save its ticket (``DESC_HI[30]`` set,
@@ -417,45 +430,119 @@ cannot reach 26 of 30 and its bar stays open.
 5 Findings
 ==========
 
-The part ``store_room`` now passes and is a run of its own
-(``+test=store_room``).  A store never takes one of the last three free
-entries, and loads claim as at the kept-slot limit once loads and kept
-slots hold ``TRACKER_DEPTH - 4`` entries (interface specification, section
-5.2).  Without that bound, loads to idle queues can hold 21 or 22 entries
-with claims that no store has reached, every store of the bank then waits
-for an entry, and nothing frees one.  The bank pipeline model shows this
+5.1 Entry rules
+---------------
+
+A store never takes one of the last two free entries, and loads claim as
+at the kept-slot limit while two or fewer entries are free or while loads
+and kept slots hold ``TRACKER_DEPTH - 4`` entries (interface
+specification, sections 5.1 and 5.2).  store_room checks the store room in
+``BSTATUS`` on both sides of the rule.  With 21 loads in flight on round
+trips of 500 cycles the store takes an entry, with 22 it waits, and once
+those loads have answered it holds the only entry in use.
+
+Without the claim bound, loads of idle queues can hold 21 or 22 entries
+with claims that no store has reached.  Every store of the bank then waits
+for an entry and nothing frees one.  The bank pipeline model shows this
 (run pipe_store_room_only), and the RTL frozen at 4659f3e has the same
-fault at 22 claims.  No testbench part reaches it yet (test T16 of the
-protocol models).
+fault at 22 claims.  claim_bound is the testbench's form of test T16 of
+the protocol models.  It keeps the reset value of ``KEPT_LIMIT`` (8)
+rather than the model's 24, which changes nothing here because every poll
+claims before the first one times out, so only the claim bound stops them.
+The 21st poll claims at the bound and saves its ticket, and the store that
+follows takes the 22nd entry with three free.
 
-The reset_apb run hangs with the new room check, at the same cycle with
-and without the claim bound.  This is not a fault of the entry rules.
-After the traffic stops, the part moves ``WINDOW_LO`` while the host model
-still holds stores that wait for m2s_rwd credits.  Two of them (tags 10fc
-and 10fd, to queues 2 and 3) reach the port after the write has landed,
-and the block drops them as outside the window, as section 4.3 of the
-interface specification requires.  The testbench decodes them with the
-old window and counts them as enqueued, so the drain's eight loads of each
-queue claim tickets that no store will write.  With the old room check the
-stores arrived before the write.  The part has to wait for the host's
-stores before it moves the window.
+5.2 Parts mended
+----------------
 
-Two parts rest on the old reset values of ``LIMITS``.  polled expects
-exactly ``KEPT_LIMIT`` kept slots after sixteen polls, which holds only
-when the limit is 16, since every poll claims before the first one times
-out.  bank_caps drains the rings of a bank one at a time, which needs a
-store cap of at least 13 at four stores waiting on each of the other three
-rings.  With the reset values 8 and 12 both fail, and they must follow the
-new values.  The parts after bank_caps in the fullring run (dropped_lines
-and large_ring) pass when run alone.  The runs of this section were made at
-commit 4a17824 with ``signoff run signoff/rqc_top.toml -D views=abstract
---only design,bench``, and the same three runs fail in the partitions'
-configurations.
+Three parts failed after the change for reasons of the testbench.
 
-The roundtrips run gives ``FIGURE throughput_rt95_gbps`` 51.67 against
-54.42 before, below the goal of 54.  The room check alone at ``DEPTH - 4``
-gives the same figure, so the cost is the entry that stores now leave to
-loads.
+polled expected exactly ``KEPT_LIMIT`` kept slots after sixteen polls sent
+together, which held only while the limit was 16.  Every poll claims
+before the first one times out, so all sixteen became kept slots at the
+new reset value of 8.  The polls now go out in two groups.  The first
+``KEPT_LIMIT`` claim below the limit and fill the kept slots, and the
+other eight claim one ticket each at the limit and save it.  The check
+reads exactly ``KEPT_LIMIT`` kept slots after each group and the
+saved-ticket flag on each side of the limit.
+
+bank_caps drained the rings of a bank one at a time.  Stores wait in the
+top in arrival order, so the fifth store of the first ring waited at the
+cap behind the fourth store of the last, which needs a store cap of 13.
+With the reset value of 12 the part hung.  The part now leaves the drain
+to the end of the test, which sends loads to every ring in each round.
+The check of exactly ``STORE_CAP`` stores in every bank is unchanged.
+
+reset_apb moved ``WINDOW_LO`` while the host model could still hold stores
+that waited for m2s_rwd credits.  A store that reaches the port after the
+write is dropped as outside the window (interface specification, section
+4.3), but the testbench decoded it with the old window and counted it as
+enqueued.  The specification does not fix the cycle in which a register
+write takes effect within its APB access, so the part now waits for every
+host operation to be answered before the first write.  At a store room of
+``DEPTH - 4`` the race dropped two stores (tags 10fc and 10fd) and hung
+the run, and with the change the run passes on a copy of the RTL with that
+room check.  At ``DEPTH - 3`` the run passed before the change as well.
+
+5.3 Runs
+--------
+
+The results of the bench runs are given in the following table.  They
+were made at commit 995ef67 with ``signoff run signoff/rqc_top.toml -D
+views=abstract --only design,bench`` and ``partitions`` set to the folder
+of the partitions' builds.  The partitions' configurations were not run.
+
+============  ==========================  ==================================
+Run           Before (commit dc77979)     After (commit 995ef67)
+============  ==========================  ==================================
+store_room    fail, store admitted with   pass, with claim_bound
+              three free
+fullring      fail, watchdog in           pass
+              bank_caps at cycle 44090
+polled        fail, 16 kept slots         pass
+              against 8
+reset_apb     pass                        pass
+other eight   pass                        pass
+============  ==========================  ==================================
+
+Each changed check was also run on a copy of the RTL, made in the build
+folder, with one entry rule broken.  The outcomes are given in the
+following table.
+
+==================================  ============  ===========================
+Fault in the copy                   Run or part   Outcome
+==================================  ============  ===========================
+store room at ``DEPTH - 4``         store_room    fail, store refused with
+                                                  three free
+store room at ``DEPTH - 4``         reset_apb     pass
+no claim bound                      claim_bound   fail, 21 kept slots
+                                                  against 20
+no kept-slot limit                  polled        fail, 16 kept slots
+                                                  against 8
+no kept-slot limit                  claim_bound   pass, as expected
+==================================  ============  ===========================
+
+The wait of store_room with two entries free was not run on a faulty copy,
+since a store room of ``DEPTH - 2`` would need a build of its own.
+
+The roundtrips run gives ``FIGURE throughput_rt95_gbps`` 54.39 with the
+store room of two entries, against 51.67 when stores left three entries
+free.  The figures printed by the runs of commit 995ef67 are given in the
+following table.
+
+================================  ========
+Figure                            Value
+================================  ========
+throughput_rt95_gbps              54.39
+throughput_gbps                   40.16
+throughput_fa100_gbps             33.25
+load_only_gbps                    23.62
+polled_throughput_gbps            36.33
+store_to_fadd_cycles              8
+fadd_to_write_cycles              9
+reread_rate                       0
+fullring_reread_rate              0
+================================  ========
 
 The specification (section 4.2) states when the peers hold their credit
 counts at zero, but not when they may first return credits after rst_n
