@@ -214,6 +214,40 @@ stop) ignore the block's outputs and hold their credit counts at zero
 while rst_n is asserted.  The transport engine delivers no response to a
 request that was sent before the end of rst_n.
 
+After the release, clk edges are counted from edge 1, the first rising
+edge after rst_n rises, and a credit at edge *n* is a credit wire that is
+high at that edge.  The release passes the synchronizer in one or two
+edges, so each stage leaves reset one edge later when the synchronizer's
+first flop goes metastable.  The following table gives the rule for each
+credit wire after the release.
+
+==================  ===  =====================================================
+Credit wire         Dir  After the release of rst_n
+==================  ===  =====================================================
+m2s_req_crd,        out  The block returns its first credit at edge 7 or 8,
+m2s_rwd_crd,             then its initial credits one per cycle.
+fab_rsp_atom_crd,
+fab_rsp_rd_crd
+s2m_ndr_crd,        in   The block counts credits from edge 6 or 7.  A peer
+s2m_drs_crd,             may return its first credit at edge 8 or later.
+fab_req_atom_crd,
+fab_req_rd_crd,
+fab_req_wr_crd
+==================  ===  =====================================================
+
+A peer that returns its credits only from the edge after the block's
+first credit on its own interface (m2s_req or m2s_rwd for the host link,
+fab_rsp_atom or fab_rsp_rd for the network stop) meets this rule.  A
+credit that arrives while rst_n is asserted, or before edge 6 after the
+release, is dropped, and the place that it stands for stays unused until
+the next reset.
+
+A beat that arrives on m2s_req, m2s_rwd, fab_rsp_atom or fab_rsp_rd
+while rst_n is asserted is ignored.  It is not answered and returns no
+credit.  Each of these channels takes a beat from the cycle after the
+block's first credit on it.  A response for an entry that waits for none,
+as in the first cycles after rst_n, is dropped and its credit returned.
+
 4.3 Host operations
 -------------------
 
@@ -452,7 +486,8 @@ rst_n must stay asserted for at least 32 clk cycles.
 presetn resets the APB unit and its side of the handshake.  The core keeps
 running, and a register access that was in flight in the core completes
 there but is not answered on APB.  The first APB access after presetn
-is handled normally.
+is handled normally.  The channels are not affected, and a beat in the
+first clk cycle after presetn rises is taken as in any other cycle.
 
 presetn must stay asserted for at least 4 pclk cycles.
 
