@@ -66,6 +66,66 @@ full rings went to one ring at a time, which hangs when a store of that
 ring waits in the top behind another queue's stores at its bank's cap.
 They now go to every such ring in each round.
 
+The parts added for the credit rules after rst_n, the first access after
+each reset, the ``LIMITS`` reset values and the throughput of stores alone
+and loads alone are listed in the following table.  The run limits_reset
+is not among the eleven runs of the design configuration, because both of
+its parts fail on the current RTL (section 5).
+
+===================  ============  ============================================
+Part                 Run           What it checks
+===================  ============  ============================================
+reset_credits        reset_core    rst_n in mid-traffic with the peers' places
+                                   set to zero.  Every peer credit wire pulses
+                                   at three edges of the reset and at edges 1
+                                   and 5 after it, which must be dropped, and
+                                   once at edge 8, which must count: one load
+                                   and one store are answered, and a second of
+                                   each waits until the host returns another
+                                   credit.  One store and one load then use
+                                   exactly one credit on each request lane,
+                                   and each further beat waits for its credit.
+                                   Beats on m2s_req, m2s_rwd and both response
+                                   lanes during the reset must be ignored.
+                                   The block's first credits must come at edge
+                                   7 or 8, one per cycle.  A load and a store
+                                   leave on the first m2s credits, a response
+                                   on each response lane that no entry waits
+                                   for arrives on the first response credits
+                                   and must be dropped with its credit
+                                   returned, and an APB read starts in the
+                                   first pclk cycle.
+apb_first_cycle      reset_apb     presetn in mid-traffic.  A load and a store
+                                   on the host channels and a fetch-add and a
+                                   slot read response are held back and all
+                                   sent in the first clk cycle after presetn
+                                   rises, and an APB read of CTRL starts in
+                                   the first pclk cycle.  Every answer and
+                                   slot write must follow as the ring model
+                                   gives.
+limits_polls_first   limits_reset  ``LIMITS`` as reset, read but never
+                                   written.  Twenty idle queues of bank 0 are
+                                   polled at once, then 24 stores go to four
+                                   full rings of bank 0, and loads of those
+                                   rings, queues of the same bank, must drain
+                                   them before the watchdog.
+limits_stores_first  limits_reset  As limits_polls_first, with the stores
+                                   before the polls.  Every poll must be
+                                   answered empty within 4,000 cycles.
+roundtrips           roundtrips    Now also stores alone and loads alone at
+                                   round trips of 48 and 47 cycles, after the
+                                   earlier windows, printing
+                                   ``FIGURE store_only_rt95_gbps`` and
+                                   ``FIGURE load_only_rt95_gbps``.
+===================  ============  ============================================
+
+Each new check was seen to fail once on a bad input, in a build of the
+testbench made for that and not committed.  With the counted pulse at edge
+5 instead of 8, reset_credits failed because the first load got no
+answer.  With a second pulse at edge 9 it failed because the second load
+was answered.  With the held host beats released one clk cycle late,
+apb_first_cycle failed its first-cycle check.
+
 2 Coverage
 ==========
 
@@ -424,8 +484,33 @@ then hangs: in banks 2 and 3 one store holds its Cmp and is never written
 while eight loads of its queue wait on the tickets after it.  The change
 therefore needs more than the one limit.
 
-The specification (section 4.2) states when the peers hold their credit
-counts at zero, but not when they may first return credits after rst_n
-rises.  The block drops a credit that arrives before its reset has passed
-the synchronizer and its pipeline.  The testbench's peers return their
-first credit only after the block's first credit on the same link.
+The interface specification (section 4.2) now gives the credit rules
+after rst_n.  They follow what the block was seen to do at its ports,
+with the release 0.6 of a half period after a clk edge.  A credit at edges
+1 to 5 after the release was dropped and one at edge 6 or later was
+counted, on all five peer credit links, and the block's own first credit
+on m2s_req, m2s_rwd, fab_rsp_atom and fab_rsp_rd came at edge 7.  The
+later edges of the rules cover a metastable first synchronizer flop, which
+the simulation cannot show.  A peer may return its first credit at edge 8,
+which the part reset_credits checks.  The other parts' peers still return
+their first credit only after the block's first credit on the same
+interface, which meets the rule.
+
+Both parts of limits_reset fail on the current RTL (at commit 1f72371,
+with ``KEPT_LIMIT`` 16 and ``STORE_CAP`` 16 at a depth of 24), and stand
+in ``signoff/pending``.  In limits_polls_first the twenty polls make 20
+kept slots, since all claim before the first ends empty.  The 24 stores
+then take 2 of the 4 free entries, where section 5.1 of the interface
+specification allows one, and BSTATUS reads ``0x00021416``.  The four
+consumer loads never get an entry, and the watchdog ends the part at
+cycle 20,340 with 4 loads and 8 stores unanswered.  In
+limits_stores_first the stores hold 16 entries, the polls then make 8
+kept slots and take all 24 entries (BSTATUS ``0x00100818``), and 12 of
+the 20 polls are never answered, although section 5.2 lets a load of a
+queue with no ticket claim with two or fewer entries free and save its
+ticket.  Both parts read ``LIMITS`` and size their traffic from it, so
+they need no change when the reset values change.
+
+The loads-alone throughput at round trips of 48 and 47 cycles is
+39.40 GB/s, under 54 GB/s, and the stores-alone figure is 54.42 GB/s.
+The record *Throughput of stores alone and loads alone* gives the cause.
