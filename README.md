@@ -47,6 +47,7 @@ their typical-only views and are estimates.
 | Mutants, 30 over all modules / 20 in control | 85% / 70% | bank 26 of 30 and 16 of 20; line data 25 of 30 (open) and 17 of 20; top 22 of 30 (open) and its control draw passes | sign-off mutants |
 | Throughput, equal mix, round trips 80 + 79 cycles | at least 54 GB/s | 39.97 GB/s (open) | bench `test=workload` |
 | Throughput, round trips 48 + 47 cycles (the envelope at 24 entries) | 54 GB/s | 54.42 GB/s | bench `test=roundtrips` |
+| Stores alone / loads alone, round trips 48 + 47 cycles | figure | 54.42 / 39.40 GB/s (commit 1f72371) | bench `test=roundtrips` |
 | Store to fetch-add, uncontended | at most 10 cycles | 8 | bench `test=latency` |
 | Fetch-add response to slot write, uncontended | at most 10 cycles | 9 | bench `test=latency` |
 | Die area at RTL freeze | goal | 8,380 / 18,028 / 76,488 um² (bank / line data / top) | sign-off goals |
@@ -86,9 +87,13 @@ Open, each listed in `signoff/pending` with its figure:
   the interface specification forbids (part `store_room`, kept out of every
   run).  The limit of the room check alone cannot be moved: at `DEPTH - 4`
   the reset_apb run hangs, so the entry rules need another change.
-* The specification does not say when a peer may return its first credit
-  after rst_n rises.  The testbench's peers wait for the block's first
-  credit.
+* The run `limits_reset` (`LIMITS` at their reset values, full rings and
+  their consumers in one bank, idle queues polled before or after the
+  stores) hangs in both parts on the current RTL, so it is kept out of the
+  sign-off runs and listed in `signoff/pending`.
+* Loads alone reach 39.40 GB/s at round trips of 48 + 47 cycles, held by
+  the 11-cycle credit loop of fab_rsp_rd and, at this round trip, by the
+  tracker depth (`runs/2026-12-25-throughput-mix.rst`).
 * The top's static IR drop (0.16%) is fed over all its M9 straps; no bump
   positions are given, so the figure is optimistic.
 * `STORE_CAP + KEPT_LIMIT` at their reset values exceeds the bound that
