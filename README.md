@@ -93,7 +93,8 @@ Open, each listed in `signoff/pending` with its figure:
   sign-off runs and listed in `signoff/pending`.
 * Loads alone reach 39.40 GB/s at round trips of 48 + 47 cycles, held by
   the 11-cycle credit loop of fab_rsp_rd and, at this round trip, by the
-  tracker depth (`runs/2026-12-25-throughput-mix.rst`).
+  tracker depth (run record *Throughput of stores alone and loads
+  alone*).
 * The top's static IR drop (0.16%) is fed over all its M9 straps; no bump
   positions are given, so the figure is optimistic.
 * `STORE_CAP + KEPT_LIMIT` at their reset values exceeds the bound that
