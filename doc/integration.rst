@@ -122,8 +122,8 @@ They keep the following rules, which the interface specification (sections
 * While rst_n is asserted, each peer holds its credit counts for the block
   at zero and ignores the block's valid and credit outputs.
 * After rst_n rises, a peer returns its first credit no earlier than the
-  eighth rising clk edge, which is the edge after the block's first credit
-  on the same interface.  The block drops earlier credits.
+  eighth rising clk edge.  A peer that waits for the block's first credit
+  on the same interface meets this.  The block drops earlier credits.
 * The transport engine delivers no response to a request that the block
   sent before the end of rst_n.  Responses otherwise return with the tag of
   their request, in any order.
