@@ -273,6 +273,7 @@ Testbench                  All modules   Control
 =========================  ============  ============
 commit 326f956             20 of 30      16 of 20
 commit 58a5306             22 of 30      18 of 20
+commit 983083f             23 of 30      18 of 20
 =========================  ============  ============
 
 The new parts catch mutants 6 (way 0 never takes back a line freed
@@ -280,9 +281,15 @@ without a read), 12 (the read lane's credit counter never counts up) and
 27 (the atomic lane always prefers the upper bank pair), and the control
 mutants 93 (bank 0 ignores its store cap) and 100 (bank 3 never disables a
 queue).  Mutant 19 was caught before only through the hang of the
-testbench mended in section 1, and is now a survivor.  Seven of the eight
-survivors below are invisible at the ports or change only timing, so 26 of
-30 cannot be reached with this draw, and the bar stays open.
+testbench mended in section 1, and is now a survivor.  At commit 983083f
+the part reset_credits catches mutant 4 (a credit register of the top's
+fabric request lanes loses its reset), since the block then keeps a credit
+that it held before rst_n and sends a second slot write with no new
+credit.  Six
+of the seven survivors below are invisible at the ports or change only
+timing, so 26 of 30 cannot be reached with this draw, and the bar stays
+open.  The run was ``signoff run signoff/rqc_top.toml -D views=abstract
+--only mutants -j 3``.
 
 4.2 Survivors
 -------------
@@ -309,11 +316,6 @@ No.    Change                                      Reason
                                                    partition's free pins,
                                                    which are read only with a
                                                    dropped-store answer.
-4      The top's lane credit registers lose        Invisible.  They follow the
-       their reset.                                peers' credit wires, which
-                                                   the peers hold low through
-                                                   rst_n and until the block's
-                                                   first credit.
 5      The age bit of entries 5 and 23 of bank 0   Invisible.  Entry 23 is
        always calls entry 23 older.                taken only with two entries
                                                    free, when a load claims

@@ -44,7 +44,7 @@ their typical-only views and are estimates.
 | Scan chains | every chain shifts | 12 chains at the top, all pass | `make scan-shift` |
 | No unknown control output after reset | none | none in 3,397 clk cycles | `make xcheck` |
 | Line and branch coverage | 90% | 99.3% / 98.3% at the top | sign-off coverage |
-| Mutants, 30 over all modules / 20 in control | 85% / 70% | bank 26 of 30 and 16 of 20; line data 25 of 30 (open) and 17 of 20; top 22 of 30 (open) and its control draw passes | sign-off mutants |
+| Mutants, 30 over all modules / 20 in control | 85% / 70% | bank 26 of 30 and 16 of 20; line data 25 of 30 (open) and 17 of 20; top 23 of 30 (open) and its control draw passes | sign-off mutants |
 | Throughput, equal mix, round trips 80 + 79 cycles | at least 54 GB/s | 39.97 GB/s (open) | bench `test=workload` |
 | Throughput, round trips 48 + 47 cycles (the envelope at 24 entries) | 54 GB/s | 54.42 GB/s | bench `test=roundtrips` |
 | Stores alone / loads alone, round trips 48 + 47 cycles | figure | 54.42 / 39.40 GB/s (commit 1f72371) | bench `test=roundtrips` |
@@ -70,7 +70,7 @@ Open, each listed in `signoff/pending` with its figure:
 * The throughput goal at round trips of 159 cycles is missed at the chosen
   tracker depth of 24 (39.97 GB/s against 54).  The requirements accept 24
   entries with the target held under 96 cycles of round trip (54.42 GB/s).
-* Mutants: the top's draw catches 22 of 30 and the line-data partition's
+* Mutants: the top's draw catches 23 of 30 and the line-data partition's
   25 of 30, against 26.  Their survivors change nothing at the ports, only
   timing, or cannot be reached (`doc/verification.rst`, section 4).  The
   bank's draws pass (26 of 30, 16 of 20).
