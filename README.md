@@ -44,9 +44,10 @@ their typical-only views and are estimates.
 | Scan chains | every chain shifts | 12 chains at the top, all pass | `make scan-shift` |
 | No unknown control output after reset | none | none in 3,397 clk cycles | `make xcheck` |
 | Line and branch coverage | 90% | 99.3% / 98.3% at the top | sign-off coverage |
-| Mutants, 30 over all modules / 20 in control | 85% / 70% | bank 26 of 30 and 16 of 20; line data 25 of 30 (open) and 17 of 20; top 22 of 30 (open) and its control draw passes | sign-off mutants |
+| Mutants, 30 over all modules / 20 in control | 85% / 70% | bank 26 of 30 and 16 of 20; line data 25 of 30 (open) and 17 of 20; top 23 of 30 (open) and its control draw passes | sign-off mutants |
 | Throughput, equal mix, round trips 80 + 79 cycles | at least 54 GB/s | 39.97 GB/s (open) | bench `test=workload` |
 | Throughput, round trips 48 + 47 cycles (the envelope at 24 entries) | 54 GB/s | 54.42 GB/s | bench `test=roundtrips` |
+| Stores alone / loads alone, round trips 48 + 47 cycles | figure | 54.42 / 39.40 GB/s (commit 1f72371) | bench `test=roundtrips` |
 | Store to fetch-add, uncontended | at most 10 cycles | 8 | bench `test=latency` |
 | Fetch-add response to slot write, uncontended | at most 10 cycles | 9 | bench `test=latency` |
 | Die area at RTL freeze | goal | 8,380 / 18,028 / 76,488 um² (bank / line data / top) | sign-off goals |
@@ -69,7 +70,7 @@ Open, each listed in `signoff/pending` with its figure:
 * The throughput goal at round trips of 159 cycles is missed at the chosen
   tracker depth of 24 (39.97 GB/s against 54).  The requirements accept 24
   entries with the target held under 96 cycles of round trip (54.42 GB/s).
-* Mutants: the top's draw catches 22 of 30 and the line-data partition's
+* Mutants: the top's draw catches 23 of 30 and the line-data partition's
   25 of 30, against 26.  Their survivors change nothing at the ports, only
   timing, or cannot be reached (`doc/verification.rst`, section 4).  The
   bank's draws pass (26 of 30, 16 of 20).
@@ -82,18 +83,14 @@ Open, each listed in `signoff/pending` with its figure:
   supply straps to the M9 straps), its LVS trace (one short) and its level
   check, which read the partitions' GDS from their views folder rather than
   the files that their own runs judged; the configuration now names those.
-* The bank's entry rules changed after the RTL freeze: a store leaves the
-  last three free tracker entries to loads, and loads claim as at the
-  kept-slot limit once loads and kept slots hold `TRACKER_DEPTH - 4`
-  entries.  The run `store_room` passes and is in the regular runs.  Three
-  runs fail with the change (Sodalite-RQC verification results, section 5): reset_apb
-  on a race of the testbench's own, and fullring and polled in parts that
-  rest on the old reset values of `LIMITS`.  The roundtrips figure falls
-  to 51.67 GB/s, below the goal of 54.  The partitions' layouts predate
-  the change.
-* The specification does not say when a peer may return its first credit
-  after rst_n rises.  The testbench's peers wait for the block's first
-  credit.
+* The bank's entry rules changed after the RTL freeze (design review,
+  section on changes after the freeze): a store leaves the last two free
+  tracker entries to loads, and loads claim as at the kept-slot limit once
+  loads and kept slots hold `TRACKER_DEPTH - 4` entries.
+* Loads alone reach 39.40 GB/s at round trips of 48 + 47 cycles, held by
+  the 11-cycle credit loop of fab_rsp_rd and, at this round trip, by the
+  tracker depth (run record *Throughput of stores alone and loads
+  alone*).
 * The top's static IR drop (0.16%) is fed over all its M9 straps; no bump
   positions are given, so the figure is optimistic.
 * A bank's head copy is safe only within 2^31 tickets of the remote head,
