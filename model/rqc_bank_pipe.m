@@ -23,12 +23,14 @@ const
   WINDOW          : 7;
 
   -- Traffic.  Another block may store into one ring.  An idle queue 0
-  -- has no producer at all and is polled by POLLS loads.
+  -- has no producer at all, is polled by POLLS loads and has a claim limit
+  -- of IDLE_CLAIMS.
   HOST_STORES     : true;
   OTHER_PRODUCER  : false;
   OTHER_RING      : 0;
   IDLE_QUEUE0     : true;
   POLLS           : 1;
+  IDLE_CLAIMS     : 1;
 
   -- Design choices.  The defaults are the specified behaviour, and each
   -- other setting reproduces a fault that the specification has to exclude.
@@ -39,14 +41,25 @@ const
   CAP_ALL_STORES  : true;
   ROW_START_AHEAD : 0;
 
-  -- Entry rules.  A store never takes one of the last STORE_ROOM free
-  -- entries, and loads claim as at the kept-slot limit while STORE_ROOM - 1
-  -- or fewer are free, or, with CLAIM_BOUND, while loads and kept slots
-  -- hold ENTRIES - STORE_ROOM - 1 entries or more.  SAVED_AT_LIMIT marks a
-  -- load that takes a saved ticket at the limit as one that claimed there.
-  STORE_ROOM      : 0;
+  -- Entry rules, off unless ENTRY_RULES.  A store never takes one of the
+  -- last STORE_ROOM free entries.  A load that needs a new ticket claims as
+  -- at the kept-slot limit while SHORT_FREE or fewer entries are free, or,
+  -- with CLAIM_BOUND, while loads and kept slots hold ENTRIES - BOUND_GAP
+  -- entries or more.  SAVED_AT_LIMIT marks a load that takes a saved ticket
+  -- at the limit as one that claimed there.
+  ENTRY_RULES     : false;
+  STORE_ROOM      : 2;
+  SHORT_FREE      : 2;
   CLAIM_BOUND     : true;
+  BOUND_GAP       : 4;
   SAVED_AT_LIMIT  : true;
+
+  -- With LAGGED_COUNTS the entry rules see the bank's counts, which are a
+  -- cycle old with that cycle's allocations added, so entries freed in the
+  -- last cycle still count.  COUNT_FIX false adds only the last store
+  -- allocation to the store room and nothing to the loads' free count.
+  LAGGED_COUNTS   : true;
+  COUNT_FIX       : true;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -154,6 +167,10 @@ var
 
   -- loads so far to an idle queue 0
   polls  : 0 .. POLLS;
+
+  -- entries and claims a cycle ago, with that cycle's allocations
+  used_last   : count_t;
+  claims_last : count_t;
 
 -- ----------------------------------------------------------------------------
 -- Ticket arithmetic
@@ -280,14 +297,39 @@ begin
   return n;
 end;
 
+function used_seen () : count_t;
+begin
+  if LAGGED_COUNTS then return used_last; end;
+  return live();
+end;
+
+function claims_seen () : count_t;
+begin
+  if LAGGED_COUNTS then return claims_last; end;
+  return claim_entries();
+end;
+
 -- Loads claim as at the kept-slot limit: only a queue without a ticket
 -- may claim one, and that load saves its ticket if it ends empty.
 function claim_at_limit () : boolean;
 begin
   return kept_count() >= KEPT_LIMIT
-       | (STORE_ROOM > 0 & ENTRIES - live() < STORE_ROOM)
-       | (STORE_ROOM > 0 & CLAIM_BOUND
-          & claim_entries() >= ENTRIES - STORE_ROOM - 1);
+       | (ENTRY_RULES & ENTRIES - used_seen() <= SHORT_FREE)
+       | (ENTRY_RULES & CLAIM_BOUND & claims_seen() >= ENTRIES - BOUND_GAP);
+end;
+
+-- A claim made freely must find the entry rules met by the true counts.
+function free_claim_ok () : boolean;
+begin
+  return !ENTRY_RULES
+       | (ENTRIES - live() > SHORT_FREE
+          & (!CLAIM_BOUND | claim_entries() < ENTRIES - BOUND_GAP));
+end;
+
+function claim_limit (q : queue_t) : count_t;
+begin
+  if IDLE_QUEUE0 & q = 0 then return IDLE_CLAIMS; end;
+  return CLAIM_LIMIT;
 end;
 
 function spare_kept (q : queue_t) : delta_t;
@@ -579,6 +621,8 @@ begin
   undefine other;
   other.valid := false;
   polls := 0;
+  used_last   := 0;
+  claims_last := 0;
   undefine rd;
   rd.valid := false;
   undefine lp;
@@ -634,7 +678,18 @@ ruleset op : op_t; fa_pick : pick_t; rd_pick : pick_t do
       sent     : boolean;
       answered : boolean;
       read_out : row_r;
+      used_now   : count_t;
+      claims_now : count_t;
+      store_seen : count_t;
+      took_store : boolean;
+      took_load  : boolean;
   begin
+
+    -- Counts at the start of the cycle, before its frees
+    used_now   := live();
+    claims_now := claim_entries();
+    took_store := false;
+    took_load  := false;
 
     -- Kept slots seen by an issue that does not get the same-cycle bypass
     if lp.valid & lp.kind = LOAD then
@@ -792,6 +847,9 @@ ruleset op : op_t; fa_pick : pick_t; rd_pick : pick_t do
           stall := true;
         else
           allocate(e, ST_FA, q);
+          assert !ENTRY_RULES | ENTRIES - live() >= STORE_ROOM
+            "a store took one of the entries left to loads";
+          took_store := true;
           tr[e].fa := FA_SENT;
           if saved[q] then
             tr[e].hd := plus(r.head, 1);
@@ -820,28 +878,34 @@ ruleset op : op_t; fa_pick : pick_t; rd_pick : pick_t do
           take_kept(kept_now);
         elsif first_free() = ENTRIES
               & (saved[q]
-                 | !(claims(q) >= CLAIM_LIMIT
+                 | !(claims(q) >= claim_limit(q)
                      | (claim_at_limit()
                         & (!SAVED_TICKET | claims(q) > 0)))) then
           stall := true;
         elsif saved[q] then
           e := first_free();
+          assert !SAVED_AT_LIMIT | claim_at_limit() | free_claim_ok()
+            "a load claimed freely past the entry rules";
           allocate(e, LD_READ, q);
+          took_load := true;
           tr[e].tk    := r.head;
           tr[e].tries := 1;
           tr[e].held  := false;
-          tr[e].limit := SAVED_AT_LIMIT & STORE_ROOM > 0 & claim_at_limit();
+          tr[e].limit := SAVED_AT_LIMIT & ENTRY_RULES & claim_at_limit();
           tr[e].rd    := SLOT;
           saved[q] := false;
           r.head := plus(r.head, 1);
           changed := true;
-        elsif claims(q) >= CLAIM_LIMIT
+        elsif claims(q) >= claim_limit(q)
               | (claim_at_limit()
                  & (!SAVED_TICKET | claims(q) > 0)) then
           -- answers empty at once
         else
           e := first_free();
+          assert claim_at_limit() | free_claim_ok()
+            "a load claimed freely past the entry rules";
           allocate(e, LD_FA, q);
+          took_load := true;
           tr[e].fa    := FA_SENT;
           tr[e].held  := false;
           tr[e].limit := claim_at_limit();
@@ -894,6 +958,19 @@ ruleset op : op_t; fa_pick : pick_t; rd_pick : pick_t do
       wb.valid := false;
     end;
 
+    -- Counts for the next cycle.  Only runs of the entry rules keep them,
+    -- so that other runs gain no states.
+    if ENTRY_RULES & LAGGED_COUNTS then
+      used_last   := used_now;
+      claims_last := claims_now;
+      if COUNT_FIX & (took_store | took_load) then
+        used_last := used_last + 1;
+      end;
+      if took_load then
+        claims_last := claims_last + 1;
+      end;
+    end;
+
     -- A loop stage without a free entry holds its op and the read stage.
     -- It keeps the row that it has merged, since no other row write can
     -- issue behind it.
@@ -908,10 +985,25 @@ ruleset op : op_t; fa_pick : pick_t; rd_pick : pick_t do
 
     -- Read stage: a host op for which an entry is free, or a load that
     -- will take a kept slot of its queue, otherwise a pending row update
+    -- Store room: the count a cycle old with this cycle's allocation, and
+    -- the op now in the loop stage
+    if LAGGED_COUNTS then
+      store_seen := used_now;
+      if took_store | (took_load & COUNT_FIX) then
+        store_seen := store_seen + 1;
+      end;
+    else
+      store_seen := live();
+    end;
+    if lp.valid & lp.kind != UPDATE then
+      store_seen := store_seen + 1;
+    end;
+
     if op = 0 then
       accept := false;
     elsif op <= QUEUES then
-      accept := capped_stores() < STORE_CAP & spare_entries() > STORE_ROOM;
+      accept := capped_stores() < STORE_CAP & spare_entries() > 0
+                & (!ENTRY_RULES | ENTRIES - store_seen > STORE_ROOM);
     else
       accept := spare_entries() > 0 | spare_kept(op - QUEUES - 1) > 0;
     end;

@@ -37,9 +37,13 @@ PIPE_CLAIMS = {"QUEUES": 1, "RING_SIZE": 4, "RESERVE": 2, "CLAIM_LIMIT": 2,
                "KEPT_LIMIT": 2, "IDLE_QUEUE0": "false"}
 POLLED = {"HOST_STORES": "false", "OTHER_PRODUCER": "true", "OTHER_RING": 1,
           "ENTRIES": 2}
-# The entry rules with a store room of one entry, the smallest at which a
-# store, a claim of an idle queue and a claim waiting for that store meet.
-ROOM = {"STORE_ROOM": 1}
+# The bank's entry rules with a store room of 1 in place of 2: a store
+# leaves 1 entry, loads claim as at the limit with 1 or none free, and the
+# claim bound is ENTRIES - 3.  At 4 entries the bound still lets one load
+# claim freely, and two polls of the idle queue and a claim of queue 1
+# leave exactly the entry that a store may not take.
+ROOM = {"ENTRY_RULES": "true", "ENTRIES": 4, "STORE_ROOM": 1,
+        "SHORT_FREE": 1, "BOUND_GAP": 3, "POLLS": 2, "IDLE_CLAIMS": 2}
 
 # Each expected failure reproduces a fault that a rule of the specification
 # excludes.  Such a run fails when its model no longer finds that fault.
@@ -103,9 +107,15 @@ RUNS = [
         {**ONE_QUEUE, "ROW_START_AHEAD": 3},
         LOST),
     Run("pipe_entry_rules", "rqc_bank_pipe.m", ROOM),
+    Run("pipe_entry_rules_exact", "rqc_bank_pipe.m",
+        {**ROOM, "LAGGED_COUNTS": "false"}),
     Run("pipe_store_room_only", "rqc_bank_pipe.m",
         {**ROOM, "CLAIM_BOUND": "false"},
         'liveness property "queue 1 drains" violated'),
+    Run("pipe_counts_uncorrected", "rqc_bank_pipe.m",
+        {**ROOM, "COUNT_FIX": "false"},
+        ("a store took one of the entries left to loads",
+         "a load claimed freely past the entry rules")),
 ]
 
 
