@@ -108,18 +108,41 @@ waits in its entry until its update issues.
 
 An operation enters the read stage only while an entry is free for it,
 counting the op in the loop stage, or while it is a load that will take a
-kept slot of its queue.  Stores also count against the store cap there,
-and with a store room of *r* entries a store enters only while more than
-*r* are free.  The loop stage stalls only if a kept slot has gone in
-between, and then keeps the row that it has merged.
+kept slot of its queue.  Stores also count against the store cap there.
+The loop stage stalls only if a kept slot has gone in between, and then
+keeps the row that it has merged.
 
 A load that needs a new ticket claims as at the kept-slot limit while the
-kept slots are at ``KEPT_LIMIT``.  With a store room it also does so while
-fewer than *r* entries are free, and, with the claim bound, while loads
-and kept slots hold ``ENTRIES - r - 1`` entries or more.  A store room of 1
-at 3 entries stands for the block's 3 at 24: a store leaves *r* entries,
-loads that claim freely can take the first of them, and the claim bound
-leaves exactly one entry for a store when every claim waits for one.
+kept slots are at ``KEPT_LIMIT``.  The entry rules add three constants,
+which the following table gives for the bank and for the model's runs.
+
+=================  ================================  ==========  ==========
+Constant           Rule                              Bank (24)   Model (4)
+=================  ================================  ==========  ==========
+``STORE_ROOM``     free entries that a store leaves  2           1
+``SHORT_FREE``     loads claim as at the limit with  2           1
+                   this many entries free or fewer
+``BOUND_GAP``      loads claim as at the limit once  4           3
+                   loads and kept slots hold
+                   ``ENTRIES - BOUND_GAP``
+=================  ================================  ==========  ==========
+
+A store enters the read stage only while more than ``STORE_ROOM`` entries
+are free, counting the op in the loop stage.  The model's runs keep the
+bank's relations (``SHORT_FREE = STORE_ROOM`` and ``BOUND_GAP =
+STORE_ROOM + 2``) with a store room of 1.  At 4 entries the claim bound is
+1, so one load can still claim freely, and three claims that wait leave
+exactly the entry that a store may not take.  The first form of the rule
+(store room 3, loads short below 3, bound ``ENTRIES - 4``) is the setting
+``STORE_ROOM = 3``, ``SHORT_FREE = 2``, ``BOUND_GAP = 4``.
+
+The entry rules read the counts as the bank does.  The count of used
+entries and the count of claims are those of the previous cycle, and the
+allocation that the loop stage made in that cycle is added, so entries
+freed in the previous cycle still count.  The store room reads the same
+count.  A check fails when a store leaves fewer than ``STORE_ROOM`` entries
+free by the true count, or when a load claims freely while the true counts
+break ``SHORT_FREE`` or the claim bound.
 
 Each cycle one host operation can arrive, one fetch-add response and one
 read response can return, one slot write leaves and one load answers.
@@ -149,15 +172,20 @@ pipe_polled_queue      as pipe_idle_queue with 2 entries, loads only, and
                        another block storing into ring 1
 =====================  ===================================================
 
-The entry rules are checked in pipe_idle_queue with a store room of 1
-(pipe_entry_rules), where the polled claim of the idle queue, a claim of
-queue 1 and a store of queue 1 meet in 3 entries.  Its store cap and kept
-limit add up to 2, above ``ENTRIES - 4`` scaled to 1, so the run also
-shows that the claim bound does not rest on D13 at this size.
+The entry rules are checked in pipe_idle_queue with 4 entries, the model
+column of the table in section 3.1, two polls of the idle queue and a
+claim limit of 2 for it (pipe_entry_rules).  The two polls, a claim of
+queue 1 and a store of queue 1 then meet in 4 entries.  pipe_entry_rules_exact
+is the same with exact counts.  Its store cap and kept limit add up to 2,
+above the claim bound of 1, so the runs would also show whether the claim
+bound rests on D13 at this size.
 
 The other runs each break one rule in one of these configurations.
-pipe_caps_fill_tracker is pipe_idle_queue with 2 entries, and
-pipe_store_room_only is pipe_entry_rules without the claim bound.
+pipe_caps_fill_tracker is pipe_idle_queue with 2 entries,
+pipe_store_room_only is pipe_entry_rules without the claim bound, and
+pipe_counts_uncorrected is pipe_entry_rules with the counts of d15d8bc (the
+store room adds only the previous cycle's store allocation, and the loads'
+short test adds no allocation).
 
 The checks are those of the message model, each queue's ring must drain
 on its own, and every head copy (row, write register and store entries)
@@ -169,14 +197,18 @@ fetch-add has not been performed.
 
 Reads are answered when their response returns.  Read requests are not
 limited per cycle, and the gap between head re-reads, credits, payload
-lines, the descriptor SRAM and register access are not modelled.  The
-entry counts are exact, where the bank's are a cycle old and corrected for
-the allocation of the previous cycle.  The entry rules are checked with two
-queues only, so a tracker full of claims of many idle queues, each with a
-saved ticket, is not reached.  The bank marks a load that takes a saved
-ticket at the claim bound as one that claimed at the limit, from that
-case.  pipe_entry_rules with the mark turned off also drained (612,040
-states in 117 seconds), which was not traced further.
+lines, the descriptor SRAM and register access are not modelled.  Only
+the entry rules read cycle-old counts.  The kept-slot count and the store
+cap read exact counts, where the bank's are a cycle old as well.  The
+entry rules are checked with two queues only, so a tracker full of claims
+of many idle queues, each with a saved ticket, is not reached.  The bank
+marks a load that takes a saved ticket at the claim bound as one that
+claimed at the limit, from that case.  The bank's own store room of 2 needs
+5 entries for a claim bound of 1, so the runs use a store room of 1 at 4
+entries.  Even these runs do not finish within five minutes (section 4),
+so the final rule is not yet checked to the end.  The model still has to
+be cut down for it, for example with a narrower ticket window or with one
+poll of the idle queue and a claim limit of 2 on queue 1.
 
 4 Results
 =========
@@ -226,7 +258,37 @@ pipe_store_room_only           519,713       95  queue 1 cannot drain
 pipe_entry_rules               571,882       97  no error
 ==========================  ==========  =======  ==============================
 
-The counterexample of pipe_store_room_only runs as follows.  A store and a
+These two runs held the first form of the rule (a store leaves three
+entries, loads short below three, bound ``TRACKER_DEPTH - 4``), scaled to
+a store room of 1 at 3 entries, and read exact counts.  They are replaced
+by the runs below.
+
+The runs of the final rule were made on the model of commit 2323418 with
+``python3 run_models.py --threads 3 --timeout 290 --only RUN`` in
+``model/`` (the first row with ``--timeout 300`` and the settings of
+pipe_entry_rules changed to 5 entries, store room 2, short threshold 2 and
+bound gap 4, the bank's own values).  None finished, and the following
+table gives the states that the three threads had explored when the run
+was stopped.
+
+==========================  ============  =======  ============================
+Run                         States        Seconds  Result
+==========================  ============  =======  ============================
+pipe_entry_rules at 5         over 7.3 M      300  timed out, no error so far
+pipe_entry_rules                  8.5 M       290  timed out, no error so far
+pipe_entry_rules_exact            9.7 M       290  timed out, no error so far
+pipe_counts_uncorrected                       150  timed out, no error so far
+pipe_store_room_only                               not run
+==========================  ============  =======  ============================
+
+A run that is stopped checks neither liveness nor the states that it did
+not reach, so these rows show no result for the final rule.  The
+pipe_counts_uncorrected run is meant to fail on one of the new checks and
+did not reach such a state within 150 seconds, so the new checks have not
+yet been seen to fail.  pipe_store_room_only needs the whole state space
+for its liveness result and was not started.
+
+The counterexample of pipe_store_room_only at 77dcb57 runs as follows.  A store and a
 load of queue 1 pass with ticket 0.  The poll of idle queue 0 claims ticket
 0 of its ring in entry 0, and a load of queue 1 claims ticket 1 in entry
 1, both freely, since no kept slot exists yet.  One entry is free, and a
@@ -315,9 +377,13 @@ D14   Row updates issue in cycles without a host operation and  pipe runs
 D15   A store room alone deadlocks when claims that wait for    pipe_store_room_only,
       stores fill the entries that stores may take.  Loads      pipe_entry_rules
       therefore claim as at the kept-slot limit once loads and
-      kept slots hold ``TRACKER_DEPTH - 4`` entries, and a load
-      that takes a saved ticket there counts as one that
+      kept slots hold ``TRACKER_DEPTH - 4`` entries, and a
+      load that takes a saved ticket there counts as one that
       claimed at the limit.
+D16   The counts that the entry rules read are a cycle old,     pipe_counts_uncorrected
+      so the previous cycle's store and load allocations are
+      added to them, for the store room and for the loads'
+      short test alike.
 ====  ========================================================  ================================
 
 The reset values of ``LIMITS`` (``TRACKER_DEPTH / 2`` and
@@ -427,6 +493,11 @@ bank follows, then loads of that queue.  Expected: the polls after the
 20th claim as at the limit and save their tickets, the store takes an
 entry and is written, and its load answers the entry.  This part is not
 yet in the testbench.
+
+**T17, store_room_late (D16).**  Loads hold 21 entries of one bank, and a
+store is issued in the cycle after the 22nd load allocates.  Expected: the
+store waits until at least three entries are free, and never takes one of
+the last two.  This part is to be added to the regular runs.
 
 7 Review cases
 ==============
