@@ -216,29 +216,92 @@ ring with a second producer in another block.
 ==========================
 
 The bank's entry rules changed after the RTL freeze at 4659f3e.  The
-following table lists the change for review, with the runs that cover it.
-Its findings are entered once the review is done.
+following table lists the change with the runs that cover it and the
+findings of its review.
 
 =====  ====================================================  ==========================================  ========
 ID     Change                                                Covered by                                  Findings
 =====  ====================================================  ==========================================  ========
-C-1    A store leaves the last two free tracker entries,   test=store_room, pipeline model runs
-       loads claim as at the kept-slot limit once loads and  pipe_entry_rules and pipe_store_room_only
-       kept slots hold ``TRACKER_DEPTH - 4`` entries, and
-       ``LIMITS`` resets to ``TRACKER_DEPTH / 2`` and
+C-1    A store leaves the last two free tracker entries,     test=store_room, test=store_room_late,      F1 to F4
+       loads claim as at the kept-slot limit while two or    pipeline model runs pipe_entry_rules,
+       fewer entries are free or once loads and kept slots   pipe_store_room_only and
+       hold ``TRACKER_DEPTH - 4`` entries, and ``LIMITS``    pipe_counts_uncorrected
+       resets to ``TRACKER_DEPTH / 2`` and
        ``TRACKER_DEPTH / 2 - 4``
 =====  ====================================================  ==========================================  ========
 
 **C-1.**  With 21 of bank 1's 24 entries held by loads, a store still took
-one of the last three free entries, which the interface specification
-forbids.  Moving the room check alone to ``DEPTH - 4`` leaves a deadlock:
-loads of idle or empty queues claim freely until only two entries are
-free, so 21 or 22 claims can wait for stores that cannot take an entry,
-and their kept slots never free one.  Loads now claim as at the kept-slot
-limit once loads and kept slots hold ``TRACKER_DEPTH - 4`` entries, and a
-load that takes a saved ticket there counts as one that claimed at the
-limit.  The reset values of ``LIMITS`` now keep
-``STORE_CAP + KEPT_LIMIT <= TRACKER_DEPTH - 4``.  The roundtrips figure
-falls from 54.42 to 51.67 GB/s with the room check, and the runs
-reset_apb, fullring and polled fail on faults of the testbench (Sodalite-RQC
-verification results, section 5).
+one of the last free entries that the interface specification leaves to
+loads.  Moving the room check alone leaves a deadlock, because loads of
+idle or empty queues claim freely until only two entries are free, so 21
+or 22 claims can wait for stores that cannot take an entry, and their kept
+slots never free one.  Loads now claim as at the kept-slot limit once
+loads and kept slots hold ``TRACKER_DEPTH - 4`` entries, and a load that
+takes a saved ticket there counts as one that claimed at the limit.  A
+store is admitted only while at least three entries are free.  The counts
+that these rules read are a cycle old, and the allocations of the previous
+cycle are added to them.  The reset values of ``LIMITS`` keep
+``STORE_CAP + KEPT_LIMIT <= TRACKER_DEPTH - 4``.  While a store left three
+entries free, the roundtrips figure fell from 54.42 to 51.67 GB/s, and the
+runs reset_apb, fullring and polled fail on faults of the
+testbench (Sodalite-RQC verification results, section 5).
+
+3.1 Review of C-1
+-----------------
+
+C-1 was reviewed independently against the requirements and the
+specification, in the same way as the plan.  The following table lists its
+findings, each with the test or run that covers it.
+
+=====  ====================================================  ========  ==========================================
+ID     Finding                                               Severity  Covered by
+=====  ====================================================  ========  ==========================================
+F1     The store room misses the last cycle's load           moderate  test=store_room_late (to be added to the
+       allocation                                                      regular runs)
+F2     The loads' two-free test reads the count before the   minor     no testbench part, found by reasoning
+       last cycle's allocation                                         (see F2 below)
+F3     store_room and the documents kept the three-entry     moderate  test=store_room at the final rule
+       form
+F4     The pipeline model holds only the first form of the   moderate  pipeline model runs pipe_entry_rules,
+       rule and claimed corrected counts                               pipe_entry_rules_exact,
+                                                                       pipe_store_room_only and
+                                                                       pipe_counts_uncorrected (open,
+                                                                       none has finished)
+=====  ====================================================  ========  ==========================================
+
+**F1.**  The store room added the previous cycle's store allocation to the
+cycle-old count, but not its load allocation.  With 21 entries of a bank
+held by loads, a store issued in the cycle after the 22nd load allocated
+took the 23rd entry and left one free.  The testbench part store_room_late
+shows it.  Fixed in ab71ea9, where ``entries_now`` adds both allocations
+of the previous cycle and the store room compares it, with the op in the
+loop stage, against ``TRACKER_DEPTH - 3``.
+
+**F2.**  ``entries_short`` read the count as it was a cycle ago, without
+the previous cycle's allocation.  A load of a queue that already holds a
+ticket, in the cycle after an allocation left two entries free, could
+therefore claim freely.  This was found by reasoning and has no testbench
+part.  Fixed in ab71ea9, where ``entries_short`` reads ``entries_now``.
+
+**F3.**  After the rule moved from three free entries to two, the regular
+part store_room and the documents still stated the three-entry form, and
+store_room failed at d15d8bc.  The part is being brought to the final rule,
+and it covers this finding once it passes there.  The interface
+specification (section 5.1) states the two-entry form, while the README and
+the verification results (section 5) still state three.
+
+**F4.**  The pipeline model's rule (a store needs more than *r* free
+entries, loads short below *r*, bound ``ENTRIES - r - 1``) held only the
+first form, and the final rule had no configuration.  The model's text also
+said that the counts were corrected for the previous cycle's allocation,
+which was false for the store room and ``entries_short``, and that hid F1
+and F2.  The store room, the loads' short threshold and the claim-bound
+offset are now separate constants, and the entry rules read the bank's
+cycle-old counts with the previous cycle's allocations added.  None of the
+runs of the final rule finished within five minutes, even with a store
+room of 1 at 4 entries, so the model gives no result for it yet, and the
+deadlock run without the claim bound was not started (Sodalite-RQC
+protocol models, section 4).
+The review showed no deadlock, by reasoning at a depth of 24 with 20
+waiting claims and stores on full rings with local consumers, which use
+up to 23 entries.
