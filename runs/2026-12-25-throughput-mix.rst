@@ -75,5 +75,43 @@ goal at this round trip.  At a depth of 24 the plan's lifetime of
 One load per cycle at 48 + 47 therefore needs both a read response loop
 of at most 8 cycles (or more fab_rsp_rd credits) and about 27 entries per
 bank.  Both are RTL changes, and neither has been made.  The figure stands
-as measured.  It is not a goal of the specification, so it has no row in
-the open items.
+as measured.  It is not a goal of the specification, and it is listed in
+the open items under a key of the project's own (see below).
+
+After the entry-rule change
+===========================
+
+The bank's entry rules and the reset values of ``LIMITS`` changed after
+this run (design review, section on changes after the freeze): loads and
+kept slots hold at most ``TRACKER_DEPTH - 4`` entries, a store leaves the
+last two entries free, and ``LIMITS`` resets to a store cap of 12 and a
+kept-slot limit of 8 at 24 entries.  The same command at commit 53e136f
+gave the figures in the following table.
+
+==============================  =========  ==========  ==========  ==========
+Figure                          Traffic    Round trip  Before      After
+==============================  =========  ==========  ==========  ==========
+throughput_rt95_gbps (goal)     equal mix  48 + 47     54.42       54.37
+store_only_rt95_gbps            stores     48 + 47     54.42       44.24
+load_only_rt95_gbps             loads      48 + 47     39.40       36.44
+throughput_fa100_gbps           equal mix  100 + 59    35.54       33.01
+load_only_gbps                  loads      100 + 59    25.93       23.65
+throughput_gbps (workload run)  equal mix  80 + 79     39.97       39.95
+==============================  =========  ==========  ==========  ==========
+
+Stores alone now stop at the store cap.  At 48 cycles of fetch-add round
+trip a stream of stores alone holds 0.25 x (12 + 48) = 15 entries per bank,
+and the cap's reset value of 12 admits 12, so the rate falls to about
+12 / 15 of one operation per cycle (43 GB/s), close to the 44.24 measured.
+Software that runs stores alone can raise ``STORE_CAP`` within the bound
+``STORE_CAP + KEPT_LIMIT <= TRACKER_DEPTH - 4`` (for example 16 and 4);
+that setting was not measured.
+
+Loads alone now meet the claim bound as well as the credit loop.  Loads
+and kept slots hold at most 20 of the 24 entries, which at 12 + 95 cycles
+of lifetime carries 4 x 20 / 107 = 0.75 loads per cycle, and the 11-cycle
+fab_rsp_rd loop carries 0.727, so both bounds lie near the 0.67 loads per
+cycle (36.44 GB/s) measured.  Both figures lie under 54 GB/s and are listed
+in the open items under throughput_store_only_rt95 and
+throughput_load_only_rt95.  Neither is a goal of the specification, whose
+target is the equal mix.
