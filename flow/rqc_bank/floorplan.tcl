@@ -11,7 +11,8 @@ source $::env(FLOW_DIR)/common/plan.tcl
 # The core is sized from the netlist, so that cells at placement over the
 # core less the SRAMs meet the level's utilization target, and shaped so
 # that the top comes out at its aspect.  In the second revision the bank row
-# spans the top's fixed width instead.
+# spans the top's fixed width instead.  The base keeps its outline at RTL
+# freeze.
 set core_area  [expr {[netlist_cell_area] * $placement_growth / $target_utilization + [netlist_macro_area]}]
 if {[info exists revision]} {
     set die_width [expr {([lindex $r2_outline 0] - 3 * $bank_gap - 2 * $edge_margin) / 4.0}]
@@ -22,6 +23,9 @@ if {[info exists revision]} {
     set die_width [round_up [bank_width_for_top $core_area] $site_step]
 }
 set die_height [round_up [expr {$core_area / ($die_width - 2 * $partition_margin) + 2 * $partition_margin}] $row_step]
+if {[info exists frozen_outline] && ![info exists revision]} {
+    lassign $frozen_outline die_width die_height
+}
 puts [format "outline: %.3f x %.3f um for %.0f um2 of core, top aspect %.3f" \
     $die_width $die_height $core_area [top_aspect_for_bank $die_width $die_height]]
 

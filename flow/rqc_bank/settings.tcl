@@ -14,6 +14,11 @@ set port_buffer    BUFx2_ASAP7_75t_R
 # Cells of the final layout over the core less the SRAMs
 set target_utilization 0.51
 
+# Outline at RTL freeze (commit 4659f3e), which the specification's limits
+# hold as a die-area goal.  The entry-rule change after the freeze added
+# cells enough to move the sizing rules' width by one site.
+set frozen_outline {99.792 83.970}
+
 # Band left to the top on the spine side
 set top_band       {M6 south 36.0 straps}
 
