@@ -238,6 +238,14 @@ Any other m2s_rwd opcode              s2m_ndr Cmp; data dropped; DECODE_ERROR
 The window is off while ``CTRL.WINDOW_EN`` is 0, and every address is then
 outside it.
 
+4.4 Data between beats
+----------------------
+
+From the first beat after a core reset, ``s2m_drs_data`` and
+``fab_req_wr_data`` keep the data of their channel's last beat until its
+next beat.  The 512 wires of each therefore do not toggle while the
+channel is idle.
+
 5 Queue behaviour
 =================
 
