@@ -214,6 +214,15 @@ stop) ignore the block's outputs and hold their credit counts at zero
 while rst_n is asserted.  The transport engine delivers no response to a
 request that was sent before the end of rst_n.
 
+The block counts no credit pulse that is sampled on one of the first five
+rising clk edges after rst_n rises, because its reset has not yet passed
+the synchronizer and its pipeline.  It counts every pulse from the seventh
+edge on.  Whether it counts a pulse on the sixth edge depends on where the
+release falls against the clock, so a peer returns its first credit on the
+seventh edge or later.  A peer that waits for the block's own first credit
+on the same link meets this, since the block sends nothing before the
+sixth edge.
+
 4.3 Host operations
 -------------------
 
