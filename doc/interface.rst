@@ -333,6 +333,9 @@ Answers on s2m_ndr and s2m_drs of      order free, matched by tag
 different queues
 Two producers on one ring, in one or   each fetch-add gives a distinct ticket;
 in different blocks                    order is the remote memory's
+Requests of the four banks on          taken in turn: while every bank has
+fab_req_atom or fab_req_rd             requests waiting, each sends at least
+                                       one beat in every four of the lane
 One payload line                       held by one store or one parked entry
 One tracker entry                      not reused while any of its fabric
                                        requests is in flight; a response for
