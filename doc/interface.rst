@@ -346,6 +346,13 @@ in flight                              between two operations; software must
                                        disable and drain the queue first
 =====================================  =======================================
 
+The block holds 128 payload lines.  A store holds one from its data beat
+until its slot write leaves, and a matched entry holds one while it waits
+for S2M DRS.  A matched entry that finds all 128 lines held is dropped,
+and its slot is read again without counting a retry, so a slot is read
+again after a match only while every line is held.  A data beat that
+finds every line held waits in the block until one is freed.
+
 5.4 Rules for software
 ----------------------
 
