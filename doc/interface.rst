@@ -336,6 +336,8 @@ in different blocks                    order is the remote memory's
 Requests of the four banks on          taken in turn: while every bank has
 fab_req_atom or fab_req_rd             requests waiting, each sends at least
                                        one beat in every four of the lane
+Read requests of one bank while the     up to two beats in every three cycles
+other banks are idle                   on fab_req_rd
 One payload line                       held by one store or one parked entry
 One tracker entry                      not reused while any of its fabric
                                        requests is in flight; a response for
