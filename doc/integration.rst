@@ -121,6 +121,9 @@ They keep the following rules, which the interface specification (sections
   one per cycle.
 * While rst_n is asserted, each peer holds its credit counts for the block
   at zero and ignores the block's valid and credit outputs.
+* After rst_n rises, each peer returns its first credit on the seventh
+  rising clk edge or later, because the block does not count a credit that
+  arrives earlier (interface specification, section 4.2).
 * The transport engine delivers no response to a request that the block
   sent before the end of rst_n.  Responses otherwise return with the tag of
   their request, in any order.

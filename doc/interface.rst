@@ -219,9 +219,7 @@ rising clk edges after rst_n rises, because its reset has not yet passed
 the synchronizer and its pipeline.  It counts every pulse from the seventh
 edge on.  Whether it counts a pulse on the sixth edge depends on where the
 release falls against the clock, so a peer returns its first credit on the
-seventh edge or later.  A peer that waits for the block's own first credit
-on the same link meets this, since the block sends nothing before the
-sixth edge.
+seventh edge or later.
 
 4.3 Host operations
 -------------------
@@ -336,7 +334,7 @@ in different blocks                    order is the remote memory's
 Requests of the four banks on          taken in turn: while every bank has
 fab_req_atom or fab_req_rd             requests waiting, each sends at least
                                        one beat in every four of the lane
-Read requests of one bank while the     up to two beats in every three cycles
+Read requests of one bank while the    up to two beats in every three cycles
 other banks are idle                   on fab_req_rd
 One payload line                       held by one store or one parked entry
 One tracker entry                      not reused while any of its fabric

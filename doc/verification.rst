@@ -21,39 +21,68 @@ ending with ``BENCH PASS`` or ``BENCH FAIL``.
 The parts added or extended for the four-state check and the mutants are
 listed in the following table.
 
-=============  =========  =====================================================
-Part           Run        What it checks
-=============  =========  =====================================================
-bank_caps      fullring   Four full rings in every bank take five stores each.
-                          Every bank holds exactly ``STORE_CAP`` of them, with
-                          a head re-read of each of its four queues.
-dropped_lines  fullring   Stores held on full rings and stores outside the
-                          window take turns.  The block must then hold 68
-                          stores with their lines, 20 of them in bank 0, whose
-                          cap is raised by four.
-fairness       order      Two banks stream at full rate on round trips of 8
-                          cycles.  A store and a load of each other bank must
-                          be answered while the stream goes on.
-apb_traffic    apb        A queue of every bank is enabled, used, disabled and
-                          then loaded, which must answer with meta 10.
-power_up       none       Both resets from an unknown start, for the
-                          four-state check of section 3.
-store_room     none       Fails on the current RTL (section 5).
-saved_ticket   keptslots  Six stores on a full ring hold entries 0 to 5 of
-                          bank 0 at a kept-slot limit of 0.  An empty load of
-                          queue 220 must save its ticket (``DESC_HI[30]`` set,
-                          no kept slot), a store must then fill the ring's
-                          last free slot, and two loads sent back to back
-                          must take the saved ticket and clear the flag.
-deep_entry     keptslots  Twenty stores on a full ring and two loads hold
-                          entries 0 to 21 of bank 0.  A load in entry 22 with
-                          a retry limit of 2 must read its slot exactly twice.
-large_ring     fullring   Twelve stores to a ring of 8192 slots without
-                          reserve must be written with no head re-read.
-latency        latency    Now fails when an uncontended store takes more than
-                          10 cycles to its fetch-add, or from the fetch-add
-                          response to its slot write.
-=============  =========  =====================================================
+=============  ==========  =====================================================
+Part           Run         What it checks
+=============  ==========  =====================================================
+bank_caps      fullring    Four full rings in every bank take five stores each.
+                           Every bank holds exactly ``STORE_CAP`` of them, with
+                           a head re-read of each of its four queues.
+dropped_lines  fullring    Stores held on full rings and stores outside the
+                           window take turns.  The block must then hold 68
+                           stores with their lines, 20 of them in bank 0, whose
+                           cap is raised by four.
+fairness       order       Two banks stream at full rate on round trips of 8
+                           cycles.  A store and a load of each other bank must
+                           be answered while the stream goes on.
+apb_traffic    apb         A queue of every bank is enabled, used, disabled and
+                           then loaded, which must answer with meta 10.
+power_up       none        Both resets from an unknown start, for the
+                           four-state check of section 3.
+store_room     none        Fails on the current RTL (section 5).
+saved_ticket   keptslots   Six stores on a full ring hold entries 0 to 5 of
+                           bank 0 at a kept-slot limit of 0.  An empty load of
+                           queue 220 must save its ticket (``DESC_HI[30]`` set,
+                           no kept slot), a store must then fill the ring's
+                           last free slot, and two loads sent back to back
+                           must take the saved ticket and clear the flag.
+deep_entry     keptslots   Twenty stores on a full ring and two loads hold
+                           entries 0 to 21 of bank 0.  A load in entry 22 with
+                           a retry limit of 2 must read its slot exactly twice.
+large_ring     fullring    Twelve stores to a ring of 8192 slots without
+                           reserve must be written with no head re-read.
+latency        latency     Now fails when an uncontended store takes more than
+                           10 cycles to its fetch-add, or from the fetch-add
+                           response to its slot write.
+credit_window  reset_core  A core reset with one credit pulse on every credit
+                           input, on the fifth clk edge after the release and
+                           then on the seventh.  The first must carry no beat,
+                           and the second exactly one on each channel.
+lane_share     order       Twenty loads on empty rings of one bank read their
+                           slots again and again while the other banks are
+                           idle, and the bank must send at least 180 read
+                           beats in 300 cycles.  Then eighty loads of all
+                           banks flood the atomic and read lanes while the
+                           network stop returns one credit in four cycles,
+                           and each bank must send a quarter of each lane's
+                           beats, less four.
+foreign_words  fullring    Stores of bank 0 wait on two full rings while loads
+                           of other queues in banks 0 and 1 read slots whose
+                           sequence words lie far from those rings' heads.  No
+                           store may be written until the rings are drained.
+all_lines      polled      Held stores take turns with stores outside the
+                           window until 96 are held.  With S2M DRS closed, 32
+                           loads then match and wait, which takes all 128
+                           lines, and no slot may be read twice.  One more
+                           store must wait for a line.
+=============  ==========  =====================================================
+
+A check on every run also holds ``s2m_drs_data`` and ``fab_req_wr_data``
+to the data of their last beat while their channel is idle (interface
+specification, section 4.4).  The checks module counts no credit pulse on
+the first five clk edges after rst_n rises, as the block does (section
+4.2).  The network stop model takes a gap between request credits
+(``credit_gap``) and a stray credit pulse after a reset (``stray_edge``),
+and the host model the same stray pulse.
 
 Three faults of the testbench were mended on the way.  The order run set
 its three lane credits and two DRS places after the link had come up, when
@@ -98,9 +127,9 @@ Place                           Reason
 ==============================  ================================================
 rqc_bank_entry.sv, dropped      A park result of dropped, given when no line is
 park result                     free in the way that is not being read.  The
-                                line_reserve part holds 64 lines with waiting
-                                stores, which leaves the other 64 free, and no
-                                run fills all 128.
+                                all_lines part takes all 128 lines with
+                                exactly 128 holders, so no park finds them
+                                all held.
 rqc_reset_sync.sv, test_mode    Scan bypass of the reset synchronizers.  The
 arm                             functional runs hold test_mode at 0.
 rqc_bank.sv, save_fail          A saved-ticket write picked in one cycle and
@@ -205,56 +234,58 @@ without its reset)
 -----------
 
 The sign-off command draws 30 mutants over all modules and 20 more in
-control logic, and needs 26 and 14 of them caught.  The figures before and
-after the new parts are given in the following table.
+control logic, and needs 26 and 14 of them caught.  The top's figures come
+from ``signoff run signoff/rqc_top.toml -D views=abstract --only
+design,bench,mutants -j 5`` on the testbench of each commit in the
+following table.
 
 =========================  ============  ============
 Testbench                  All modules   Control
 =========================  ============  ============
 commit 326f956             20 of 30      16 of 20
 commit 58a5306             22 of 30      18 of 20
+commit 0de1c96             22 of 30      18 of 20
+commit 1763906             23 of 30      19 of 20
+commit fabc11e             24 of 30      19 of 20
 =========================  ============  ============
 
-The new parts catch mutants 6 (way 0 never takes back a line freed
-without a read), 12 (the read lane's credit counter never counts up) and
-27 (the atomic lane always prefers the upper bank pair), and the control
-mutants 93 (bank 0 ignores its store cap) and 100 (bank 3 never disables a
-queue).  Mutant 19 was caught before only through the hang of the
-testbench mended in section 1, and is now a survivor.  Seven of the eight
-survivors below are invisible at the ports or change only timing, so 26 of
-30 cannot be reached with this draw, and the bar stays open.
+At commit 1763906 the credit_window part catches mutant 4 (the register
+of fab_req_wr_crd loses its reset, so a pulse on the fifth clk edge after
+the release of rst_n is counted), and the lane_share part catches the
+control mutant 102 (the read lane always prefers the upper bank pair,
+which gave banks 0 and 1 no read beat in the window).  At commit fabc11e
+the lane_share part also runs each bank alone and catches mutant 19
+(bank 1's read-lane places in the top return fewer initial credits, and
+bank 1 alone sent 100 read beats in 300 cycles against 200).  The
+foreign_words part catches none of this draw.  Five of the six survivors
+below change nothing at the ports, or are not reached by any input that
+the specification allows, so 26 of 30 cannot be reached with this draw
+and the bar stays open.
 
 4.2 Survivors
 -------------
 
-The mutants that no run catches are listed in the following table.
-Numbers are those of the sign-off command's mutant list.
+The mutants of the top's draw that no run catches at commit fabc11e are
+listed in the following table.  Numbers are those of the sign-off
+command's mutant list.
 
 =====  ==========================================  ===========================
 No.    Change                                      Reason
 =====  ==========================================  ===========================
 1      Entry 21 of bank 1 does not mark a head     Not reached.  A store gets
        re-read sent after its allocation as in     entry 21 only with 21
-       flight.                                     entries in use (section 5).
-                                                   The mark matters only if
-                                                   the store then finishes
-                                                   while that re-read is out,
-                                                   but a waiting store retries
-                                                   only on the answer to a
-                                                   head re-read of its queue,
-                                                   and the queue has one out
-                                                   at a time.
-2      Bit 0 of the line field of a held-store     Invisible.  The field
-       answer is inverted.                         reaches only the line-data
-                                                   partition's free pins,
-                                                   which are read only with a
-                                                   dropped-store answer.
-4      The top's lane credit registers lose        Invisible.  They follow the
-       their reset.                                peers' credit wires, which
-                                                   the peers hold low through
-                                                   rst_n and until the block's
-                                                   first credit.
-5      The age bit of entries 5 and 23 of bank 0   Invisible.  Entry 23 is
+       flight.                                     entries in use and three
+                                                   free, which the interface
+                                                   specification forbids
+                                                   (section 5.1) and the RTL
+                                                   still allows (section 5
+                                                   below).  The mark matters
+                                                   only if the store then
+                                                   finishes while that
+                                                   re-read is out.
+2      Bit 0 of the line field of a held-store     Equivalent (section 4.4).
+       answer is inverted.
+5      The age bit of entries 5 and 23 of bank 0   Not reached.  Entry 23 is
        always calls entry 23 older.                taken only with two entries
                                                    free, when a load claims
                                                    only for a queue without a
@@ -264,30 +295,41 @@ No.    Change                                      Reason
                                                    the age only orders lane
                                                    requests, which no port
                                                    rule fixes.
-18     Way 1 counts as full when line 7 is its     Timing only.  The write
-       only free line.                             goes to way 0 or waits, or
-                                                   a park is dropped and read
-                                                   again, all of which end
-                                                   with the same answers.
-20     The APB unit takes the request fields       Invisible.  It loads the
-       again in every cycle of a transfer.         same values, since APB holds
-                                                   them through the transfer.
-19     Bank 1's read-lane places in the top        Timing only.  Bank 1 gets
-       return 2 initial credits instead of 4.      two places for its reads in
-                                                   the top instead of four,
-                                                   which delays its reads but
-                                                   changes no answer.
-29     Way 0's high SRAM is written in every       Invisible.  The SRAM reads
-       cycle in which way 0 is read.               first, so the read data is
-                                                   right, and the read frees
-                                                   the line that is written.
+18     Way 1 counts as full when line 7 is its     Timing only, and not
+       only free line.                             reached.  The all_lines
+                                                   part holds every line, but
+                                                   no part leaves line 7 as
+                                                   way 1's last free line.  A
+                                                   write would then go to way
+                                                   0 or wait, or a park be
+                                                   dropped and read again.
+20     The APB unit takes the request fields       Equivalent under APB3
+       again in every cycle of a transfer.         (section 4.4).
+29     Way 0's high SRAM is written in every       Equivalent (section 4.4).
+       cycle in which way 0 is read.
+108    A head re-read slot of bank 0 marks its     Not caught.  The
+(ctl)  head as returned in every cycle.            foreign_words part has
+                                                   stores of bank 0 wait on
+                                                   full rings while other
+                                                   queues' slot reads return
+                                                   far-off sequence words.
+                                                   A scratch copy of the
+                                                   mutant that also cleared
+                                                   the in-flight mark was
+                                                   caught there, with a
+                                                   second head re-read in
+                                                   flight, but the drawn one
+                                                   keeps that mark.
+                                                   A scratch variant of the
+                                                   part, with stores that
+                                                   arrive while their ring's
+                                                   re-read is in flight just
+                                                   after a ring near ticket
+                                                   2^30 used the re-read
+                                                   slots, did not catch it
+                                                   either.  The cause was not
+                                                   traced.
 =====  ==========================================  ===========================
-
-Control survivors 102 (the read lane always prefers the upper bank pair)
-and 108 (a head re-read slot of bank 0 drops its in-flight mark at once)
-remain.  The fairness part loads the read lane with one read per load,
-which leaves it idle in some cycles, and bank 0 still keeps each store's
-own in-flight mark.
 
 4.3 Partition draws
 -------------------
@@ -295,33 +337,47 @@ own in-flight mark.
 The bank's and the line-data partition's configurations draw their
 mutants in the partition's RTL and judge each with the whole testbench,
 with the mutant placed in ``dut.u_bank0`` or ``dut.u_linedata`` only.  They
-need the same 26 of 30 and 14 of 20.  The figures before and after the
-parts ``saved_ticket``, ``deep_entry``, ``large_ring`` and the latency
-limit (commit dea3b3d) are given in the following table.
+need the same 26 of 30 and 14 of 20.  The figures are given in the
+following table.  The bank's come from commit dea3b3d and were not run
+again, because the bank's RTL is being changed.  The line-data partition's
+last column comes from ``signoff run signoff/rqc_linedata.toml --only
+design,bench,mutants`` at commit fabc11e, which gave the same figures at
+commit 1763906.  The same command at commit 0de1c96 confirmed the column
+of commit dea3b3d.
 
-============  =======  ===========  ===========
-Partition     Draw     Before       After
-============  =======  ===========  ===========
-rqc_bank      all      23 of 30     26 of 30
-rqc_bank      control  13 of 20     16 of 20
-rqc_linedata  all      25 of 30     25 of 30
-rqc_linedata  control  17 of 20     17 of 20
-============  =======  ===========  ===========
+============  =======  ===========  ===========  ===========
+Partition     Draw     Before       dea3b3d      fabc11e
+============  =======  ===========  ===========  ===========
+rqc_bank      all      23 of 30     26 of 30     not run
+rqc_bank      control  13 of 20     16 of 20     not run
+rqc_linedata  all      25 of 30     25 of 30     27 of 30
+rqc_linedata  control  17 of 20     17 of 20     19 of 20
+============  =======  ===========  ===========  ===========
 
-In the bank's draw the new parts catch mutants 0 (entry 6 drops its
-kept-slot limit mark a cycle after its allocation, so an empty load there
-keeps a kept slot instead of saving its ticket), 25 (the saved-ticket
-flag of queue index 55 is never cleared) and 26 (bit 13 of the ring space
-is lost in the row's full check, so a ring of 8192 slots without reserve
-always looks full), and the control mutants 90 (bit 0 of entry 22's retry
-count is inverted, so the load there reads its slot too often), 100 (no
-ticket is ever saved) and 108 (a store's slot write no longer follows its
-fetch-add response at once, and the latency run exceeds its 10-cycle
-limit).  The testbench now takes rings of up to 8192 slots, which
-large_ring needs.
+In the bank's draw the parts of commit dea3b3d catch mutants 0 (entry 6
+drops its kept-slot limit mark a cycle after its allocation, so an empty
+load there keeps a kept slot instead of saving its ticket), 25 (the
+saved-ticket flag of queue index 55 is never cleared) and 26 (bit 13 of
+the ring space is lost in the row's full check, so a ring of 8192 slots
+without reserve always looks full), and the control mutants 90 (bit 0 of
+entry 22's retry count is inverted, so the load there reads its slot too
+often), 100 (no ticket is ever saved) and 108 (a store's slot write no
+longer follows its fetch-add response at once, and the latency run
+exceeds its 10-cycle limit).  The testbench takes rings of up to 8192
+slots, which large_ring needs.
+
+In the line-data partition's draw, commit 1763906 catches mutant 3 (the
+slot-write data register also loads with line reads for S2M DRS) by the
+data check of section 1, and mutant 15 (line 31 of way 1 is lost once
+freed without a read) by the all_lines part, which then reads 36 slots
+for 32 matched loads.  It catches the control mutants 95 (a line write
+starts with no writable way, which overwrote a held line in all_lines)
+and 106 (the S2M DRS data register also loads with reads for slot writes)
+in the same way.  The draw over all modules now meets its bar.
 
 The survivors of both partition draws are listed in the following table,
-where level "line" stands for the line-data partition.
+where level "line" stands for the line-data partition.  The bank's rows
+are those of commit dea3b3d.
 
 =====  =======  ===============================  ==============================
 No.    Level    Change                           Reason
@@ -374,42 +430,55 @@ No.    Level    Change                           Reason
                                                  loads of saved_ticket did not
                                                  show it, and the cause was
                                                  not traced.
-3      line     The slot-write data register     Invisible.  fab_req_wr_data
-                also loads with reads for        is only taken with
-                s2m_drs.                         fab_req_wr_valid, in the cycle
-                                                 after its own read.
-15     line     Line 31 of way 1 is lost once    Not reached.  One of the 128
-                it is freed without a read.      lines is lost, which matters
-                                                 only while the other 127 are
-                                                 held at once.  The banks' 96
-                                                 entries hold one line at most
-                                                 each, so only answers waiting
-                                                 in the top could hold the
-                                                 rest.
 23     line     Way 1's free count goes up       Timing only.  The counts only
                 every cycle.                     choose between two writable
-                                                 ways.
+                                                 ways.  A scratch run of
+                                                 all_lines with the change
+                                                 made by hand passed.
 25     line     Bit 4 of way 1's free count is   Timing only, as for 23.
                 lost.
 26     line     Bit 1 of way 0's free count is   Timing only, as for 23.
                 lost.
-95     line     A line write is started with no  Not reached.  It needs both
-                writable way.                    ways full, or one full and the
-                                                 other being read, and no part
-                                                 holds 64 lines in both.
-103    line     Place 7 of the verdict buffer    Invisible.  The place takes
-                loads in every cycle in which    the same beat again when it is
-                it is the tail.                  pushed.
-106    line     The s2m_drs data register also   Invisible, as for 3.
-                loads with reads for slot
-                writes.
+103    line     Place 7 of the verdict buffer    Not reached (section 4.4).
+                loads in every cycle in which
+                it is the tail.
 =====  =======  ===============================  ==============================
 
-Both bank draws now meet their bars, the draw over all modules with no
-margin.  The line-data partition's draw over all modules sets aside
-mutants 1 and 24 and draws two others.  Its five survivors change nothing
-at the ports, change only timing, or need all 128 lines held, so that draw
-cannot reach 26 of 30 and its bar stays open.
+4.4 Mutants without a port effect
+---------------------------------
+
+The survivors called equivalent above change no port in any run that the
+specification allows, for the following reasons.  They stay counted as
+misses, so the top's draw over all modules cannot reach 26 of 30.
+
+Mutant 2 (top) sets bit 0 of the line field in the bank's answer for a
+held store.  The answer kinds of the bank (partition interfaces, section
+3.7) carry a line only with kinds 1 and 2, a dropped store whose line is
+freed and a data answer whose line is read.  The top uses the field only
+for those kinds, so the held-store answer's line reaches no port.
+
+Mutant 20 (top) makes the APB unit load PWRITE, PADDR and PWDATA in every
+cycle of a transfer instead of once at its start.  APB3 holds all three
+from the setup phase until PREADY, and the testbench's checks fail a
+master that changes them, so the same values are loaded again.  It would
+show only with a master that breaks APB3.
+
+Mutant 29 (top) writes way 0's high SRAM in every cycle in which way 0 is
+read.  The SRAM has one port, so the row written is the row read, and a
+single-port SRAM returns the row's old contents during a write (partition
+interfaces, section 2), so the read data is unchanged.  Every line read
+frees its line (section 4.5 there), and a free line is written by its
+next store or park before it is read again, so the data left in the row
+is never read.
+
+Mutant 103 (line data) loads place 7 of the verdict buffer in every cycle
+in which it is the tail.  A tail place is empty until its push, which
+then loads the right beat, so the extra loads change nothing while the
+buffer has room.  They would overwrite the oldest beat only with all
+eight places full and place 7 at both ends.  Each beat's verdict follows
+3 cycles after it and the top acts on it at once (partition interfaces,
+sections 3.6 and 4.4), so no run fills the buffer.  It is therefore not
+reached rather than equivalent, and the control draw passes without it.
 
 5 Findings
 ==========
@@ -424,8 +493,10 @@ then hangs: in banks 2 and 3 one store holds its Cmp and is never written
 while eight loads of its queue wait on the tickets after it.  The change
 therefore needs more than the one limit.
 
-The specification (section 4.2) states when the peers hold their credit
-counts at zero, but not when they may first return credits after rst_n
-rises.  The block drops a credit that arrives before its reset has passed
-the synchronizer and its pipeline.  The testbench's peers return their
-first credit only after the block's first credit on the same link.
+The specification (section 4.2) now states when the block starts to count
+credits after rst_n rises: a pulse on one of the first five clk edges is
+not counted, and every pulse from the seventh edge on is.  The
+credit_window part tests both ends.  The sixth edge is left open, because
+in silicon the synchronizer may take the release one edge later.  The
+testbench's peers return their first credit only after the block's first
+credit on the same link.

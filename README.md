@@ -44,7 +44,7 @@ their typical-only views and are estimates.
 | Scan chains | every chain shifts | 12 chains at the top, all pass | `make scan-shift` |
 | No unknown control output after reset | none | none in 3,397 clk cycles | `make xcheck` |
 | Line and branch coverage | 90% | 99.3% / 98.3% at the top | sign-off coverage |
-| Mutants, 30 over all modules / 20 in control | 85% / 70% | bank 26 of 30 and 16 of 20; line data 25 of 30 (open) and 17 of 20; top 22 of 30 (open) and its control draw passes | sign-off mutants |
+| Mutants, 30 over all modules / 20 in control | 85% / 70% | bank 26 of 30 and 16 of 20; line data 27 of 30 and 19 of 20; top 24 of 30 (open) and 19 of 20 (commit fabc11e) | sign-off mutants |
 | Throughput, equal mix, round trips 80 + 79 cycles | at least 54 GB/s | 39.97 GB/s (open) | bench `test=workload` |
 | Throughput, round trips 48 + 47 cycles (the envelope at 24 entries) | 54 GB/s | 54.42 GB/s | bench `test=roundtrips` |
 | Store to fetch-add, uncontended | at most 10 cycles | 8 | bench `test=latency` |
@@ -69,15 +69,17 @@ Open, each listed in `signoff/pending` with its figure:
 * The throughput goal at round trips of 159 cycles is missed at the chosen
   tracker depth of 24 (39.97 GB/s against 54).  The requirements accept 24
   entries with the target held under 96 cycles of round trip (54.42 GB/s).
-* Mutants: the top's draw catches 22 of 30 and the line-data partition's
-  25 of 30, against 26.  Their survivors change nothing at the ports, only
-  timing, or cannot be reached (`doc/verification.rst`, section 4).  The
-  bank's draws pass (26 of 30, 16 of 20).
+* Mutants: the top's draw catches 24 of 30, against 26.  Five of its six
+  survivors change nothing at the ports or cannot be reached by any input
+  that the specification allows (`doc/verification.rst`, section 4).  The
+  partitions' draws pass (bank 26 of 30 and 16 of 20, line data 27 of 30
+  and 19 of 20).
 * The top's GDS, traced with the partitions', has one short between two of
   its nets at the pins cfg_wdata[18] and [19] of u_bank3, which the
   router's own check does not see.
 * rqc_bank is signed off (SIGNOFF PASS).  rqc_linedata failed only its
-  mutants, which are now listed.  The top failed its DRC deck (329 M7
+  mutants in its last complete run; its mutant draw now passes, and the
+  complete run has not been repeated.  The top failed its DRC deck (329 M7
   width and 3,641 V6 spacing markers in the via stacks that join the M6
   supply straps to the M9 straps), its LVS trace (one short) and its level
   check, which read the partitions' GDS from their views folder rather than
@@ -86,9 +88,6 @@ Open, each listed in `signoff/pending` with its figure:
   the interface specification forbids (part `store_room`, kept out of every
   run).  The limit of the room check alone cannot be moved: at `DEPTH - 4`
   the reset_apb run hangs, so the entry rules need another change.
-* The specification does not say when a peer may return its first credit
-  after rst_n rises.  The testbench's peers wait for the block's first
-  credit.
 * The top's static IR drop (0.16%) is fed over all its M9 straps; no bump
   positions are given, so the figure is optimistic.
 * `STORE_CAP + KEPT_LIMIT` at their reset values exceeds the bound that
