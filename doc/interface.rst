@@ -229,7 +229,7 @@ m2s_rwd_crd,             then its initial credits one per cycle.
 fab_rsp_atom_crd,
 fab_rsp_rd_crd
 s2m_ndr_crd,        in   The block counts credits from edge 6 or 7.  A peer
-s2m_drs_crd,             may return its first credit at edge 8 or later.
+s2m_drs_crd,             may return its first credit at edge 7 or later.
 fab_req_atom_crd,
 fab_req_rd_crd,
 fab_req_wr_crd
@@ -271,6 +271,14 @@ Any other m2s_rwd opcode              s2m_ndr Cmp; data dropped; DECODE_ERROR
 
 The window is off while ``CTRL.WINDOW_EN`` is 0, and every address is then
 outside it.
+
+4.4 Data between beats
+----------------------
+
+From the first beat after a core reset, ``s2m_drs_data`` and
+``fab_req_wr_data`` keep the data of their channel's last beat until its
+next beat.  The 512 wires of each therefore do not toggle while the
+channel is idle.
 
 5 Queue behaviour
 =================
@@ -359,6 +367,11 @@ Answers on s2m_ndr and s2m_drs of      order free, matched by tag
 different queues
 Two producers on one ring, in one or   each fetch-add gives a distinct ticket;
 in different blocks                    order is the remote memory's
+Requests of the four banks on          taken in turn: while every bank has
+fab_req_atom or fab_req_rd             requests waiting, each sends at least
+                                       one beat in every four of the lane
+Read requests of one bank while the    up to two beats in every three cycles
+other banks are idle                   on fab_req_rd
 One payload line                       held by one store or one parked entry
 One tracker entry                      not reused while any of its fabric
                                        requests is in flight; a response for
@@ -368,6 +381,13 @@ APB write to a queue with operations   the descriptor and ticket row change
 in flight                              between two operations; software must
                                        disable and drain the queue first
 =====================================  =======================================
+
+The block holds 128 payload lines.  A store holds one from its data beat
+until its slot write leaves, and a matched entry holds one while it waits
+for S2M DRS.  A matched entry that finds all 128 lines held is dropped,
+and its slot is read again without counting a retry, so a slot is read
+again after a match only while every line is held.  A data beat that
+finds every line held waits in the block until one is freed.
 
 5.4 Rules for software
 ----------------------

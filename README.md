@@ -78,7 +78,8 @@ Open, each listed in `signoff/pending` with its figure:
   its nets at the pins cfg_wdata[18] and [19] of u_bank3, which the
   router's own check does not see.
 * rqc_bank is signed off (SIGNOFF PASS).  rqc_linedata failed only its
-  mutants, which are now listed.  The top failed its DRC deck (329 M7
+  mutants in its last complete run; its mutant draw now passes, and the
+  complete run has not been repeated.  The top failed its DRC deck (329 M7
   width and 3,641 V6 spacing markers in the via stacks that join the M6
   supply straps to the M9 straps), its LVS trace (one short) and its level
   check, which read the partitions' GDS from their views folder rather than
