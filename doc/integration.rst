@@ -28,10 +28,11 @@ positions (section 5).
 ================
 
 Each revision is handed over with the views in the following table.
-``make views-rqc_top`` builds them for the base revision from a clean
-checkout into ``build/rqc_top/views/``, after every partition's own views
-in ``build/rqc_bank/views/`` and ``build/rqc_linedata/views/``.  The second
-revision has no views yet.
+``make handoff`` builds every level of both revisions from a clean checkout
+and gathers the top's views into ``build/handoff/base/`` and
+``build/handoff/r2/``.  ``make views-base`` and ``make views-r2`` build one
+revision alone, and each level's own views stand in
+``build/LEVEL/views/``.
 
 ===========  ===============================================================
 View         Content
@@ -40,17 +41,41 @@ GDS          merged layout of rqc_top with its partitions and SRAM macros
 LEF          abstract of rqc_top with its pins, routing blockages up to M7
              and supply pins on M8 and M9
 Liberty      timing views of rqc_top in func mode at the slow (SS, 0.63 V,
-             100 C), typical and fast (FF) corners
-Netlist      final Verilog netlist of every level
-SPEF         extracted parasitics of every level (ASAP7 has one set of
+             100 C), typical (TT) and fast (FF) corners, one file a corner
+Netlist      final Verilog netlist of the top, which instantiates rqc_bank
+             and rqc_linedata as macros
+SPEF         extracted parasitics of the top (ASAP7 has one set of
              extraction rules for every corner)
 SDC          constraints of the block boundary in func and shift mode
 ===========  ===============================================================
 
 The Liberty views are written from constraints without the input driver
 that the block's own sign-off assumes, so the chip adds its real drivers.
-Every figure that rests on the SRAMs' typical-only view is an estimate,
-and the run records mark it as such.
+Each corner's view is written in a session of its own, so that the fast
+view carries the fast corner's clock-to-output.  The views time the func
+mode only; shift mode is covered by the block's own sign-off at 100 MHz.
+
+The SRAM macros have a typical view only.  Every path into or out of an
+SRAM is timed with that view and a 10% derate at every corner, so the
+figures that rest on it (the partitions' setup and hold at the SRAM pins,
+and the clock-to-output of paths from an SRAM) are estimates.
+
+The two revisions are given in the following table.
+
+===========  ====================  ====================  ====================
+Revision     Outline (um)          Partitions (um)       Views
+===========  ====================  ====================  ====================
+base         409.968 x 186.570     banks 99.792 x        ``build/handoff/base``
+                                   83.970, rqc_linedata
+                                   241.920 x 74.520
+r2           409.968 x 171.450     banks 99.792 x        ``build/handoff/r2``
+                                   78.840, rqc_linedata
+                                   241.920 x 70.470
+===========  ====================  ====================  ====================
+
+Both outlines have their south-west corner at the origin.  The second
+revision's north edge lies 15.120 um further south, and its DMA strip
+above that edge belongs to the chip.
 
 3 Clocks and resets
 ===================
@@ -173,12 +198,15 @@ and fabric response.  Within each channel the 512-bit data comes last, and
 the four data buses lie under rqc_linedata.  The clock, reset, test, scan
 and APB pins are on the west edge, the sideband pins on the north edge, and
 the east edge has none.  Section 6.2 of the specification gives the pin
-counts, layers and pitch.
+counts, layers and pitch, and each revision's LEF gives every pin's layer
+and rectangle.
 
-In the second revision the north edge moves south by 8% of the block's
-height.  Every south, east and west pin keeps its exact position, so the
-chip's routing to those edges serves both revisions.  Only the sideband
-pins move, with the north edge.
+In the second revision every south and west pin keeps its exact position,
+layer and shape, so the chip's routing to those edges serves both
+revisions.  ``make pins-compare`` compares every south, east and west pin
+of the two final layouts (name, layer and rectangle) and fails on any
+difference or missing pin.  Only the sideband pins move, with the north
+edge, by 15.120 um.
 
 5.2 Power
 ---------

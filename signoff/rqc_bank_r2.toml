@@ -8,3 +8,10 @@ design  = "designs/rqc_bank.json"
 synth = "build/rqc_bank/synth/rqc_bank.v"
 def   = "build/rqc_bank_r2/final/rqc_bank_r2.def"
 gds   = "build/rqc_bank_r2/final/rqc_bank_r2.gds"
+
+# ----------------------------------------------------------------------------
+# Outline of the second revision
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"            # 99.792 x 78.840 um at 55% utilization
+max    = 7867.7

@@ -16,3 +16,10 @@ revision   = "_r2"
 synth = "build/rqc_top/synth/rqc_top.v"
 def   = "build/rqc_top_r2/final/rqc_top_r2.def"
 gds   = "build/rqc_top_r2/final/rqc_top_r2.gds"
+
+# ----------------------------------------------------------------------------
+# Outline of the second revision
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"            # 409.968 x 171.450 um, the base's height less 8% on the row grid
+max    = 70289.0
