@@ -26,9 +26,11 @@ The following table lists the checks with their rules.
 Check          Rule                                                Reads
 =============  ==================================================  ===========================
 utilization    rqc_bank 48% to 52%, rqc_linedata 41% to 45%        final DEF of every level
+               (second revision 52% to 56% and 45% to 49%)
 slvt           at most 28% SLVT cells per level and for the block  final DEF of every level
 channels       every gap between partitions at most 12 um          final DEF of rqc_top
-spine          every cut and layer under 70% of the tracks         global-routed rqc_top
+spine          every cut and layer under 70% of the tracks,        global-routed rqc_top
+               counted before the router's adjustment
 sram_hold      hold slack at least 0 ps at every SRAM input, FF    final database and SPEF
 =============  ==================================================  ===========================
 
@@ -79,8 +81,10 @@ For each cut and each horizontal routing layer up to the highest layer
 that carries guides (M2, M4 and M6 at the top), a net counts once in each
 gcell row where its guides on that layer, joined, reach past the cut on
 both sides.  A guide that only touches the cut is not counted.  The count
-is compared with the layer's tracks inside the band.  The check fails when
-any cut and layer reaches 70%.  The report also gives the total over the
+is compared with the layer's tracks inside the band, all of them, before
+the adjustment that the global router applies.  This is the budget of
+section 6.3 of the specification.  The check fails when any cut and layer
+reaches 70%.  The report also gives the total over the
 layers for each cut.
 
 On a partition, which has no spine, ``SPINE_BAND`` (low and high y in um)
@@ -108,7 +112,10 @@ of its own, so the check runs on rqc_bank and rqc_linedata.
 after the last one if any failed.  Each check also has a target of its own,
 as the following table shows.  Reports are written to
 ``build/checks/reports`` (``LAYOUT_CHECKS_DIR``).  ``LAYOUT_CHECK_BUILD``
-names another build folder to read the layouts from.
+names another build folder to read the layouts from.  ``REVISION=_r2``
+checks the second revision's levels (``build/rqc_bank_r2/`` and so on)
+against its own utilization targets, with reports in
+``build/checks/reports_r2``.
 
 =====================================  ======================================
 Target                                 Report
@@ -255,3 +262,29 @@ r2_count.def         PINS declares one pin more than it holds      error
 r2_malformed.def     a rectangle with one point                    error
 absent.def           no such file, as either layout                error
 ===================  ============================================  =======
+
+10 Partition pin notches
+========================
+
+A partition's hand-off LEF blocks every routing layer up to M6 except a
+notch around each signal pin on the pin's own layer (the pin grown by
+72 nm) and the band that the partition leaves to the top.  Inside a notch
+the LEF must still block every piece of metal of another net, and the
+layers just above and below a notch must stay blocked, or the top's
+router can draw over a wire that it does not see.  ``make pin-notches``
+probes this for rqc_bank and rqc_linedata (``REVISION=_r2`` for the second
+revision).  ``flow/checks/pin_neighbours.tcl`` lists, from the final
+database, every signal pin and every shape of another net, supply
+included, within 0.3 um of a pin on its layer.  ``scripts/probe_pin_notches.py``
+then reads the LEF's obstructions and fails on any such shape that is not
+fully covered, unless the uncovered part lies only in its own pin's notch,
+and on any notch whose neighbouring layers are not fully covered.  A
+missing or unreadable list or LEF fails.  ``PIN_NOTCH_LEF`` names another
+LEF to probe against the same layout.
+
+The probe failed on the LEFs of the first full pass (203 places in
+rqc_bank and 902 in rqc_linedata) and on an intermediate LEF whose band
+reached the bank's pin edge (229), as the run record "Top: supply via
+stacks and shorts at partition pins" gives, and passes on the current
+LEFs of both revisions.  It is a probe of the LEF script, not a check of
+the layout's connectivity, which the sign-off command's LVS trace makes.
