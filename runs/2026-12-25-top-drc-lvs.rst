@@ -99,8 +99,11 @@ LEF                                                rqc_bank      rqc_linedata
 commit ed93253 (first probe rule only)             203 open      902 open
 other nets blocked in notches, band from the edge  229 open      0 open
 band 0.5 um from pin edges                         0 open        0 open
+same, second revision (rqc_bank_r2, rqc_linedata_  0 open        0 open
+r2)
 =================================================  ============  ==============
 
 The first row was read with the probe's first rule only, against the
-layouts of its own build.  The second row's 229 places are the notches of
+layouts of its own build.  The last two rows are the final layouts of
+commit 5ce7b85 (base) and 8480334 (second revision).  The second row's 229 places are the notches of
 the bank's M5 pins whose M6 above lay in the band.
