@@ -330,9 +330,10 @@ equiv: equiv-rqc_bank
 # top is judged there with the placed partitions' views that CI builds.
 #
 # The sign-off command's RTL checks need no layout, so they run beside the
-# flow, each level in a run of its own, and CI waits for them at the end.
+# flow, one level after the other (three at once broke each other's bench
+# builds), and CI waits for them at the end.
 CI_OUT     := $(BUILD)/ci
-CI_THREADS := 3
+CI_THREADS := 4
 
 ci-flow:
 	@start=$$(date +%s); \
@@ -352,7 +353,7 @@ ci-rtl-rqc_top:
 ci:
 	rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 3 ci-rtl-rqc_bank ci-rtl-rqc_linedata ci-rtl-rqc_top > $(CI_OUT)/rtl.log 2>&1 & rtl=$$!; \
+	$(MAKE) --no-print-directory ci-rtl-rqc_bank ci-rtl-rqc_linedata ci-rtl-rqc_top > $(CI_OUT)/rtl.log 2>&1 & rtl=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory ci-flow ci-layout || status=1; \
 	wait $$rtl || status=1; \

@@ -771,7 +771,8 @@ def run(def_path, level, settings_path, floorplan_path, lef_paths):
 
         check_utilization(design, masters, placed_target(LEVELS[level]), report)
         srams = any(SRAM_MASTER.match(c["master"]) for c in design["components"].values())
-        keepout = float(setting(floorplan, "hold_strip", floorplan_path)) if srams else 0.0
+        keepout = float(setting({**settings, **floorplan}, "hold_strip",
+                                f"{floorplan_path} or {settings_path}")) if srams else 0.0
         if srams and keepout <= 0:
             raise ReadError(f"{floorplan_path}: hold_strip {keepout} leaves the SRAM pin edges no keep-out")
         check_macros(design, masters, keepout, report)
