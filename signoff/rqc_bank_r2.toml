@@ -13,5 +13,5 @@ gds   = "build/rqc_bank_r2/final/rqc_bank_r2.gds"
 # Outline of the second revision
 # ----------------------------------------------------------------------------
 [[goal]]
-figure = "die_area_um2"            # 99.792 x 78.840 um at 55% utilization
-max    = 7867.7
+figure = "die_area_um2"            # 99.792 x 77.760 um at 56% utilization, the top of the window
+max    = 7759.9
