@@ -57,9 +57,11 @@ const
   -- With LAGGED_COUNTS the entry rules see the bank's counts, which are a
   -- cycle old with that cycle's allocations added, so entries freed in the
   -- last cycle still count.  COUNT_FIX false adds only the last store
-  -- allocation to the store room and nothing to the loads' free count.
+  -- allocation to the store room, and SHORT_FIX false adds nothing to the
+  -- loads' free count.
   LAGGED_COUNTS   : true;
   COUNT_FIX       : true;
+  SHORT_FIX       : true;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -441,6 +443,54 @@ begin
   return ENTRIES;
 end;
 
+-- Entries move to the index of their age after every clock edge, free
+-- entries last, so that states differing only in which entry holds which
+-- op are stored once.  Every pick of one entry among several ready ones
+-- then takes the oldest, as the bank's age matrix does.
+-- The row write in flight is read only by the next loop stage, and only
+-- for its own queue.  The counts of the last cycle are read only by a
+-- load in that stage.
+procedure drop_dead_state ();
+begin
+  if !(lp.valid & wif.valid & wif.q = lp.q) then
+    undefine wif;
+    wif.valid := false;
+  end;
+  if !(lp.valid & lp.kind = LOAD) then
+    used_last   := 0;
+    claims_last := 0;
+  end;
+end;
+
+procedure sort_entries ();
+var old   : array [entry_t] of entry_r;
+    place : array [entry_t] of entry_t;
+    next  : count_t;
+begin
+  old := tr;
+  next := live();
+  for e : entry_t do
+    if old[e].st != FREE then
+      place[e] := old[e].age;
+    else
+      place[e] := next;
+      next := next + 1;
+    end;
+  end;
+  for e : entry_t do
+    tr[place[e]] := old[e];
+  end;
+  if upd.valid & upd.kind = UPDATE & upd.up = UP_SAVE then
+    upd.owner := place[upd.owner];
+  end;
+  if rd.valid & rd.kind = UPDATE & rd.up = UP_SAVE then
+    rd.owner := place[rd.owner];
+  end;
+  if lp.valid & lp.kind = UPDATE & lp.up = UP_SAVE then
+    lp.owner := place[lp.owner];
+  end;
+end;
+
 -- Row updates that find the buffer taken are dropped, since the row only
 -- holds hints.  A ticket to save waits in its entry instead.
 procedure hint (q : queue_t; u : update_t; v : ticket_t);
@@ -484,8 +534,10 @@ begin
           tr[f].st := KEPT;
         end;
         undefine tr[f].tries;
+        undefine tr[f].limit;
       case LD_FA:
         tr[f].st := KP_FA;
+        undefine tr[f].limit;
       else
       endswitch;
     end;
@@ -790,6 +842,7 @@ ruleset op : op_t; fa_pick : pick_t; rd_pick : pick_t do
           else
             tr[f].st := ST_HOLD;
             undefine tr[f].tk;
+            undefine tr[f].hd;
           end;
         end;
       end;
@@ -963,7 +1016,7 @@ ruleset op : op_t; fa_pick : pick_t; rd_pick : pick_t do
     if ENTRY_RULES & LAGGED_COUNTS then
       used_last   := used_now;
       claims_last := claims_now;
-      if COUNT_FIX & (took_store | took_load) then
+      if SHORT_FIX & (took_store | took_load) then
         used_last := used_last + 1;
       end;
       if took_load then
@@ -976,6 +1029,8 @@ ruleset op : op_t; fa_pick : pick_t; rd_pick : pick_t do
     -- issue behind it.
     if stall then
       lp_row := r;
+      drop_dead_state();
+      sort_entries();
       return;
     end;
     lp := rd;
@@ -1025,6 +1080,8 @@ ruleset op : op_t; fa_pick : pick_t; rd_pick : pick_t do
       upd.valid := false;
     end;
 
+    drop_dead_state();
+    sort_entries();
   end;
 
 end;

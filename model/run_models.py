@@ -22,6 +22,7 @@ class Run:
     model: str
     settings: dict = field(default_factory=dict)
     expect: tuple = PASS
+    named_only: bool = False
 
 
 # ----------------------------------------------------------------------------
@@ -40,10 +41,12 @@ POLLED = {"HOST_STORES": "false", "OTHER_PRODUCER": "true", "OTHER_RING": 1,
 # The bank's entry rules with a store room of 1 in place of 2: a store
 # leaves 1 entry, loads claim as at the limit with 1 or none free, and the
 # claim bound is ENTRIES - 3.  At 4 entries the bound still lets one load
-# claim freely, and two polls of the idle queue and a claim of queue 1
-# leave exactly the entry that a store may not take.
+# claim freely, and one poll of the idle queue and two claims of queue 1
+# leave exactly the entry that a store may not take.  The window of 4
+# tickets covers the spread that this traffic reaches.
 ROOM = {"ENTRY_RULES": "true", "ENTRIES": 4, "STORE_ROOM": 1,
-        "SHORT_FREE": 1, "BOUND_GAP": 3, "POLLS": 2, "IDLE_CLAIMS": 2}
+        "SHORT_FREE": 1, "BOUND_GAP": 3, "CLAIM_LIMIT": 2, "WINDOW": 4}
+NO_BOUND = {**ROOM, "CLAIM_BOUND": "false"}
 
 # Each expected failure reproduces a fault that a rule of the specification
 # excludes.  Such a run fails when its model no longer finds that fault.
@@ -106,16 +109,20 @@ RUNS = [
     Run("pipe_stale_row", "rqc_bank_pipe.m",
         {**ONE_QUEUE, "ROW_START_AHEAD": 3},
         LOST),
-    Run("pipe_entry_rules", "rqc_bank_pipe.m", ROOM),
+
+    # These three pass five minutes and run only when named.
+    Run("pipe_entry_rules", "rqc_bank_pipe.m", ROOM, named_only=True),
     Run("pipe_entry_rules_exact", "rqc_bank_pipe.m",
-        {**ROOM, "LAGGED_COUNTS": "false"}),
-    Run("pipe_store_room_only", "rqc_bank_pipe.m",
-        {**ROOM, "CLAIM_BOUND": "false"},
-        'liveness property "queue 1 drains" violated'),
+        {**ROOM, "LAGGED_COUNTS": "false"}, named_only=True),
+    Run("pipe_store_room_only", "rqc_bank_pipe.m", NO_BOUND,
+        'liveness property "queue 1 drains" violated', named_only=True),
     Run("pipe_counts_uncorrected", "rqc_bank_pipe.m",
-        {**ROOM, "COUNT_FIX": "false"},
+        {**NO_BOUND, "COUNT_FIX": "false", "SHORT_FIX": "false"},
         ("a store took one of the entries left to loads",
          "a load claimed freely past the entry rules")),
+    Run("pipe_room_count_uncorrected", "rqc_bank_pipe.m",
+        {**NO_BOUND, "COUNT_FIX": "false"},
+        "a store took one of the entries left to loads"),
 ]
 
 
@@ -203,7 +210,7 @@ def main():
     parser.add_argument("--build", default=str(HERE.parent / "build" / "model"))
     parser.add_argument("--only", nargs="*", default=[])
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--timeout", type=int, default=300)
     args = parser.parse_args()
 
     if shutil.which("rumur") is None:
@@ -213,7 +220,10 @@ def main():
 
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
-    runs = [run for run in RUNS if not args.only or run.name in args.only]
+    if args.only:
+        runs = [run for run in RUNS if run.name in args.only]
+    else:
+        runs = [run for run in RUNS if not run.named_only]
 
     passed = failed = 0
     print("%-28s %-6s %10s %8s  %s" % ("run", "result", "states", "seconds",
