@@ -157,7 +157,12 @@ def outcome(log):
 
 def state_count(log):
     found = re.search(r"(\d+) states, (\d+) rules fired", log)
-    return int(found.group(1)) if found else None
+    if found:
+        return found.group(1)
+    explored = re.findall(r"(\d+) states explored", log)
+    if explored:
+        return ">" + explored[-1]
+    return None
 
 
 # ----------------------------------------------------------------------------
