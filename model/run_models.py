@@ -41,11 +41,14 @@ POLLED = {"HOST_STORES": "false", "OTHER_PRODUCER": "true", "OTHER_RING": 1,
 # The bank's entry rules with a store room of 1 in place of 2: a store
 # leaves 1 entry, loads claim as at the limit with 1 or none free, and the
 # claim bound is ENTRIES - 3.  At 4 entries the bound still lets one load
-# claim freely, and one poll of the idle queue and two claims of queue 1
-# leave exactly the entry that a store may not take.  The window of 4
-# tickets covers the spread that this traffic reaches.
+# claim freely, and two polls of the idle queue and a claim of queue 1
+# leave exactly the entry that a store may not take.  The second claim
+# goes to the idle queue because queue 1 has a producer, and a claim limit
+# of 2 there would need a reserve of 2.  The window of 4 tickets covers the
+# spread that this traffic reaches.
 ROOM = {"ENTRY_RULES": "true", "ENTRIES": 4, "STORE_ROOM": 1,
-        "SHORT_FREE": 1, "BOUND_GAP": 3, "CLAIM_LIMIT": 2, "WINDOW": 4}
+        "SHORT_FREE": 1, "BOUND_GAP": 3, "POLLS": 2, "IDLE_CLAIMS": 2,
+        "WINDOW": 4}
 NO_BOUND = {**ROOM, "CLAIM_BOUND": "false"}
 
 # Each expected failure reproduces a fault that a rule of the specification
