@@ -19,9 +19,10 @@ issue pipeline, tracker and caps, in front of the same remote memory.
 Both are checked with Rumur (Debian package ``rumur``, installed by
 ``make -C model deps``).  ``make model`` runs ``model/run_models.py``,
 which writes each run's model into ``build/model``, generates the
-verifier, compiles it with ``-O2 -mcx16`` and runs it on four threads.
-A run sets a few constants of its model.  A run of the specified
-behaviour must end with no error.  Every other run breaks one rule of the
+verifier, compiles it with ``-O2 -mcx16`` and runs it on four threads
+(``--threads`` sets another count).  A run that is not decided within 300
+seconds fails.  A run sets a few constants of its model.  A run of the
+specified behaviour must end with no error.  Every other run breaks one rule of the
 specification and must end with the fault that the rule excludes, so that
 each check is seen to fail.  The runs are not part of CI.
 
@@ -173,26 +174,71 @@ pipe_polled_queue      as pipe_idle_queue with 2 entries, loads only, and
 =====================  ===================================================
 
 The entry rules are checked in pipe_idle_queue with 4 entries, the model
-column of the table in section 3.1, two polls of the idle queue and a
-claim limit of 2 for it (pipe_entry_rules).  The two polls, a claim of
-queue 1 and a store of queue 1 then meet in 4 entries.  pipe_entry_rules_exact
-is the same with exact counts.  Its store cap and kept limit add up to 2,
-above the claim bound of 1, so the runs would also show whether the claim
-bound rests on D13 at this size.
+column of the table in section 3.1, two polls of the idle queue, a claim
+limit of 2 for it and a ticket window of 4 (pipe_entry_rules).  The two
+polls, a claim of queue 1 and a store of queue 1 then meet in 4 entries.  pipe_entry_rules_exact is the same with exact counts.  Its store
+cap and kept limit add up to 2, above the claim bound of 1, so the runs
+would also show whether the claim bound rests on D13 at this size.
 
 The other runs each break one rule in one of these configurations.
-pipe_caps_fill_tracker is pipe_idle_queue with 2 entries,
-pipe_store_room_only is pipe_entry_rules without the claim bound, and
-pipe_counts_uncorrected is pipe_entry_rules with the counts of d15d8bc (the
-store room adds only the previous cycle's store allocation, and the loads'
-short test adds no allocation).
+pipe_caps_fill_tracker is pipe_idle_queue with 2 entries, and
+pipe_store_room_only is pipe_entry_rules without the claim bound.
+pipe_counts_uncorrected is pipe_store_room_only with the counts of d15d8bc
+(the store room adds only the previous cycle's store allocation, and the
+loads' short test adds no allocation).  pipe_room_count_uncorrected keeps
+the loads' corrected count and leaves only the store room uncorrected, so
+that the store check is seen to fail as well.
+
+The runs of uncorrected counts leave out the claim bound because, at 4
+entries, a bound of 1 leaves no room for a count error to matter.  Each
+queue then holds at most one claim entry, since a load that claims at the
+limit needs a queue without a ticket, and with the store cap of 1 the
+tracker never holds more than 3 entries.  This follows from the rules and
+was not checked by a run.
 
 The checks are those of the message model, each queue's ring must drain
 on its own, and every head copy (row, write register and store entries)
 must stay at or below the remote head plus the bank's loads whose
 fetch-add has not been performed.
 
-3.3 Left out
+3.3 Reductions
+--------------
+
+The pipeline model is cut down so that its runs end within five minutes.
+The following reductions hold in every run of it.
+
+* Tracker entries are moved to the index of their age after every clock
+  edge, with free entries last, and the owner of a pending saved ticket
+  follows its entry.  States that differ only in which entry holds which
+  op are stored once.  Where several entries are ready in one cycle (slot
+  write, answer, saved ticket to the row), the model takes the oldest, as
+  the bank's age matrix does.
+* Fields that nothing reads any more are undefined, or set to zero, so
+  that they add no states.  These are the row write in flight unless the
+  next loop stage holds an op of its queue, the previous cycle's counts
+  unless the next loop stage holds a load, the limit flag of a kept or
+  saving entry, and the head copy of a store whose slot write has left.
+
+The runs of the entry rules also narrow the ticket window from 7 to 4.
+With a ring of 2 and a reserve of 1, a head copy raised to the window's
+lower edge still decides the full check of every store exactly, because
+the claim limit of 1 on queue 1 keeps every store ticket at most 1 below
+the remote head.  The window check fails if any live ticket leaves the
+window.
+
+One poll of the idle queue with a claim limit of 2 on queue 1 in its
+place was tried as a further cut and dropped.  Queue 1 has a producer, so
+a claim limit of 2 with a reserve of 1 breaks D1.  Without the claim bound
+that setting also reached the error "slot data for an entry that does not
+wait for it" after 179,365 states (commit 217056c).  In its trace queue 1
+held a kept slot of ticket 0 and a saved ticket 31.  A load took the kept
+slot, and a younger load took the saved ticket at the limit.  The older
+load then passed the retry limit, which turned the younger one into a
+saving entry while its slot read was still in flight.  Whether a queue
+can hold a kept slot and a saved ticket together within D1 (for example
+a ring of 4 with a reserve and claim limit of 2) has not been checked.
+
+3.4 Left out
 ------------
 
 Reads are answered when their response returns.  Read requests are not
@@ -205,88 +251,95 @@ of many idle queues, each with a saved ticket, is not reached.  The bank
 marks a load that takes a saved ticket at the claim bound as one that
 claimed at the limit, from that case.  The bank's own store room of 2 needs
 5 entries for a claim bound of 1, so the runs use a store room of 1 at 4
-entries.  Even these runs do not finish within five minutes (section 4),
-so the final rule is not yet checked to the end.  The model still has to
-be cut down for it, for example with a narrower ticket window or with one
-poll of the idle queue and a claim limit of 2 on queue 1.
+entries.  Even after the reductions of section 3.3, pipe_entry_rules,
+pipe_entry_rules_exact and pipe_store_room_only do not finish within
+five minutes (section 4).
+They are kept out of the default set of ``make model`` and run only when
+named, so the final rule and its deadlock without the claim bound are not
+yet checked to the end.
 
 4 Results
 =========
 
-The following table gives the result of one run of ``make model`` on
-four threads.  A run that ends at an error stops early, so its state
-count depends on the threads.  The 21 runs checked for 17 minutes,
-liveness included, and took 22 minutes with generation and compilation.
-The longest run took 254 seconds.
+The following table gives the result of one run of the default set at
+commit 217056c, made with ``python3 run_models.py --threads 3 --timeout
+300`` in ``model/`` on a machine shared with other work (load average
+about 30 on 15 cores).  A run that ends at an error stops early, so its
+state count depends on the threads.  The 23 runs checked for 10 minutes,
+liveness included, and took 14 minutes with generation and compilation.
+The longest run took 119 seconds.  The two runs of uncorrected counts
+were repeated at commit f08243a, which changes only the settings of the
+entry-rule runs, and their rows give that result.
 
-==========================  ==========  =======  ==============================
-Run                         States      Seconds  Result
-==========================  ==========  =======  ==============================
-msg_two_producers            1,834,601       99  no error
-msg_claims                   1,453,852      114  no error
-msg_two_consumers            1,019,201       14  slot written by two producers
-msg_reserve_below_claims        54,888        1  unread entry overwritten
-msg_pending_load_answers        16,157        0  answered out of order
-msg_atomics_reordered            5,860        0  answered out of order
-msg_sequence_equals_ticket          50        0  wrong entry matched
-msg_unsigned_compare            22,550        0  unread entry overwritten
-msg_stale_row                    3,570        0  slot written by two producers
-msg_lost_store                 214,058       36  ring cannot drain
-pipe_one_queue                 657,978      103  no error
-pipe_claims                  1,337,761      254  no error
-pipe_idle_queue                947,571      184  no error
-pipe_polled_queue               41,322        4  no error
-pipe_no_loop_bypass             68,494        2  head copy ahead
-pipe_no_write_bypass           130,836        4  head copy ahead
-pipe_no_kept_bypass             21,552        1  answered out of order
-pipe_kept_limit_empty           25,736        4  queue 1 cannot drain
-pipe_caps_fill_tracker          47,264        8  queue 1 cannot drain
-pipe_cap_waiting_only          852,950      204  queue 0 cannot drain
-pipe_stale_row                     455        0  unread entry overwritten
-==========================  ==========  =======  ==============================
+===========================  ==========  =======  ==============================
+Run                          States      Seconds  Result
+===========================  ==========  =======  ==============================
+msg_two_producers             1,834,601       95  no error
+msg_claims                    1,453,852       99  no error
+msg_two_consumers               728,404       11  unread entry overwritten
+msg_reserve_below_claims         58,720        1  unread entry overwritten
+msg_pending_load_answers         25,287        1  answered out of order
+msg_atomics_reordered            22,586        0  answered out of order
+msg_sequence_equals_ticket           41        0  wrong entry matched
+msg_unsigned_compare             56,061        1  slot written by two producers
+msg_stale_row                     6,073        0  slot written by two producers
+msg_lost_store                  214,058       32  ring cannot drain
+pipe_one_queue                  335,466       84  no error
+pipe_claims                     260,496       68  no error
+pipe_idle_queue                 266,888       66  no error
+pipe_polled_queue                26,728        4  no error
+pipe_no_loop_bypass              71,767        4  head copy ahead
+pipe_no_write_bypass             55,429        3  head copy ahead
+pipe_no_kept_bypass              23,491        1  answered out of order
+pipe_kept_limit_empty            16,274        3  queue 1 cannot drain
+pipe_caps_fill_tracker           21,339        5  queue 1 cannot drain
+pipe_cap_waiting_only           423,339      119  queue 0 cannot drain
+pipe_stale_row                    1,267        0  unread entry overwritten
+pipe_counts_uncorrected             796        0  load claimed past the rules
+pipe_room_count_uncorrected       1,285        0  store took a load's entry
+===========================  ==========  =======  ==============================
 
-The runs of the entry rules were made at commit 77dcb57 with
-``python3 run_models.py --threads 3 --timeout 400 --only
-pipe_store_room_only pipe_entry_rules`` in ``model/``, and are given in
-the following table.  The runs above were not repeated.  Their model text
-changed only where a store room of 0 leaves the old behaviour.
+The message model is unchanged, and its runs that end with no error
+explored the same states as before.  The pipeline runs that explore
+their whole state space (those with no error and those that fail a
+liveness check) explore 1.5 to 5 times fewer states than before the
+reductions of section 3.3.  Every run still ends with its expected
+result.  pipe_counts_uncorrected fails on the loads' short test, and
+pipe_room_count_uncorrected on the store room, so both new checks are
+seen to fail.
 
-==========================  ==========  =======  ==============================
-Run                         States      Seconds  Result
-==========================  ==========  =======  ==============================
-pipe_store_room_only           519,713       95  queue 1 cannot drain
-pipe_entry_rules               571,882       97  no error
-==========================  ==========  =======  ==============================
+The three runs that are kept out of the default set were made at commit
+f08243a with ``python3 run_models.py --threads 1 --timeout 300 --only
+RUN`` in ``model/``, all three at once.  Each was stopped at 300 seconds.
+The following table gives the last count of explored states that the
+checker printed before it was stopped, and the time of that count.  No
+error had been found, but a run that is stopped checks neither liveness
+nor the states that it did not reach, so these rows give no result.
 
-These two runs held the first form of the rule (a store leaves three
-entries, loads short below three, bound ``TRACKER_DEPTH - 4``), scaled to
-a store room of 1 at 3 entries, and read exact counts.  They are replaced
-by the runs below.
+===========================  =============  =======  =========================
+Run                          States         Seconds  Result
+===========================  =============  =======  =========================
+pipe_entry_rules              over 900,000      265  timed out, unchecked
+pipe_entry_rules_exact        over 900,000      269  timed out, unchecked
+pipe_store_room_only          over 900,000      278  timed out, unchecked
+===========================  =============  =======  =========================
 
-The runs of the final rule were made on the model of commit 2323418 with
-``python3 run_models.py --threads 3 --timeout 290 --only RUN`` in
-``model/`` (the first row with ``--timeout 300`` and the settings of
-pipe_entry_rules changed to 5 entries, store room 2, short threshold 2 and
-bound gap 4, the bank's own values).  None finished, and the following
-table gives the states that the three threads had explored when the run
-was stopped.
+Each checker explored about 3,400 states per second on one thread under
+that load.  The largest default run of the pipeline model (pipe_one_queue)
+explores 335,466 states, so the runs of the entry rules are at least 2.7
+times larger than it.  An earlier run of pipe_entry_rules at commit
+217056c, with the setting dropped in section 3.3, had explored 2.47
+million states on three threads in 264 seconds without finishing.
 
-==========================  ============  =======  ============================
-Run                         States        Seconds  Result
-==========================  ============  =======  ============================
-pipe_entry_rules at 5         over 7.3 M      300  timed out, no error so far
-pipe_entry_rules                  8.5 M       290  timed out, no error so far
-pipe_entry_rules_exact            9.7 M       290  timed out, no error so far
-pipe_counts_uncorrected                       150  timed out, no error so far
-pipe_store_room_only                               not run
-==========================  ============  =======  ============================
-
-A run that is stopped checks neither liveness nor the states that it did
-not reach, so these rows show no result for the final rule.  The
-pipe_counts_uncorrected run is meant to fail on one of the new checks and
-did not reach such a state within 150 seconds, so the new checks have not
-yet been seen to fail.  pipe_store_room_only needs the whole state space
-for its liveness result and was not started.
+Before the cut, at commit 2323418, pipe_entry_rules had explored 8.5
+million states in 290 seconds with two polls of the idle queue, a window
+of 7 and no sorting of entries, and pipe_counts_uncorrected found no error
+within 150 seconds.  At commit 77dcb57, runs of the first form of the
+rule (a store leaves three entries, loads short below three, bound
+``TRACKER_DEPTH - 4``), scaled to a store room of 1 at 3 entries with
+exact counts, ended as specified.  pipe_store_room_only found its deadlock
+in 519,713 states and 95 seconds, and pipe_entry_rules ended with no error
+in 571,882 states and 97 seconds.
 
 The counterexample of pipe_store_room_only at 77dcb57 runs as follows.  A store and a
 load of queue 1 pass with ticket 0.  The poll of idle queue 0 claims ticket
@@ -296,6 +349,8 @@ store needs two.  The poll's ticket is never written, because queue 0 has
 no producer, and queue 1's claim waits for the store of ticket 1, which
 waits for an entry.  Both claims time out into kept slots, and loads of
 queue 1 take the kept slot and give it back, so no entry is ever freed.
+At 4 entries the same deadlock takes two polls and a claim of queue 1.  The checker reports it only after the whole state
+space has been explored, which the run did not reach within five minutes.
 
 5 Rules for the specification
 =============================
@@ -380,8 +435,8 @@ D15   A store room alone deadlocks when claims that wait for    pipe_store_room_
       kept slots hold ``TRACKER_DEPTH - 4`` entries, and a
       load that takes a saved ticket there counts as one that
       claimed at the limit.
-D16   The counts that the entry rules read are a cycle old,     pipe_counts_uncorrected
-      so the previous cycle's store and load allocations are
+D16   The counts that the entry rules read are a cycle old,     pipe_counts_uncorrected,
+      so the previous cycle's store and load allocations are    pipe_room_count_uncorrected
       added to them, for the store room and for the loads'
       short test alike.
 ====  ========================================================  ================================
