@@ -38,8 +38,10 @@ global_route -start_incremental
 if {![info exists route_design_repair] || $route_design_repair} {
     repair_design
 }
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
+if {![info exists route_timing_repair] || $route_timing_repair} {
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold  -hold_margin  $hold_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $global_dir/congestion_repaired.rpt
 

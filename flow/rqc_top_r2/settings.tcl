@@ -13,3 +13,10 @@ set revision r2
 # a setup slack of -480 ps, and repair then overfilled it.
 set place_density    0.30
 set route_adjustment 0.15
+
+# In both layouts the global route was full but had no gcell edge short of
+# tracks (135% of what detailed routing can fill in the strip), and timing
+# repair on its parasitics, at about -500 ps of setup slack, buffered the
+# strip to 351% and 703% with thousands of edges short.  Timing is repaired
+# after the detailed route instead.
+set route_timing_repair 0
