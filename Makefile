@@ -284,8 +284,10 @@ $$($(1)_DIR)/equiv/pass: $$($(1)_DIR)/place/$(1).odb
 equiv-$(1): $$($(1)_DIR)/equiv/pass
 
 # picture of a stage's layout, the placed one unless PICTURE_STAGE names
-# another
-picture-$(1): $$($(1)_DIR)/$$(PICTURE_STAGE)/$(1).odb
+# another.  It reads the stage as built and never builds it, since a make
+# with another thread count would redo the stage.
+picture-$(1):
+	test -f $$($(1)_DIR)/$$(PICTURE_STAGE)/$(1).def || { echo "picture: build $$(PICTURE_STAGE)-$(1) first"; false; }
 	$$(call level_env,$(1)) DEF=$$($(1)_DIR)/$$(PICTURE_STAGE)/$(1).def \
 	    PICTURE=$$($(1)_DIR)/$$(PICTURE_STAGE)/$(1).png \
 	    RESOLUTION=$$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
