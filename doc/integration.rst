@@ -68,7 +68,7 @@ Revision     Outline (um)          Partitions (um)       Views
 base         409.968 x 186.570     banks 99.792 x        ``build/handoff/base``
                                    83.970, rqc_linedata
                                    241.920 x 74.520
-r2           409.968 x 171.450     banks 99.792 x        ``build/handoff/r2``
+r2           409.968 x 171.450     banks 99.792 x        none (top not closed)
                                    77.760, rqc_linedata
                                    241.920 x 70.470
 ===========  ====================  ====================  ====================
@@ -76,6 +76,13 @@ r2           409.968 x 171.450     banks 99.792 x        ``build/handoff/r2``
 Both outlines have their south-west corner at the origin.  The second
 revision's north edge lies 15.120 um further south, and its DMA strip
 above that edge belongs to the chip.
+
+The second revision's partitions are laid out and have their own views,
+but its top is not closed: three layouts failed in the strip of port
+registers beneath rqc_linedata (run record "Second revision: the top"),
+so ``build/handoff/r2`` cannot be filled yet and ``make handoff`` stops
+there.  The block's figures rest on the SRAMs' typical-only views wherever
+a path touches an SRAM, and are estimates there.
 
 3 Clocks and resets
 ===================
@@ -130,6 +137,24 @@ sb_* (sideband)            clk         470 ps
 
 sb_irq and sb_idle are level signals in the clk domain.  A receiver in
 another clock domain synchronizes them itself.
+
+The Liberty views carry the block's clock tree as the latency from the clk
+pin to its registers (min_clock_tree_path and max_clock_tree_path), which
+the chip's tree balances against.  The following table gives the base
+revision's figures at a sharp clock edge, read from the views that
+``make views-rqc_top`` wrote at commit 2db73d6.  A slower edge at the pin
+adds up to about 46 ps at SS.
+
+======  ==============  ==============
+Corner  Earliest (ps)   Latest (ps)
+======  ==============  ==============
+SS      396             522
+TT      297             387
+FF      239             313
+======  ==============  ==============
+
+The second revision's top has no timing views yet, because its layout is
+not closed (section 2).
 
 4 Channel peers
 ===============
