@@ -63,8 +63,8 @@ LAYOUT_CASE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # ----------------------------------------------------------------------------
 LAYOUT_CHECKS := utilization slvt channels spine $(addprefix sram-hold-,$(SRAM_HOLD_LEVELS))
 
-LAYOUT_CHECK_utilization = $(PYTHON) scripts/check_layout.py utilization --revision $(LAYOUT_REVISION) $(LAYOUT_FINAL_DEFS) \
-    $(LAYOUT_PARTITION_LEFS) --report $(LAYOUT_CHECKS_DIR)/utilization.rpt
+LAYOUT_CHECK_utilization = $(PYTHON) scripts/check_layout.py utilization $(LAYOUT_FINAL_DEFS) \
+    $(LAYOUT_PARTITION_LEFS) --revision $(LAYOUT_REVISION) --report $(LAYOUT_CHECKS_DIR)/utilization.rpt
 LAYOUT_CHECK_slvt = $(PYTHON) scripts/check_layout.py slvt $(LAYOUT_FINAL_DEFS) \
     $(LAYOUT_PARTITION_LEFS) --report $(LAYOUT_CHECKS_DIR)/slvt.rpt
 LAYOUT_CHECK_channels = $(PYTHON) scripts/check_layout.py channels $(call final_def,rqc_top) \
