@@ -42,3 +42,12 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-25,signoff-top,rqc_top,signoff,0.039,0.000,0.008,0,3970,409.968x186.570,4388.9,33088,18.6,2026-12-25-first-full-pass.rst
 2026-12-25,signoff-bank,rqc_bank,signoff,0.055,0.000,0.013,0,0,99.792x83.970,3728.6,25430,50.8,2026-12-25-first-full-pass.rst
 2026-12-25,signoff-linedata,rqc_linedata,signoff,0.127,0.000,0.010,0,0,241.920x74.520,4783.4,27557,43.0,2026-12-25-first-full-pass.rst
+2026-12-25,top-stacks-abstract,rqc_top,signoff,-,-,-,0,0,409.968x186.570,-,-,-,2026-12-25-top-drc-lvs.rst
+2026-12-25,linedata-r2-band,rqc_linedata_r2,route,-,-,-,17,-,241.920x70.470,4715.6,26448,46.4,2026-12-25-second-revision-linedata.rst
+2026-12-25,linedata-r2-strip,rqc_linedata_r2,route,-,-,-,10,2788,241.920x70.470,-,-,-,2026-12-25-second-revision-linedata.rst
+2026-12-25,linedata-r2-46,rqc_linedata_r2,route,-,-,-,0,1610,241.920x72.360,-,-,-,2026-12-25-second-revision-linedata.rst
+2026-12-25,linedata-r2-noband,rqc_linedata_r2,final,0.065,0.000,0.010,0,0,241.920x70.470,4898.1,29040,48.2,2026-12-25-second-revision-linedata.rst
+2026-12-25,bank-r2-56,rqc_bank_r2,final,0.033,0.000,0.010,0,0,99.792x77.760,3737.9,25620,55.5,2026-12-25-second-revision-top.rst
+2026-12-25,top-r2-first,rqc_top_r2,route,-0.480,-24.027,-0.044,58358,95766,409.968x171.450,3952.9,28016,-,2026-12-25-second-revision-top.rst
+2026-12-25,top-r2-second,rqc_top_r2,route,-0.529,-,-,3829,125989,409.968x171.450,-,-,-,2026-12-25-second-revision-top.rst
+2026-12-25,top-r2-third,rqc_top_r2,route,-0.529,-,-,0,98439,409.968x171.450,-,-,-,2026-12-25-second-revision-top.rst
