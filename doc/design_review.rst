@@ -256,17 +256,18 @@ findings, each with the test or run that covers it.
 =====  ====================================================  ========  ==========================================
 ID     Finding                                               Severity  Covered by
 =====  ====================================================  ========  ==========================================
-F1     The store room misses the last cycle's load           moderate  test=store_room_late (to be added to the
-       allocation                                                      regular runs)
+F1     The store room misses the last cycle's load           moderate  test=store_room_late, in the regular run
+       allocation                                                      store_room
 F2     The loads' two-free test reads the count before the   minor     no testbench part, found by reasoning
        last cycle's allocation                                         (see F2 below)
 F3     store_room and the documents kept the three-entry     moderate  test=store_room at the final rule
        form
-F4     The pipeline model holds only the first form of the   moderate  pipeline model runs pipe_entry_rules,
-       rule and claimed corrected counts                               pipe_entry_rules_exact,
-                                                                       pipe_store_room_only and
-                                                                       pipe_counts_uncorrected (open,
-                                                                       none has finished)
+F4     The pipeline model holds only the first form of the   moderate  pipe_counts_uncorrected and
+       rule and claimed corrected counts                               pipe_room_count_uncorrected fail as
+                                                                       they must; pipe_entry_rules,
+                                                                       pipe_entry_rules_exact and
+                                                                       pipe_store_room_only do not finish
+                                                                       within five minutes (open)
 =====  ====================================================  ========  ==========================================
 
 **F1.**  The store room added the previous cycle's store allocation to the
@@ -285,10 +286,9 @@ part.  Fixed in ab71ea9, where ``entries_short`` reads ``entries_now``.
 
 **F3.**  After the rule moved from three free entries to two, the regular
 part store_room and the documents still stated the three-entry form, and
-store_room failed at d15d8bc.  The part is being brought to the final rule,
-and it covers this finding once it passes there.  The interface
-specification (section 5.1) states the two-entry form, while the README and
-the verification results (section 5) still state three.
+store_room failed at d15d8bc.  The part now checks the final rule (a store
+is admitted with three entries free and waits with two) and passes in the
+regular runs, and the documents state the two-entry form.
 
 **F4.**  The pipeline model's rule (a store needs more than *r* free
 entries, loads short below *r*, bound ``ENTRIES - r - 1``) held only the
@@ -298,10 +298,10 @@ which was false for the store room and ``entries_short``, and that hid F1
 and F2.  The store room, the loads' short threshold and the claim-bound
 offset are now separate constants, and the entry rules read the bank's
 cycle-old counts with the previous cycle's allocations added.  None of the
-runs of the final rule finished within five minutes, even with a store
-room of 1 at 4 entries, so the model gives no result for it yet, and the
-deadlock run without the claim bound was not started (Sodalite-RQC
-protocol models, section 4).
+runs of the final rule finished within five minutes, even in the cut-down
+model, so the model gives no result for it yet, and those runs are kept out
+of ``make model``.  The runs with the counts from before the fix fail the
+new checks as they must (Sodalite-RQC protocol models, section 4).
 The review showed no deadlock, by reasoning at a depth of 24 with 20
 waiting claims and stores on full rings with local consumers, which use
 up to 23 entries.
