@@ -75,7 +75,9 @@ rqc_top_RTL           = $(SRAM_MODELS) $(COMMON_RTL) $(BANK_RTL) $(LINEDATA_RTL)
 rqc_top_LIBS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/$(TOP_VIEWS)/$(level)_SS.lib)
 rqc_top_LEFS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/$(TOP_VIEWS)/$(level).lef)
 rqc_top_TREE_LIBS     = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/views/$(level)_SS.lib)
-rqc_top_GDS           = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/views/$(level).gds)
+# The top merges the partitions' final GDS, the files that their own sign-off
+# runs judge: the copy in views keeps the write time of the views stage.
+rqc_top_GDS           = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/final/$(level).gds)
 rqc_top_PDN          := $(FLOW_DIR)/rqc_top/pdn.tcl
 rqc_top_CLOCKS       := clk pclk
 
@@ -120,7 +122,7 @@ rqc_top_r2_PARTITIONS := rqc_bank_r2 rqc_linedata_r2
 rqc_top_r2_LIBS        = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/$(TOP_VIEWS)/$(level)_SS.lib)
 rqc_top_r2_LEFS        = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/$(TOP_VIEWS)/$(level).lef)
 rqc_top_r2_TREE_LIBS   = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/views/$(level)_SS.lib)
-rqc_top_r2_GDS         = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/views/$(level).gds)
+rqc_top_r2_GDS         = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/final/$(level).gds)
 
 # ----------------------------------------------------------------------------
 # Stages of one level

@@ -92,24 +92,26 @@ rqc_linedata_r2,synth_cells,16598
 rqc_linedata_r2,timed_endpoints,37812
 rqc_linedata_r2,wire_length_um,491347
 rqc_top,bench_fadd_to_write_cycles,9
-rqc_top,bench_fullring_reread_rate,0.2466
-rqc_top,bench_load_only_gbps,25.93
-rqc_top,bench_polled_throughput_gbps,15.35
+rqc_top,bench_fullring_reread_rate,0
+rqc_top,bench_load_only_gbps,23.65
+rqc_top,bench_load_only_rt95_gbps,36.44
+rqc_top,bench_polled_throughput_gbps,35.7
 rqc_top,bench_reread_rate,0
+rqc_top,bench_store_only_rt95_gbps,44.24
 rqc_top,bench_store_to_fadd_cycles,8
-rqc_top,bench_throughput_fa100_gbps,35.54
-rqc_top,bench_throughput_gbps,39.97
-rqc_top,bench_throughput_rt95_gbps,54.42
-rqc_top,cell_area_um2,4293.93
+rqc_top,bench_throughput_fa100_gbps,33.01
+rqc_top,bench_throughput_gbps,39.95
+rqc_top,bench_throughput_rt95_gbps,54.37
+rqc_top,cell_area_um2,4371.1
 rqc_top,core_area_um2,39969.3
 rqc_top,die_area_um2,76487.7
 rqc_top,excepted_endpoints,328
 rqc_top,exceptions,16
-rqc_top,hold_slack_ns,0.00813
+rqc_top,hold_slack_ns,0.002663
 rqc_top,max_delays_ns,11.176
 rqc_top,period_ns,1.176
-rqc_top,power_mw,3.27831
-rqc_top,setup_slack_ns,0.0391
-rqc_top,synth_cells,12034
+rqc_top,power_mw,3.51961
+rqc_top,setup_slack_ns,0.042076
+rqc_top,synth_cells,12013
 rqc_top,timed_endpoints,29080
-rqc_top,wire_length_um,533112
+rqc_top,wire_length_um,624297
