@@ -76,7 +76,8 @@ rqc_top_LIBS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/$(TO
 rqc_top_LEFS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/$(TOP_VIEWS)/$(level).lef)
 rqc_top_TREE_LIBS     = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/views/$(level)_SS.lib)
 # The top merges the partitions' final GDS, the files that their own sign-off
-# runs judge: the copy in views keeps the write time of the views stage.
+# runs judge: the copy in views can come from an earlier final stage of the
+# same content, whose GDS header carries another write time.
 rqc_top_GDS           = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/final/$(level).gds)
 rqc_top_PDN          := $(FLOW_DIR)/rqc_top/pdn.tcl
 rqc_top_CLOCKS       := clk pclk
