@@ -568,6 +568,32 @@ eight places full and place 7 at both ends.  Each beat's verdict follows
 sections 3.6 and 4.4), so no run fills the buffer.  It is therefore not
 reached rather than equivalent, and the control draw passes without it.
 
+4.5 Draws of the release runs
+-----------------------------
+
+The entry-rule change after the freeze changed the RTL of the bank, and
+with it the bank's draw and the top's.  The complete sign-off runs of the
+release (run record "Release 1.0: sign-off runs of both revisions") gave
+the figures in the following table.  The second revision lays out the
+same RTL, so its draws are the base's.
+
+=================  ============  ============  =========
+Configuration      All modules   Control       Bar
+=================  ============  ============  =========
+rqc_bank           25 of 30      16 of 20      open
+rqc_linedata       27 of 30      19 of 20      met
+rqc_top            24 of 30      20 of 20      open
+rqc_bank_r2        25 of 30      16 of 20      open
+rqc_linedata_r2    27 of 30      19 of 20      met
+=================  ============  ============  =========
+
+The bank's survivors in the new draw are mutants 7 (the ticket loop's
+hit_write stuck at 0 in the logic of cur_tail), 14 (low_turn stuck at 1),
+17 (entry 0's reset used in entry 17's reread_early), 20 (an answer counted
+as an op of the loop stage in s2_op) and 26 (load_fresh stuck at 1 in the
+allocation's at-limit flag).  No part has been written for them, and none
+of them has been argued equivalent.
+
 5 Findings
 ==========
 
