@@ -87,8 +87,8 @@ Closed in this release: the top's DRC in its supply via stacks and its LVS
 shorts at partition pins (run record *Top: supply via stacks and shorts
 at partition pins*), the tracker's entry rules with their review and tests (design review,
 section on changes after the freeze), the reset values of `LIMITS`, the
-credit rules after rst_n, the second revision's levels, flow, outlines and
-partitions, and the pin comparison.
+credit rules after rst_n, the second revision's levels, flow and outlines
+with its partitions' layouts, and the pin comparison.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
@@ -98,7 +98,9 @@ Open, each listed in `signoff/pending` with its figure and cause:
 * rqc_top: slew at 16 pins at SS, most on the test_mode and scan_en nets,
   which case analysis holds constant so that no repair step buffers them;
   the mutant draw at 24 of 30 (section 4 of the verification results);
-  and the level check, which needs the bank signed off.
+  and the level check, which needs the bank signed off and found no
+  partition run on the views copies of the partitions' GDS that the top
+  had merged (the top now merges their final GDS).
 * Flat timing of the base misses by 19.9 ps of setup on three fabric
   request outputs and 3.5 ps of hold on nineteen fabric response inputs,
   while the top's own sign-off slack on the partitions' views passes.
