@@ -54,4 +54,9 @@ set clock_max_skew       25
 set clock_max_slew       60
 set setup_margin         10
 set hold_margin          5
+
+# Output setup and input hold of the core clock's ports are closed with
+# margin, so that they also pass when the block is timed flat.  The SDC
+# reads the pair in ps; the timing views ignore port delays.
+set ::env(RQC_PORT_MARGINS) {60 20}
 set hold_buffer_percent  40
