@@ -14,9 +14,8 @@ set revision r2
 set place_density    0.30
 set route_adjustment 0.15
 
-# In both layouts the global route was full but had no gcell edge short of
-# tracks (135% of what detailed routing can fill in the strip), and timing
-# repair on its parasitics, at about -500 ps of setup slack, buffered the
-# strip to 351% and 703% with thousands of edges short.  Timing is repaired
-# after the detailed route instead.
-set route_timing_repair 0
+# The line-data partition moves north by 1.92 um, so the strip beneath it
+# grows to 10.944 um and the spine shrinks to 10.08 um.  Both then stay
+# under 70% of their tracks at global route, where the strip of 9.024 um
+# carried up to 85% and held 88% of the router's markers.
+set spine_trim 1.920
