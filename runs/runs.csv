@@ -51,3 +51,11 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-25,top-r2-first,rqc_top_r2,route,-0.480,-24.027,-0.044,58358,95766,409.968x171.450,3952.9,28016,-,2026-12-25-second-revision-top.rst
 2026-12-25,top-r2-second,rqc_top_r2,route,-0.529,-,-,3829,125989,409.968x171.450,-,-,-,2026-12-25-second-revision-top.rst
 2026-12-25,top-r2-third,rqc_top_r2,route,-0.529,-,-,0,98439,409.968x171.450,-,-,-,2026-12-25-second-revision-top.rst
+2026-12-25,top-r2-header-regions,rqc_top_r2,global,-0.474,-27.132,-0.039,3965,-,409.968x171.450,3965.5,28264,-,2026-12-25-second-revision-top.rst
+2026-12-25,top-r2-move-4.032,rqc_top_r2,global,-0.354,-10.341,-0.043,0,-,409.968x171.450,3944.5,28020,-,2026-12-25-second-revision-top.rst
+2026-12-25,top-r2-move-2.880,rqc_top_r2,global,-0.105,-3.354,-0.043,0,-,409.968x171.450,3897.0,27587,-,2026-12-25-second-revision-top.rst
+2026-12-25,top-r2-move-2.304,rqc_top_r2,global,-0.303,-6.079,-0.013,0,-,409.968x171.450,3862.6,27042,-,2026-12-25-second-revision-top.rst
+2026-12-25,top-r2-move-1.920,rqc_top_r2,route,0.040,0.000,0.007,0,46,409.968x171.450,4584.2,32868,-,2026-12-25-second-revision-top.rst
+2026-12-25,top-r2-move-1.920-adj25,rqc_top_r2,route,-,-,-,0,52,409.968x171.450,-,-,-,2026-12-25-second-revision-top.rst
+2026-12-25,top-r2-move-1.536,rqc_top_r2,route,-,-,-,0,200,409.968x171.450,-,-,-,2026-12-25-second-revision-top.rst
+2026-12-25,top-r2-move-1.152,rqc_top_r2,route,-,-,-,0,47,409.968x171.450,-,-,-,2026-12-25-second-revision-top.rst
