@@ -106,10 +106,12 @@ Open, each listed in `signoff/pending` with its figure and cause:
   while the top's own sign-off slack on the partitions' views passes.
 * rqc_linedata_r2: slew at 9 pins at SS, on nets that the routed repair
   left in the partition's crowded middle.
-* rqc_top_r2: three layouts failed in the strip beneath rqc_linedata, which
-  the DMA strip shrinks from 13.8 to about 9 um (run record *Second
-  revision: the top*).  It has no final layout, so none of its other
-  checks, its views or its hand-off have been made.
+* rqc_top_r2: the detailed route leaves 46 markers, all where the top's
+  wires reach the banks' pins on their south edges.  The strip beneath
+  rqc_linedata, where the first three layouts failed, is clear since
+  rqc_linedata moved 1.92 um north into the spine (run record *Second
+  revision: the top*).  The level has no final layout, so none of its
+  other checks, its views or its hand-off have been made.
 * Stores alone reach 44.24 GB/s and loads alone 36.44 GB/s at 48 + 47
   cycles (run record *Throughput of stores alone and loads alone*).
 * The pipeline model's runs of the final entry rules do not finish within
