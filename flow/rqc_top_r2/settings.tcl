@@ -15,7 +15,8 @@ set place_density    0.30
 set route_adjustment 0.15
 
 # The line-data partition moves north by 1.92 um, so the strip beneath it
-# grows to 10.944 um and the spine shrinks to 10.08 um.  Both then stay
-# under 70% of their tracks at global route, where the strip of 9.024 um
-# carried up to 85% and held 88% of the router's markers.
+# grows to 10.944 um and the spine shrinks to 10.08 um.  At global route
+# the worst cut then takes 63% of the strip's tracks and 64% of the
+# spine's, where a strip of 9.024 um took 79% and held 88% of the router's
+# markers.
 set spine_trim 1.920
