@@ -104,7 +104,7 @@ Other logic and repair buffer chains to the south-east region  about 280
 
 The fabric logic stands in the south-east region: 2,497 of the 3,163
 registers of u_fabric_req, the port registers u_atom_port and u_rd_port
-at x = 347 to 377 um, 150 um east of their pins, and the 292 registers of
+at x = 347 to 377 um, 150 um east of their pins, and the 300 registers of
 u_wr_header strung along the strip from x = 67 to 343 um.  The spine takes
 at most 30% cells and no other rows lie near the fabric pins, so every
 wire between this logic and the header pins at x = 194 to 270 um runs in
@@ -127,7 +127,7 @@ and output inverters.  The fabric request registers then stood under their
 pins, but their inputs still came from the arbiters in the south-east
 region along the strip, and the wires gathered at the regions.  The global
 route found 10% of the die fuller than detailed routing can fill, up to
-280% at the west end of the strip, with 3,965 gcell edges short of free
+280% at rqc_linedata's south-west corner, with 3,965 gcell edges short of free
 tracks, and a setup slack of -474 ps.
 
 The regions were dropped.
@@ -142,12 +142,14 @@ timing was repaired on the global routes again.  Each move was placed with
 make THREADS=4 cts-rqc_top_r2 and routed globally, with the repair, by the
 route stage's first half in a scratch session.  The move of 1.920 um is
 the one of commit 0607874, whose own route stage gave the same figures.
-The strip's column comes from the project's spine check with its band
-set to the strip (SPINE_BAND) and a cut every 30 um.  The following table gives
-the global routes, each judged before its repair, apart from the setup
-after the repair.  The strip and spine columns give the most crossings at
-any cut as a share of the band's M2, M4 and M6 tracks together, and of
-the worst layer, as the project's spine check counts them.
+The strip's column comes from the project's spine check with its band set
+to the strip (SPINE_BAND) and a cut every 30 um.  The following table
+gives the global routes, each judged before its repair apart from the
+second setup figure.  Gcell edges over are those over the capacity less
+the tracks kept in hand.  The strip and spine columns give the most
+crossings at any cut as a share of the band's M2, M4 and M6 tracks
+together, and of the worst layer, as the project's spine check counts
+them.
 
 ==========  ======  ======  ===========  ==========  ============  ===========  ===========
 Move (um)   Strip   Spine   Gcell edges  Worst       Setup (ps),   Strip use    Spine use
