@@ -297,6 +297,16 @@ least ``LIMITS.GAP`` cycles from the send of one re-read of the queue to
 the next.  When the ring is not full the bank writes slot ``T mod size``
 with the entry and the sequence word ``T + 1``.
 
+The bank also counts every store that it takes into its own copy of the
+ring's tail, so it knows before the fetch-add returns whether the ticket
+will find the ring full.  For such a store the head re-read is sent with
+the fetch-add instead of after its response.  While the other banks are
+idle, no re-read of the queue is in flight or held back by ``LIMITS.GAP``
+and no other head re-read of the bank is in flight, the re-read leaves on
+fab_req_rd within 2 cycles of the fetch-add on fab_req_atom.  This also
+holds for a store whose data beat follows another store of the same queue
+in the next cycle.
+
 A store to a full ring keeps its tracker entry and its line until it can
 write.  Stores that hold tracker entries are capped at ``LIMITS.STORE_CAP``
 per bank, and a store never takes one of the last two free entries.
@@ -313,6 +323,12 @@ the load goes on reading the slot with a new retry budget.
 Otherwise it fetch-adds the remote head, and the returned value *H* is
 its ticket.  It then reads the slot until the sequence word equals
 ``H + 1``, at most ``retry limit`` reads.
+
+A load's first slot read leaves on fab_req_rd at most 8 cycles after its
+fetch-add response arrives, while the network stop holds fab_req_rd
+credits for the block and no other read of the bank waits.  Two loads of
+one bank whose responses arrive in consecutive cycles send their first
+reads in consecutive cycles.
 
 =================================  ============================================
 Sequence word                      Outcome
@@ -387,7 +403,10 @@ until its slot write leaves, and a matched entry holds one while it waits
 for S2M DRS.  A matched entry that finds all 128 lines held is dropped,
 and its slot is read again without counting a retry, so a slot is read
 again after a match only while every line is held.  A data beat that
-finds every line held waits in the block until one is freed.
+finds every line held waits in the block until one is freed.  This holds
+for a store outside the window or to a disabled queue too, whose line is
+freed with its Cmp.  While a line is free and s2m_ndr holds a credit, the
+Cmp of such a store follows its data beat within 16 cycles.
 
 5.4 Rules for software
 ----------------------
