@@ -90,6 +90,27 @@ all_lines      polled      Held stores take turns with stores outside the
                            loads then match and wait, which takes all 128
                            lines, and no slot may be read twice.  One more
                            store must wait for a line.
+early_reread   latency     In each bank two stores of one queue arrive in
+                           consecutive cycles, on a ring with one slot left by
+                           its ``TAIL`` and ``HEAD``.  The second fills the
+                           ring, so its head re-read must leave within 2
+                           cycles of its fetch-add, on fetch-add round trips
+                           of 120 cycles.
+read_latency   latency     Stores held on a full ring fill bank 0's tracker
+                           one entry further at each of 21 steps, and two
+                           loads of other queues arrive back to back at each
+                           step.  Every first slot read must follow its
+                           fetch-add response within 8 cycles, and the two
+                           reads must leave in consecutive cycles when the
+                           responses did.
+last_line      polled      The 24 stores of bank 0's full ring take the first
+                           lines after the reset.  Stores of the other banks
+                           and 32 loads that wait for S2M DRS hold the rest,
+                           which must make 128.  A consumer in another block
+                           then frees bank 0's stores one at a time, so each
+                           of their lines in turn is the only free one, and at
+                           each step a store outside the window must be
+                           answered within 16 cycles.
 =============  ==========  =====================================================
 
 A check on every run also holds ``s2m_drs_data`` and ``fab_req_wr_data``
@@ -326,6 +347,10 @@ commit fabc11e             24 of 30      19 of 20
 commit 983083f             23 of 30      18 of 20
 =========================  ============  ============
 
+These rows come from the RTL before the entry-rule change.  The draws of
+the release RTL, before and after the parts early_reread, read_latency and
+last_line, are given in section 4.5.
+
 At commit 1763906 the credit_window part catches mutant 4 (the register
 of fab_req_wr_crd loses its reset, so a pulse on the fifth clk edge after
 the release of rst_n is counted), and the lane_share part catches the
@@ -359,7 +384,8 @@ open.  The run was ``signoff run signoff/rqc_top.toml -D views=abstract
 
 The mutants of the top's draw that no run catches at commit fabc11e are
 listed in the following table.  Numbers are those of the sign-off
-command's mutant list.
+command's mutant list.  Mutant 18 is now caught by the part last_line, and
+the survivors of the release RTL's draw are listed in section 4.5.
 
 =====  ==========================================  ===========================
 No.    Change                                      Reason
@@ -465,7 +491,8 @@ in the same way.  The draw over all modules now meets its bar.
 
 The survivors of both partition draws are listed in the following table,
 where level "line" stands for the line-data partition.  The bank's rows
-are those of commit dea3b3d.
+are those of commit dea3b3d.  The bank's draw of the release RTL differs,
+and section 4.5 gives it.
 
 =====  =======  ===============================  ==============================
 No.    Level    Change                           Reason
@@ -537,7 +564,7 @@ No.    Level    Change                           Reason
 
 The survivors called equivalent above change no port in any run that the
 specification allows, for the following reasons.  They stay counted as
-misses, so the top's draw over all modules cannot reach 26 of 30.
+misses.
 
 Mutant 2 (top) sets bit 0 of the line field in the bank's answer for a
 held store.  The answer kinds of the bank (partition interfaces, section
@@ -558,6 +585,16 @@ interfaces, section 2), so the read data is unchanged.  Every line read
 frees its line (section 4.5 there), and a free line is written by its
 next store or park before it is read again, so the data left in the row
 is never read.
+
+Mutant 26 (bank) sets the at-limit mark of tracker entry 0 from the
+kept-slot limit state alone, so a store that takes entry 0 while loads
+claim as at the limit also gets the mark.  The mark is read only for a
+kept slot, where it stops the background reads of the slot and lets its
+ticket be saved.  A store's entry never turns into a kept slot, and every
+allocation of the entry writes the mark again, so the mark that a store
+leaves is never read.  The sign-off command's proof of this mutant in the
+release draw ended undecided, with no output changed in 4 frames when the
+prover reached its conflict limit, so the mutant was kept as a survivor.
 
 Mutant 103 (line data) loads place 7 of the verdict buffer in every cycle
 in which it is the tail.  A tail place is empty until its push, which
@@ -587,12 +624,102 @@ rqc_bank_r2        25 of 30      16 of 20      open
 rqc_linedata_r2    27 of 30      19 of 20      met
 =================  ============  ============  =========
 
-The bank's survivors in the new draw are mutants 7 (the ticket loop's
+The bank's survivors in these draws were mutants 7 (the ticket loop's
 hit_write stuck at 0 in the logic of cur_tail), 14 (low_turn stuck at 1),
 17 (entry 0's reset used in entry 17's reread_early), 20 (an answer counted
 as an op of the loop stage in s2_op) and 26 (load_fresh stuck at 1 in the
-allocation's at-limit flag).  No part has been written for them, and none
-of them has been argued equivalent.
+allocation's at-limit flag).  The top's were mutants 2, 5, 14 (entry 15 of
+bank 0 is picked for a slot read while it is busy), 18, 20 and 29.
+
+The parts early_reread, read_latency and last_line (section 1) test three
+rules that were added to the interface specification for these survivors.
+A store whose ticket the bank's own tail copy shows full sends its head
+re-read with its fetch-add (section 5.1 there), a load's first slot read
+follows its fetch-add response within 8 cycles (section 5.2), and a store
+outside the window is answered within 16 cycles while a line is free
+(section 5.3).  Against these bounds of 2, 8 and 16 cycles the block was
+seen at 0, 8 and 4 cycles in simulation.  Both draws
+were run again on the testbench of commit a2c364a with ``signoff run
+signoff/rqc_bank.toml --only design,bench,mutants -j 2`` and ``signoff run
+signoff/rqc_top.toml -D views=abstract --only design,bench,mutants -j 2``.
+The RTL is the release's, so the same mutants were drawn.  The figures
+are given in the following table.
+
+=============  =======  ========================  =======================
+Configuration  Draw     Before (commit fb54b00)   After (commit a2c364a)
+=============  =======  ========================  =======================
+rqc_bank       all      25 of 30                  26 of 30, met
+rqc_bank       control  16 of 20                  16 of 20, met
+rqc_top        all      24 of 30                  26 of 30, met
+rqc_top        control  20 of 20                  20 of 20, met
+=============  =======  ========================  =======================
+
+early_reread catches the bank's mutant 7 in the latency run.  Without the
+bypass the second store reads the tail from before the first store, so it
+predicts a free slot and sends no head re-read with its fetch-add.  In the
+mutant's run no head re-read had left 42 cycles after the fetch-add, where
+the design sends it in the same cycle.  read_latency catches the top's mutant 14 in the
+latency run.  With 15 stores held the loads take the next free entries,
+15 and 16 of bank 0, and the second load's slot read left 26 cycles after
+its fetch-add response instead of 8.  last_line catches the top's mutant 18 in the
+polled run.  At step 15 the freed line is line 7 of way 1 while way 0 is
+full, and the store outside the window got no answer in 400 cycles.  The
+design answered it in 4 cycles at every step.
+
+The survivors that remain are listed in the following table.
+
+=====  =======  ===============================  ==============================
+No.    Level    Change                           Reason
+=====  =======  ===============================  ==============================
+14     bank     Head re-reads always go ahead    Timing only.  Background reads
+                of background reads of kept      of kept slots are then sent
+                slots.                           later while stores wait on
+                                                 full rings.  The
+                                                 specification fixes no share
+                                                 of the read lane between the
+                                                 two, and no part measures one.
+17     bank     Entry 17 never keeps a head      Timing only, and not reached.
+                re-read that could not leave     Such a re-read waits for a
+                with its fetch-add.              free re-read place or a read
+                                                 credit, and with the mutant
+                                                 entry 17 sends it only after
+                                                 the fetch-add response.
+                                                 early_reread keeps the bank's
+                                                 other re-reads and the read
+                                                 lane free, so its re-reads
+                                                 leave with the fetch-add.
+20     bank     Every op in the loop stage       Timing only.  The answer,
+                counts against the answer,       fetch-add and entry room
+                fetch-add and entry room.        checks become stricter by one
+                                                 for a cycle, so a store or
+                                                 load may issue a cycle later.
+                                                 No rule fixes that cycle.
+26     bank     A store that takes entry 0 at    Equivalent (section 4.4).
+                the kept-slot limit gets the
+                at-limit mark.
+2      top      Bit 0 of the line field of a     Equivalent (section 4.4).
+                held-store answer is inverted.
+5      top      The age bit of entries 5 and 23  Not reached (section 4.2).
+                of bank 0 always calls entry
+                23 older.
+20     top      The APB unit takes the request   Equivalent under APB3
+                fields again in every cycle of   (section 4.4).
+                a transfer.
+29     top      Way 0's high SRAM is written in  Equivalent (section 4.4).
+                every cycle in which way 0 is
+                read.
+=====  =======  ===============================  ==============================
+
+The bank's control survivors are mutants 92, 99, 103 and 107, as in the
+draw of commit dea3b3d (section 4.3).  The top's control mutant 90 was set
+aside by the sign-off command, without proof, as one that changes only a
+RAM's idle pins, unused reads or word order.  The line-data partition's
+draws and the second revision's bank draw were not run again.
+
+The top's bench check noted that its twelve runs took 40 s in all, the
+time above which the sign-off command warns that gate-level and mutant
+runs slow down.  The new parts lengthen the latency run from 7 to 21 us of
+simulated time and the polled run from 37 to 60 us.
 
 5 Findings
 ==========
