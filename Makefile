@@ -116,6 +116,10 @@ $(1)_r2_FINAL_FROM := $$($(1)_FINAL_FROM)
 endef
 $(foreach level,$(LEVELS),$(eval $(call revision_levels,$(level))))
 
+# The second revision's line-data partition left its scan_en net on weak
+# buffers, which only the limits repair of the ECO stage takes on.
+rqc_linedata_r2_FINAL_FROM := eco
+
 $(foreach level,rqc_bank rqc_linedata,$(eval $(level)_r2_LIBS = $$($(level)_LIBS)))
 $(foreach level,rqc_bank rqc_linedata,$(eval $(level)_r2_LEFS = $$($(level)_LEFS)))
 $(foreach level,rqc_bank rqc_linedata,$(eval $(level)_r2_TREE_LIBS = $$($(level)_LIBS)))
@@ -220,14 +224,19 @@ $$($(1)_DIR)/route/$(1).odb: $$($(1)_DIR)/route.stamp
 	cat $$(@D)/summary.txt
 route-$(1): $$($(1)_DIR)/route/$(1).odb
 
-# scan shift repair on the routed database, for the levels that need it
+# functional limits and scan shift repair on the routed database, for the
+# levels that need them
 $$($(1)_DIR)/eco.stamp: FORCE $$($(1)_DIR)/route/$(1).odb $$($(1)_TREE_LIBS)
 	@$$(STAMP) $$@ $$($(1)_DIR)/route/$(1).odb $$($(1)_SDC) $$($(1)_SHIFT_SDC) $$($(1)_TREE_LIBS) \
-	    $(FLOW_DIR)/eco.tcl $$(FLOW_REPAIR) $$($(1)_FLOW_FILES) \
+	    $(FLOW_DIR)/eco_limits.tcl $(FLOW_DIR)/eco.tcl \
+	    $$(FLOW_REPAIR) $$($(1)_FLOW_FILES) \
 	    --set vt="$$(LAYOUT_VT)" --set threads=$$(THREADS) --set corners="$$(REPAIR_CORNERS)"
 $$($(1)_DIR)/eco/$(1).odb: $$($(1)_DIR)/eco.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	$$(call level_env,$(1)) MACRO_LIBS="$$($(1)_TREE_LIBS)" OUT_DIR=$$(@D) ROUTED_DB=$$($(1)_DIR)/route/$(1).odb \
+	    TIMING_CORNERS="$$(REPAIR_CORNERS)" \
+	    $$(call layout,$(FLOW_DIR)/eco_limits.tcl,$$(@D)/eco_limits.log)
+	$$(call level_env,$(1)) MACRO_LIBS="$$($(1)_TREE_LIBS)" OUT_DIR=$$(@D) ROUTED_DB=$$(@D)/limits.odb \
 	    SHIFT_SDC=$$($(1)_SHIFT_SDC) TIMING_CORNERS="$$(REPAIR_CORNERS)" \
 	    $$(call layout,$(FLOW_DIR)/eco.tcl,$$(@D)/eco.log)
 	cat $$(@D)/summary.txt
