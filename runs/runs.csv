@@ -59,3 +59,7 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-25,top-r2-move-1.920-adj25,rqc_top_r2,route,-,-,-,0,52,409.968x171.450,-,-,-,2026-12-25-second-revision-top.rst
 2026-12-25,top-r2-move-1.536,rqc_top_r2,route,-,-,-,0,200,409.968x171.450,-,-,-,2026-12-25-second-revision-top.rst
 2026-12-25,top-r2-move-1.152,rqc_top_r2,route,-,-,-,0,47,409.968x171.450,-,-,-,2026-12-25-second-revision-top.rst
+2026-12-25,top-port-margins,rqc_top,final,0.014,0.000,0.013,0,0,409.968x186.570,4730.3,36323,20.0,2026-12-25-top-port-margins-and-held-nets.rst
+2026-12-25,top-port-margins-flat-SS,rqc_top,flat,0.0141,0.000,0.0378,-,-,409.968x186.570,-,-,-,2026-12-25-top-port-margins-and-held-nets.rst
+2026-12-25,top-port-margins-flat-FF,rqc_top,flat,0.2755,0.000,0.0114,-,-,409.968x186.570,-,-,-,2026-12-25-top-port-margins-and-held-nets.rst
+2026-12-25,linedata-r2-eco,rqc_linedata_r2,final,0.068,0.000,0.010,0,0,241.920x70.470,-,-,48.2,2026-12-25-top-port-margins-and-held-nets.rst
