@@ -138,19 +138,28 @@ sb_* (sideband)            clk         470 ps
 sb_irq and sb_idle are level signals in the clk domain.  A receiver in
 another clock domain synchronizes them itself.
 
+The layout closed the clk ports with a margin on top of these budgets: 60
+ps more output delay for setup and 20 ps less input delay for hold.  The
+budgets count from the mean arrival at the top's own registers, while the
+partitions' registers are clocked earlier, so that the mean over every
+register of the block lies 96 ps earlier at SS and 15 ps earlier at FF.
+With the margin the ports also meet the budgets against that flat mean
+(``make flat-timing``).  The views and the SDC in the hand-off carry the
+budgets of the table, without the margin.
+
 The Liberty views carry the block's clock tree as the latency from the clk
 pin to its registers (min_clock_tree_path and max_clock_tree_path), which
 the chip's tree balances against.  The following table gives the base
-revision's figures at a sharp clock edge, read from the views that
-``make views-rqc_top`` wrote at commit 2db73d6.  A slower edge at the pin
+revision's figures at a sharp rising clock edge, read from the views that
+``make views-rqc_top`` wrote at commit 5d38c96.  A slower edge at the pin
 adds up to about 46 ps at SS.
 
 ======  ==============  ==============
 Corner  Earliest (ps)   Latest (ps)
 ======  ==============  ==============
-SS      396             522
-TT      297             387
-FF      239             313
+SS      406             516
+TT      302             388
+FF      242             313
 ======  ==============  ==============
 
 The second revision's top has no timing views yet, because its layout is
