@@ -79,7 +79,7 @@ rqc_linedata_r2,bench_store_to_fadd_cycles,8
 rqc_linedata_r2,bench_throughput_fa100_gbps,33.01
 rqc_linedata_r2,bench_throughput_gbps,39.95
 rqc_linedata_r2,bench_throughput_rt95_gbps,54.37
-rqc_linedata_r2,cell_area_um2,4839.77
+rqc_linedata_r2,cell_area_um2,4839.89
 rqc_linedata_r2,core_area_um2,16378
 rqc_linedata_r2,die_area_um2,17048.1
 rqc_linedata_r2,excepted_endpoints,0
@@ -90,7 +90,7 @@ rqc_linedata_r2,power_mw,25.6773
 rqc_linedata_r2,setup_slack_ns,0.067732
 rqc_linedata_r2,synth_cells,16598
 rqc_linedata_r2,timed_endpoints,37812
-rqc_linedata_r2,wire_length_um,491347
+rqc_linedata_r2,wire_length_um,491349
 rqc_top,bench_fadd_to_write_cycles,9
 rqc_top,bench_fullring_reread_rate,0
 rqc_top,bench_load_only_gbps,23.65
