@@ -17,8 +17,28 @@ $linedata setPlacementStatus PLACED
 place_macro -macro_name [$linedata getName] -location [list $linedata_x $south_strip] -orientation R0 -exact
 $linedata setPlacementStatus FIRM
 
-# The spine's soft blockage follows its south edge.
+# ----------------------------------------------------------------------------
+# Bank row
+# ----------------------------------------------------------------------------
+# The banks rise by less than 0.192 um, so that their south edge keeps the
+# base's place between the top's M4 and M6 tracks.  Some bank pins on M5
+# have a bank wire of another net 0.024 um beside them, from 0.037 um above
+# the edge.  The top's wire into such a pin must end below that wire, and
+# at the second revision's first bank height (91.494 um) no track let it,
+# so the router dropped into the pin from M6, which the bank blocks there.
+set bank_lift [expr {fmod($bank_track_phase - fmod($bank_bottom, 0.192) + 0.192, 0.192)}]
+set bank_bottom [expr {$bank_bottom + $bank_lift}]
+foreach bank $banks {
+    set bank_x [expr {[lindex [$bank getLocation] 0] / double($dbu)}]
+    $bank setPlacementStatus PLACED
+    place_macro -macro_name [$bank getName] -location [list $bank_x $bank_bottom] -orientation R0 -exact
+    $bank setPlacementStatus FIRM
+}
+
+# The spine's soft blockage follows its edges.
+set spine_bottom [expr {$south_strip + $linedata_height}]
 odb::dbBlockage_destroy $spine_blockage
-set spine_blockage [soft_keepout $core_margin [expr {$bank_bottom - $spine_height + $spine_trim}] $core_right $bank_bottom]
+set spine_blockage [soft_keepout $core_margin $spine_bottom $core_right $bank_bottom]
 $spine_blockage setMaxDensity 30
-puts [format "second revision: strip %.3f um, spine %.3f um" $south_strip [expr {$spine_height - $spine_trim}]]
+puts [format "second revision: strip %.3f um, spine %.3f um, banks at %.3f um" \
+    $south_strip [expr {$bank_bottom - $spine_bottom}] $bank_bottom]

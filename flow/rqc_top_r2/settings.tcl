@@ -20,3 +20,7 @@ set route_adjustment 0.15
 # spine's, where a strip of 9.024 um took 79% and held 88% of the router's
 # markers.
 set spine_trim 1.920
+
+# The banks' south edge stands 0.120 um past a multiple of 0.192 um, the
+# common period of the M4 and M6 tracks, as in the base (100.344 um).
+set bank_track_phase 0.120
