@@ -120,6 +120,12 @@ $(foreach level,$(LEVELS),$(eval $(call revision_levels,$(level))))
 # buffers, which only the limits repair of the ECO stage takes on.
 rqc_linedata_r2_FINAL_FROM := eco
 
+# The second revision's top repairs slew on single nets after the limits
+# repair: its routed repair stopped after three rounds with long wires to
+# bank pins over the limit at SS.  The script lies in the level's folder,
+# so the level's stamps cover it.
+rqc_top_r2_ECO_SLEW := $(FLOW_DIR)/rqc_top_r2/eco_slew.tcl
+
 $(foreach level,rqc_bank rqc_linedata,$(eval $(level)_r2_LIBS = $$($(level)_LIBS)))
 $(foreach level,rqc_bank rqc_linedata,$(eval $(level)_r2_LEFS = $$($(level)_LEFS)))
 $(foreach level,rqc_bank rqc_linedata,$(eval $(level)_r2_TREE_LIBS = $$($(level)_LIBS)))
@@ -236,7 +242,11 @@ $$($(1)_DIR)/eco/$(1).odb: $$($(1)_DIR)/eco.stamp
 	$$(call level_env,$(1)) MACRO_LIBS="$$($(1)_TREE_LIBS)" OUT_DIR=$$(@D) ROUTED_DB=$$($(1)_DIR)/route/$(1).odb \
 	    TIMING_CORNERS="$$(REPAIR_CORNERS)" \
 	    $$(call layout,$(FLOW_DIR)/eco_limits.tcl,$$(@D)/eco_limits.log)
-	$$(call level_env,$(1)) MACRO_LIBS="$$($(1)_TREE_LIBS)" OUT_DIR=$$(@D) ROUTED_DB=$$(@D)/limits.odb \
+	$$(if $$($(1)_ECO_SLEW),$$(call level_env,$(1)) MACRO_LIBS="$$($(1)_TREE_LIBS)" OUT_DIR=$$(@D) \
+	    ROUTED_DB=$$(@D)/limits.odb TIMING_CORNERS="$$(REPAIR_CORNERS)" \
+	    $$(call layout,$$($(1)_ECO_SLEW),$$(@D)/eco_slew.log))
+	$$(call level_env,$(1)) MACRO_LIBS="$$($(1)_TREE_LIBS)" OUT_DIR=$$(@D) \
+	    ROUTED_DB=$$(@D)/$$(if $$($(1)_ECO_SLEW),slew,limits).odb \
 	    SHIFT_SDC=$$($(1)_SHIFT_SDC) TIMING_CORNERS="$$(REPAIR_CORNERS)" \
 	    $$(call layout,$(FLOW_DIR)/eco.tcl,$$(@D)/eco.log)
 	cat $$(@D)/summary.txt
