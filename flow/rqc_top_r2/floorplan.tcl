@@ -23,9 +23,9 @@ $linedata setPlacementStatus FIRM
 # The banks rise by less than 0.192 um, so that their south edge keeps the
 # base's place between the top's M4 and M6 tracks.  Some bank pins on M5
 # have a bank wire of another net 0.024 um beside them, from 0.037 um above
-# the edge.  The top's wire into such a pin must end below that wire, and
-# at the second revision's first bank height (91.494 um) no track let it,
-# so the router dropped into the pin from M6, which the bank blocks there.
+# the edge.  At the base's place the router ends the top's M5 wires into
+# them below that wire.  At 91.494 um it landed many from M6 or M4 instead,
+# which the bank blocks at its edge.
 set bank_lift [expr {fmod($bank_track_phase - fmod($bank_bottom, 0.192) + 0.192, 0.192)}]
 set bank_bottom [expr {$bank_bottom + $bank_lift}]
 foreach bank $banks {
