@@ -236,3 +236,241 @@ The route stage's own figures are setup +40 ps and hold +30 ps at SS,
 u_bank1 to u_bank3 (up to 509 ps against 320 ps), the unbuffered net that
 the base's top lists too.  Clearing the bank edge needs the top's wires to
 reach the bank pins on M5 and M3 alone, which none of these runs tried.
+
+10 Bank pin edge
+================
+
+The 46 markers of the ninth layout lie on 44 nets, eleven for each bank,
+and each net ends at one of the same eleven M5 pins of its bank: an_crd,
+an_line[2], cfg_rdata[0], ratom_tag[0], ratom_tag[6], rd_addr[11],
+rd_addr[29], wr_seq[0], wr_seq[10], wr_seq[14] and wr_seq[24].  In the
+bank's LEF each of these pins has a wire of another net of the bank kept
+blocked inside its notch, 0.024 um beside the pin and from 0.037 um above
+the bank's edge up.  rqc_bank_r2's LEF has 18 M5 pins with such a wire
+0.024 um beside them, and the base's rqc_bank 18 others.
+
+The router's wires to _07133_ (u_bank0/an_crd, pin at x = 8.364 um) were
+read from the ninth layout's routed database.
+
+::
+
+    M5   8.352 91.317  8.376 91.400    the top's wire up from the spine
+    M7   8.320 91.328  8.352 91.552    over the gap
+    M6   8.309 91.520  8.387 91.552    short with the bank's M6 blockage
+    V5   at (8.364, 91.536)            into the pin
+    M5   8.352 91.509  8.376 91.563    inside the pin, beside the bank wire at 8.400
+
+Nothing of the top blocks the straight M5 approach.  The only supply
+shape within 0.25 um is an M9 strap, the notch is open 0.072 um on both
+sides of the pin up to the bank wire, which stands 0.024 um east of it,
+and the nearest M5 wires of other nets run 0.17 um away.  The difference lies in where the top's wires end inside
+the pin.  The following table gives the wires into the 18 pins of each
+bank, 72 in all, as read from the routed databases.
+
+==========================  ===========  ======================  =============
+Top                         Banks at     Wire on M5 ends         Dropped from
+                            (um)         above the bank edge     M4 or M6
+==========================  ===========  ======================  =============
+Base (rqc_bank's 18 pins)   100.344      0.036 um (72)           none
+Ninth layout                91.494       0.054 um (24),          44
+                                         0.018 um (4)
+Twelfth layout              91.512       0.036 um (72)           none
+==========================  ===========  ======================  =============
+
+With the banks at 91.494 um the top's M4 and M6 tracks stand 0.018 um
+lower against the bank's edge than in the base, and the router no longer
+ended its M5 wires just below the bank wire.  It drew some into the pin
+beside that wire, up to the M6 track at 91.536 um, and landed the others
+from above.  The 34 M6 shorts and the 2 V5 cut spacing faults are the V5
+landings from M6, which the bank blocks within 0.5 um of its edge.  The 10
+M4 shorts are wires that came up on M3 in the notch of a neighbouring M3
+pin and crossed to the M5 pin on M4, which the bank blocks over its whole
+area (u_bank0/an_line[2]: M3 up to 91.557 um, M4 at 91.548 um, V4 in the
+pin).
+
+The period of the M4 (0.048 um) and M6 (0.064 um) tracks is 0.192 um.
+The base's banks stand 0.120 um past a multiple of it and the ninth
+layout's 0.102 um, so the banks were raised by 0.018 um to 91.512 um.  The
+spine grows to 10.098 um, the north margin shrinks to 2.178 um (the edge
+margin is 2.16 um), and no pin of the outline moves.
+
+11 Eleventh layout
+==================
+
+The banks at 91.512 um, with every other setting of the ninth layout, were
+laid out at commit d2cf72a by make THREADS=4 route-rqc_top_r2 and then
+views-rqc_top_r2, which runs the eco, final and views stages.  The raised
+banks change the placement, whose global route was worse than the ninth's
+but still had no gcell edge short of free tracks.
+
+::
+
+    [INFO GRT-9038] Overflow: 620 tracks on 603 gcell edges, 0 edges short of tracks.
+    setup_SS_ns      -0.268   (global route, before repair)
+    [WARNING GRT-9012] 8% of the die asks for more than detailed routing can fill, up to 133%
+    near (306.7, 87.8) um. With 5033 tracks over 115% and 0 gcell edges short of free tracks
+    route: 0 violations left
+
+The repair on the global routes left one endpoint 8.9 ps short of its
+10 ps margin.  The first pass of the detailed route read 2,854 markers,
+and the route reached none after 48 passes, in 1 minute 49 seconds.  Each
+of the eleven pins above is now reached on M5 alone, with a wire that ends
+at 91.548 um, 0.036 um inside the bank (u_bank0/an_crd on M5 from 83.520
+to 91.548 um).  The stages from the floorplan to the route took 7 minutes
+15 seconds.
+
+The eco stage buffered the test_mode and scan_en trees (455 nets, 110
+buffers), the shift repair inserted 235 hold buffers for 11 endpoints at
+up to -62 ps, and the final stage passed its antenna, placement and
+supply checks.  The sign-off command's slack and electrical checks
+(signoff run signoff/rqc_top_r2.toml --only slack,electrical -j 4) then
+passed slack and failed slew at SS in both modes.
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 252 s
+            fail slew/func/SS: 13 pins over; worst rebuffer21030/A 0.3745 ns (at most 0.32), u_bank2/wr_seq[4] 0.3729 ns (at most 0.32)
+    PASS  slack        45 of 45 items passed, 252 s
+
+The 13 pins lie on 8 nets, long wires from the spine to bank pins and
+the repair buffers along them.  The repair after the detailed route had
+stopped after its third round, which it undid.  The ninth layout had left
+five pins past their limit, in another placement.
+
+12 Slew repair on single nets
+=============================
+
+The eco stage of the second revision's top now runs a slew repair after
+the limits repair (flow/rqc_top_r2/eco_slew.tcl), on the same terms: the
+routed wires are extracted, the nets with a pin over the limit are
+repaired with a margin of 15%, every other net keeps its route and every
+placed cell its place, and only nets whose pins changed are routed again.
+A cell on those nets that the repair resizes has all its nets routed
+again.  The base levels' eco stages are unchanged.
+
+The new script changes every stamp of the level, so the twelfth layout,
+at commit 24eca05 by make THREADS=4 views-rqc_top_r2, was laid out again
+from the floorplan.  It placed and routed exactly as the eleventh, with
+the same cell count and figures at every stage up to the route.
+
+::
+
+    eco: 8 nets over the slew limit
+    [INFO RSZ-0038] Inserted 16 buffers in 9 nets.
+    eco: 0 cells on those nets resized
+    eco: 24 nets to route again
+    eco: 0 violations left
+
+The final stage reports no pin over a limit, and the sign-off command's
+slack and electrical checks pass.  The following table gives both
+layouts against the ninth.
+
+==========================  ==============  ==============  ==============
+Figure                      Ninth           Eleventh        Twelfth
+==========================  ==============  ==============  ==============
+Banks at (um)               91.494          91.512          91.512
+Spine (um)                  10.080          10.098          10.098
+Gcell edges over            138             603             603
+Setup at global route (ps)  -208            -268            -268
+First detailed route left   51              0               0
+Router markers left         46              0               0
+Stage reached               route (failed)  views           views
+Setup SS, flow (ps)         +40             +51             +51
+Hold FF, flow (ps)          +7              +9              +9
+Cells                       32,868          33,840          33,856
+Setup SS, sign-off (ps)     not run         +82.6           +82.3
+Hold FF, sign-off (ps)      not run         +9.3            +9.3
+Slew at SS, sign-off        not run         13 pins over,   0 pins over,
+                                            worst 374.5 ps  worst 316.8 ps
+==========================  ==============  ==============  ==============
+
+The slew check passes with 3.2 ps in hand at rebuffer4057/A.  Setup in
+sign-off is +243 ps at TT and +323 ps at FF, and hold is +31 ps at SS and
++15 ps at TT.  Capacitance stays under a fifth of its limit at every
+corner.
+
+13 Checks of the twelfth layout
+===============================
+
+The twelfth layout was judged by the sign-off command and the project's
+own checks, each pointed at this build.  The following table gives the
+results.
+
+===============================================  ========  ==============================================
+Check                                            Result    Figure
+===============================================  ========  ==============================================
+signoff --only slack,electrical -j 4             pass      setup +82.3 ps (SS), hold +9.3 ps (FF),
+                                                           slew 316.8 ps at most (320)
+signoff --only routing,antenna,placement,        pass      no rule violation, short or open, and the
+macros,grid -j 4                                           placement, macros and grid clean
+make pins-compare (base: the base's final top)   pass      2,500 south and 103 west pins equal
+make flat-timing REVISION=_r2                    pass      setup +33.5 ps (SS), hold +9.3 ps (FF)
+make scan-shift-rqc_top REVISION=_r2             pass      all 8 chains, 5,590 flops in the longest
+make layout-checks REVISION=_r2                  fail      spine 74.3% of M4 tracks (70%)
+===============================================  ========  ==============================================
+
+The routing check first failed only on the pending row of the 46
+markers, which nothing failed under any more, and passed once the row was
+taken out.  The antenna check has nothing to judge on ASAP7.  The other layout
+checks pass: utilization 55.5% and 48.2%, no SLVT cell, a widest channel
+of 10.098 um and FF hold at the SRAM inputs of 20.5 and 27.6 ps.  The
+sign-off command's drc, lvs, ir, power, clocks, sdc and levels checks and
+the RTL checks were not run on this layout.  The level check cannot pass
+while rqc_linedata_r2 (slew) and rqc_bank_r2 (mutants) are open.
+
+The spine check reads the global route before its repair.
+
+::
+
+    cut                     x um  layer  crossings  tracks   use %  result
+    u_bank0-u_bank1      103.170  M4           151     214    70.6  FAIL
+    u_bank1-u_bank2      205.200  M2           190     266    71.4  FAIL
+    u_bank2-u_bank3      306.660  M4           159     214    74.3  FAIL
+    u_bank2-u_bank3      306.660  M6            98     160    61.2  pass
+    u_bank2-u_bank3      306.660  all          433     640    67.7
+
+The spine carries two thirds of its tracks at every cut, as in the ninth
+layout (64%, with 70.3% on M2 at the worst layer), but the global router
+fills M2 and M4 further than M6.  Reserves set by layer were tried, with
+the global route alone in a scratch session and once in a routed layout
+(the thirteenth, with a copy of the route script that sets each layer's
+reserve).  The following table gives them.
+
+========================  ===========  ====================  ====================
+Reserve M2 / M4 / M6      Timing       Spine, worst cut      Strip, worst cut
+                          loaded
+========================  ===========  ====================  ====================
+0.15 / 0.15 / 0.15        no           73.8% M4              65.9% M4
+0.20 / 0.25 / 0.05        no           68.8% M2              65.7% M2
+0.20 / 0.25 / 0.05        yes (flow)   72.0% M4              not read
+0.20 / 0.30 / 0.00        yes          69.9% M2              69.2% M6
+0.25 / 0.30 / 0.05        yes          72.5% M6              73.4% M6
+========================  ===========  ====================  ====================
+
+With the timing constraints loaded, as in the route stage, the worst cut
+moves between layers and into the strip, and only a reserve of none on
+M6 stayed under 70%, by 0.1 points in the spine and 0.8 in the strip.
+The thirteenth layout's first detailed route left no marker after
+90 seconds, and its first repair round placed 2,093 repeaters and started
+again at 15,778 markers.  It was stopped at 73 markers, since its spine
+had failed, and the copy of the route script was taken out again.  The
+spine check's miss stays listed.
+
+14 Outcome
+==========
+
+The 46 markers came from the banks' height against the top's tracks.  At
+91.494 um the router no longer ended its M5 wires below the bank wires
+that stand 0.024 um beside 18 M5 pins of each bank, and it landed 44 of
+those wires from M6 or M4, which the bank blocks at its edge.  Raising the
+banks by 0.018 um restores the base's phase, the wires end 0.036 um
+inside the pins as in the base, and the route leaves no marker.  A slew
+repair of single nets in the eco stage took the 13 pins over the slew
+limit to none.
+
+The second revision's top now has a final layout and hand-off views
+(commit 24eca05, make THREADS=4 views-rqc_top_r2).  Its slack,
+electrical, routing, placement, macro and grid checks pass, as do the
+pin comparison, flat timing and the scan shift.  Open on this level: the
+spine check (74.3% against 70%), the checks of the sign-off command that
+were not run, and the level check, which waits for both partitions.
