@@ -109,12 +109,14 @@ Open, each listed in `signoff/pending` with its figure and cause:
   while the top's own sign-off slack on the partitions' views passes.
 * rqc_linedata_r2: slew at 9 pins at SS, on nets that the routed repair
   left in the partition's crowded middle.
-* rqc_top_r2: the detailed route leaves 46 markers, all where the top's
-  wires reach the banks' pins on their south edges.  The strip beneath
-  rqc_linedata, where the first three layouts failed, is clear since
-  rqc_linedata moved 1.92 um north into the spine (run record *Second
-  revision: the top*).  The level has no final layout, so none of its
-  other checks, its views or its hand-off have been made.
+* rqc_top_r2: since the banks stand 0.018 um higher, at the base's place
+  against the top's M4 and M6 tracks, the detailed route leaves no marker
+  (46 before, at the banks' pin edges), and the level has a final layout
+  and hand-off views.  Its sign-off slack and electrical checks pass
+  (setup +82.3 ps at SS, hold +9.3 ps at FF), as do its routing checks,
+  flat timing and the scan shift.  The spine check reads 74.3% of the M4
+  tracks at one cut against 70%, and the sign-off command's other checks
+  have not run on it (run record *Second revision: the top*).
 * Stores alone reach 44.24 GB/s and loads alone 36.44 GB/s at 48 + 47
   cycles (run record *Throughput of stores alone and loads alone*).
 * The pipeline model's runs of the final entry rules do not finish within
