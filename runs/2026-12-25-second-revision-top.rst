@@ -393,8 +393,10 @@ corner.
 ===============================
 
 The twelfth layout was judged by the sign-off command and the project's
-own checks, each pointed at this build.  The following table gives the
-results.
+own checks, each pointed at this build.  It was built again at commit
+b59b14d, which changes a comment of the floorplan script, and every
+stage's figures and the slack and electrical results came out the same.
+The following table gives the results.
 
 ===============================================  ========  ==============================================
 Check                                            Result    Figure
