@@ -405,6 +405,8 @@ signoff --only slack,electrical -j 4             pass      setup +82.3 ps (SS), 
                                                            slew 316.8 ps at most (320)
 signoff --only routing,antenna,placement,        pass      no rule violation, short or open, and the
 macros,grid -j 4                                           placement, macros and grid clean
+signoff --only clocks,sdc,constrained,           pass      port skew 24.0 ps at SS (58.8), clock pin
+exceptions -j 4                                            slew 24.4 ps at TT (60), latency 543 ps
 make pins-compare (base: the base's final top)   pass      2,500 south and 103 west pins equal
 make flat-timing REVISION=_r2                    pass      setup +33.5 ps (SS), hold +9.3 ps (FF)
 make scan-shift-rqc_top REVISION=_r2             pass      all 8 chains, 5,590 flops in the longest
@@ -416,9 +418,10 @@ markers, which nothing failed under any more, and passed once the row was
 taken out.  The antenna check has nothing to judge on ASAP7.  The other layout
 checks pass: utilization 55.5% and 48.2%, no SLVT cell, a widest channel
 of 10.098 um and FF hold at the SRAM inputs of 20.5 and 27.6 ps.  The
-sign-off command's drc, lvs, ir, power, clocks, sdc and levels checks and
-the RTL checks were not run on this layout.  The level check cannot pass
-while rqc_linedata_r2 (slew) and rqc_bank_r2 (mutants) are open.
+sign-off command's drc, lvs, ir, power, corners, parasitics and levels
+checks and its RTL checks were not run on this layout.  The level check
+cannot pass while rqc_linedata_r2 (slew) and rqc_bank_r2 (mutants) are
+open.
 
 The spine check reads the global route before its repair.
 
@@ -473,6 +476,8 @@ limit to none.
 The second revision's top now has a final layout and hand-off views
 (commit 24eca05, make THREADS=4 views-rqc_top_r2).  Its slack,
 electrical, routing, placement, macro and grid checks pass, as do the
-pin comparison, flat timing and the scan shift.  Open on this level: the
-spine check (74.3% against 70%), the checks of the sign-off command that
-were not run, and the level check, which waits for both partitions.
+pin comparison, flat timing and the scan shift, and the clock, SDC,
+constraint and exception checks.  Open on this level: the spine check
+(74.3% against 70%), the checks of the sign-off command that were not
+run (drc, lvs, ir, power and the RTL checks among them), and the level
+check, which waits for both partitions.

@@ -113,10 +113,11 @@ Open, each listed in `signoff/pending` with its figure and cause:
   against the top's M4 and M6 tracks, the detailed route leaves no marker
   (46 before, at the banks' pin edges), and the level has a final layout
   and hand-off views.  Its sign-off slack and electrical checks pass
-  (setup +82.3 ps at SS, hold +9.3 ps at FF), as do its routing checks,
-  flat timing and the scan shift.  The spine check reads 74.3% of the M4
-  tracks at one cut against 70%, and the sign-off command's other checks
-  have not run on it (run record *Second revision: the top*).
+  (setup +82.3 ps at SS, hold +9.3 ps at FF), as do its routing, clock
+  and constraint checks, flat timing and the scan shift.  The spine check
+  reads 74.3% of the M4 tracks at one cut against 70%, and the sign-off
+  command's drc, lvs, ir, power and RTL checks have not run on it (run
+  record *Second revision: the top*).
 * Stores alone reach 44.24 GB/s and loads alone 36.44 GB/s at 48 + 47
   cycles (run record *Throughput of stores alone and loads alone*).
 * The pipeline model's runs of the final entry rules do not finish within
