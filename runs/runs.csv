@@ -63,3 +63,7 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-25,top-port-margins-flat-SS,rqc_top,flat,0.0141,0.000,0.0378,-,-,409.968x186.570,-,-,-,2026-12-25-top-port-margins-and-held-nets.rst
 2026-12-25,top-port-margins-flat-FF,rqc_top,flat,0.2755,0.000,0.0114,-,-,409.968x186.570,-,-,-,2026-12-25-top-port-margins-and-held-nets.rst
 2026-12-25,linedata-r2-eco,rqc_linedata_r2,final,0.068,0.000,0.010,0,0,241.920x70.470,-,-,48.2,2026-12-25-top-port-margins-and-held-nets.rst
+2026-12-25,top-r2-bank-lift,rqc_top_r2,views,0.051,0.000,0.009,0,0,409.968x171.450,4593.7,33840,21.9,2026-12-25-second-revision-top.rst
+2026-12-25,top-r2-slew-eco,rqc_top_r2,views,0.051,0.000,0.009,0,0,409.968x171.450,4595.0,33856,21.9,2026-12-25-second-revision-top.rst
+2026-12-25,top-r2-layer-reserve-global,rqc_top_r2,global,-,-,-,0,-,409.968x171.450,3921.7,27903,-,2026-12-25-second-revision-top.rst
+2026-12-25,top-r2-layer-reserve,rqc_top_r2,route,-0.283,-5.907,-0.035,0,73,409.968x171.450,3921.7,27903,-,2026-12-25-second-revision-top.rst
