@@ -255,8 +255,8 @@ entries.  Even after the reductions of section 3.3, pipe_entry_rules,
 pipe_entry_rules_exact and pipe_store_room_only do not finish within
 five minutes (section 4).
 They are kept out of the default set of ``make model`` and run only when
-named, so the final rule and its deadlock without the claim bound are not
-yet checked to the end.
+named.  The deadlock without the claim bound was found in a run of 87
+minutes, and the final rule is not yet checked to the end (section 4).
 
 4 Results
 =========
@@ -323,6 +323,26 @@ pipe_entry_rules              over 900,000      265  timed out, unchecked
 pipe_entry_rules_exact        over 900,000      269  timed out, unchecked
 pipe_store_room_only          over 900,000      278  timed out, unchecked
 ===========================  =============  =======  =========================
+
+The same three runs were made again at commit 345e2ac with ``python3
+run_models.py --threads 1 --timeout 5400 --only RUN --build
+../build/model_long_RUN`` in ``model/``, all three at once beside other
+work (load average about 13 on 15 cores).  The following table gives
+their results.
+
+===========================  =============  =======  =========================
+Run                          States         Seconds  Result
+===========================  =============  =======  =========================
+pipe_entry_rules              over 9,510,000   5,400  timed out, unchecked
+pipe_entry_rules_exact        over 9,200,000   5,400  timed out, unchecked
+pipe_store_room_only              6,251,357   5,188  queue 1 cannot drain
+===========================  =============  =======  =========================
+
+pipe_store_room_only explored its whole state space and ends with its
+expected result: without the claim bound the store room alone lets the
+tracker deadlock at 4 entries.  The two runs of the final rule were still
+exploring after 90 minutes with no error found, so the final rule is not
+yet checked to the end.
 
 Each checker explored about 3,400 states per second on one thread under
 that load.  The largest default run of the pipeline model (pipe_one_queue)
