@@ -330,13 +330,13 @@ run_models.py --threads 1 --timeout 5400 --only RUN --build
 work (load average about 13 on 15 cores).  The following table gives
 their results.
 
-===========================  =============  =======  =========================
-Run                          States         Seconds  Result
-===========================  =============  =======  =========================
-pipe_entry_rules              over 9,510,000   5,400  timed out, unchecked
-pipe_entry_rules_exact        over 9,200,000   5,400  timed out, unchecked
-pipe_store_room_only              6,251,357   5,188  queue 1 cannot drain
-===========================  =============  =======  =========================
+===========================  ===============  =======  =======================
+Run                          States           Seconds  Result
+===========================  ===============  =======  =======================
+pipe_entry_rules             over 9,510,000     5,400  timed out, unchecked
+pipe_entry_rules_exact       over 9,200,000     5,400  timed out, unchecked
+pipe_store_room_only              6,251,357     5,188  queue 1 cannot drain
+===========================  ===============  =======  =======================
 
 pipe_store_room_only explored its whole state space and ends with its
 expected result: without the claim bound the store room alone lets the
