@@ -102,16 +102,16 @@ rqc_top,bench_store_to_fadd_cycles,8
 rqc_top,bench_throughput_fa100_gbps,33.01
 rqc_top,bench_throughput_gbps,39.95
 rqc_top,bench_throughput_rt95_gbps,54.37
-rqc_top,cell_area_um2,4371.1
+rqc_top,cell_area_um2,4583.88
 rqc_top,core_area_um2,39969.3
 rqc_top,die_area_um2,76487.7
 rqc_top,excepted_endpoints,328
 rqc_top,exceptions,16
-rqc_top,hold_slack_ns,0.002663
+rqc_top,hold_slack_ns,0.008778
 rqc_top,max_delays_ns,11.176
 rqc_top,period_ns,1.176
-rqc_top,power_mw,3.51961
-rqc_top,setup_slack_ns,0.042076
+rqc_top,power_mw,88.708
+rqc_top,setup_slack_ns,0.037298
 rqc_top,synth_cells,12013
 rqc_top,timed_endpoints,29080
-rqc_top,wire_length_um,624297
+rqc_top,wire_length_um,618905
