@@ -68,7 +68,7 @@ Revision     Outline (um)          Partitions (um)       Views
 base         409.968 x 186.570     banks 99.792 x        ``build/handoff/base``
                                    83.970, rqc_linedata
                                    241.920 x 74.520
-r2           409.968 x 171.450     banks 99.792 x        none (top not closed)
+r2           409.968 x 171.450     banks 99.792 x        ``build/handoff/r2``
                                    77.760, rqc_linedata
                                    241.920 x 70.470
 ===========  ====================  ====================  ====================
@@ -77,12 +77,13 @@ Both outlines have their south-west corner at the origin.  The second
 revision's north edge lies 15.120 um further south, and its DMA strip
 above that edge belongs to the chip.
 
-The second revision's partitions are laid out and have their own views,
-but its top is not closed: three layouts failed in the strip of port
-registers beneath rqc_linedata (run record "Second revision: the top"),
-so ``build/handoff/r2`` cannot be filled yet and ``make handoff`` stops
-there.  The block's figures rest on the SRAMs' typical-only views wherever
-a path touches an SRAM, and are estimates there.
+The second revision's top is laid out with its views, but it is not
+signed off: its complete sign-off run failed only a die-area goal that its
+configuration stated below the outline's area (since corrected, with no
+complete run after it), and its spine crosses 72.9% of one layer's tracks
+against the plan's 70% (run record "Closure: sign-off runs of both
+revisions").  The block's figures rest on the SRAMs' typical-only views
+wherever a path touches an SRAM, and are estimates there.
 
 3 Clocks and resets
 ===================
@@ -151,19 +152,20 @@ The Liberty views carry the block's clock tree as the latency from the clk
 pin to its registers (min_clock_tree_path and max_clock_tree_path), which
 the chip's tree balances against.  The following table gives the base
 revision's figures at a sharp rising clock edge, read from the views that
-``make views-rqc_top`` wrote at commit 5d38c96.  A slower edge at the pin
+``make views-rqc_top`` wrote at commit 0c3bd94.  A slower edge at the pin
 adds up to about 46 ps at SS.
 
 ======  ==============  ==============
 Corner  Earliest (ps)   Latest (ps)
 ======  ==============  ==============
-SS      406             516
-TT      302             388
-FF      242             313
+SS      441             542
+TT      333             408
+FF      271             336
 ======  ==============  ==============
 
-The second revision's top has no timing views yet, because its layout is
-not closed (section 2).
+The second revision's views, written by ``make views-rqc_top_r2`` at
+commit 0c3bd94, give 411 to 527 ps at SS, 308 to 395 ps at TT and 247 to
+320 ps at FF in the same way.
 
 4 Channel peers
 ===============

@@ -481,3 +481,25 @@ constraint and exception checks.  Open on this level: the spine check
 (74.3% against 70%), the checks of the sign-off command that were not
 run (drc, lvs, ir, power and the RTL checks among them), and the level
 check, which waits for both partitions.
+
+15 Supply grid and sign-off
+===========================
+
+The base top's grid change of commit 0c3bd94 (M9 offset 8.32 um, so that
+one pair straddles rqc_linedata's middle; run record *Closure: sign-off
+runs of both revisions*, section 2) applies to this level too, since it
+takes the base's grid script.  The level was laid out again from its
+floorplan with ``make THREADS=8 views-rqc_top_r2``, with the banks at
+91.512 um as in the twelfth layout.  The detailed route and the eco stage
+ended with no marker, and the flow's final report read setup +10 ps at SS
+(with the port margins of the layout sessions) and hold +9 ps at FF.
+
+Its complete sign-off run (``signoff run signoff/rqc_top_r2.toml --record
+-j 4``) passed 28 of 29 checks, among them slack (setup +71.8 ps at SS,
+hold +9.0 ps at FF), electrical, routing, drc, lvs, ir (1.25%), mutants
+and levels, and failed the die-area goal, which its configuration stated
+below the outline's area (corrected since).  ``make layout-checks
+REVISION=_r2`` failed only its spine check, now at 72.9% of the M2 tracks
+at the west end of rqc_linedata, and scan shift, flat timing (setup
++33.5 ps at SS, hold +5.7 ps at FF in shift) and the pin comparison
+passed.

@@ -67,3 +67,5 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-25,top-r2-slew-eco,rqc_top_r2,views,0.051,0.000,0.009,0,0,409.968x171.450,4595.0,33856,21.9,2026-12-25-second-revision-top.rst
 2026-12-25,top-r2-layer-reserve-global,rqc_top_r2,global,-,-,-,0,-,409.968x171.450,3921.7,27903,-,2026-12-25-second-revision-top.rst
 2026-12-25,top-r2-layer-reserve,rqc_top_r2,route,-0.283,-5.907,-0.035,0,73,409.968x171.450,3921.7,27903,-,2026-12-25-second-revision-top.rst
+2026-12-25,top-m9-grid,rqc_top,signoff,0.037,0.000,0.009,0,0,409.968x186.570,4583.9,35630,-,2026-12-25-closure-signoff.rst
+2026-12-25,top-r2-m9-grid,rqc_top_r2,signoff,0.072,0.000,0.009,0,0,409.968x171.450,4611.2,34995,-,2026-12-25-second-revision-top.rst

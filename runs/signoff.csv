@@ -115,3 +115,27 @@ rqc_top,setup_slack_ns,0.037298
 rqc_top,synth_cells,12013
 rqc_top,timed_endpoints,29080
 rqc_top,wire_length_um,618905
+rqc_top_r2,bench_fadd_to_write_cycles,9
+rqc_top_r2,bench_fullring_reread_rate,0
+rqc_top_r2,bench_load_only_gbps,23.65
+rqc_top_r2,bench_load_only_rt95_gbps,36.44
+rqc_top_r2,bench_polled_throughput_gbps,35.7
+rqc_top_r2,bench_reread_rate,0
+rqc_top_r2,bench_store_only_rt95_gbps,44.24
+rqc_top_r2,bench_store_to_fadd_cycles,8
+rqc_top_r2,bench_throughput_fa100_gbps,33.01
+rqc_top_r2,bench_throughput_gbps,39.95
+rqc_top_r2,bench_throughput_rt95_gbps,54.37
+rqc_top_r2,cell_area_um2,4611.25
+rqc_top_r2,core_area_um2,36335.7
+rqc_top_r2,die_area_um2,70289
+rqc_top_r2,excepted_endpoints,328
+rqc_top_r2,exceptions,16
+rqc_top_r2,hold_slack_ns,0.00903
+rqc_top_r2,max_delays_ns,11.176
+rqc_top_r2,period_ns,1.176
+rqc_top_r2,power_mw,88.64
+rqc_top_r2,setup_slack_ns,0.071755
+rqc_top_r2,synth_cells,12013
+rqc_top_r2,timed_endpoints,29080
+rqc_top_r2,wire_length_um,606231

@@ -20,112 +20,92 @@ the top's own cells in the south-west and south-east regions, the spine
 and the south strip.  The partitions' final layouts of both revisions and
 the second revision's top are in `doc/images/`.
 
-## Release 1.0
+## Release 1.0 and its closure
 
-Release 1.0 gathers both revisions as they stand.  The base revision is
-laid out and judged at every level; the second revision's partitions are
-laid out and judged, and its top is not closed.  **Of the six levels only
-the base's rqc_linedata is signed off (SIGNOFF PASS); the others are
-not.**  Every miss is listed in
-`signoff/pending` with its figure and cause, and the following sections
-give them.  The figures come from complete runs of the sign-off command
-with `--record`, made level by level rather than by one `make signoff`,
-on the layouts that `make` built at 8 threads (the base at commit
-5ce7b85, the second revision's partitions at 8480334 and a12683a, RTL of
-commit ab71ea9, testbench of 911ea9c; later commits change no flow step
-of these levels), and from the project's own checks on the same layouts
-(run record *Release 1.0: sign-off runs of both revisions*).
-`signoff run --release` was not run: it must follow a recorded run, every
-level but rqc_linedata has open items, which a release run fails, and the
-time of this release did not allow a second complete run of each level.
-Paths into the SRAMs rest on their typical-only views and are estimates.
+Release 1.0 gathered both revisions with listed misses (commit c292776,
+run record *Release 1.0: sign-off runs of both revisions*). The closure
+that followed fixed the top's slew at the held test nets, its flat timing
+and its static drop at the line-data partition, and brought the bank's and
+the top's mutant draws to their bars, and the second revision's top to a
+final layout. **All three levels of the base are signed off (SIGNOFF
+PASS), as are the second revision's partitions.** The second revision's
+top passed 28 of its 29 checks in its complete run and failed only its
+goal on the die area, which its configuration had stated 0.01 um² below
+the outline's own area. With the goal corrected that check passes, but no
+complete run has been made since, so rqc_top_r2 is not signed off. Its
+spine also crosses more than the plan's 70% of one layer's tracks.
+
+The figures come from complete runs of the sign-off command with
+`--record`, made level by level rather than by one `make signoff`, on the
+layouts that `make` built at 8 threads: the partitions at commit 9fd7729
+and both tops at commit 0c3bd94 (later commits change only documents, records and
+the second revision's top's die-area goal), and from the project's own checks on the same layouts (run
+record *Closure: sign-off runs of both revisions*).  Each partition also
+passed a run with `--release`; the tops had none, for lack of time.  Paths
+into the SRAMs rest on their typical-only views and are estimates.
 
 ## Targets and measured figures
 
 The following table gives the targets of the specification against the
-figures of the release runs, for the base (bank / line data / top) and the
-second revision (bank / line data; its top is not closed).
+figures of the closing runs, for the base (bank / line data / top) and
+the second revision (bank / line data / top).
 
 | Target | Specification | Base | Second revision | Source |
 |---|---|---|---|---|
-| Verdict of the sign-off command | SIGNOFF PASS | FAIL / **PASS** / FAIL | FAIL / FAIL / no layout | sign-off |
-| Setup at SS, func | met | 43 / 112 / 42 ps | 46 / 68 ps | sign-off slack |
-| Hold at FF, func and shift | met | 12 / 11 / 2.7 ps | 10 / 10 ps | sign-off slack |
-| Flat timing across the hierarchy | met | setup -19.9 ps at SS, hold -3.5 ps at FF (open) | not run (no top) | `make flat-timing` |
-| Slew, capacitance and fanout | within limits | met / met / 16 slew misses at SS (open) | met / 9 slew misses at SS (open) | sign-off electrical |
-| Router markers | none | 0 / 0 / 0 | 0 / 0 / 98,439 | sign-off routing, router |
-| DRC beyond a stock block | none | 0 / 0 / 0 | 0 / 0 / no layout | sign-off drc |
-| LVS trace | clean | clean / clean / clean (no short) | clean / clean / no layout | sign-off lvs |
+| Verdict of the sign-off command | SIGNOFF PASS | **PASS / PASS / PASS** | **PASS / PASS** / FAIL (goals only, see below) | sign-off |
+| Setup at SS, func | met | 43 / 112 / 37 ps | 46 / 68 / 72 ps | sign-off slack |
+| Hold at FF, func and shift | met | 12 / 11 / 8.8 ps | 10 / 10 / 9.0 ps | sign-off slack |
+| Flat timing across the hierarchy | met | setup +26.1 ps at SS, hold +9.0 ps at FF | setup +33.5 ps at SS, hold +5.7 ps at FF (shift) | `make flat-timing` |
+| Slew, capacitance and fanout | within limits | met at every level | met at every level | sign-off electrical |
+| Router markers | none | 0 / 0 / 0 | 0 / 0 / 0 | sign-off routing, router |
+| DRC beyond a stock block | none | 0 / 0 / 0 | 0 / 0 / 0 | sign-off drc |
+| LVS trace | clean | clean at every level | clean at every level | sign-off lvs |
 | Utilization, banks / line data | 51% / 44% (r2: 55% / 48%) | 50.8% / 43.0% | 55.5% / 48.2% | `make layout-checks` |
-| Die area | at most the outline | 8,380 / 18,028 / 76,488 um² | 7,760 / 17,048 / 70,289 um² (outline) | sign-off goals |
-| Channels between partitions | at most 12 um | 12.00 um spine | 12.00 um spine (floorplan) | `make layout-checks` |
-| Spine crossing (review DR-8) | under 70% of the tracks | 67.1% (M2 at the west end of u_linedata) | not run (no global route kept) | `make layout-checks` |
-| SLVT share | at most 28% | 0% at every level | 0% | `make layout-checks` |
+| Die area | at most the outline | 8,380 / 18,028 / 76,488 um² | 7,760 / 17,048 / 70,289 um² | sign-off goals |
+| Channels between partitions | at most 12 um | 12.00 um spine | 10.10 um spine | `make layout-checks` |
+| Spine crossing (review DR-8) | under 70% of the tracks | 67.1% (M4 between u_bank2 and u_bank3) | 72.9% (M2 at the west end of u_linedata), open | `make layout-checks` |
+| SLVT share | at most 28% | 0% at every level | 0% at every level | `make layout-checks` |
 | FF hold at SRAM inputs (review DR-12) | met | 19.5 / 24.1 ps | 20.5 / 27.6 ps | `make layout-checks` |
-| Static IR drop | 1% partition, 2% top | 0.23% / 0.22% / 0.20% (partitions' power from their Liberty views, an estimate) | 0.23% / 0.17% | sign-off ir |
-| Scan chains | every chain shifts | all chains pass | partitions' chains pass | `make scan-shift` |
+| Static IR drop | 1% partition, 2% top | 0.23% / 0.22% / 1.43% | 0.23% / 0.17% / 1.25% | sign-off ir |
+| Scan chains | every chain shifts | all chains pass | all chains pass | `make scan-shift` |
 | No unknown control output after reset | none | none | same RTL | `make xcheck` |
-| Mutants over all modules (control) | 85% (70%) | 86.7% (80%) / 90.0% (95%) / 86.7% (100%), bank and top from later draws | 83.3% (80%) open / 90.0% (95%) | sign-off mutants |
-| Line and branch coverage | 90% | 99.9% and 99.5% / 100% / 99.3% and 98.5% | same RTL | sign-off coverage |
+| Mutants over all modules (control) | 85% (70%) | 86.7% (80%) / 90.0% (95%) / 86.7% (100%) | 86.7% (80%) / 90.0% (95%) / 86.7% (100%) | sign-off mutants |
+| Line and branch coverage | 90% | 99.9% and 99.5% / 100% and 100% / 99.3% and 98.5% | same RTL | sign-off coverage |
 | Throughput, equal mix, 48 + 47 cycles | at least 54 GB/s | 54.37 GB/s | same RTL | bench `test=roundtrips` |
 | Throughput, equal mix, 80 + 79 cycles | figure only | 39.95 GB/s | same RTL | bench `test=workload` |
 | Stores alone / loads alone, 48 + 47 cycles | figures | 44.24 / 36.44 GB/s (listed) | same RTL | bench `test=roundtrips` |
 | Store to fetch-add / fetch-add to slot write | at most 10 cycles | 8 / 9 | same RTL | bench `test=latency` |
-| South, east and west pins of the second revision | unmoved | | 2,500 south and 103 west pins equal (no east pins) | `make pins-compare` |
+| South, east and west pins of the second revision | unmoved | | 2,500 south and 103 west pins equal (no east pins), final layouts | `make pins-compare` |
 
 The throughput target is judged on the equal mix at 48 + 47 cycles of
 round trip, the envelope that the requirements accept for the tracker
 depth of 24 (round trips under 96 cycles); section 5.1 of the
-specification gives the reasons.  The second revision's pins were compared
-on its top as placed and as routed (its layout has no final stage) against
-the base's top.
+specification gives the reasons.
 
 ## What is signed off and what is open
 
-Signed off: rqc_linedata of the base (SIGNOFF PASS in its release run).
-Closed in this release: the top's DRC in its supply via stacks and its LVS
-shorts at partition pins (run record *Top: supply via stacks and shorts
-at partition pins*), the tracker's entry rules with their review and tests (design review,
-section on changes after the freeze), the reset values of `LIMITS`, the
-credit rules after rst_n, the second revision's levels, flow and outlines
-with its partitions' layouts, and the pin comparison.
+Signed off (SIGNOFF PASS in the closing runs): rqc_bank, rqc_linedata and
+rqc_top of the base, and rqc_bank_r2 and rqc_linedata_r2 of the second
+revision. Not signed off: rqc_top_r2, whose complete run failed only the die-area goal (70,289.01 um² against a stated 70,289.0, the outline's area rounded down in its configuration; corrected to 70,289.1 and passing in a run of the design, bench, size, placement and goals checks, with no complete run since).
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-* rqc_bank: its mutant draw changed with the entry-rule change and caught
-  25 of 30 in the release run (26 needed).  With the parts early_reread,
-  read_latency and last_line a run of the design, bench and mutant checks
-  catches 26 of 30 (section 4.5 of the verification results), but no
-  complete sign-off run of the bank has been made since, so it is not
-  signed off.  The second revision's bank draw was not run again and stays
-  in the list.
-* rqc_top: slew at 16 pins at SS, most on the test_mode and scan_en nets,
-  which case analysis holds constant so that no repair step buffers them,
-  and the level check, which needs the bank signed off and found no
-  partition run on the views copies of the partitions' GDS that the top
-  had merged (the top now merges their final GDS).
-* Flat timing of the base misses by 19.9 ps of setup on three fabric
-  request outputs and 3.5 ps of hold on nineteen fabric response inputs,
-  while the top's own sign-off slack on the partitions' views passes.
-* rqc_linedata_r2: slew at 9 pins at SS, on nets that the routed repair
-  left in the partition's crowded middle.
-* rqc_top_r2: since the banks stand 0.018 um higher, at the base's place
-  against the top's M4 and M6 tracks, the detailed route leaves no marker
-  (46 before, at the banks' pin edges), and the level has a final layout
-  and hand-off views.  Its sign-off slack and electrical checks pass
-  (setup +82.3 ps at SS, hold +9.3 ps at FF), as do its routing, clock
-  and constraint checks, flat timing and the scan shift.  The spine check
-  reads 74.3% of the M4 tracks at one cut against 70%, and the sign-off
-  command's drc, lvs, ir, power and RTL checks have not run on it (run
-  record *Second revision: the top*).
+* The second revision's spine crosses 72.9% of the M2 tracks at the west
+  end of rqc_linedata on its final layout, against the plan's rule of
+  70%; on earlier layouts the worst cut was M4 between u_bank2 and u_bank3
+  (run record *Second revision: the top*).
 * Stores alone reach 44.24 GB/s and loads alone 36.44 GB/s at 48 + 47
   cycles (run record *Throughput of stores alone and loads alone*).
-* The pipeline model's runs of the final entry rules do not finish within
-  five minutes and are kept out of `make model` (protocol models, section
-  4); the review of the change found no deadlock by reasoning.
+* The pipeline model's runs of the final entry rules found no error in
+  90 minutes and over 9 million states each, and did not finish
+  (protocol models, section 4); the run without the claim bound found its
+  deadlock as expected.
 * The top's static IR drop is fed over all its M9 straps, with no bump
   positions, so it is optimistic.  A bank's head copy is safe only within
   2^31 tickets of the remote head, which is a rule for software.
+* `make signoff` was not run as one command from a clean checkout (its six
+  runs one after the other take about seven hours here), and the tops had
+  no run with `--release`.
 
 ## Building and testing
 
