@@ -413,31 +413,63 @@ handoff: views-base views-r2
 	ls -l $(HANDOFF)/base $(HANDOFF)/r2
 
 # Every level of both revisions from its RTL to GDS and hand-off views,
-# then the sign-off command on each level, partitions first (the top reads
-# their power), and the project's own checks on each revision.  The
-# four-state check runs once, on the RTL that both revisions share.  Every
-# step runs even when one before it fails, and the target fails if any did.
-SIGNOFF_CHECKS := layout-checks scan-shift flat-timing
+# then the sign-off command on each level and the project's own checks on
+# each revision.  The steps run side by side, SIGNOFF_PARALLEL at a time
+# (each layout at THREADS threads, each sign-off run on SIGNOFF_JOBS
+# cores): a partition's run starts once its views are built, a top's run
+# once its views are built and its partitions' runs have ended (it reads
+# their power), and the own checks once both revisions' views are built.
+# The four-state check runs once, on the RTL that both revisions share.
+# Every step runs even when another fails (make -k); each writes its exit
+# status to $(SIGNOFF_STATUS), and the target fails if any step failed or
+# left no status.
+SIGNOFF_CHECKS   := layout-checks scan-shift flat-timing
+SIGNOFF_OWN      := $(foreach check,$(SIGNOFF_CHECKS),$(check) $(check)_r2) xcheck pins-compare
+SIGNOFF_STEPS    := $(ALL_LEVELS) $(SIGNOFF_OWN)
+SIGNOFF_FLAGS    ?= --record --release
+SIGNOFF_JOBS     ?= 4
+SIGNOFF_PARALLEL ?= 6
+SIGNOFF_STATUS   := $(BUILD)/signoff-status
+
+# $(1): step name, $(2): command; the log goes to $(BUILD)/$(1).log
+signoff_step = mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/$(1) && \
+    status=0; $(2) > $(BUILD)/$(1).log 2>&1 || status=$$?; \
+    echo $$status > $(SIGNOFF_STATUS)/$(1); echo "$(1): $$(tail -n 1 $(BUILD)/$(1).log)"
+
+define signoff_level_rule
+signoff-step-$(1): views-$(1)
+	@$$(call signoff_step,$(1),signoff run signoff/$(1).toml $$(SIGNOFF_FLAGS) -j $$(SIGNOFF_JOBS))
+endef
+$(foreach level,$(ALL_LEVELS),$(eval $(call signoff_level_rule,$(level))))
+signoff-step-rqc_top: signoff-step-rqc_bank signoff-step-rqc_linedata
+signoff-step-rqc_top_r2: signoff-step-rqc_bank_r2 signoff-step-rqc_linedata_r2
+
+define signoff_own_rule
+signoff-step-$(1)$(2): views-base views-r2
+	@$$(call signoff_step,$(1)$(2),$$(MAKE) --no-print-directory $(1) REVISION=$(2))
+endef
+$(foreach check,$(SIGNOFF_CHECKS),$(eval $(call signoff_own_rule,$(check),)) \
+    $(eval $(call signoff_own_rule,$(check),_r2)))
+signoff-step-xcheck:
+	@$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck)
+signoff-step-pins-compare: views-base views-r2
+	@$(call signoff_step,pins-compare,$(MAKE) --no-print-directory pins-compare)
+
+signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
 signoff:
-	$(MAKE) --no-print-directory views-base views-r2
+	rm -rf $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) signoff-steps || true
 	@failed=""; \
-	for level in $(ALL_LEVELS); do \
-	    signoff run signoff/$$level.toml --record -j $(THREADS) > $(BUILD)/signoff_$$level.log 2>&1 || failed="$$failed $$level"; \
-	    tail -n 1 $(BUILD)/signoff_$$level.log; \
+	for step in $(SIGNOFF_STEPS); do \
+	    status=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo "none"); \
+	    printf "%-22s %s\n" $$step "$$(if [ "$$status" = 0 ]; then echo pass; \
+	        elif [ "$$status" = none ]; then echo "not run (a step before it failed)"; \
+	        else echo "FAIL (exit $$status, see $(BUILD)/$$step.log)"; fi)"; \
+	    [ "$$status" = 0 ] || failed="$$failed $$step"; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    for revision in "" _r2; do \
-	        $(MAKE) --no-print-directory $$check REVISION=$$revision > $(BUILD)/$$check$$revision.log 2>&1 \
-	            || failed="$$failed $$check$$revision"; \
-	        tail -n 1 $(BUILD)/$$check$$revision.log; \
-	    done; \
-	done; \
-	for check in xcheck pins-compare; do \
-	    $(MAKE) --no-print-directory $$check > $(BUILD)/$$check.log 2>&1 || failed="$$failed $$check"; \
-	    tail -n 1 $(BUILD)/$$check.log; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 help:
 	@echo "stages:  synth-LEVEL floorplan-LEVEL place-LEVEL abstract-LEVEL cts-LEVEL route-LEVEL eco-LEVEL"
@@ -449,3 +481,4 @@ help:
 FORCE:
 
 .PHONY: equiv ci-flow ci ci-layout ci-rtl-rqc_bank ci-rtl-rqc_linedata ci-rtl-rqc_top model views-base views-r2 handoff signoff help FORCE
+.PHONY: signoff-steps $(addprefix signoff-step-,$(SIGNOFF_STEPS))
