@@ -270,6 +270,9 @@ $$($(1)_DIR)/final/$(1).odb: $$($(1)_DIR)/final.stamp
 	    -r $(FLOW_DIR)/common/gds_merge.py > $$(@D)/gds_merge.log 2>&1
 	cat $$(@D)/summary.txt
 final-$(1): $$($(1)_DIR)/final/$(1).odb
+# the GDS is written by the same recipe; this rule lets a parallel make wait
+# for it
+$$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/final/$(1).odb ;
 
 # hand-off views: LEF with pin access, and one Liberty view a corner, each in
 # a session of its own
