@@ -425,11 +425,17 @@ handoff: views-base views-r2
 # The four-state check runs once, on the RTL that both revisions share.
 # Every step runs even when another fails (make -k); each writes its exit
 # status to $(SIGNOFF_STATUS), and the target fails if any step failed or
-# left no status.
+# left no status.  The runs write their figures to runs/signoff.csv.
+#
+# release runs the sign-off command with the release bars on every level,
+# side by side.  A release run compares its figures with runs/signoff.csv,
+# which must come from a run of its own (make signoff first).  Its reports
+# go to build/signoff/release/LEVEL, so that the record runs' folders, from
+# which a top's run reads its partitions' power, stay as they are.
 SIGNOFF_CHECKS   := layout-checks scan-shift flat-timing
 SIGNOFF_OWN      := $(foreach check,$(SIGNOFF_CHECKS),$(check) $(check)_r2) xcheck pins-compare
 SIGNOFF_STEPS    := $(ALL_LEVELS) $(SIGNOFF_OWN)
-SIGNOFF_FLAGS    ?= --record --release
+SIGNOFF_FLAGS    ?= --record
 SIGNOFF_JOBS     ?= 4
 SIGNOFF_PARALLEL ?= 6
 SIGNOFF_STATUS   := $(BUILD)/signoff-status
@@ -460,28 +466,44 @@ signoff-step-pins-compare: views-base views-r2
 
 signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
+# $(1): the steps whose status is summed up
+signoff_summary = failed=""; \
+    for step in $(1); do \
+        status=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo "none"); \
+        printf "%-22s %s\n" $$step "$$(if [ "$$status" = 0 ]; then echo pass; \
+            elif [ "$$status" = none ]; then echo "not run (a step before it failed)"; \
+            else echo "FAIL (exit $$status, see $(BUILD)/$$step.log)"; fi)"; \
+        [ "$$status" = 0 ] || failed="$$failed $$step"; \
+    done; \
+    if [ -n "$$failed" ]; then echo "$(2): failed:$$failed"; exit 1; fi; \
+    echo "$(2): every step passed"
+
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) signoff-steps || true
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    status=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo "none"); \
-	    printf "%-22s %s\n" $$step "$$(if [ "$$status" = 0 ]; then echo pass; \
-	        elif [ "$$status" = none ]; then echo "not run (a step before it failed)"; \
-	        else echo "FAIL (exit $$status, see $(BUILD)/$$step.log)"; fi)"; \
-	    [ "$$status" = 0 ] || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	@$(call signoff_summary,$(SIGNOFF_STEPS),signoff)
+
+RELEASE_STEPS := $(addprefix release_,$(ALL_LEVELS))
+define release_level_rule
+release-step-$(1): views-$(1)
+	@$$(call signoff_step,release_$(1),signoff run signoff/$(1).toml --release -j $$(SIGNOFF_JOBS) \
+	    --out $$(BUILD)/signoff/release/$(1))
+endef
+$(foreach level,$(ALL_LEVELS),$(eval $(call release_level_rule,$(level))))
+
+release:
+	rm -f $(addprefix $(SIGNOFF_STATUS)/,$(RELEASE_STEPS))
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(addprefix release-step-,$(ALL_LEVELS)) || true
+	@$(call signoff_summary,$(RELEASE_STEPS),release)
 
 help:
 	@echo "stages:  synth-LEVEL floorplan-LEVEL place-LEVEL abstract-LEVEL cts-LEVEL route-LEVEL eco-LEVEL"
 	@echo "         final-LEVEL views-LEVEL picture-LEVEL"
 	@echo "levels:  $(LEVELS) (base) $(R2_LEVELS) (second revision)"
 	@echo "views:   views-base views-r2 handoff"
-	@echo "checks:  equiv equiv-LEVEL ci-flow ci model signoff"
+	@echo "checks:  equiv equiv-LEVEL ci-flow ci model signoff release"
 
 FORCE:
 
-.PHONY: equiv ci-flow ci ci-layout ci-rtl-rqc_bank ci-rtl-rqc_linedata ci-rtl-rqc_top model views-base views-r2 handoff signoff help FORCE
-.PHONY: signoff-steps $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+.PHONY: equiv ci-flow ci ci-layout ci-rtl-rqc_bank ci-rtl-rqc_linedata ci-rtl-rqc_top model views-base views-r2 handoff signoff release help FORCE
+.PHONY: signoff-steps $(addprefix signoff-step-,$(SIGNOFF_STEPS)) $(addprefix release-step-,$(ALL_LEVELS))
