@@ -69,3 +69,13 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-25,top-r2-layer-reserve,rqc_top_r2,route,-0.283,-5.907,-0.035,0,73,409.968x171.450,3921.7,27903,-,2026-12-25-second-revision-top.rst
 2026-12-25,top-m9-grid,rqc_top,signoff,0.037,0.000,0.009,0,0,409.968x186.570,4583.9,35630,-,2026-12-25-closure-signoff.rst
 2026-12-25,top-r2-m9-grid,rqc_top_r2,signoff,0.072,0.000,0.009,0,0,409.968x171.450,4611.2,34995,-,2026-12-25-second-revision-top.rst
+2026-12-26,clean-checkout-signoff,rqc_bank,signoff,0.043,0.000,0.012,0,0,-,3695.2,-,-,2026-12-26-clean-checkout-signoff.rst
+2026-12-26,clean-checkout-signoff,rqc_linedata,signoff,0.112,0.000,0.011,0,0,-,4719.8,-,-,2026-12-26-clean-checkout-signoff.rst
+2026-12-26,clean-checkout-signoff,rqc_top,signoff,0.037,0.000,0.009,0,0,-,4583.9,-,-,2026-12-26-clean-checkout-signoff.rst
+2026-12-26,clean-checkout-signoff,rqc_bank_r2,signoff,0.046,0.000,0.010,0,0,-,3706.2,-,-,2026-12-26-clean-checkout-signoff.rst
+2026-12-26,clean-checkout-signoff,rqc_linedata_r2,signoff,0.068,0.000,0.010,0,0,-,4839.9,-,-,2026-12-26-clean-checkout-signoff.rst
+2026-12-26,clean-checkout-signoff,rqc_top_r2,signoff,0.072,0.000,0.009,0,0,-,4611.2,-,-,2026-12-26-clean-checkout-signoff.rst
+2026-12-26,top-r2-spine-reserve-none,rqc_top_r2,global,-0.273,-,-,562,-,409.968x171.450,-,-,-,2026-12-26-clean-checkout-signoff.rst
+2026-12-26,top-r2-spine-reserve-m2,rqc_top_r2,global,-0.224,-,-,3480,-,409.968x171.450,-,-,-,2026-12-26-clean-checkout-signoff.rst
+2026-12-26,top-r2-spine-reserve-all-0.30,rqc_top_r2,global,-0.338,-,-,17436,-,409.968x171.450,-,-,-,2026-12-26-clean-checkout-signoff.rst
+2026-12-26,top-r2-spine-reserve-all-0.22,rqc_top_r2,global,-0.295,-,-,10877,-,409.968x171.450,-,-,-,2026-12-26-clean-checkout-signoff.rst

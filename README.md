@@ -25,24 +25,24 @@ the second revision's top are in `doc/images/`.
 Release 1.0 gathered both revisions with listed misses (commit c292776,
 run record *Release 1.0: sign-off runs of both revisions*). The closure
 that followed fixed the top's slew at the held test nets, its flat timing
-and its static drop at the line-data partition, and brought the bank's and
-the top's mutant draws to their bars, and the second revision's top to a
-final layout. **All three levels of the base are signed off (SIGNOFF
-PASS), as are the second revision's partitions.** The second revision's
-top passed 28 of its 29 checks in its complete run and failed only its
-goal on the die area, which its configuration had stated 0.01 um² below
-the outline's own area. With the goal corrected that check passes, but no
-complete run has been made since, so rqc_top_r2 is not signed off. Its
-spine also crosses more than the plan's 70% of one layer's tracks.
+and its static drop at the line-data partition, brought the bank's and the
+top's mutant draws to their bars, and the second revision's top to a
+final layout. **All six levels, the base and the second revision, are
+signed off: SIGNOFF PASS in one `make signoff` from a clean checkout of
+commit 1ebb388, and SIGNOFF PASS with `--release` at every level.** The
+project's own checks pass on both revisions, apart from the second
+revision's spine, which crosses 72.9% of one layer's tracks against the
+plan's 70% and stays listed.
 
-The figures come from complete runs of the sign-off command with
-`--record`, made level by level rather than by one `make signoff`, on the
-layouts that `make` built at 8 threads: the partitions at commit 9fd7729
-and both tops at commit 0c3bd94 (later commits change only documents, records and
-the second revision's top's die-area goal), and from the project's own checks on the same layouts (run
-record *Closure: sign-off runs of both revisions*).  Each partition also
-passed a run with `--release`; the tops had none, for lack of time.  Paths
-into the SRAMs rest on their typical-only views and are estimates.
+The figures come from that `make signoff` (run record *Closing sign-off
+from a clean checkout*): it built every level of both revisions from its
+RTL at 8 threads, ran the sign-off command with `--record` on each level
+and the project's own checks on each revision.  The rebuilt layouts equal
+those of the earlier runs (same final DEF at every level), on which the
+`--release` runs were made: the partitions' at commit 9fd7729, the tops'
+at commit 1ebb388.  Later commits change only documents, records and the
+run tables.  Paths into the SRAMs rest on their typical-only views and are
+estimates.
 
 ## Targets and measured figures
 
@@ -52,7 +52,8 @@ the second revision (bank / line data / top).
 
 | Target | Specification | Base | Second revision | Source |
 |---|---|---|---|---|
-| Verdict of the sign-off command | SIGNOFF PASS | **PASS / PASS / PASS** | **PASS / PASS** / FAIL (goals only, see below) | sign-off |
+| Verdict of the sign-off command | SIGNOFF PASS | **PASS / PASS / PASS** | **PASS / PASS / PASS** | sign-off, `make signoff` |
+| Verdict with the release bars | SIGNOFF PASS | **PASS / PASS / PASS** | **PASS / PASS / PASS** | sign-off `--release` |
 | Setup at SS, func | met | 43 / 112 / 37 ps | 46 / 68 / 72 ps | sign-off slack |
 | Hold at FF, func and shift | met | 12 / 11 / 8.8 ps | 10 / 10 / 9.0 ps | sign-off slack |
 | Flat timing across the hierarchy | met | setup +26.1 ps at SS, hold +9.0 ps at FF | setup +33.5 ps at SS, hold +5.7 ps at FF (shift) | `make flat-timing` |
@@ -84,28 +85,31 @@ specification gives the reasons.
 
 ## What is signed off and what is open
 
-Signed off (SIGNOFF PASS in the closing runs): rqc_bank, rqc_linedata and
-rqc_top of the base, and rqc_bank_r2 and rqc_linedata_r2 of the second
-revision. Not signed off: rqc_top_r2, whose complete run failed only the die-area goal (70,289.01 um² against a stated 70,289.0, the outline's area rounded down in its configuration; corrected to 70,289.1 and passing in a run of the design, bench, size, placement and goals checks, with no complete run since).
+Signed off (SIGNOFF PASS in the clean-checkout `make signoff` and with
+`--release`): rqc_bank, rqc_linedata and rqc_top of the base, and
+rqc_bank_r2, rqc_linedata_r2 and rqc_top_r2 of the second revision.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
 * The second revision's spine crosses 72.9% of the M2 tracks at the west
   end of rqc_linedata on its final layout, against the plan's rule of
-  70%; on earlier layouts the worst cut was M4 between u_bank2 and u_bank3
-  (run record *Second revision: the top*).
+  70% (`make layout-checks REVISION=_r2` fails on it, and so does `make
+  signoff`).  Three kinds of attempt did not close it: moving
+  rqc_linedata between the spine and the south strip, reserves by layer
+  over the block, and reserves over the spine band alone (run records
+  *Second revision: the top* and *Closing sign-off from a clean
+  checkout*).
 * Stores alone reach 44.24 GB/s and loads alone 36.44 GB/s at 48 + 47
   cycles (run record *Throughput of stores alone and loads alone*).
-* The pipeline model's runs of the final entry rules found no error in
-  90 minutes and over 9 million states each, and did not finish
-  (protocol models, section 4); the run without the claim bound found its
-  deadlock as expected.
 * The top's static IR drop is fed over all its M9 straps, with no bump
   positions, so it is optimistic.  A bank's head copy is safe only within
   2^31 tickets of the remote head, which is a rule for software.
-* `make signoff` was not run as one command from a clean checkout (its six
-  runs one after the other take about seven hours here), and the tops had
-  no run with `--release`.
+
+* The pipeline model's runs of the final entry rules explored all their
+  reachable states (over 9.5 and 9.2 million) with no invariant failure
+  or deadlock, but their liveness proofs (every queue drains) were stopped
+  unfinished after 90 minutes (protocol models, section 4); the run without
+  the claim bound found its deadlock as expected.
 
 ## Building and testing
 
@@ -118,10 +122,17 @@ checks on every level's placed DEF, the self tests of the layout checks and
 of the pin comparison, and the four-state check.
 
 `make signoff` rebuilds every level of both revisions to its hand-off views
-and runs the sign-off command on each level, partitions first, then the
+and runs the sign-off command with `--record` on each level, and the
 project's own checks on each revision (`layout-checks`, `scan-shift`,
 `flat-timing`, with `REVISION=_r2` for the second), the four-state check
-(`xcheck`) and the pin comparison of the two tops (`pins-compare`).
+(`xcheck`) and the pin comparison of the two tops (`pins-compare`).  Its
+steps run side by side, six at a time: a partition's run starts once its
+views are built, a top's run once its partitions' runs have ended, since
+it reads their power.  Each step leaves its exit status in
+`build/signoff-status/` and its log in `build/STEP.log`, and the target
+prints a line for each step and fails if any failed.  `make release` then
+runs every level with `--release`, which compares the figures with the
+record that `make signoff` wrote, into `build/signoff/release/LEVEL`.
 `make views-base` and `make views-r2` build one revision, and `make
 handoff` gathers the top's views of both revisions into `build/handoff/`.
 Other targets: `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`,
