@@ -266,8 +266,10 @@ F4     The pipeline model holds only the first form of the   moderate  pipe_coun
        rule and claimed corrected counts                               pipe_room_count_uncorrected fail as
                                                                        they must; pipe_entry_rules,
                                                                        pipe_entry_rules_exact and
-                                                                       pipe_store_room_only do not finish
-                                                                       within five minutes (open)
+                                                                       pipe_store_room_only exceed five
+                                                                       minutes; run to the end, the first
+                                                                       two find no error, the third its
+                                                                       expected deadlock
 =====  ====================================================  ========  ==========================================
 
 **F1.**  The store room added the previous cycle's store allocation to the
@@ -299,8 +301,10 @@ and F2.  The store room, the loads' short threshold and the claim-bound
 offset are now separate constants, and the entry rules read the bank's
 cycle-old counts with the previous cycle's allocations added.  None of the
 runs of the final rule finished within five minutes, even in the cut-down
-model, so the model gives no result for it yet, and those runs are kept out
-of ``make model``.  The runs with the counts from before the fix fail the
+model, so those runs are kept out of ``make model``.  Run to the end
+(about two hours each), both runs of the final rule found no error,
+liveness included, and the run without the claim bound found its
+expected deadlock (Sodalite-RQC protocol models, section 4).  The runs with the counts from before the fix fail the
 new checks as they must (Sodalite-RQC protocol models, section 4).
 The review showed no deadlock, by reasoning at a depth of 24 with 20
 waiting claims and stores on full rings with local consumers, which use

@@ -256,7 +256,8 @@ pipe_entry_rules_exact and pipe_store_room_only do not finish within
 five minutes (section 4).
 They are kept out of the default set of ``make model`` and run only when
 named.  The deadlock without the claim bound was found in a run of 87
-minutes, and the final rule is not yet checked to the end (section 4).
+minutes, and the two runs of the final rule found no error in runs of
+just over two hours each (section 4).
 
 4 Results
 =========
@@ -340,9 +341,34 @@ pipe_store_room_only              6,251,357     5,188  queue 1 cannot drain
 
 pipe_store_room_only explored its whole state space and ends with its
 expected result: without the claim bound the store room alone lets the
-tracker deadlock at 4 entries.  The two runs of the final rule were still
-exploring after 90 minutes with no error found, so the final rule is not
-yet checked to the end.
+tracker deadlock at 4 entries.  The two runs of the final rule had
+explored all their reachable states when they were stopped: their logs
+end with the checker's ``trying to prove remaining liveness
+constraints`` after 4,612 and 4,639 seconds, so no invariant failed and
+no state was stuck, but the proofs that each queue drains were cut off
+with 8.87 and 8.58 million constraints open.
+
+The two runs of the final rule were made a third time at commit 1ebb388
+(the model is unchanged from f08243a) with ``python3 run_models.py
+--threads 1 --timeout 18000 --only RUN --build DIR`` in ``model/``, both
+at once beside the clean-checkout sign-off of that commit (load average
+about 30 on 15 cores for the first two hours).  Both ran to the end.
+
+===========================  ===============  =======  =======================
+Run                          States           Seconds  Result
+===========================  ===============  =======  =======================
+pipe_entry_rules                   9,511,140    7,783  no error found
+pipe_entry_rules_exact             9,206,729    7,670  no error found
+===========================  ===============  =======  =======================
+
+The checker's status for each is ``No error found``: every invariant held
+in every reachable state, no state was stuck, and the liveness properties
+``queue 0 drains`` and ``queue 1 drains`` were proved.  The final entry
+rules, with the bank's relations between ``STORE_ROOM``, ``SHORT_FREE``
+and ``BOUND_GAP`` (section 3.1) at a store room of 1 and 4 entries, are
+therefore checked to the end in the cut-down model of section 3.3, with
+the limits of section 3.4.  The runs stay out of the default set of ``make model``,
+which is kept under five minutes a run.
 
 Each checker explored about 3,400 states per second on one thread under
 that load.  The largest default run of the pipeline model (pipe_one_queue)

@@ -202,3 +202,21 @@ count of crossings for gcell edges short of tracks and a slower global
 route is no improvement, so none of these reserves was kept, and no
 layout was built with one.  The spine check's miss stays listed (spine_r2), now
 with three kinds of attempt.
+
+6 Beside the sign-off
+=====================
+
+The two runs of the final entry rules in the pipeline model ran beside
+the clean checkout's build, at the same commit, and both ran to the end
+with no error found (9,511,140 and 9,206,729 states, 7,783 and 7,670
+seconds, liveness included; Sodalite-RQC protocol models, section 4).
+
+The views of a partition are written one corner a session, from an SDC
+without the clock port's driving cell (flow scripts ``abstract.tcl`` and
+``views.tcl``); the rebuilt bank's views give a clock-to-output of 324 ps
+at SS, 229 ps at TT and 176 ps at FF on the first output arc, so the fast
+view does not carry the slow delays.
+
+``.ci/run`` passed in a clean clone of commit 1ebb388 with an empty
+``HOME``, in 1,330 seconds (22 minutes), while the tops' sign-off runs
+were ending beside it.

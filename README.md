@@ -89,7 +89,7 @@ Signed off (SIGNOFF PASS in the clean-checkout `make signoff` and with
 `--release`): rqc_bank, rqc_linedata and rqc_top of the base, and
 rqc_bank_r2, rqc_linedata_r2 and rqc_top_r2 of the second revision.
 
-Open, each listed in `signoff/pending` with its figure and cause:
+Open (the first two listed in `signoff/pending` with their figures and causes):
 
 * The second revision's spine crosses 72.9% of the M2 tracks at the west
   end of rqc_linedata on its final layout, against the plan's rule of
@@ -105,11 +105,10 @@ Open, each listed in `signoff/pending` with its figure and cause:
   positions, so it is optimistic.  A bank's head copy is safe only within
   2^31 tickets of the remote head, which is a rule for software.
 
-* The pipeline model's runs of the final entry rules explored all their
-  reachable states (over 9.5 and 9.2 million) with no invariant failure
-  or deadlock, but their liveness proofs (every queue drains) were stopped
-  unfinished after 90 minutes (protocol models, section 4); the run without
-  the claim bound found its deadlock as expected.
+The pipeline model's two runs of the final entry rules, run to the end
+(9.5 and 9.2 million states, about two hours each), found no error,
+liveness included (protocol models, section 4).
+
 
 ## Building and testing
 
