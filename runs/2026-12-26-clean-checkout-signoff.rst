@@ -124,36 +124,33 @@ The same ``make signoff`` ran them on its own build.
 4 Release runs
 ==============
 
-Each level had one run with ``--release``, which applies the release
-bars and compares the figures with ``runs/signoff.csv``.
+``make release`` then ran in the same clean checkout (commit 1ebb388), on
+its build and its record, from 03:15 to 05:03, with the six levels side
+by side and CI of a later commit beside them.  Every level passed with
+the release bars, the record check included::
 
-===============  ===============  ==========================================
-Level            Verdict          Run
-===============  ===============  ==========================================
-rqc_bank         SIGNOFF PASS     commit 9fd7729, 29 passed
-rqc_linedata     SIGNOFF PASS     commit 9fd7729, 29 passed
-rqc_top          SIGNOFF PASS     commit 1ebb388, 30 passed
-rqc_bank_r2      SIGNOFF PASS     commit 9fd7729, 29 passed
-rqc_linedata_r2  SIGNOFF PASS     commit 9fd7729, 29 passed
-rqc_top_r2       SIGNOFF PASS     commit 1ebb388, 30 passed
-===============  ===============  ==========================================
+    release_rqc_bank       pass
+    release_rqc_linedata   pass
+    release_rqc_top        pass
+    release_rqc_bank_r2    pass
+    release_rqc_linedata_r2 pass
+    release_rqc_top_r2     pass
+    release: every step passed
 
-The partitions' release runs are those of run record *Closure: sign-off
-runs of both revisions*; the RTL, benches, constraints, configurations and
-flow of the partitions are unchanged from commit 9fd7729 to 1ebb388, and
-the final DEF that each of those runs read has the same SHA-256 as the one
-that the clean checkout built.  The tops' release runs were made with
-``make release-step-rqc_top release-step-rqc_top_r2 SIGNOFF_JOBS=3`` in
-the working build at commit 1ebb388, beside the clean checkout's build;
-their final DEFs (17b7eae28e9a and fbca9fe34a5a) equal the clean
-checkout's as well.  Both read the committed record, and their record
-checks passed (26 of 26 figures at the base's top)::
-
+    SIGNOFF PASS rqc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rqc_linedata: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rqc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rqc_bank_r2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rqc_linedata_r2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rqc_top_r2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-``make release`` itself, which runs all six levels side by side, was not
-run from the clean checkout.
+Before it, the tops had one release run each in the working build at
+commit 1ebb388 (``make release-step-rqc_top release-step-rqc_top_r2
+SIGNOFF_JOBS=3``), beside the clean checkout's build, on final DEFs equal
+to the clean checkout's (17b7eae28e9a and fbca9fe34a5a); both passed with
+30 checks.  The partitions' earlier release runs at commit 9fd7729 (run
+record *Closure: sign-off runs of both revisions*) had passed on the same
+DEFs.
 
 5 The second revision's spine: a reserve on the spine band alone
 ================================================================
@@ -219,4 +216,5 @@ view does not carry the slow delays.
 
 ``.ci/run`` passed in a clean clone of commit 1ebb388 with an empty
 ``HOME``, in 1,330 seconds (22 minutes), while the tops' sign-off runs
-were ending beside it.
+were ending beside it, and in a clean clone of commit a4651cf in 3,248
+seconds, beside the six release runs (load average about 35).

@@ -38,11 +38,10 @@ The figures come from that `make signoff` (run record *Closing sign-off
 from a clean checkout*): it built every level of both revisions from its
 RTL at 8 threads, ran the sign-off command with `--record` on each level
 and the project's own checks on each revision.  The rebuilt layouts equal
-those of the earlier runs (same final DEF at every level), on which the
-`--release` runs were made: the partitions' at commit 9fd7729, the tops'
-at commit 1ebb388.  Later commits change only documents, records and the
-run tables.  Paths into the SRAMs rest on their typical-only views and are
-estimates.
+those of the earlier runs (same final DEF at every level).  `make
+release` then passed at every level in the same checkout.  Later commits
+change only documents, records and the run tables.  Paths into the SRAMs
+rest on their typical-only views and are estimates.
 
 ## Targets and measured figures
 
@@ -85,8 +84,8 @@ specification gives the reasons.
 
 ## What is signed off and what is open
 
-Signed off (SIGNOFF PASS in the clean-checkout `make signoff` and with
-`--release`): rqc_bank, rqc_linedata and rqc_top of the base, and
+Signed off (SIGNOFF PASS in the clean-checkout `make signoff` and in its
+`make release`): rqc_bank, rqc_linedata and rqc_top of the base, and
 rqc_bank_r2, rqc_linedata_r2 and rqc_top_r2 of the second revision.
 
 Open (the first two listed in `signoff/pending` with their figures and causes):
