@@ -61,7 +61,7 @@ LAYOUT_CASE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-LAYOUT_CHECKS := utilization slvt channels spine $(addprefix sram-hold-,$(SRAM_HOLD_LEVELS))
+LAYOUT_CHECKS := utilization slvt channels spine $(addprefix sram-hold-,$(SRAM_HOLD_LEVELS)) cells
 
 LAYOUT_CHECK_utilization = $(PYTHON) scripts/check_layout.py utilization $(LAYOUT_FINAL_DEFS) \
     $(LAYOUT_PARTITION_LEFS) --revision $(LAYOUT_REVISION) --report $(LAYOUT_CHECKS_DIR)/utilization.rpt
@@ -73,6 +73,12 @@ LAYOUT_CHECK_spine = $(call layout_check,spine,$(FLOW_DIR)/checks/spine.tcl, \
     GLOBAL_DB=$(LAYOUT_CHECK_BUILD)/rqc_top$(REVISION)/route/global/rqc_top$(REVISION).odb)
 $(foreach level,$(SRAM_HOLD_LEVELS),$(eval LAYOUT_CHECK_sram-hold-$(level) = \
     $$(call layout_check,sram_hold_$(level),$$(FLOW_DIR)/checks/sram_hold.tcl,$$(call sram_hold_env,$(level)))))
+
+# The cell count reads the SRAM LEFs of the partitions and the partition
+# LEFs of the top.
+LAYOUT_CELL_LEFS = $(patsubst $(BUILD)/%,$(LAYOUT_CHECK_BUILD)/%,$(foreach level,$(LEVELS),$($(level)$(REVISION)_LEFS)))
+LAYOUT_CHECK_cells = $(PYTHON) scripts/count_cells.py $(LAYOUT_FINAL_DEFS) \
+    $(addprefix --lef ,$(LAYOUT_CELL_LEFS)) --report $(LAYOUT_CHECKS_DIR)/cells.rpt
 
 # The checks are light, so two threads are enough.
 $(addprefix layout-check-,$(LAYOUT_CHECKS)) layout-checks layout-checks-selftest \
@@ -98,6 +104,7 @@ layout-checks:
 # SRAM clocks moved early or late.
 layout-checks-selftest-cases:
 	$(PYTHON) scripts/check_layout.py --selftest $(LAYOUT_SELFTEST)
+	$(PYTHON) scripts/count_cells.py --selftest $(LAYOUT_SELFTEST)
 	@$(call layout_case,spine_good,$(FLOW_DIR)/checks/spine.tcl,PASS, \
 	    CHECK_LEFS="$(LAYOUT_CASE_LEFS)" CHECK_DEF=$(LAYOUT_CASES)/top_good.def \
 	    CHECK_GUIDES=$(LAYOUT_CASES)/spine_good.guide)
