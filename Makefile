@@ -402,18 +402,12 @@ model:
 # ----------------------------------------------------------------------------
 # Hand-off views and sign-off
 # ----------------------------------------------------------------------------
-# Either revision can be built alone.  handoff gathers the top's views of
-# both revisions for chip integration.
+# Either revision can be built alone.  mk/handoff.mk gathers both for the
+# chip.
 views-base: $(addprefix views-,$(LEVELS))
 views-r2: $(addprefix views-,$(R2_LEVELS))
 
-HANDOFF := $(BUILD)/handoff
-handoff: views-base views-r2
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/base $(HANDOFF)/r2
-	cp $(BUILD)/rqc_top/views/* $(HANDOFF)/base/
-	cp $(BUILD)/rqc_top_r2/views/* $(HANDOFF)/r2/
-	rm -f $(HANDOFF)/*/*.log
-	ls -l $(HANDOFF)/base $(HANDOFF)/r2
+include mk/handoff.mk
 
 # Every level of both revisions from its RTL to GDS and hand-off views,
 # then the sign-off command on each level and the project's own checks on
@@ -433,7 +427,7 @@ handoff: views-base views-r2
 # go to build/signoff/release/LEVEL, so that the record runs' folders, from
 # which a top's run reads its partitions' power, stay as they are.
 SIGNOFF_CHECKS   := layout-checks scan-shift flat-timing
-SIGNOFF_OWN      := $(foreach check,$(SIGNOFF_CHECKS),$(check) $(check)_r2) xcheck pins-compare
+SIGNOFF_OWN      := $(foreach check,$(SIGNOFF_CHECKS),$(check) $(check)_r2) xcheck pins-compare handoff
 SIGNOFF_STEPS    := $(ALL_LEVELS) $(SIGNOFF_OWN)
 SIGNOFF_FLAGS    ?= --record
 SIGNOFF_JOBS     ?= 4
@@ -463,6 +457,8 @@ signoff-step-xcheck:
 	@$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck)
 signoff-step-pins-compare: views-base views-r2
 	@$(call signoff_step,pins-compare,$(MAKE) --no-print-directory pins-compare)
+signoff-step-handoff: views-base views-r2
+	@$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff-check)
 
 signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
@@ -500,10 +496,10 @@ help:
 	@echo "stages:  synth-LEVEL floorplan-LEVEL place-LEVEL abstract-LEVEL cts-LEVEL route-LEVEL eco-LEVEL"
 	@echo "         final-LEVEL views-LEVEL picture-LEVEL"
 	@echo "levels:  $(LEVELS) (base) $(R2_LEVELS) (second revision)"
-	@echo "views:   views-base views-r2 handoff"
+	@echo "views:   views-base views-r2 handoff handoff-sta handoff-sta-selftest handoff-check"
 	@echo "checks:  equiv equiv-LEVEL ci-flow ci model signoff release"
 
 FORCE:
 
-.PHONY: equiv ci-flow ci ci-layout ci-rtl-rqc_bank ci-rtl-rqc_linedata ci-rtl-rqc_top model views-base views-r2 handoff signoff release help FORCE
+.PHONY: equiv ci-flow ci ci-layout ci-rtl-rqc_bank ci-rtl-rqc_linedata ci-rtl-rqc_top model views-base views-r2 signoff release help FORCE
 .PHONY: signoff-steps $(addprefix signoff-step-,$(SIGNOFF_STEPS)) $(addprefix release-step-,$(ALL_LEVELS))
