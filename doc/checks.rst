@@ -34,6 +34,24 @@ spine          every cut and layer under 70% of the tracks,        global-routed
 sram_hold      hold slack at least 0 ps at every SRAM input, FF    final database and SPEF
 =============  ==================================================  ===========================
 
+The results on the final layouts of both revisions, from the ``make
+signoff`` of the clean checkout (run record *Closing sign-off from a clean
+checkout*), are given in the following table.  Every check passes apart
+from the second revision's spine, which stays open.
+
+=============  ========================================  ========================================
+Check          Base                                      Second revision
+=============  ========================================  ========================================
+utilization    pass: rqc_bank 50.8%, rqc_linedata 43.0%  pass: rqc_bank 55.5%, rqc_linedata 48.2%
+slvt           pass: 0% at every level                   pass: 0% at every level
+channels       pass: spine 12.000 um, 2.160 um between   pass: spine 10.098 um, 2.160 um between
+               banks                                     banks
+spine          pass: worst 67.1%, M4 between u_bank2     fail: worst 72.9%, M2 at the west end
+               and u_bank3                               of u_linedata
+sram_hold      pass: worst 19.5 ps (rqc_bank), 24.1 ps   pass: worst 20.5 ps (rqc_bank), 27.6 ps
+               (rqc_linedata)                            (rqc_linedata)
+=============  ========================================  ========================================
+
 2 Utilization
 =============
 
@@ -212,10 +230,10 @@ PINS_BASE      ``build/rqc_top/final/rqc_top.def``
 PINS_NEW       ``build/rqc_top_r2/final/rqc_top_r2.def``
 =============  ==========================================
 
-The base top's final layout compared with itself gives the counts below
-(``make pins-compare`` with both variables set to that DEF, at commit
-2b12c15, on the layout built from the flow of commit 0de1c96).  The second
-revision has not been compared yet, since its layout has not been built.
+The comparison of the two final tops passes in the ``make signoff`` of
+the clean checkout (run record *Closing sign-off from a clean checkout*),
+with the counts below.  Every compared pin is equal in name, layer and
+rectangle.
 
 ==========  ======  ==================================
 Edge        Pins    Treatment
@@ -282,9 +300,13 @@ and on any notch whose neighbouring layers are not fully covered.  A
 missing or unreadable list or LEF fails.  ``PIN_NOTCH_LEF`` names another
 LEF to probe against the same layout.
 
-The probe failed on the LEFs of the first full pass (203 places in
-rqc_bank and 902 in rqc_linedata) and on an intermediate LEF whose band
-reached the bank's pin edge (229), as the run record "Top: supply via
-stacks and shorts at partition pins" gives, and passes on the current
-LEFs of both revisions.  It is a probe of the LEF script, not a check of
-the layout's connectivity, which the sign-off command's LVS trace makes.
+The probe passes on the base partitions' final LEFs, which it read at
+commit 5ce7b85.  On the second revision it passed at commit 8480334, and
+it has not been run on the later layouts of rqc_bank_r2 (banks at 56%)
+and rqc_linedata_r2 (with the eco stage).  It failed on the LEFs of the
+first full pass (203 places in rqc_bank and 902 in rqc_linedata) and on
+an intermediate LEF whose band reached the bank's pin edge (229), as the
+run record *Top: supply via stacks and shorts at partition pins* gives.
+It is a probe of the LEF script, not a check of the layout's
+connectivity, which the sign-off command's LVS trace makes and which
+passes at every level of both revisions.

@@ -39,7 +39,7 @@ rqc_icg                clock gate, kit cell ICGx2 (ENA, SE = scan_en, CLK)
 rqc_sync2              two-flop synchronizer
 rqc_reset_sync         reset synchronizer, asynchronous assert, followed by
                        two plain flops; output equals the raw input in
-                       test_mode
+                       test_mode, through the kit cell AO22x1
 rqc_sram_sp128x64      descriptor SRAM, fakeram7_128x64
 rqc_sram_1r1w128x64    ticket SRAM, fakeregfile_128x64
 rqc_sram_sp64x256      payload SRAM, fakeram7_64x256
@@ -266,18 +266,18 @@ action order.  The buffer place is then free, and ``vb_free`` pulses once
 for it.  ``vb_free`` carries no initial credits: the top returns the eight
 initial fab_rsp_rd credits itself after reset.
 
-==============  ====  =====  =================================================
-Port            Dir   Width  Description
-==============  ====  =====  =================================================
-fab_rsp_rd_valid in   1      top-level port, beat valid
-fab_rsp_rd_data in    512    top-level port
-vd_valid        in    1      verdict action for the oldest waiting beat
-vd_action       in    2      0 drop, 1 send to s2m_drs, 2 park
-pk_valid        out   1      result of a park action
-pk_ok           out   1      1 parked, 0 no line free in the writable way
-pk_line         out   7      line, with pk_ok
-vb_free         out   1      a verdict buffer place is free
-==============  ====  =====  =================================================
+================  ====  =====  =================================================
+Port              Dir   Width  Description
+================  ====  =====  =================================================
+fab_rsp_rd_valid  in    1      top-level port, beat valid
+fab_rsp_rd_data   in    512    top-level port
+vd_valid          in    1      verdict action for the oldest waiting beat
+vd_action         in    2      0 drop, 1 send to s2m_drs, 2 park
+pk_valid          out   1      result of a park action
+pk_ok             out   1      1 parked, 0 no line free in the writable way
+pk_line           out   7      line, with pk_ok
+vb_free           out   1      a verdict buffer place is free
+================  ====  =====  =================================================
 
 4.5 Line reads and data out
 ---------------------------
@@ -288,18 +288,18 @@ read, or of a send action, or zero for ``dz_valid``, stands in its output
 register exactly 3 cycles after the command at the input pins, for one
 cycle.  The top delays the matching header by the same count.
 
-==============  ====  =====  =================================================
-Port            Dir   Width  Description
-==============  ====  =====  =================================================
-lr_valid        in    1      line read
-lr_line         in    7      line
-lr_dest         in    1      0 fab_req_wr_data, 1 s2m_drs_data
-dz_valid        in    1      s2m_drs_data of zero
-fr_valid        in    1      free a line
-fr_line         in    7      line
-fab_req_wr_data out   512    top-level port
-s2m_drs_data    out   512    top-level port
-==============  ====  =====  =================================================
+================  ====  =====  =================================================
+Port              Dir   Width  Description
+================  ====  =====  =================================================
+lr_valid          in    1      line read
+lr_line           in    7      line
+lr_dest           in    1      0 fab_req_wr_data, 1 s2m_drs_data
+dz_valid          in    1      s2m_drs_data of zero
+fr_valid          in    1      free a line
+fr_line           in    7      line
+fab_req_wr_data   out   512    top-level port
+s2m_drs_data      out   512    top-level port
+================  ====  =====  =================================================
 
 The top never sends a send action, a DRS line read and ``dz_valid`` in the
 same cycle, so one s2m_drs beat at most is formed each cycle.

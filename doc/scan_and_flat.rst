@@ -39,33 +39,47 @@ The cell models are the kit's Verilog models, copied into the build
 folder once for each threshold.  The copy delays each flop output by
 20 ps, because the models switch in zero time and a flop on a deeper
 clock branch could otherwise load the value that its neighbour took on
-the same edge.  The simulation gave the same results without the delay on
-the netlists below.  The SRAMs run on the behavioural models of
+the same edge.  Without the delay the simulation gave the same results on
+the netlists of the first scan runs, and it has not been run without the
+delay on the release netlists.  The SRAMs run on the behavioural models of
 ``rtl/models``.
 
 1.2 Results
 -----------
 
 The chains measured are listed in the following table.  They come from
-the final netlists of every level.  Every chain passed all 256 bits.
+the final netlists of every level of both revisions, which ``make signoff``
+checks (run record *Closing sign-off from a clean checkout*).  Every chain
+passed all 256 bits, and no scan flop lies outside a chain.  The second
+revision's chains hold the same flops, and its layouts give them other
+counts of inversions.
 
-============  ================  =====  =====  ==========  ======
-Level         Chain             Clock  Flops  Inversions  Result
-============  ================  =====  =====  ==========  ======
-rqc_bank      scan_out          clk     4557        4851  pass
-rqc_linedata  scan_out[0]       clk     4197        4205  pass
-rqc_linedata  scan_out[1]       clk     4198        4234  pass
-rqc_top       scan_out[0] to 3  clk     4557        4851  pass
-rqc_top       scan_out[4]       clk     4197        4205  pass
-rqc_top       scan_out[5]       clk     4198        4234  pass
-rqc_top       scan_out[6]       clk     5590        5590  pass
-rqc_top       scan_out[7]       pclk      78          78  pass
-============  ================  =====  =====  ==========  ======
+===============  ================  =====  =====  ==========  ======
+Level            Chain             Clock  Flops  Inversions  Result
+===============  ================  =====  =====  ==========  ======
+rqc_bank         scan_out          clk     4559        4853  pass
+rqc_linedata     scan_out[0]       clk     4197        4207  pass
+rqc_linedata     scan_out[1]       clk     4198        4234  pass
+rqc_top          scan_out[0] to 3  clk     4559        4853  pass
+rqc_top          scan_out[4]       clk     4197        4207  pass
+rqc_top          scan_out[5]       clk     4198        4234  pass
+rqc_top          scan_out[6]       clk     5590        5590  pass
+rqc_top          scan_out[7]       pclk      78          78  pass
+rqc_bank_r2      scan_out          clk     4559        4843  pass
+rqc_linedata_r2  scan_out[0]       clk     4197        4201  pass
+rqc_linedata_r2  scan_out[1]       clk     4198        4228  pass
+rqc_top_r2       scan_out[0] to 3  clk     4559        4843  pass
+rqc_top_r2       scan_out[4]       clk     4197        4201  pass
+rqc_top_r2       scan_out[5]       clk     4198        4228  pass
+rqc_top_r2       scan_out[6]       clk     5590        5590  pass
+rqc_top_r2       scan_out[7]       pclk      78          78  pass
+===============  ================  =====  =====  ==========  ======
 
 The self test runs the cases of ``tests/cases/scan/cases.txt`` on copies
 of the bank netlist, in which ``cut_chain.py`` ties one pin of the
-middle flop of the chain low.  The outcomes are given in the following
-table.
+middle flop of the chain low.  It was last run on the bank's netlist from
+before the entry-rule change, whose chain held 4557 flops, and not on the
+release netlist.  The outcomes are given in the following table.
 
 ==========  =====================================  ========  ======
 Case        Change                                 Expected  Result
@@ -110,61 +124,78 @@ The self test times the bank alone against its own constraints at TT,
 with its SPEF whole (expected to pass), with every second net left out by
 ``tests/cases/scan/cut_spef.py`` and with no SPEF (both expected to
 fail).  All three cases gave the expected result.  Timed alone at SS
-with its whole SPEF, the bank gives 46.4 ps of setup slack and 37.9 ps of
-hold slack, which agree with the 0.046 ns and 0.038 ns of its own final
-stage.
+with its whole SPEF, the bank gave 46.4 ps of setup slack and 37.9 ps of
+hold slack, which agreed with the 0.046 ns and 0.038 ns of its own final
+stage.  The self test and this comparison were run on the bank's layout
+from before the entry-rule change, and not on the release layout.
 
 2.2 Results
 -----------
 
 The results on the final layouts of every level are listed in the
-following table.  Every level was annotated, with at most 0.03% of its
-nets left without parasitics.  Func mode passes at every corner, and
-shift mode fails on hold.
+following table.  They come from the ``make flat-timing`` that ``make
+signoff`` runs (run record *Closing sign-off from a clean checkout*).
+Every level was annotated, with at most 0.04% of its nets left without
+parasitics.  Both modes pass at every corner.
 
 =====  ======  =========  ==========  =========  ==========  ===========  ======
 Mode   Corner  Setup WNS  Setup       Hold WNS   Hold        clk latency  clk
                (ps)       endpoints   (ps)       endpoints   max (ps)     spread
 =====  ======  =========  ==========  =========  ==========  ===========  ======
-func   SS           15.0           0       37.9           0        532.7    82.0
-func   TT          190.4           0       19.6           0        401.0    60.6
-func   FF          296.1           0       10.1           0        324.8    51.8
-shift  SS         4674.2           0      -87.9           4        532.7    82.0
-shift  TT         4943.0           0      -69.9           5        401.0    60.6
-shift  FF         5090.9           0      -56.2           5        324.8    51.8
+func   SS           26.1           0       37.8           0        582.9    90.5
+func   TT          185.2           0       20.2           0        434.1    64.8
+func   FF          262.8           0        9.0           0        348.8    50.1
+shift  SS         4595.8           0       37.8           0        582.9    90.5
+shift  TT         4888.0           0       20.2           0        434.1    64.8
+shift  FF         5048.9           0        9.0           0        348.8    50.1
 =====  ======  =========  ==========  =========  ==========  ===========  ======
 
 The arrival of clk at SS, from the earliest early to the latest late
 arrival at the flops of each level, is given in the following table.
-The partitions' trees add no more than 34 ps of spread, and the latest
-arrivals of the five partitions lie within 39.1 ps of each other.
+The partitions' trees add no more than 38.6 ps of spread, and the latest
+arrivals of the five partitions lie between 531.1 and 556.9 ps.
 
 ============  =====  ===========  ===========  ===========
 Level         Flops  Earliest     Latest       Late spread
                      (ps)         (ps)         (ps)
 ============  =====  ===========  ===========  ===========
-rqc_top        5606        446.2        532.7         21.7
-u_bank0        4557        435.9        520.6         18.7
-u_bank1        4557        438.9        523.9         18.7
-u_bank2        4557        438.3        523.0         18.7
-u_bank3        4557        438.1        523.2         18.7
-u_linedata     8395        394.0        484.8         34.0
-all           32229        394.0        532.7         82.0
+rqc_top        5606        452.9        582.9         68.1
+u_bank0        4559        466.1        556.9         23.0
+u_bank1        4559        453.9        544.1         23.0
+u_bank2        4559        445.5        534.8         23.0
+u_bank3        4559        446.2        535.6         23.0
+u_linedata     8395        429.5        531.1         38.6
+all           32237        429.5        582.9         90.5
 ============  =====  ===========  ===========  ===========
 
 The worst setup paths at SS are the top's fabric request outputs
-(``fab_req_atom_addr[33]``, 15.0 ps), and the worst hold paths in func
-lie inside rqc_linedata (10.1 ps at FF).  In shift mode the removal
-checks of the reset synchronizers fail: ``rst_n`` reaches
-``u_reset.u_core_sync`` 87.9 ps early at SS and ``presetn`` reaches
-``u_reset.u_apb_sync`` 29.9 ps early, because the tester's edge is taken
-at the mean clock arrival while the synchronizers' clock comes 79 ps
-later.  At FF ``u_reset.register_rst_n`` fails hold by 9.4 ps as well.
+(``fab_req_atom_addr[35]``, 26.1 ps).  The worst hold path in func at
+FF runs from the APB input ``apb_pwdata[17]`` into the APB unit's request
+register (9.0 ps), and at SS lies inside u_bank1's tracker (37.8 ps).  In
+shift mode the worst setup paths run from ``rst_n`` to the top's reset
+distribution flops, and the removal checks of the reset synchronizers
+pass.  They had failed on the first routed top, because the tester's edge
+is taken at the mean clock arrival while the synchronizers' clock comes
+later, and a hold repair in shift mode on the routed database closed them
+(run record *First full pass of every level*).
 
-An earlier final layout of the top, whose tree brought clk to u_bank2
-about 230 ps after u_bank0, missed setup by 210.8 ps at SS in the flat
-run, against 191 ps in its own final stage, which times the partitions by
-their views.
+The second revision's top gives the figures in the following table
+(``make flat-timing REVISION=_r2``, in the same run).  Its worst setup
+path at SS ends in u_bank1 (``saved_early``), and its worst hold path in
+shift mode at FF runs from ``rst_n`` to the reset distribution flop
+``u_reset.bank_rst_n[0]``.
+
+=====  ======  =========  ==========  =========  ==========  ===========  ======
+Mode   Corner  Setup WNS  Setup       Hold WNS   Hold        clk latency  clk
+               (ps)       endpoints   (ps)       endpoints   max (ps)     spread
+=====  ======  =========  ==========  =========  ==========  ===========  ======
+func   SS           33.5           0       31.5           0        577.8   109.5
+func   TT          219.4           0       15.3           0        428.9    82.7
+func   FF          317.4           0        9.3           0        343.8    68.3
+shift  SS         4683.2           0       31.5           0        577.8   109.5
+shift  TT         4931.1           0       15.3           0        428.9    82.7
+shift  FF         5064.3           0        5.7           0        343.8    68.3
+=====  ======  =========  ==========  =========  ==========  ===========  ======
 
 3 Make targets
 ==============

@@ -66,8 +66,8 @@ deep_entry     keptslots   Twenty stores on a full ring and two loads hold
                            a retry limit of 2 must read its slot exactly twice.
 large_ring     fullring    Twelve stores to a ring of 8192 slots without
                            reserve must be written with no head re-read.
-latency        latency     Now fails when an uncontended store takes more than
-                           10 cycles to its fetch-add, or from the fetch-add
+latency        latency     Fails when an uncontended store takes more than 10
+                           cycles to its fetch-add, or from the fetch-add
                            response to its slot write.
 credit_window  reset_core  A core reset with one credit pulse on every credit
                            input, on the fifth clk edge after the release and
@@ -121,22 +121,21 @@ the first five clk edges after rst_n rises, as the block does (section
 (``credit_gap``) and a stray credit pulse after a reset (``stray_edge``),
 and the host model the same stray pulse.
 
-Three faults of the testbench were mended on the way.  The order run set
-its three lane credits and two DRS places after the link had come up, when
-the peers had already granted their full counts, so it never ran short of
-credits.  The settings now come before the reset.  The credit check at the
-end of a part failed when a background re-read of a kept slot had just
-been answered, so it now allows the credits of fab_rsp_rd beats of the last
-64 cycles while claims are left.  The loads that free stores waiting on
-full rings went to one ring at a time, which hangs when a store of that
-ring waits in the top behind another queue's stores at its bank's cap.
-They now go to every such ring in each round.
+The order run sets its three lane credits and two DRS places before the
+reset.  Set after the link has come up, they would have no effect, since
+the peers have by then granted their full counts.  The credit check at the
+end of a part allows the credits of fab_rsp_rd beats of the last 64 cycles
+while claims are left, since a background re-read of a kept slot may just
+have been answered.  The loads that free stores waiting on full rings go
+to every such ring in each round.  Loads sent to one ring at a time hang
+when a store of that ring waits in the top behind another queue's stores
+at its bank's cap.
 
 The parts added for the credit rules after rst_n, the first access after
 each reset, the ``LIMITS`` reset values and the throughput of stores alone
-and loads alone are listed in the following table.  The run limits_reset
-is not among the eleven runs of the design configuration, because both of
-its parts fail on the current RTL (section 5).
+and loads alone are listed in the following table.  The two parts at the
+``LIMITS`` reset values run in the store_room run, one of the twelve runs
+of the design configuration, and pass on the release RTL (section 5.3).
 
 ===================  ============  ============================================
 Part                 Run           What it checks
@@ -169,17 +168,17 @@ apb_first_cycle      reset_apb     presetn in mid-traffic.  A load and a store
                                    the first pclk cycle.  Every answer and
                                    slot write must follow as the ring model
                                    gives.
-limits_polls_first   limits_reset  ``LIMITS`` as reset, read but never
+limits_polls_first   store_room    ``LIMITS`` as reset, read but never
                                    written.  Twenty idle queues of bank 0 are
                                    polled at once, then 24 stores go to four
                                    full rings of bank 0, and loads of those
                                    rings, queues of the same bank, must drain
                                    them before the watchdog.
-limits_stores_first  limits_reset  As limits_polls_first, with the stores
+limits_stores_first  store_room    As limits_polls_first, with the stores
                                    before the polls.  Every poll must be
                                    answered empty within 4,000 cycles.
-roundtrips           roundtrips    Now also stores alone and loads alone at
-                                   round trips of 48 and 47 cycles, after the
+roundtrips           roundtrips    Also stores alone and loads alone at round
+                                   trips of 48 and 47 cycles, after the
                                    earlier windows, printing
                                    ``FIGURE store_only_rt95_gbps`` and
                                    ``FIGURE load_only_rt95_gbps``.
@@ -201,16 +200,18 @@ apb_first_cycle failed its first-cycle check.
 Line and branch coverage are measured by the sign-off command over all
 runs together.  The partitions' own configurations count only their first
 instance (``dut.u_bank0`` and ``dut.u_linedata``).  The limit is 90% of
-lines and of branches.  The figures at commit 58a5306 are given in the
-following table.  They are the same as before the new parts, which add no
-line or branch that was missed.
+lines and of branches.  The figures of the closing sign-off runs (run
+records *Closure: sign-off runs of both revisions* and *Closing sign-off
+from a clean checkout*) are given in the following table.  The second
+revision's configurations run the same RTL and testbench and gave the same
+figures.
 
 ============  ====================  ====================
 Level         Lines                 Branches
 ============  ====================  ====================
-rqc_top       99.3% (1214 of 1223)  98.3% (527 of 536)
-rqc_bank      99.9% (755 of 756)    99.2% (362 of 365)
-rqc_linedata  100% (130 of 130)     97.6% (41 of 42)
+rqc_top       99.3% (1220 of 1229)  98.5% (528 of 536)
+rqc_bank      99.9% (761 of 762)    99.5% (363 of 365)
+rqc_linedata  100% (129 of 129)     100% (40 of 40)
 ============  ====================  ====================
 
 2.2 Code not reached
@@ -227,8 +228,6 @@ park result                     free in the way that is not being read.  The
                                 all_lines part takes all 128 lines with
                                 exactly 128 holders, so no park finds them
                                 all held.
-rqc_reset_sync.sv, test_mode    Scan bypass of the reset synchronizers.  The
-arm                             functional runs hold test_mode at 0.
 rqc_bank.sv, save_fail          A saved-ticket write picked in one cycle and
                                 refused in the next, because a load of the same
                                 queue claimed a ticket in between.  No run lines
@@ -309,7 +308,13 @@ that output.  The simulator command is set in the tools folder, and
 3.3 Results
 -----------
 
-The results at commit 58a5306 are given in the following table.
+The results on the release RTL and the final testbench are given in the
+following table.  The design row comes from ``make xcheck`` on the
+release RTL, and the ``make signoff`` of the clean checkout passed the
+check as well (run record *Closing sign-off from a clean checkout*).  The
+case's verdict comes from the self test, which CI runs and which passed
+in the CI run of commit a4651cf, and its figure was read at commit
+58a5306.
 
 =============================  =======  ======================================
 Input                          Verdict  Figures
@@ -331,72 +336,63 @@ without its reset)
 -----------
 
 The sign-off command draws 30 mutants over all modules and 20 more in
-control logic, and needs 26 and 14 of them caught.  The top's figures come
-from ``signoff run signoff/rqc_top.toml -D views=abstract --only
-design,bench,mutants -j 5`` on the testbench of each commit in the
-following table.
+control logic, and needs 26 and 14 of them caught.  The draws of the
+closing sign-off runs (run record *Closing sign-off from a clean
+checkout*) are given in the following table.  The second revision lays
+out the same RTL, so its configurations drew the same mutants and gave the
+same figures.
 
-=========================  ============  ============
-Testbench                  All modules   Control
-=========================  ============  ============
-commit 326f956             20 of 30      16 of 20
-commit 58a5306             22 of 30      18 of 20
-commit 0de1c96             22 of 30      18 of 20
-commit 1763906             23 of 30      19 of 20
-commit fabc11e             24 of 30      19 of 20
-commit 983083f             23 of 30      18 of 20
-=========================  ============  ============
+=============  ============  ============  =====
+Level          All modules   Control       Bar
+=============  ============  ============  =====
+rqc_bank       26 of 30      16 of 20      met
+rqc_linedata   27 of 30      19 of 20      met
+rqc_top        26 of 30      20 of 20      met
+=============  ============  ============  =====
 
-These rows come from the RTL before the entry-rule change.  The draws of
-the release RTL, before and after the parts early_reread, read_latency and
-last_line, are given in section 4.5.
+The sign-off command set aside, without proof, the top's control mutant
+90 and the line-data partition's mutants 1 and 24, as ones that change
+only a RAM's idle pins, unused reads, word order or scan mode, and drew
+others in their place.
 
-At commit 1763906 the credit_window part catches mutant 4 (the register
-of fab_req_wr_crd loses its reset, so a pulse on the fifth clk edge after
-the release of rst_n is counted), and the lane_share part catches the
-control mutant 102 (the read lane always prefers the upper bank pair,
-which gave banks 0 and 1 no read beat in the window).  At commit fabc11e
-the lane_share part also runs each bank alone and catches mutant 19
-(bank 1's read-lane places in the top return fewer initial credits, and
-bank 1 alone sent 100 read beats in 300 cycles against 200).  The
-foreign_words part catches none of this draw.  Five of the six survivors
-below change nothing at the ports, or are not reached by any input that
-the specification allows, so 26 of 30 cannot be reached with this draw
-and the bar stays open.
+Several mutants that earlier draws of the top left alive are caught in
+the closing draw, most of them by parts of section 1 that were written
+for them.  The following table gives the run that caught each.
 
-The new parts catch mutants 6 (way 0 never takes back a line freed
-without a read), 12 (the read lane's credit counter never counts up) and
-27 (the atomic lane always prefers the upper bank pair), and the control
-mutants 93 (bank 0 ignores its store cap) and 100 (bank 3 never disables a
-queue).  Mutant 19 was caught before only through the hang of the
-testbench mended in section 1, and is now a survivor.  At commit 983083f
-the part reset_credits catches mutant 4 (a credit register of the top's
-fabric request lanes loses its reset), since the block then keeps a credit
-that it held before rst_n and sends a second slot write with no new
-credit.  Six
-of the seven survivors below are invisible at the ports or change only
-timing, so 26 of 30 cannot be reached with this draw, and the bar stays
-open.  The run was ``signoff run signoff/rqc_top.toml -D views=abstract
---only mutants -j 3``.
+=====  ===========  ===============================================  ==========
+No.    Draw         Change                                           Run
+=====  ===========  ===============================================  ==========
+1      all          Entry 21 of bank 1 does not mark a head re-read  apb
+                    sent after its allocation as in flight.
+4      all          A credit register of the top's fabric request    reset_core
+                    lanes loses its reset.
+6      all          Way 0 never takes back a line freed without a    polled
+                    read.
+12     all          The read lane's credit counter never counts up.  reset_core
+14     all          Entry 15 of bank 0 is picked for a slot read     latency
+                    while it is busy.
+18     all          Way 1 counts as full when line 7 is its only     polled
+                    free line.
+19     all          Bank 1's read-lane places in the top return      order
+                    fewer initial credits.
+27     all          The atomic lane always prefers the upper bank    order
+                    pair.
+93     control      Bank 0 ignores its store cap.                    apb
+100    control      Bank 3 never disables a queue.                   apb
+102    control      The read lane always prefers the upper bank      order
+                    pair.
+=====  ===========  ===============================================  ==========
 
 4.2 Survivors
 -------------
 
-The mutants of the top's draw that no run catches at commit fabc11e are
-listed in the following table.  Numbers are those of the sign-off
-command's mutant list.  Mutant 18 is now caught by the part last_line, and
-the survivors of the release RTL's draw are listed in section 4.5.
+The mutants of the top's draw that no run catches are listed in the
+following table.  Numbers are those of the sign-off command's mutant list.
+Every control mutant of the draw is caught.
 
 =====  ==========================================  ===========================
 No.    Change                                      Reason
 =====  ==========================================  ===========================
-1      Entry 21 of bank 1 does not mark a head     Not reached.  A store gets
-       re-read sent after its allocation as in     entry 21 only with 21
-       flight.                                     entries in use.  The mark
-                                                   matters
-                                                   only if the store then
-                                                   finishes while that
-                                                   re-read is out.
 2      Bit 0 of the line field of a held-store     Equivalent (section 4.4).
        answer is inverted.
 5      The age bit of entries 5 and 23 of bank 0   Not reached.  Entry 23 is
@@ -409,40 +405,10 @@ No.    Change                                      Reason
                                                    the age only orders lane
                                                    requests, which no port
                                                    rule fixes.
-18     Way 1 counts as full when line 7 is its     Timing only, and not
-       only free line.                             reached.  The all_lines
-                                                   part holds every line, but
-                                                   no part leaves line 7 as
-                                                   way 1's last free line.  A
-                                                   write would then go to way
-                                                   0 or wait, or a park be
-                                                   dropped and read again.
 20     The APB unit takes the request fields       Equivalent under APB3
        again in every cycle of a transfer.         (section 4.4).
 29     Way 0's high SRAM is written in every       Equivalent (section 4.4).
        cycle in which way 0 is read.
-108    A head re-read slot of bank 0 marks its     Not caught.  The
-(ctl)  head as returned in every cycle.            foreign_words part has
-                                                   stores of bank 0 wait on
-                                                   full rings while other
-                                                   queues' slot reads return
-                                                   far-off sequence words.
-                                                   A scratch copy of the
-                                                   mutant that also cleared
-                                                   the in-flight mark was
-                                                   caught there, with a
-                                                   second head re-read in
-                                                   flight, but the drawn one
-                                                   keeps that mark.
-                                                   A scratch variant of the
-                                                   part, with stores that
-                                                   arrive while their ring's
-                                                   re-read is in flight just
-                                                   after a ring near ticket
-                                                   2^30 used the re-read
-                                                   slots, did not catch it
-                                                   either.  The cause was not
-                                                   traced.
 =====  ==========================================  ===========================
 
 4.3 Partition draws
@@ -451,78 +417,61 @@ No.    Change                                      Reason
 The bank's and the line-data partition's configurations draw their
 mutants in the partition's RTL and judge each with the whole testbench,
 with the mutant placed in ``dut.u_bank0`` or ``dut.u_linedata`` only.  They
-need the same 26 of 30 and 14 of 20.  The figures are given in the
-following table.  The bank's come from commit dea3b3d and were not run
-again, because the bank's RTL is being changed.  The line-data partition's
-last column comes from ``signoff run signoff/rqc_linedata.toml --only
-design,bench,mutants`` at commit fabc11e, which gave the same figures at
-commit 1763906.  The same command at commit 0de1c96 confirmed the column
-of commit dea3b3d.
+need the same 26 of 30 and 14 of 20, and section 4.1 gives their figures.
+The testbench takes rings of up to 8192 slots, which large_ring needs.
 
-============  =======  ===========  ===========  ===========
-Partition     Draw     Before       dea3b3d      fabc11e
-============  =======  ===========  ===========  ===========
-rqc_bank      all      23 of 30     26 of 30     not run
-rqc_bank      control  13 of 20     16 of 20     not run
-rqc_linedata  all      25 of 30     25 of 30     27 of 30
-rqc_linedata  control  17 of 20     17 of 20     19 of 20
-============  =======  ===========  ===========  ===========
+In the bank's draw the keptslots run catches mutants 0 (entry 6 drops its
+kept-slot limit mark a cycle after its allocation, so an empty load there
+keeps a kept slot instead of saving its ticket) and 27 (the saved-ticket
+flag of queue index 55 is never cleared), and the control mutants 90 (bit
+0 of entry 22's retry count is inverted, so the load there reads its slot
+too often) and 100 (no ticket is ever saved).  The fullring run catches
+mutant 28 (bit 13 of the ring space is lost in the full check, so a ring
+of 8192 slots without reserve always looks full).  The latency run catches
+mutant 7 (the ticket loop loses its bypass of the tail, section 4.5) and
+the control mutant 108 (a store's slot write no longer follows its
+fetch-add response at once).
 
-In the bank's draw the parts of commit dea3b3d catch mutants 0 (entry 6
-drops its kept-slot limit mark a cycle after its allocation, so an empty
-load there keeps a kept slot instead of saving its ticket), 25 (the
-saved-ticket flag of queue index 55 is never cleared) and 26 (bit 13 of
-the ring space is lost in the row's full check, so a ring of 8192 slots
-without reserve always looks full), and the control mutants 90 (bit 0 of
-entry 22's retry count is inverted, so the load there reads its slot too
-often), 100 (no ticket is ever saved) and 108 (a store's slot write no
-longer follows its fetch-add response at once, and the latency run
-exceeds its 10-cycle limit).  The testbench takes rings of up to 8192
-slots, which large_ring needs.
-
-In the line-data partition's draw, commit 1763906 catches mutant 3 (the
-slot-write data register also loads with line reads for S2M DRS) by the
-data check of section 1, and mutant 15 (line 31 of way 1 is lost once
-freed without a read) by the all_lines part, which then reads 36 slots
-for 32 matched loads.  It catches the control mutants 95 (a line write
-starts with no writable way, which overwrote a held line in all_lines)
-and 106 (the S2M DRS data register also loads with reads for slot writes)
-in the same way.  The draw over all modules now meets its bar.
+In the line-data partition's draw the workload run catches mutant 3 (the
+slot-write data register also loads with line reads for S2M DRS) and the
+control mutant 106 (the S2M DRS data register also loads with reads for
+slot writes).  The polled run, which holds all_lines, catches mutant 15
+(line 31 of way 1 is lost once freed without a read) and the control
+mutant 95 (a line write starts with no writable way and overwrites a held
+line).
 
 The survivors of both partition draws are listed in the following table,
-where level "line" stands for the line-data partition.  The bank's rows
-are those of commit dea3b3d.  The bank's draw of the release RTL differs,
-and section 4.5 gives it.
+where level "line" stands for the line-data partition.
 
 =====  =======  ===============================  ==============================
 No.    Level    Change                           Reason
 =====  =======  ===============================  ==============================
-7      bank     The ticket loop loses its        Timing only, or not reached.
-                bypass from the write            An op one cycle behind another
-                register.                        of its queue reads the row
-                                                 before that op's update, so
-                                                 the row's tail or head lags by
-                                                 one.  A lagging tail only
-                                                 delays the early re-read, a
-                                                 lagging head only adds a
-                                                 re-read, and the fetch-add
-                                                 returns raise both again.  A
-                                                 load one cycle after its
-                                                 queue's save would take a
-                                                 wrong ticket, but the save is
-                                                 a background op that no part
-                                                 can time.
-14     bank     Head re-reads always go ahead    Timing only.  Kept slots are
-                of background reads of kept      read later while stores wait,
-                slots.                           and each queue's re-reads are
-                                                 spaced by ``LIMITS.GAP``.
-17     bank     Entry 17 never sends a head      Timing only.  The store
-                re-read with its fetch-add.      re-reads once its write finds
-                                                 the ring full.
+14     bank     Head re-reads always go ahead    Timing only.  Background reads
+                of background reads of kept      of kept slots are then sent
+                slots.                           later while stores wait on
+                                                 full rings.  The
+                                                 specification fixes no share
+                                                 of the read lane between the
+                                                 two, and no part measures one.
+17     bank     Entry 17 never keeps a head      Timing only, and not reached.
+                re-read that could not leave     Such a re-read waits for a
+                with its fetch-add.              free re-read place or a read
+                                                 credit, and with the mutant
+                                                 entry 17 sends it only after
+                                                 the fetch-add response.
+                                                 early_reread keeps the bank's
+                                                 other re-reads and the read
+                                                 lane free, so its re-reads
+                                                 leave with the fetch-add.
 20     bank     Every op in the loop stage       Timing only.  The answer,
-                counts against the answer,       fetch-add and store room
-                fetch-add and entry room.        checks only become stricter
-                                                 by one for a cycle.
+                counts against the answer,       fetch-add and entry room
+                fetch-add and entry room.        checks become stricter by one
+                                                 for a cycle, so a store or
+                                                 load may issue a cycle later.
+                                                 No rule fixes that cycle.
+26     bank     A store that takes entry 0 at    Equivalent (section 4.4).
+                the kept-slot limit gets the
+                at-limit mark.
 92     bank     A re-read slot is never found    Not caught.  Re-reads of a
                 for its queue.                   queue are no longer held back
                                                  by a busy slot, and a head
@@ -609,20 +558,11 @@ reached rather than equivalent, and the control draw passes without it.
 -----------------------------
 
 The entry-rule change after the freeze changed the RTL of the bank, and
-with it the bank's draw and the top's.  The complete sign-off runs of the
-release (run record "Release 1.0: sign-off runs of both revisions") gave
-the figures in the following table.  The second revision lays out the
-same RTL, so its draws are the base's.
-
-=================  ============  ============  =========
-Configuration      All modules   Control       Bar
-=================  ============  ============  =========
-rqc_bank           25 of 30      16 of 20      open
-rqc_linedata       27 of 30      19 of 20      met
-rqc_top            24 of 30      20 of 20      open
-rqc_bank_r2        25 of 30      16 of 20      open
-rqc_linedata_r2    27 of 30      19 of 20      met
-=================  ============  ============  =========
+with it the bank's draw and the top's.  In the sign-off runs of release
+1.0 (run record *Release 1.0: sign-off runs of both revisions*) the bank
+caught 25 of its 30 mutants over all modules and the top 24, short of the
+26 needed, while both control draws and the line-data partition's draws
+met their bars.
 
 The bank's survivors in these draws were mutants 7 (the ticket loop's
 hit_write stuck at 0 in the logic of cur_tail), 14 (low_turn stuck at 1),
@@ -638,8 +578,8 @@ re-read with its fetch-add (section 5.1 there), a load's first slot read
 follows its fetch-add response within 8 cycles (section 5.2), and a store
 outside the window is answered within 16 cycles while a line is free
 (section 5.3).  Against these bounds of 2, 8 and 16 cycles the block was
-seen at 0, 8 and 4 cycles in simulation.  Both draws
-were run again on the testbench of commit a2c364a with ``signoff run
+seen at 0, 8 and 4 cycles in simulation.  Both draws were run again on the
+testbench of commit a2c364a with ``signoff run
 signoff/rqc_bank.toml --only design,bench,mutants -j 2`` and ``signoff run
 signoff/rqc_top.toml -D views=abstract --only design,bench,mutants -j 2``.
 The RTL is the release's, so the same mutants were drawn.  The figures
@@ -658,68 +598,23 @@ early_reread catches the bank's mutant 7 in the latency run.  Without the
 bypass the second store reads the tail from before the first store, so it
 predicts a free slot and sends no head re-read with its fetch-add.  In the
 mutant's run no head re-read had left 42 cycles after the fetch-add, where
-the design sends it in the same cycle.  read_latency catches the top's mutant 14 in the
-latency run.  With 15 stores held the loads take the next free entries,
-15 and 16 of bank 0, and the second load's slot read left 26 cycles after
-its fetch-add response instead of 8.  last_line catches the top's mutant 18 in the
-polled run.  At step 15 the freed line is line 7 of way 1 while way 0 is
-full, and the store outside the window got no answer in 400 cycles.  The
-design answered it in 4 cycles at every step.
+the design sends it in the same cycle.  read_latency catches the top's
+mutant 14 in the latency run.  With 15 stores held the loads take the next
+free entries, 15 and 16 of bank 0, and the second load's slot read left 26
+cycles after its fetch-add response instead of 8.  last_line catches the
+top's mutant 18 in the polled run.  At step 15 the freed line is line 7 of
+way 1 while way 0 is full, and the store outside the window got no answer
+in 400 cycles.  The design answered it in 4 cycles at every step.
 
-The survivors that remain are listed in the following table.
+The survivors that remain are those of sections 4.2 and 4.3.  The closing
+sign-off runs drew the figures of section 4.1 at every level of both
+revisions.
 
-=====  =======  ===============================  ==============================
-No.    Level    Change                           Reason
-=====  =======  ===============================  ==============================
-14     bank     Head re-reads always go ahead    Timing only.  Background reads
-                of background reads of kept      of kept slots are then sent
-                slots.                           later while stores wait on
-                                                 full rings.  The
-                                                 specification fixes no share
-                                                 of the read lane between the
-                                                 two, and no part measures one.
-17     bank     Entry 17 never keeps a head      Timing only, and not reached.
-                re-read that could not leave     Such a re-read waits for a
-                with its fetch-add.              free re-read place or a read
-                                                 credit, and with the mutant
-                                                 entry 17 sends it only after
-                                                 the fetch-add response.
-                                                 early_reread keeps the bank's
-                                                 other re-reads and the read
-                                                 lane free, so its re-reads
-                                                 leave with the fetch-add.
-20     bank     Every op in the loop stage       Timing only.  The answer,
-                counts against the answer,       fetch-add and entry room
-                fetch-add and entry room.        checks become stricter by one
-                                                 for a cycle, so a store or
-                                                 load may issue a cycle later.
-                                                 No rule fixes that cycle.
-26     bank     A store that takes entry 0 at    Equivalent (section 4.4).
-                the kept-slot limit gets the
-                at-limit mark.
-2      top      Bit 0 of the line field of a     Equivalent (section 4.4).
-                held-store answer is inverted.
-5      top      The age bit of entries 5 and 23  Not reached (section 4.2).
-                of bank 0 always calls entry
-                23 older.
-20     top      The APB unit takes the request   Equivalent under APB3
-                fields again in every cycle of   (section 4.4).
-                a transfer.
-29     top      Way 0's high SRAM is written in  Equivalent (section 4.4).
-                every cycle in which way 0 is
-                read.
-=====  =======  ===============================  ==============================
-
-The bank's control survivors are mutants 92, 99, 103 and 107, as in the
-draw of commit dea3b3d (section 4.3).  The top's control mutant 90 was set
-aside by the sign-off command, without proof, as one that changes only a
-RAM's idle pins, unused reads or word order.  The line-data partition's
-draws and the second revision's bank draw were not run again.
-
-The top's bench check noted that its twelve runs took 40 s in all, the
-time above which the sign-off command warns that gate-level and mutant
-runs slow down.  The new parts lengthen the latency run from 7 to 21 us of
-simulated time and the polled run from 37 to 60 us.
+In the top's release run (run record *Closing sign-off from a clean
+checkout*) the twelve runs took 42 s in all, above the 40 s at which the
+sign-off command warns that gate-level and mutant runs slow down.  The
+parts early_reread, read_latency and last_line lengthen the latency run
+from 7 to 21 us of simulated time and the polled run from 37 to 60 us.
 
 5 Findings
 ==========
@@ -799,6 +694,10 @@ reset_apb     pass                        pass
 other eight   pass                        pass
 ============  ==========================  ==================================
 
+Every run of the top's configuration passes on the release RTL in the
+closing sign-off runs (run record *Closing sign-off from a clean
+checkout*).
+
 Each changed check was also run on a copy of the RTL, made in the build
 folder, with one entry rule broken.  The outcomes are given in the
 following table.
@@ -819,60 +718,64 @@ no kept-slot limit                  claim_bound   pass, as expected
 The wait of store_room with two entries free was not run on a faulty copy,
 since a store room of ``DEPTH - 2`` would need a build of its own.
 
-The roundtrips run gives ``FIGURE throughput_rt95_gbps`` 54.39 with the
-store room of two entries, against 51.67 when stores left three entries
-free.  The figures printed by the runs of commit 995ef67 are given in the
-following table.
+At commit 995ef67 the roundtrips run gave ``FIGURE throughput_rt95_gbps``
+54.39 with the store room of two entries, against 51.67 when stores left
+three entries free.  The figures that the closing sign-off runs recorded
+for the release RTL are given in the following table (run records
+*Closing sign-off from a clean checkout* and *Throughput of stores alone
+and loads alone*).
 
 ================================  ========
 Figure                            Value
 ================================  ========
-throughput_rt95_gbps              54.39
-throughput_gbps                   40.16
-throughput_fa100_gbps             33.25
-load_only_gbps                    23.62
-polled_throughput_gbps            36.33
+throughput_rt95_gbps              54.37
+store_only_rt95_gbps              44.24
+load_only_rt95_gbps               36.44
+throughput_gbps                   39.95
+throughput_fa100_gbps             33.01
+load_only_gbps                    23.65
+polled_throughput_gbps            35.7
 store_to_fadd_cycles              8
 fadd_to_write_cycles              9
 reread_rate                       0
 fullring_reread_rate              0
 ================================  ========
 
-The interface specification (section 4.2) now gives the credit rules
-after rst_n.  They follow what the block was seen to do at its ports,
-with the release 0.6 of a half period after a clk edge.  A credit at edges
-1 to 5 after the release was dropped and one at edge 6 or later was
-counted, on all five peer credit links, and the block's own first credit
-on m2s_req, m2s_rwd, fab_rsp_atom and fab_rsp_rd came at edge 7.  The
-later edges of the rules cover a metastable first synchronizer flop, which
-the simulation cannot show.  A peer may return its first credit at edge 8,
-which the part reset_credits checks.  The other parts' peers still return
-their first credit only after the block's first credit on the same
-interface, which meets the rule.
+Stores alone and loads alone stay under 54 GB/s at round trips of 48 and
+47 cycles, and both are listed as open items.  Stores alone stop at the
+store cap, whose reset value of 12 admits 12 of the 15 entries that such a
+stream holds per bank.  Loads alone meet the claim bound of 20 entries and
+the 11-cycle credit loop of fab_rsp_rd.  The run record *Throughput of
+stores alone and loads alone* gives both causes.
 
-Both parts of limits_reset fail on the current RTL (at commit 1f72371,
-with ``KEPT_LIMIT`` 16 and ``STORE_CAP`` 16 at a depth of 24), and stand
-in ``signoff/pending``.  In limits_polls_first the twenty polls make 20
-kept slots, since all claim before the first ends empty.  The 24 stores
-then take 2 of the 4 free entries, where section 5.1 of the interface
-specification allows one, and BSTATUS reads ``0x00021416``.  The four
-consumer loads never get an entry, and the watchdog ends the part at
-cycle 20,340 with 4 loads and 8 stores unanswered.  In
-limits_stores_first the stores hold 16 entries, the polls then make 8
-kept slots and take all 24 entries (BSTATUS ``0x00100818``), and 12 of
-the 20 polls are never answered, although section 5.2 lets a load of a
-queue with no ticket claim with two or fewer entries free and save its
-ticket.  Both parts read ``LIMITS`` and size their traffic from it, so
-they need no change when the reset values change.
+The credit rules after rst_n in the interface specification (section 4.2)
+follow what the block was seen to do at its ports, with the release 0.6 of
+a half period after a clk edge.  A credit at edges 1 to 5 after the
+release was dropped and one at edge 6 or later was counted, on all five
+peer credit links, and the block's own first credit on m2s_req, m2s_rwd,
+fab_rsp_atom and fab_rsp_rd came at edge 7.  The rules add one edge for a
+metastable first synchronizer flop, which the simulation cannot show, so
+the block counts credits from edge 6 or 7 and a peer may return its first
+credit at edge 7 or later.  The credit_window part tests both ends with a
+pulse at edge 5, which must be dropped, and one at edge 7, which must
+count.  Edge 6 is left open, because in silicon the synchronizer may take
+the release one edge later.  reset_credits returns a credit at edge 8,
+which must count.  The other parts' peers return their first credit only
+after the block's first credit on the same interface, which meets the
+rule.
 
-The loads-alone throughput at round trips of 48 and 47 cycles is
-39.40 GB/s, under 54 GB/s, and the stores-alone figure is 54.42 GB/s.
-The record *Throughput of stores alone and loads alone* gives the cause.
-
-The specification (section 4.2) now states when the block starts to count
-credits after rst_n rises: a pulse on one of the first five clk edges is
-not counted, and every pulse from the seventh edge on is.  The
-credit_window part tests both ends.  The sixth edge is left open, because
-in silicon the synchronizer may take the release one edge later.  The
-testbench's peers return their first credit only after the block's first
-credit on the same link.
+The parts limits_polls_first and limits_stores_first pass on the release
+RTL, whose ``LIMITS`` reset to a store cap of 12 and a kept-slot limit of
+8 at a depth of 24.  Both failed at commit 1f72371, with ``KEPT_LIMIT`` 16
+and ``STORE_CAP`` 16.  In limits_polls_first the twenty polls made 20 kept
+slots, since all claimed before the first ended empty.  The 24 stores then
+took 2 of the 4 free entries, where section 5.1 of the interface
+specification allows one, and BSTATUS read ``0x00021416``.  The four
+consumer loads never got an entry, and the watchdog ended the part at
+cycle 20,340 with 4 loads and 8 stores unanswered.  In limits_stores_first
+the stores held 16 entries, the polls then made 8 kept slots and took all
+24 entries (BSTATUS ``0x00100818``), and 12 of the 20 polls were never
+answered, although section 5.2 lets a load of a queue with no ticket claim
+with two or fewer entries free and save its ticket.  Both parts read
+``LIMITS`` and size their traffic from it, so they need no change when the
+reset values change.
