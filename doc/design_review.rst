@@ -90,9 +90,10 @@ travel on common buses or in the south strip, and every cut stays within 70% of
 the adjusted tracks (specification, section 6.3).  The first global route
 of the top found about 600 logical nets across the cut under u_bank1, and
 the spine and strip alone could not carry them.  The partitions now leave
-M6 to the top in bands beside the spine, and the final layout's worst cut
-in the spine uses 69.5% of its M4 tracks (record *First full pass of every
-level*).
+M6 to the top in bands beside the spine, and the worst cut in the spine of
+the base's final layout uses 67.1% of its M4 tracks (record *Closing
+sign-off from a clean checkout*).  The second revision's worst cut uses
+72.9% of its M2 tracks and is listed as open.
 
 **DR-9.**  Load L1 of a queue mismatches while L2 matches.  rqc_linedata
 sent L2's data at once while the bank held L2's header behind L1, so header
@@ -117,8 +118,11 @@ With derate and uncertainty 63 ps are needed at FF, against about 43 ps
 from a flop, so every SRAM input needs hold buffers.  The buffers are
 counted in the sizes and areas, with room beside the SRAM pin edges, and
 early SRAM clocks are the fallback (specification, section 5.5).  After
-the tree, on the final layouts, hold at FF at every SRAM input is met with
-18.6 ps to spare in the bank and 18.1 ps in rqc_linedata.
+the tree, on the final layouts of release 1.0, hold at FF at every SRAM
+input is met with 19.5 ps to spare in the bank and 24.1 ps in rqc_linedata
+(20.5 ps and 27.6 ps in the second revision), as ``make layout-checks``
+reads them at commit 7bb81d6 (record *Hand-off files in a plain timing
+session*).
 
 **DR-13.**  Load L1 turns into a kept slot in the cycle in which load L5 of
 the same queue allocates.  L5 takes a fresh ticket, and the host sees entry
@@ -172,7 +176,8 @@ Forty stores arrive back to back, their predicted tickets 0 to 39 look not
 full, and all take entries and fetch-adds.  Tickets 56 to 95 return full
 and cannot be given back, so the ring's consumer in the same bank finds no
 entry and the bank hangs.  All stores holding entries are now capped at
-``STORE_CAP = TRACKER_DEPTH - 8``, whatever the state of their rings.
+``LIMITS.STORE_CAP``, whatever the state of their rings, which resets to
+``TRACKER_DEPTH / 2`` and keeps entries free for loads.
 
 **R2-3.**  A queue ran to head = tail = 1000, and software sets up a new
 ring at 0 with size 64 and reserve 8.  Stores get tickets 0, 1, 2 and on,

@@ -27,38 +27,99 @@ positions (section 5).
 2 Hand-off views
 ================
 
-Each revision is handed over with the views in the following table.
-``make handoff`` builds every level of both revisions from a clean checkout
-and gathers the top's views into ``build/handoff/base/`` and
-``build/handoff/r2/``.  ``make views-base`` and ``make views-r2`` build one
-revision alone, and each level's own views stand in
-``build/LEVEL/views/``.
+2.1 Files
+---------
 
-===========  ===============================================================
-View         Content
-===========  ===============================================================
-GDS          merged layout of rqc_top with its partitions and SRAM macros
-LEF          abstract of rqc_top with its pins, routing blockages up to M7
-             and supply pins on M8 and M9
-Liberty      timing views of rqc_top in func mode at the slow (SS, 0.63 V,
-             100 C), typical (TT) and fast (FF) corners, one file a corner
-Netlist      final Verilog netlist of the top, which instantiates rqc_bank
-             and rqc_linedata as macros
-SPEF         extracted parasitics of the top (ASAP7 has one set of
-             extraction rules for every corner)
-SDC          constraints of the block boundary in func and shift mode
-===========  ===============================================================
+``make handoff`` gathers the views of every level of both revisions from
+their final layouts into ``build/handoff/base/`` and ``build/handoff/r2/``,
+with the SHA-256 of each file in ``base.sha256`` and ``r2.sha256``.  The
+files of the base are given in the following table.  The second
+revision's files carry the suffix ``_r2`` (``rqc_top_r2.lef``,
+``rqc_bank_r2.spef`` and so on), while the modules in them keep the names
+rqc_top, rqc_bank and rqc_linedata.
+
+=============================  ==============================================
+File                           Content
+=============================  ==============================================
+rqc_top.gds                    merged layout of rqc_top with its partitions
+                               and SRAM macros
+rqc_top.lef                    abstract of rqc_top with its pins, routing
+                               blockages up to M7 and supply pins on M8 and
+                               M9
+rqc_top_SS.lib, _TT.lib,       timing views in func mode at the slow (SS,
+_FF.lib                        0.63 V, 100 C), typical and fast corners
+rqc_top_shift_SS.lib,          timing views in shift mode at SS and FF
+rqc_top_shift_FF.lib
+rqc_top.func.sdc,              constraints of the block in each mode,
+rqc_top.shift.sdc              written from the final layout (section 2.2)
+rqc_top.v, rqc_bank.v,         final netlists with every placed cell, fill,
+rqc_linedata.v                 decap and tap cells included, for LVS
+rqc_top.logic.v,               the same netlists without physical-only cells,
+rqc_bank.logic.v,              for timing and gate-level simulation
+rqc_linedata.logic.v
+rqc_top.spef, rqc_bank.spef,   extracted parasitics of each level (ASAP7 has
+rqc_linedata.spef              one set of extraction rules for every corner)
+=============================  ==============================================
+
+The top's netlist instantiates rqc_bank four times (u_bank0 to u_bank3)
+and rqc_linedata once (u_linedata).  For flat timing or simulation, the
+chip reads the three netlists together and each partition's SPEF once for
+each of its instances (``read_spef -path u_bank0 rqc_bank.spef``).
 
 The Liberty views are written from constraints without the input driver
 that the block's own sign-off assumes, so the chip adds its real drivers.
 Each corner's view is written in a session of its own, so that the fast
-view carries the fast corner's clock-to-output.  The views time the func
-mode only; shift mode is covered by the block's own sign-off at 100 MHz.
+view carries the fast corner's clock-to-output.  The shift views hold the
+scan ports' setup, hold and clock-to-output at 100 MHz with scan_en and
+test_mode held at 1.
 
-The SRAM macros have a typical view only.  Every path into or out of an
-SRAM is timed with that view and a 10% derate at every corner, so the
-figures that rest on it (the partitions' setup and hold at the SRAM pins,
-and the clock-to-output of paths from an SRAM) are estimates.
+The SRAM macros have a typical view only.  The partitions time every path
+into or out of an SRAM with that view and a 10% derate at every corner, so
+the figures that rest on it (the partitions' setup and hold at the SRAM
+pins, and the clock-to-output of paths from an SRAM) are estimates.  A
+flat timing run of the chip applies the same derate to the SRAM cells
+(``set_timing_derate -cell_delay -late 1.1`` and ``-early 0.9`` on
+``fakeram*`` and ``fakeregfile*``).
+
+2.2 Constraints
+---------------
+
+Each hand-off SDC is written by the layout tool's ``write_sdc`` in a
+session of the final layout of the top, after the mode's constraints have
+been read as the block's sign-off reads them.  It holds only standard SDC
+commands on the ports and register pins of rqc_top: the clocks with their
+uncertainty, the derates, the case analysis of the mode, the input driver
+(BUFx2) and output load (5 fF), the port budgets of section 3.2, and the
+exceptions below.  Each port budget names the clock and the register whose
+clock pin lies nearest the mean clock arrival of the top's registers at
+that layout, as ``-reference_pin``, so the budgets count from the same
+edge as in the block's sign-off.  The SDC reads no file and no variable,
+and carries none of the margins with which the layout closed the clk ports
+(section 3.2).
+
+The exceptions and their reasons are given in the following table.
+
+================================  ===========================================
+Exception                         Reason
+================================  ===========================================
+set_max_delay 1176 ps from        The reset asserts asynchronously at its
+rst_n and presetn, no hold        synchronizer, so its delay is bounded to
+                                  one clk period and it has no hold relation
+                                  to either clock.
+set_max_delay 1176 ps between     clk and pclk are asynchronous.  Request
+clk and pclk, each way, no hold   and acknowledge pass through two-flop
+                                  synchronizers, and address and data stay
+                                  stable while the request is up.
+================================  ===========================================
+
+A plain STA session that knows only these files and the kit's Liberty
+reads each revision's three logic netlists, its SPEF and the SDC of each
+mode with no warning or error from the netlists on (``make handoff-sta``,
+run record *Hand-off files in a plain timing session*).  The kit's
+Liberty files give warnings of their own as they are read.
+
+2.3 Revisions
+-------------
 
 The two revisions are given in the following table.
 
@@ -77,13 +138,10 @@ Both outlines have their south-west corner at the origin.  The second
 revision's north edge lies 15.120 um further south, and its DMA strip
 above that edge belongs to the chip.
 
-The second revision's top is laid out with its views, but it is not
-signed off: its complete sign-off run failed only a die-area goal that its
-configuration stated below the outline's area (since corrected, with no
-complete run after it), and its spine crosses 72.9% of one layer's tracks
-against the plan's 70% (run record "Closure: sign-off runs of both
-revisions").  The block's figures rest on the SRAMs' typical-only views
-wherever a path touches an SRAM, and are estimates there.
+Every level of both revisions is signed off (release 1.0, run record
+*Closing sign-off from a clean checkout*).  The second revision's spine
+crosses 72.9% of one layer's tracks at one cut against the plan's 70%,
+which the sign-off command does not judge and which stays listed as open.
 
 3 Clocks and resets
 ===================

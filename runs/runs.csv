@@ -79,3 +79,5 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-26,top-r2-spine-reserve-m2,rqc_top_r2,global,-0.224,-,-,3480,-,409.968x171.450,-,-,-,2026-12-26-clean-checkout-signoff.rst
 2026-12-26,top-r2-spine-reserve-all-0.30,rqc_top_r2,global,-0.338,-,-,17436,-,409.968x171.450,-,-,-,2026-12-26-clean-checkout-signoff.rst
 2026-12-26,top-r2-spine-reserve-all-0.22,rqc_top_r2,global,-0.295,-,-,10877,-,409.968x171.450,-,-,-,2026-12-26-clean-checkout-signoff.rst
+2026-12-26,handoff-plain-sta,rqc_top,final,-,-,-,-,-,409.968x186.570,4583.9,32374,-,2026-12-26-handoff-plain-sta.rst
+2026-12-26,handoff-plain-sta,rqc_top_r2,final,-,-,-,-,-,409.968x171.450,4611.2,32075,-,2026-12-26-handoff-plain-sta.rst

@@ -1,4 +1,4 @@
-# Sodalite-RQC, release 1.0
+# Sodalite-RQC, release 1.0 (commit 1ebb388)
 
 Sodalite-RQC is the remote queue converter of a scale-up NIC, in ASAP7 at
 850 MHz.  Host stores and loads on 64-byte doorbell lines (CXL.mem M2S Req
@@ -20,28 +20,42 @@ the top's own cells in the south-west and south-east regions, the spine
 and the south strip.  The partitions' final layouts of both revisions and
 the second revision's top are in `doc/images/`.
 
-## Release 1.0 and its closure
+## Releases
 
-Release 1.0 gathered both revisions with listed misses (commit c292776,
-run record *Release 1.0: sign-off runs of both revisions*). The closure
-that followed fixed the top's slew at the held test nets, its flat timing
-and its static drop at the line-data partition, brought the bank's and the
-top's mutant draws to their bars, and the second revision's top to a
-final layout. **All six levels, the base and the second revision, are
-signed off: SIGNOFF PASS in one `make signoff` from a clean checkout of
-commit 1ebb388, and SIGNOFF PASS with `--release` at every level.** The
-project's own checks pass on both revisions, apart from the second
-revision's spine, which crosses 72.9% of one layer's tracks against the
-plan's 70% and stays listed.
+**Release 1.0 is commit 1ebb388: all six levels, the base and the second
+revision, are signed off, SIGNOFF PASS in one `make signoff` from a clean
+checkout of that commit and SIGNOFF PASS with `--release` at every
+level.** The project's own checks pass on both revisions, apart from the
+second revision's spine, which crosses 72.9% of one layer's tracks against
+the plan's 70% and stays listed.  Commit c292776 was first gathered under
+the name release 1.0 while levels were still open, and is listed below as
+the candidate.
 
-The figures come from that `make signoff` (run record *Closing sign-off
-from a clean checkout*): it built every level of both revisions from its
-RTL at 8 threads, ran the sign-off command with `--record` on each level
-and the project's own checks on each revision.  The rebuilt layouts equal
-those of the earlier runs (same final DEF at every level).  `make
-release` then passed at every level in the same checkout.  Later commits
-change only documents, records and the run tables.  Paths into the SRAMs
-rest on their typical-only views and are estimates.
+| Release | Commit | What changed | rqc_bank | rqc_linedata | rqc_top | rqc_bank_r2 | rqc_linedata_r2 | rqc_top_r2 |
+|---|---|---|---|---|---|---|---|---|
+| 1.0 candidate | c292776 | both revisions gathered, with open levels listed | FAIL (mutants) | PASS | FAIL (electrical, lvs) | FAIL (mutants) | FAIL (electrical) | not run |
+| 1.0 | 1ebb388 | top's slew, flat timing, IR drop and mutants closed; second revision's top laid out | PASS | PASS | PASS | PASS | PASS | PASS |
+
+Later commits change the hand-off gathering, the project's checks and the
+documents, not the layouts: each level's final DEF, rebuilt from them,
+has the SHA-256 of release 1.0's, given in the following table (run
+record *Hand-off files in a plain timing session*).
+
+| Level | SHA-256 of the final DEF of release 1.0 |
+|---|---|
+| rqc_bank | 6185c658a953ae05ec28f74b260b76403a6e18b0cc6ca1ba74fade0cd68630a3 |
+| rqc_linedata | f923fcbcf8d90983f6112cabcd0b21d0ed6ceeed2fd4636cb183d7841a266074 |
+| rqc_top | 17b7eae28e9a7cb991ba399310ae5124a3927f3cc1f71e2c98444e0aff9c5d44 |
+| rqc_bank_r2 | 2b466be2ab961b9f97bbd6583a36e0e5229ebdd7d62596fef890f2b2d4423734 |
+| rqc_linedata_r2 | ec0367fa12833b1608db811f3e5f6576c1a298265b77bc99517dd0c6450b5d11 |
+| rqc_top_r2 | fbca9fe34a5a39095aebcdd7157cdb5fe03c2b0af296315302b0f5901963e471 |
+
+The figures below come from release 1.0's `make signoff` (run record
+*Closing sign-off from a clean checkout*): it built every level of both
+revisions from its RTL at 8 threads, ran the sign-off command with
+`--record` on each level and the project's own checks on each revision.
+`make release` then passed at every level in the same checkout.  Paths
+into the SRAMs rest on their typical-only views and are estimates.
 
 ## Targets and measured figures
 
@@ -75,12 +89,33 @@ the second revision (bank / line data / top).
 | Throughput, equal mix, 80 + 79 cycles | figure only | 39.95 GB/s | same RTL | bench `test=workload` |
 | Stores alone / loads alone, 48 + 47 cycles | figures | 44.24 / 36.44 GB/s (listed) | same RTL | bench `test=roundtrips` |
 | Store to fetch-add / fetch-add to slot write | at most 10 cycles | 8 / 9 | same RTL | bench `test=latency` |
+| Placed cells (estimate: bank 20,000, line data 19,000, top 12,000 own; 111,000 in all) | figure | 24,439 / 25,321 / 32,374; 155,451 in all, of which 110,793 synthesized logic | 24,535 / 27,041 / 32,075; 157,256 in all, of which 110,999 synthesized logic | `make layout-checks` (cells) |
 | South, east and west pins of the second revision | unmoved | | 2,500 south and 103 west pins equal (no east pins), final layouts | `make pins-compare` |
 
 The throughput target is judged on the equal mix at 48 + 47 cycles of
 round trip, the envelope that the requirements accept for the tracker
 depth of 24 (round trips under 96 cycles); section 5.1 of the
 specification gives the reasons.
+
+## Cells by class
+
+The cells check of `make layout-checks` counts each level's final placed
+cells by class (tap, end cap, fill and decap cells left out).  The
+following table gives its run at commit 7bb81d6 on the final layouts of
+release 1.0; the block rows count four banks.  Rebuilt logic is the cones
+that setup repair rebuilt, and repair buffers are the rebuffer, load_slew,
+max_length, wire and port buffers.
+
+| Level | Logic | Rebuilt | Tie | Hold buffers | Repair buffers | Clock tree | Total | Area (um²) |
+|---|---|---|---|---|---|---|---|---|
+| rqc_bank | 20,644 | 1,098 | 68 | 793 | 1,593 | 243 | 24,439 | 3,695.2 |
+| rqc_linedata | 16,385 | 10 | 0 | 5,229 | 3,158 | 539 | 25,321 | 4,719.8 |
+| rqc_top (own) | 11,832 | 234 | 10 | 6,977 | 12,734 | 587 | 32,374 | 4,583.9 |
+| Block, base | 110,793 | 4,636 | 282 | 15,378 | 22,264 | 2,098 | 155,451 | 24,084.5 |
+| rqc_bank_r2 | 20,735 | 963 | 68 | 861 | 1,661 | 247 | 24,535 | 3,706.2 |
+| rqc_linedata_r2 | 16,311 | 106 | 0 | 7,226 | 2,920 | 478 | 27,041 | 4,839.9 |
+| rqc_top_r2 (own) | 11,748 | 472 | 10 | 8,577 | 10,681 | 587 | 32,075 | 4,611.2 |
+| Block, r2 | 110,999 | 4,430 | 282 | 19,247 | 20,245 | 2,053 | 157,256 | 24,275.9 |
 
 ## What is signed off and what is open
 
@@ -131,8 +166,10 @@ it reads their power.  Each step leaves its exit status in
 prints a line for each step and fails if any failed.  `make release` then
 runs every level with `--release`, which compares the figures with the
 record that `make signoff` wrote, into `build/signoff/release/LEVEL`.
-`make views-base` and `make views-r2` build one revision, and `make
-handoff` gathers the top's views of both revisions into `build/handoff/`.
+`make views-base` and `make views-r2` build one revision, `make handoff`
+gathers the hand-off files of both revisions into `build/handoff/`
+(integration notes, section 2), and `make handoff-sta` reads them in a
+plain STA session; `make signoff` runs both.
 Other targets: `make synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`,
 `abstract-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`, `final-LEVEL`,
 `views-LEVEL`, `picture-LEVEL`, `pin-notches`, `equiv` and `model`, where
