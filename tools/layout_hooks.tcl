@@ -21,7 +21,11 @@ proc routing_violations {report} {
 # repair_routed_timing extracts the routed design, repairs slew and
 # capacitance with a margin, then setup and hold, and routes the touched
 # nets again; rounds that make things worse are undone.
+# Nets are not buffered against their neighbours' noise: no limit of the
+# block asks for it, and at the top it took 2,885 buffers on nets into and
+# over the partitions in one round.
 proc repair_after_route {setup_margin hold_margin} {
+    set_signoff_parts -noise_cures 0
     repair_routed_timing \
         -rounds        3 \
         -setup_margin  $setup_margin \
@@ -30,9 +34,16 @@ proc repair_after_route {setup_margin hold_margin} {
         -design_args   {-slew_margin 15 -cap_margin 15}
 }
 
+# The routed repair mends hold on extracted wires, so none is repaired on
+# the global routes.
+proc hold_repair_on_global_routes {} {
+    return 0
+}
+
 # The same repair for hold alone: no slew or capacitance pass, whose
 # resizing in shift mode cost the functional mode 175 ps on the top.
 proc repair_hold_after_route {hold_margin} {
+    set_signoff_parts -noise_cures 0
     repair_routed_timing \
         -rounds        3 \
         -hold_margin   $hold_margin \
