@@ -18,6 +18,7 @@ STAMP        := $(PYTHON) $(FLOW_DIR)/common/stamp.py
 LEVELS       := rqc_bank rqc_linedata rqc_top
 R2_LEVELS    := $(addsuffix _r2,$(LEVELS))
 ALL_LEVELS   := $(LEVELS) $(R2_LEVELS)
+PARTITION_LEVELS := rqc_bank rqc_linedata rqc_bank_r2 rqc_linedata_r2
 CORNERS      := SS TT FF
 
 # Setup is repaired at SS and hold at SS and FF, in one session.
@@ -74,7 +75,10 @@ rqc_top_MACROS       := rqc_bank rqc_linedata
 rqc_top_RTL           = $(SRAM_MODELS) $(COMMON_RTL) $(BANK_RTL) $(LINEDATA_RTL) $(TOP_RTL)
 rqc_top_LIBS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/$(TOP_VIEWS)/$(level)_SS.lib)
 rqc_top_LEFS          = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/$(TOP_VIEWS)/$(level).lef)
-rqc_top_TREE_LIBS     = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/views/$(level)_SS.lib)
+# The top's stages read the tree views, whose clock tree paths give the
+# registers' mean arrival, so that the tree clocks each partition's
+# registers with the top's own.
+rqc_top_TREE_LIBS     = $(foreach level,$(rqc_top_MACROS),$(BUILD)/$(level)/views/$(level)_tree_SS.lib)
 # The top merges the partitions' final GDS, the files that their own sign-off
 # runs judge: the copy in views can come from an earlier final stage of the
 # same content, whose GDS header carries another write time.
@@ -132,7 +136,7 @@ $(foreach level,rqc_bank rqc_linedata,$(eval $(level)_r2_TREE_LIBS = $$($(level)
 rqc_top_r2_PARTITIONS := rqc_bank_r2 rqc_linedata_r2
 rqc_top_r2_LIBS        = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/$(TOP_VIEWS)/$(level)_SS.lib)
 rqc_top_r2_LEFS        = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/$(TOP_VIEWS)/$(level).lef)
-rqc_top_r2_TREE_LIBS   = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/views/$(level)_SS.lib)
+rqc_top_r2_TREE_LIBS   = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/views/$(level)_tree_SS.lib)
 rqc_top_r2_GDS         = $(foreach level,$(rqc_top_r2_PARTITIONS),$(BUILD)/$(level)/final/$(level).gds)
 
 # ----------------------------------------------------------------------------
@@ -277,17 +281,20 @@ $$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/final/$(1).odb ;
 # hand-off views: LEF with pin access, and one Liberty view a corner, each in
 # a session of its own
 $$($(1)_DIR)/views.stamp: FORCE $$($(1)_DIR)/final/$(1).odb
-	@$$(STAMP) $$@ $$($(1)_DIR)/final/$(1).odb $$($(1)_SDC) $$($(1)_TREE_LIBS) \
-	    $(FLOW_DIR)/views.tcl $$(FLOW_VIEWS) $$($(1)_FLOW_FILES) --set vt="$$(LAYOUT_VT)"
+	@$$(STAMP) $$@ $$($(1)_DIR)/final/$(1).odb $$($(1)_SDC) $$($(1)_LIBS) \
+	    $(FLOW_DIR)/views.tcl $(FLOW_DIR)/common/tree_view.py $$(FLOW_VIEWS) $$($(1)_FLOW_FILES) --set vt="$$(LAYOUT_VT)"
 $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)
-	$$(foreach corner,$(CORNERS),$$(call level_env,$(1)) MACRO_LIBS="$$($(1)_TREE_LIBS)" OUT_DIR=$$(@D) CORNER=$$(corner) \
+	$$(foreach corner,$(CORNERS),$$(call level_env,$(1)) MACRO_LIBS="$$($(1)_LIBS)" OUT_DIR=$$(@D) CORNER=$$(corner) \
 	    FINAL_DB=$$($(1)_DIR)/final/$(1).odb FINAL_SPEF=$$($(1)_DIR)/final/$(1).spef \
 	    RQC_NO_PORT_DRIVERS=1 \
-	    $$(call layout,$(FLOW_DIR)/views.tcl,$$(@D)/views_$$(corner).log) &&) true
+	    $$(call layout,$(FLOW_DIR)/views.tcl,$$(@D)/views_$$(corner).log) && \
+	    $$(if $$(filter $(1),$$(PARTITION_LEVELS)),$(PYTHON) $(FLOW_DIR)/common/tree_view.py $$(@D)/$(1)_$$(corner).lib \
+	        $$(@D)/$(1)_$$(corner).mean $$(@D)/$(1)_tree_$$(corner).lib &&)) true
 	cp $$($(1)_DIR)/final/$(1).gds $$($(1)_DIR)/final/$(1).v $$($(1)_DIR)/final/$(1).spef \
 	    $$($(1)_SDC) $$($(1)_SHIFT_SDC) $$(@D)/
 $$($(1)_DIR)/views/$(1)_SS.lib: $$($(1)_DIR)/views/$(1).lef
+$$($(1)_DIR)/views/$(1)_tree_SS.lib: $$($(1)_DIR)/views/$(1).lef
 $$($(1)_DIR)/views/$(1).gds: $$($(1)_DIR)/views/$(1).lef
 views-$(1): $$($(1)_DIR)/views/$(1).lef
 

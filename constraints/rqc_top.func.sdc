@@ -54,34 +54,24 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set apb_edge  [at_mean_arrival pclk]
 
-# Layout sessions close the core clock's output setup and input hold with a
-# margin (RQC_PORT_MARGINS, ps).  Timed flat, the budgets count from the mean
-# arrival of every register, the partitions' earlier ones included, which
-# lies 96 ps earlier at SS and 15 ps earlier at FF than the top's own.
-set output_margin     0
-set input_hold_margin 0
-if {[info exists ::env(RQC_PORT_MARGINS)]} {
-    lassign $::env(RQC_PORT_MARGINS) output_margin input_hold_margin
-}
-
 # CXL.mem channels
 set cxl_inputs  [get_ports -filter "direction == input"  {m2s_* s2m_*}]
 set cxl_outputs [get_ports -filter "direction == output" {m2s_* s2m_*}]
 set_input_delay  {*}$core_edge -max 470 $cxl_inputs
-set_input_delay  {*}$core_edge -min [expr {-$input_hold_margin}] $cxl_inputs
-set_output_delay {*}$core_edge -max [expr {470 + $output_margin}] $cxl_outputs
+set_input_delay  {*}$core_edge -min 0   $cxl_inputs
+set_output_delay {*}$core_edge -max 470 $cxl_outputs
 set_output_delay {*}$core_edge -min 0   $cxl_outputs
 
 # Fabric channels
 set fabric_inputs  [get_ports -filter "direction == input"  fab_*]
 set fabric_outputs [get_ports -filter "direction == output" fab_*]
 set_input_delay  {*}$core_edge -max 590 $fabric_inputs
-set_input_delay  {*}$core_edge -min [expr {-$input_hold_margin}] $fabric_inputs
-set_output_delay {*}$core_edge -max [expr {590 + $output_margin}] $fabric_outputs
+set_input_delay  {*}$core_edge -min 0   $fabric_inputs
+set_output_delay {*}$core_edge -max 590 $fabric_outputs
 set_output_delay {*}$core_edge -min 0   $fabric_outputs
 
 # The sideband has no budget of its own, so it takes the tighter CXL.mem one.
-set_output_delay {*}$core_edge -max [expr {470 + $output_margin}] [get_ports sb_*]
+set_output_delay {*}$core_edge -max 470 [get_ports sb_*]
 set_output_delay {*}$core_edge -min 0   [get_ports sb_*]
 
 # APB
@@ -98,8 +88,8 @@ set_output_delay {*}$apb_edge -min 0    $apb_outputs
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$core_edge -max 470  $core_scan_in
-set_input_delay  {*}$core_edge -min [expr {-$input_hold_margin}]  $core_scan_in
-set_output_delay {*}$core_edge -max [expr {470 + $output_margin}]  $core_scan_out
+set_input_delay  {*}$core_edge -min 0    $core_scan_in
+set_output_delay {*}$core_edge -max 470  $core_scan_out
 set_output_delay {*}$core_edge -min 0    $core_scan_out
 set_input_delay  {*}$apb_edge  -max 4500 [get_ports {scan_in[7]}]
 set_input_delay  {*}$apb_edge  -min 0    [get_ports {scan_in[7]}]

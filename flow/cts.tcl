@@ -26,7 +26,7 @@ set sram_clock_pins [detach_macro_clock_pins]
 
 build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
 
-attach_to_register_leaves $sram_clock_pins $sram_clock_buffer
+set sram_clock_buffers [attach_to_register_leaves $sram_clock_pins $sram_clock_buffer]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -34,6 +34,10 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc_checked $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# SRAMs are clocked a little before the registers: it eases hold at their
+# inputs and costs only the flop-to-SRAM paths, which have most of a period.
+balance_sram_clocks $sram_clock_buffers $sram_clock_target
 
 # ----------------------------------------------------------------------------
 # Repair at both corners

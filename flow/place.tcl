@@ -26,7 +26,12 @@ buffer_logic_ports $port_buffer
 
 # The fan-out limit gives scan_en and the reset their buffer trees.
 set_max_fanout $max_fanout [current_design]
-global_placement -timing_driven -routability_driven -density $place_density
+# A level may keep none of the placer's own buffering (place_keep_resize 0).
+set keep_words {}
+if {[info exists place_keep_resize]} {
+    set keep_words [list -keep_resize_below_overflow $place_keep_resize]
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$keep_words
 
 # Partial blockages only steer the global placer.  DEF cannot carry one that
 # is also soft, and its readers refuse the file.

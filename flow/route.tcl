@@ -34,13 +34,20 @@ source $::env(FLOW_DIR)/common/report_stage.tcl
 write_db $global_dir/$::env(LEVEL).odb
 
 # Repair on the routes' parasitics, then route the touched nets again.
+# Where the routed repair mends hold, hold waits for the extracted wires:
+# on these estimates the top's registers were clocked 82 ps later at FF
+# than extraction gives, against 50 ps at rqc_linedata's pin, so every wide
+# output took four buffers that the routed layout did not need.  The setup
+# repair still pads a few ends for hold on its own.
 global_route -start_incremental
 if {![info exists route_design_repair] || $route_design_repair} {
     repair_design
 }
 if {![info exists route_timing_repair] || $route_timing_repair} {
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold  -hold_margin  $hold_margin
+    if {[hold_repair_on_global_routes]} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $global_dir/congestion_repaired.rpt

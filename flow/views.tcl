@@ -17,6 +17,11 @@ set_propagated_clock [all_clocks]
 set level  $::env(LEVEL)
 write_timing_model -library_name ${level}_${corner} $::env(OUT_DIR)/${level}_${corner}.lib
 
+# The registers' mean clock arrival, from which the tree view is made
+set handle [open $::env(OUT_DIR)/${level}_${corner}.mean w]
+puts $handle [format %.2f [mean_clock_arrival clk]]
+close $handle
+
 # ----------------------------------------------------------------------------
 # LEF
 # ----------------------------------------------------------------------------

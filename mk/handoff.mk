@@ -11,7 +11,7 @@ HANDOFF_SHIFT_CORNERS := SS FF
 HANDOFF_CASES         := tests/cases/handoff
 
 handoff_revision = $(if $(filter %_r2,$(1)),r2,base)
-handoff_session  = $(call level_env,$(1)) MACRO_LIBS="$($(1)_TREE_LIBS)" \
+handoff_session  = $(call level_env,$(1)) \
     FINAL_DB=$($(1)_DIR)/final/$(1).odb FINAL_SPEF=$($(1)_DIR)/final/$(1).spef
 
 # ----------------------------------------------------------------------------
@@ -36,7 +36,7 @@ handoff_top_files = \
     $(call handoff_session,$(1)) MODE=shift SDC=$($(1)_SHIFT_SDC) OUT_SDC=$($(1)_DIR)/handoff/$(1).shift.sdc \
         $(call layout,$(FLOW_DIR)/handoff.tcl,$($(1)_DIR)/handoff/shift.log) && \
     $(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(call handoff_session,$(1)) MODE=shift SDC=$($(1)_SHIFT_SDC) \
-        CORNER=$(corner) MACRO_LIBS="$(subst _SS.lib,_$(corner).lib,$($(1)_TREE_LIBS))" RQC_NO_PORT_DRIVERS=1 \
+        CORNER=$(corner) RQC_NO_PORT_DRIVERS=1 \
         OUT_LIB=$($(1)_DIR)/handoff/$(1)_shift_$(corner).lib \
         $(call layout,$(FLOW_DIR)/handoff.tcl,$($(1)_DIR)/handoff/shift_$(corner).log) &&) true
 

@@ -54,6 +54,7 @@ proc clock_net_is_free {net} {
 # load slowed that leaf by over 100 ps.
 proc attach_to_register_leaves {detached buffer_master} {
     set block [ord::get_db_block]
+    set buffers {}
     set master [[ord::get_db] findMaster $buffer_master]
     set leaves {}
     set free_flops {}
@@ -123,7 +124,74 @@ proc attach_to_register_leaves {detached buffer_master} {
         [$buffer findITerm Y] connect $clock_net
         $iterm connect $clock_net
         puts "clock: [$inst getName]/$pin_name through $name from [$upper getName]"
+        lappend buffers $buffer
     }
+    return $buffers
+}
+
+# Middle of the early and late rising arrival at a pin, at one corner.
+proc clock_pin_arrival {pin_name timing_corner} {
+    set scene_words [expr {[llength $::timing_corners] > 1 ? [list -scene $timing_corner] : {}}]
+    sta::with_output_to_variable text {report_arrival {*}$scene_words -digits 3 [get_pins $pin_name]}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock: no rising clk arrival at $pin_name"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc register_mean_arrival {timing_corner} {
+    if {[llength $::timing_corners] > 1} {
+        return [mean_clock_arrival clk $timing_corner]
+    }
+    return [mean_clock_arrival clk]
+}
+
+# Moves each SRAM clock buffer up the register tree, one buffer level a
+# step, while that brings the SRAM's arrival at the slow corner nearer to
+# the registers' mean plus target (ps).  A leaf of the nearest register can
+# lie far down a long branch: in rqc_linedata such leaves clocked two SRAMs
+# 45 ps after the registers at FF, and their inputs then took three times
+# the hold buffers of the others.
+proc balance_sram_clocks {buffers target} {
+    set timing_corner [lindex $::timing_corners 0]
+    foreach buffer $buffers {
+        set input [$buffer findITerm A]
+        set sram_pin ""
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                set sram_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        estimate_parasitics -placement
+        set mean [register_mean_arrival $timing_corner]
+        set offset [expr {[clock_pin_arrival $sram_pin $timing_corner] - $mean}]
+        set start_offset $offset
+        while {1} {
+            set net [$input getNet]
+            set parent ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [regexp {^(BUF|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+                    set parent [[[$iterm getInst] findITerm A] getNet]
+                }
+            }
+            if {$parent eq "" || $parent eq "NULL"} {
+                break
+            }
+            $input disconnect
+            $input connect $parent
+            estimate_parasitics -placement
+            set moved [expr {[clock_pin_arrival $sram_pin $timing_corner] - [register_mean_arrival $timing_corner]}]
+            if {abs($moved - $target) >= abs($offset - $target)} {
+                $input disconnect
+                $input connect $net
+                break
+            }
+            set offset $moved
+        }
+        puts [format "clock: %s at %+.1f ps from the register mean at %s (%+.1f ps on its first net %s)" \
+            $sram_pin $offset $timing_corner $start_offset [[$input getNet] getName]]
+    }
+    estimate_parasitics -placement
 }
 
 # Clock arrival of each SRAM clock pin beside the registers' mean, per

@@ -25,6 +25,12 @@ proc repair_after_route {setup_margin hold_margin} {
     puts "route: no repair after the detailed route in this tool set"
 }
 
+# Whether hold is repaired on the global routes' parasitics.  Plain
+# OpenROAD mends no hold after the detailed route, so it repairs hold there.
+proc hold_repair_on_global_routes {} {
+    return 1
+}
+
 # Hold repair alone on the routed design, for a mode other than the one
 # that the earlier stages repaired.  Plain OpenROAD has no such step.
 proc repair_hold_after_route {hold_margin} {

@@ -38,6 +38,7 @@ set scan_chains  {{scan_in scan_out clk}}
 set clock_root_buffer    BUFx12_ASAP7_75t_L
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_clock_buffer    BUFx8_ASAP7_75t_L
+set sram_clock_target    -10
 set clock_max_skew       25
 set clock_max_slew       60
 set setup_margin         10

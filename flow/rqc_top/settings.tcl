@@ -9,6 +9,13 @@ set signal_layers  M2-M7
 set clock_layers   M4-M7
 set place_density  0.35
 set max_fanout     24
+
+# The placer's own buffering is not kept: it added a third to the cell area
+# at an overflow of 0.48, where wires are still far from their final
+# lengths.  Repair after placement buffers what the placed nets need.  The
+# partitions keep it, since without it the repair on the global routes
+# swapped 4,900 cells of a bank to LVT.
+set place_keep_resize 0
 set port_buffer    BUFx2_ASAP7_75t_R
 
 # The global router keeps a quarter of each layer's tracks in hand: with
@@ -23,6 +30,13 @@ set route_adjustment 0.25
 # timing repair then brought back only to -103 ps.  Timing repair alone
 # reached +41 ps.  Slew and load are repaired after the detailed route.
 set route_design_repair 0
+
+# Nor timing repair: on the global routes' parasitics the top's registers
+# were clocked 82 ps later at FF than extraction gives.  Setup repair there
+# padded 1,173 scan inputs for hold that the routed layout meets, and then
+# inserted 16,438 buffers to win back the setup it had lost.  The routed
+# repair closes setup and hold on extracted wires instead.
+set route_timing_repair 0
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -50,13 +64,10 @@ set scan_chains {
 set clock_root_buffer    BUFx12_ASAP7_75t_L
 set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_clock_buffer    BUFx8_ASAP7_75t_L
+set sram_clock_target    -10
 set clock_max_skew       25
 set clock_max_slew       60
 set setup_margin         10
 set hold_margin          5
 
-# Output setup and input hold of the core clock's ports are closed with
-# margin, so that they also pass when the block is timed flat.  The SDC
-# reads the pair in ps; the timing views ignore port delays.
-set ::env(RQC_PORT_MARGINS) {60 20}
 set hold_buffer_percent  40
