@@ -38,6 +38,8 @@ FLOW_RULES = [
     ("Repair buffers", "max_length", re.compile(r"^max_length\d+$")),
     ("Repair buffers", "wire", re.compile(r"^wire\d+$")),
     ("Repair buffers", "port_buf", re.compile(r"^port_buf\d+$")),
+    ("Repair buffers", "fanout", re.compile(r"^fanout\d+$")),
+    ("Repair buffers", "max_cap", re.compile(r"^max_cap\d+$")),
     ("Clock tree", "clkbuf", re.compile(r"^clkbuf_(leaf_\d+|\d+(_\d+)*(__f)?)_\S+$")),
 ]
 SRAM_CLOCK_BUFFER = re.compile(r"^[A-Za-z]\w*_buffer$")
@@ -59,7 +61,7 @@ CLASSES = [
     ("Rebuilt logic", ["remap"]),
     ("Tie cells", ["tie"]),
     ("Hold buffers", ["hold"]),
-    ("Repair buffers", ["rebuffer", "load_slew", "max_length", "wire", "port_buf"]),
+    ("Repair buffers", ["rebuffer", "load_slew", "max_length", "wire", "port_buf", "fanout", "max_cap"]),
     ("Clock tree", ["clkbuf", "SRAM clock buffers"]),
 ]
 
@@ -294,7 +296,7 @@ def run(def_paths, extra_lefs, report_path):
 # Counts of cells_good.def by sub-class, as make_cell_cases.py builds it
 GOOD_COUNTS = {
     "gates": 575, "registers": 211, "RTL instances": 2, "remap": 6, "tie": 2, "hold": 12,
-    "rebuffer": 10, "load_slew": 4, "max_length": 3, "wire": 2, "port_buf": 5,
+    "rebuffer": 10, "load_slew": 4, "max_length": 3, "wire": 2, "port_buf": 5, "fanout": 0, "max_cap": 0,
     "clkbuf": 8, "SRAM clock buffers": 1,
 }
 GOOD_LEFT_OUT = {"taps": 80, "endcaps": 2, "fill": 1, "decap": 2}
