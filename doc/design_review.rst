@@ -314,3 +314,101 @@ new checks as they must (Sodalite-RQC protocol models, section 4).
 The review showed no deadlock, by reasoning at a depth of 24 with 20
 waiting claims and stores on full rings with local consumers, which use
 up to 23 entries.
+
+4 Buffer budgets and clock structure
+====================================
+
+The buffer budgets of the specification (section 5.7) and the changes to
+the clock structure that they rest on (SRAM clocks taken before the
+register mean, the top's tree built on tree views of the partitions, no
+port margins at the top's clk ports, no hold repair on the global routes)
+were reviewed independently against the requirements and the specification,
+with the change itself and the run record *Where the final layouts' buffers
+come from*.  The review ran on the partitions' first layouts of the change
+and on release 1.0's tops.  The following table lists its findings, each
+with the fix and the run that covers it.
+
+=====  ====================================================  ========  ==========================================
+ID     Finding                                               Severity  Covered by
+=====  ====================================================  ========  ==========================================
+BR-1   The tree view step fails at the tops, whose views     serious   fixed: tree views are written for the
+       hold clock tree paths of two clocks                             partitions alone; views of every level
+                                                                       of run record *Buffer recovery: first
+                                                                       layouts*
+BR-2   The tops' hand-off Liberty was written from the       moderate  fixed: the tops' views and hand-off
+       partitions' tree views                                          sessions read the partitions' own views
+BR-3   SRAM clocks land off the target of section 5.5        moderate  open: measured in run record *Buffer
+                                                                       recovery: first layouts*, section 3
+BR-4   The setup repair on the global routes still pads      moderate  stated in the flow and the
+       some ends for hold                                              specification; counted in the layouts
+BR-5   A tool set without a routed repair would repair no    moderate  fixed: the flow repairs hold on the
+       hold after the tree                                             global routes where the routed repair
+                                                                       does not mend it
+BR-6   The port margins were dropped before the offset       moderate  covered: flat timing of the new base
+       that they covered was shown gone                                layout passes with no margin (run record
+                                                                       *Buffer recovery: first layouts*)
+BR-7   The placer option was applied to every level,         moderate  fixed: the top alone keeps none of the
+       derived for the top alone                                       placer's buffering
+BR-8   Section 5.7.5 calls 518 within a range of 530 to 700  low       fixed in the text
+BR-9   Three figures of section 5.7 disagree with their      low       fixed in the text
+       sources
+=====  ====================================================  ========  ==========================================
+
+**BR-1.**  The views rule made a tree view of every level.  A top's
+Liberty holds minimum and maximum clock tree paths for clk and pclk, eight
+tables, and the step stopped on them, so no top had views, sign-off run or
+hand-off.  Tree views are now made for the four partitions only, which are
+the only views that a tree is built on.
+
+**BR-2.**  The tops' views and hand-off sessions read the partitions'
+tree views, whose minimum clock tree path lies at the register mean.  The
+base top's view at SS then gave 459.8 ps as its earliest path against
+440.8 ps with the partitions' own views, on the same layout, so the chip
+would have lost the partitions' earliest registers.  The tree views now
+serve the tops' layout stages alone.
+
+**BR-3.**  The SRAM clock buffers are moved one tree level at a time, at
+SS, on placement estimates, and one SRAM after the other.  A step of one
+level moved a bank's SRAMs from 16 ps after the register mean to 29 ps
+before it, and a later SRAM hung on a shared net moved an earlier one in
+rqc_linedata_r2.  The layouts therefore meet the target of section 5.5
+only within a level's step, and the banks' SRAMs are clocked up to 30 ps
+early at SS, which costs setup on the paths into them and no sign-off
+check.  The SRAM inputs' hold buffers are counted against the budget in
+the run record.
+
+**BR-4.**  The setup repair on the global routes runs hold passes of its
+own, which added 10 to 110 hold buffers in the partitions.  The flow's
+comment and the specification now say so, and the class counts include
+them.
+
+**BR-5.**  With the plain OpenROAD hooks, which have no routed repair,
+removing hold repair from the global routes left no hold repair after the
+tree.  The route stage now asks the hooks whether the routed repair mends
+hold, and repairs hold on the global routes where it does not.
+
+**BR-6.**  The 60 ps output and 20 ps input hold margins at the top's clk
+ports covered the offset between the top's register mean and the mean of
+every register of the block.  The reviewer showed that the flat reference
+moves by about 0.83 of any partition offset, so the margins could be
+dropped only once the offset was measured small.  On the new base layout
+the flat timing passes in both modes and at every corner with no margin,
+and the clock spread over every register fell from 78.4 ps to 63.3 ps at
+SS.
+
+**BR-7.**  The placer option that drops the placer's own buffering was
+first applied to every level.  With it, the repair on the global routes
+of rqc_linedata_r2 resized 8,754 cells and swapped 4,897 to LVT, and a
+bank's swapped 4,934.  Only the top now keeps none of the placer's
+buffering.
+
+**BR-8.**  Section 5.7.5 called the second revision's 518 bank input
+buffers within a budget whose range starts at 530.  The text now says that
+they lie just below the range.
+
+**BR-9.**  Section 5.7 gave an SRAM input 30 ps of hold clearance at SS
+where the figures give 22 ps, used a flop's clock to output of 40 ps
+beside the table's 45 ps, and gave the response broadcast's longest branch
+as 250 um beside section 5.6's 300 um.  The text now gives 22 ps, states
+the flop's 42 to 45 ps and 40 ps after the early derate, and names both
+lengths with what each is measured from.

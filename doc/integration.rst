@@ -93,9 +93,7 @@ uncertainty, the derates, the case analysis of the mode, the input driver
 exceptions below.  Each port budget names the clock and the register whose
 clock pin lies nearest the mean clock arrival of the top's registers at
 that layout, as ``-reference_pin``, so the budgets count from the same
-edge as in the block's sign-off.  The SDC reads no file and no variable,
-and carries none of the margins with which the layout closed the clk ports
-(section 3.2).
+edge as in the block's sign-off.  The SDC reads no file and no variable.
 
 The exceptions and their reasons are given in the following table.
 
@@ -138,10 +136,15 @@ Both outlines have their south-west corner at the origin.  The second
 revision's north edge lies 15.120 um further south, and its DMA strip
 above that edge belongs to the chip.
 
-Every level of both revisions is signed off (release 1.0, run record
-*Closing sign-off from a clean checkout*).  The second revision's spine
-crosses 72.9% of one layer's tracks at one cut against the plan's 70%,
-which the sign-off command does not judge and which stays listed as open.
+Every level of both revisions of release 1.0 (commit 1ebb388) is signed
+off (run record *Closing sign-off from a clean checkout*), and that
+commit's ``make handoff`` gives its views.  The flow on later commits
+lays out the buffer recovery of release 1.1, whose layouts are not yet
+signed off (run record *Buffer recovery: first layouts*), and the clock
+latencies of section 3.2 are those of its first layouts.  The second
+revision's spine crosses more than 70% of one layer's tracks at one cut in
+both (72.9% and 74.3%), which the sign-off command does not judge and
+which stays listed as open.
 
 3 Clocks and resets
 ===================
@@ -197,33 +200,30 @@ sb_* (sideband)            clk         470 ps
 sb_irq and sb_idle are level signals in the clk domain.  A receiver in
 another clock domain synchronizes them itself.
 
-The layout closed the clk ports with a margin on top of these budgets: 60
-ps more output delay for setup and 20 ps less input delay for hold.  The
-budgets count from the mean arrival at the top's own registers, while the
-partitions' registers are clocked earlier, so that the mean over every
-register of the block lies 96 ps earlier at SS and 15 ps earlier at FF.
-With the margin the ports also meet the budgets against that flat mean
-(``make flat-timing``).  The views and the SDC in the hand-off carry the
-budgets of the table, without the margin.
+The budgets count from the mean clock arrival at the top's own registers.
+The top's clock tree clocks each partition's registers with the top's own,
+since it balances each partition's clock pin against the mean arrival of
+the partition's registers, so the mean over every register of the block
+lies within a few picoseconds of the top's.  The ports meet the budgets
+against that flat mean as well (``make flat-timing``), with no margin on
+top of them.  The views and the SDC in the hand-off carry the budgets of
+the table.
 
 The Liberty views carry the block's clock tree as the latency from the clk
 pin to its registers (min_clock_tree_path and max_clock_tree_path), which
-the chip's tree balances against.  The following table gives the base
-revision's figures at a sharp rising clock edge, read from the views that
-``make views-rqc_top`` wrote at commit 0c3bd94.  A slower edge at the pin
-adds up to about 46 ps at SS.
+the chip's tree balances against.  The following table gives both
+revisions' figures at a sharp rising clock edge, read from the views that
+``make views-rqc_top`` and ``make views-rqc_top_r2`` wrote for the run
+record *Buffer recovery: first layouts*.  A slower edge at the pin adds up
+to about 46 ps at SS.
 
-======  ==============  ==============
-Corner  Earliest (ps)   Latest (ps)
-======  ==============  ==============
-SS      441             542
-TT      333             408
-FF      271             336
-======  ==============  ==============
-
-The second revision's views, written by ``make views-rqc_top_r2`` at
-commit 0c3bd94, give 411 to 527 ps at SS, 308 to 395 ps at TT and 247 to
-320 ps at FF in the same way.
+======  ==================  ==================
+Corner  Base (ps)           Second revision (ps)
+======  ==================  ==================
+SS      383 to 460          432 to 544
+TT      287 to 344          326 to 407
+FF      230 to 280          264 to 328
+======  ==================  ==================
 
 4 Channel peers
 ===============

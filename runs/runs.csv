@@ -81,3 +81,10 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-26,top-r2-spine-reserve-all-0.22,rqc_top_r2,global,-0.295,-,-,10877,-,409.968x171.450,-,-,-,2026-12-26-clean-checkout-signoff.rst
 2026-12-26,handoff-plain-sta,rqc_top,final,-,-,-,-,-,409.968x186.570,4583.9,32374,-,2026-12-26-handoff-plain-sta.rst
 2026-12-26,handoff-plain-sta,rqc_top_r2,final,-,-,-,-,-,409.968x171.450,4611.2,32075,-,2026-12-26-handoff-plain-sta.rst
+2026-12-26,recovery-bank,rqc_bank,final,0.059,0.000,0.008,-,0,99.792x83.970,3679.9,24289,50.6,2026-12-26-buffer-recovery-first-layouts.rst
+2026-12-26,recovery-linedata,rqc_linedata,final,0.115,0.000,0.011,-,0,241.920x74.520,4641.8,23777,42.3,2026-12-26-buffer-recovery-first-layouts.rst
+2026-12-26,recovery-top,rqc_top,final,0.126,0.000,0.012,-,0,409.968x186.570,3732.9,23735,17.4,2026-12-26-buffer-recovery-first-layouts.rst
+2026-12-26,recovery-top-m5-estimates,rqc_top,final,0.020,0.000,0.009,-,-,409.968x186.570,4086.3,26474,-,2026-12-26-buffer-recovery-first-layouts.rst
+2026-12-26,recovery-bank-r2,rqc_bank_r2,final,0.049,0.000,0.014,-,0,99.792x77.760,3667.1,24175,54.9,2026-12-26-buffer-recovery-first-layouts.rst
+2026-12-26,recovery-linedata-r2,rqc_linedata_r2,final,0.071,0.000,0.008,-,0,241.920x70.470,4714.2,24956,47.0,2026-12-26-buffer-recovery-first-layouts.rst
+2026-12-26,recovery-top-r2,rqc_top_r2,final,0.020,0.000,0.007,-,0,409.968x171.450,3915.3,25630,20.7,2026-12-26-buffer-recovery-first-layouts.rst

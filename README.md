@@ -36,10 +36,14 @@ the candidate.
 | 1.0 candidate | c292776 | both revisions gathered, with open levels listed | FAIL (mutants) | PASS | FAIL (electrical, lvs) | FAIL (mutants) | FAIL (electrical) | not run |
 | 1.0 | 1ebb388 | top's slew, flat timing, IR drop and mutants closed; second revision's top laid out | PASS | PASS | PASS | PASS | PASS | PASS |
 
-Later commits change the hand-off gathering, the project's checks and the
-documents, not the layouts: each level's final DEF, rebuilt from them,
-has the SHA-256 of release 1.0's, given in the following table (run
-record *Hand-off files in a plain timing session*).
+The hand-off corrections after release 1.0 (commits 7bb81d6 to 73d81c8)
+changed the hand-off gathering, the project's checks and the documents,
+not the layouts: each level's final DEF, rebuilt from them, has the
+SHA-256 of release 1.0's, given in the following table (run record
+*Hand-off files in a plain timing session*).  The commits after them
+change the layout flow to take buffers out at their causes (section
+"Buffer recovery" below), so main no longer rebuilds release 1.0's
+layouts; release 1.0 rebuilds from its own commit.
 
 | Level | SHA-256 of the final DEF of release 1.0 |
 |---|---|
@@ -116,6 +120,23 @@ max_length, wire and port buffers.
 | rqc_linedata_r2 | 16,311 | 106 | 0 | 7,226 | 2,920 | 478 | 27,041 | 4,839.9 |
 | rqc_top_r2 (own) | 11,748 | 472 | 10 | 8,577 | 10,681 | 587 | 32,075 | 4,611.2 |
 | Block, r2 | 110,999 | 4,430 | 282 | 19,247 | 20,245 | 2,053 | 157,256 | 24,275.9 |
+
+## Buffer recovery (release 1.1, in progress)
+
+The flow on main takes buffers out at their causes (run records *Where
+the final layouts' buffers come from* and *Buffer recovery: first
+layouts*; budgets in section 5.7 of the specification).  Its first layouts
+bring the base block from 155,451 to 144,668 placed cells and the second
+revision from 157,256 to 147,286, with the same logic and outlines, and
+every pin of the base top unchanged.  Sign-off runs in the working build,
+without `--record`, passed every check at every level but the record
+check, which compares the figures with release 1.0's, and the second
+revision's level check that follows from it.  The project's own checks
+passed on both revisions, flat timing with no port margin, apart from the
+second revision's spine (74.3%).  These layouts are not signed off: no
+`make signoff` from a clean checkout has run on this flow, and several
+buffer classes still exceed their budgets (hold buffers at the top's input
+ports and partition inputs, the top's repair buffers, the SRAM inputs).
 
 ## What is signed off and what is open
 
