@@ -43,7 +43,8 @@ SHA-256 of release 1.0's, given in the following table (run record
 *Hand-off files in a plain timing session*).  The commits after them
 change the layout flow to take buffers out at their causes (section
 "Buffer recovery" below), so main no longer rebuilds release 1.0's
-layouts; release 1.0 rebuilds from its own commit.
+layouts.  Commit 73d81c8 rebuilds them with the corrected hand-off
+(`make handoff`, integration notes section 2).
 
 | Level | SHA-256 of the final DEF of release 1.0 |
 |---|---|
