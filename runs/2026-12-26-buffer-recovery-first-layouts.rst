@@ -169,6 +169,24 @@ the placement repair's worst ends lie on the fabric request lanes, whose
 port registers sit far from their pins.  One attempt at them, placement
 estimates on M5's wire values, was made and taken back (section 1).
 
+Two attempts at the top's hold buffers were made on a copy of the flow in
+a scratch build, from the same partitions, and are not in the flow yet.
+
+=================================================  =====  =======  ==========  ===========
+Top, base                                          Hold   Cells    Flat hold   Setup (flow)
+=================================================  =====  =======  ==========  ===========
+Flow of this record (hold margin 5 ps)             2,650  23,735   11.7 ps     91 ps
+Hold margin 0 at the top                           1,863  22,944   10.8 ps     95 ps
+Hold margin 0, no hold repair at the clock tree    2,091  23,174   not run     80 ps
+=================================================  =====  =======  ==========  ===========
+
+With no margin the routed repair no longer pads the partitions' input
+pins (267 buffers there against 951), and flat timing still passes at
+every corner in both modes.  Leaving hold to the routed repair alone gave
+more buffers, not fewer, so the tree stage's repair is kept.  Flat hold is
+the check that the margin guarded, so the first attempt is a candidate for
+the next layouts, judged by a sign-off run.
+
 5 Layouts
 =========
 
@@ -191,8 +209,8 @@ rqc_top_r2        dd775491db8ac3646d0f50d804c06d273f87766dd5bc423ae2b673e496550a
 * No run used ``--record`` or ``--release``, and no ``make signoff`` ran
   from a clean checkout of this flow, so release 1.0 stays the signed-off
   release.
-* The classes of section 4 that exceed their budgets have had one attempt
-  each or none beyond the first fixes.  The port registers of the fabric
+* The classes of section 4 that exceed their budgets have had one or two
+  attempts each, or none beyond the first fixes.  The port registers of the fabric
   request lanes were not moved toward their pins.
 * The SRAM clocks are balanced at SS, on placement estimates and one SRAM
   after the other (review finding BR-3).

@@ -88,3 +88,5 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-26,recovery-bank-r2,rqc_bank_r2,final,0.049,0.000,0.014,-,0,99.792x77.760,3667.1,24175,54.9,2026-12-26-buffer-recovery-first-layouts.rst
 2026-12-26,recovery-linedata-r2,rqc_linedata_r2,final,0.071,0.000,0.008,-,0,241.920x70.470,4714.2,24956,47.0,2026-12-26-buffer-recovery-first-layouts.rst
 2026-12-26,recovery-top-r2,rqc_top_r2,final,0.020,0.000,0.007,-,0,409.968x171.450,3915.3,25630,20.7,2026-12-26-buffer-recovery-first-layouts.rst
+2026-12-26,recovery-top-hold-margin-0,rqc_top,final,0.095,0.000,0.010,-,-,409.968x186.570,-,22944,-,2026-12-26-buffer-recovery-first-layouts.rst
+2026-12-26,recovery-top-no-cts-hold,rqc_top,final,0.080,0.000,0.011,-,-,409.968x186.570,-,23174,-,2026-12-26-buffer-recovery-first-layouts.rst
