@@ -45,9 +45,22 @@ balance_sram_clocks $sram_clock_buffers $sram_clock_target
 # Setup at SS, hold at SS and FF.  Hold buffers for the SRAM inputs go into
 # the strips kept beside the pin edges.  Every input port needs a few as
 # well, since its hold counts from the mean clock arrival.
+# The SRAM inputs' nets and the logic cones behind them are held through
+# the hold repair: on placement estimates it put 76 hold buffers on a
+# bank's SRAM inputs and 266 on rqc_linedata_r2's, whose routed layouts
+# needed 5 and 4 (run record "Buffer recovery: first layouts", section 4).
+# The routed repair mends their hold on extracted wires.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_percent
+set held_sram_nets [sram_input_nets]
+puts "cts: [llength $held_sram_nets] SRAM input nets held through the hold repair"
+if {[llength $held_sram_nets] > 0} {
+    set_dont_touch $held_sram_nets
+}
+repair_hold_on_estimates $hold_margin $hold_buffer_percent
+if {[llength $held_sram_nets] > 0} {
+    unset_dont_touch $held_sram_nets
+}
 detailed_placement
 check_placement -verbose
 

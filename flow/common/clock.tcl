@@ -194,6 +194,45 @@ proc balance_sram_clocks {buffers target} {
     estimate_parasitics -placement
 }
 
+# Nets of the SRAMs' data, address and control inputs and of the logic that
+# feeds them, back to the registers, the clock pins and nets left out, as
+# are nets driven by ports.  The tree stage holds them while it repairs hold
+# on placement estimates, so that their hold waits for the routed repair's
+# extracted wires.  Holding the nets at the SRAM pins alone only moved the
+# buffers one cell back.
+proc sram_input_nets {} {
+    set pins {}
+    foreach inst [concat [insts_of_master fakeram*] [insts_of_master fakeregfile*]] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin ne "" && ![sta::is_clock $pin]} {
+                lappend pins $pin
+            }
+        }
+    }
+    if {[llength $pins] == 0} {
+        return {}
+    }
+    set nets {}
+    foreach pin [get_fanin -to $pins -flat] {
+        set name [get_full_name $pin]
+        if {[sta::is_clock $pin] || ![string match */* $name]} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        if {[llength $net] != 1} {
+            error "clock: no one timing net at $name"
+        }
+        if {[llength [get_ports -quiet -of_objects $net]] == 0} {
+            lappend nets $net
+        }
+    }
+    return [lsort -unique $nets]
+}
+
 # Clock arrival of each SRAM clock pin beside the registers' mean, per
 # corner.
 proc report_sram_clocks {file} {

@@ -10,6 +10,11 @@ proc build_clock_tree {root_buffer buffers max_skew max_slew} {
     clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers
 }
 
+# Hold repair on placement estimates, after the clock tree.
+proc repair_hold_on_estimates {hold_margin buffer_percent} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
+}
+
 # Markers left in the router's report.
 proc routing_violations {report} {
     set handle [open $report]
