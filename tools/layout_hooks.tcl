@@ -12,6 +12,17 @@ proc build_clock_tree {root_buffer buffers max_skew max_slew} {
         -no_inverters
 }
 
+# Hold repair after the tree.  By default laypnr's repair also pads ends
+# that meet the margin narrowly; -hold_missed_only keeps it to the ends that
+# miss the margin.  The routed layouts showed the difference: at the base
+# top, one routed round found 2 ends missing hold and inserted 1,331 hold
+# buffers, most of them on rqc_linedata's inputs, which met hold without
+# them.
+proc repair_hold_on_estimates {hold_margin buffer_percent} {
+    repair_timing -hold -hold_missed_only \
+        -hold_margin $hold_margin -max_buffer_percent $buffer_percent
+}
+
 # finish_route mends the markers that detailed_route left and returns the
 # count that remains; detailed_route -check_only returns none.
 proc routing_violations {report} {
@@ -30,6 +41,7 @@ proc repair_after_route {setup_margin hold_margin} {
         -rounds        3 \
         -setup_margin  $setup_margin \
         -hold_margin   $hold_margin \
+        -hold_args     {-hold_missed_only} \
         -extract_args  [list -ext_model_file $::platform/rcx_patterns.rules] \
         -design_args   {-slew_margin 15 -cap_margin 15}
 }
@@ -47,6 +59,7 @@ proc repair_hold_after_route {hold_margin} {
     repair_routed_timing \
         -rounds        3 \
         -hold_margin   $hold_margin \
+        -hold_args     {-hold_missed_only} \
         -skip_design \
         -extract_args  [list -ext_model_file $::platform/rcx_patterns.rules]
 }
