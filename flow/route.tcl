@@ -69,6 +69,98 @@ write_db $result.odb
 repair_after_route $setup_margin $hold_margin
 write_db $result.odb
 
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Sign-off asks for a buffer at every input that switches.  The placement
+# stage buffers the inputs that meet gates or macros, and leaves those that
+# meet only registers to their hold buffers; an input whose hold needs none
+# then meets its register directly, as four of a bank's cfg_wdata bits did
+# once hold was padded only where it missed.  Such an input gets its port
+# buffer here, with every other net and placed cell held, and its nets are
+# routed again.  The ports that case analysis holds are left out.
+proc buffer_bare_inputs {buffer_cell held_ports report} {
+    set block [ord::get_db_block]
+    set bare {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" ||
+            [lsearch -exact $held_ports [$bterm getName]] >= 0} {
+            continue
+        }
+        set pin [sta::find_pin [$bterm getName]]
+        if {$pin ne "" && [sta::is_clock $pin]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend bare $net
+                break
+            }
+        }
+    }
+    puts "route: [llength $bare] input ports meet a register or gate with no buffer"
+    if {[llength $bare] == 0} {
+        return 0
+    }
+
+    set held_pins [dict create]
+    set kept_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} {
+            continue
+        }
+        dict set held_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+        if {[lsearch -exact $bare $net] < 0} {
+            $net setDoNotTouch 1
+            lappend kept_nets $net
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+
+    global_route -start_incremental
+    foreach net $bare {
+        puts "route: port buffer on [$net getName]"
+        insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name port_buf
+    }
+    detailed_placement
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} {
+            continue
+        }
+        set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+        if {[dict exists $held_pins [$net getName]] && [dict get $held_pins [$net getName]] eq $pins} {
+            continue
+        }
+        incr changed
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "route: $changed nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $report -verbose 0
+
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach net $kept_nets {
+        $net setDoNotTouch 0
+    }
+    set_dont_touch [get_cells port_buf*]
+    return [llength $bare]
+}
+if {[buffer_bare_inputs $port_buffer {test_mode scan_en} $::env(OUT_DIR)/route_drc.rpt] > 0} {
+    write_db $result.odb
+}
+
 # The count of markers left decides the stage, after the results are
 # written.
 set violations [routing_violations $::env(OUT_DIR)/route_drc.rpt]
