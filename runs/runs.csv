@@ -90,3 +90,13 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-26,recovery-top-r2,rqc_top_r2,final,0.020,0.000,0.007,-,0,409.968x171.450,3915.3,25630,20.7,2026-12-26-buffer-recovery-first-layouts.rst
 2026-12-26,recovery-top-hold-margin-0,rqc_top,final,0.095,0.000,0.010,-,-,409.968x186.570,-,22944,-,2026-12-26-buffer-recovery-first-layouts.rst
 2026-12-26,recovery-top-no-cts-hold,rqc_top,final,0.080,0.000,0.011,-,-,409.968x186.570,-,23174,-,2026-12-26-buffer-recovery-first-layouts.rst
+2026-12-26,recovery-build3-top-margin-0,rqc_top,final,0.014,0.000,0.000,-,-,409.968x186.570,-,21352,-,2026-12-26-buffer-recovery-second-layouts.rst
+2026-12-26,recovery-build3-top-margin-0,rqc_top_r2,final,0.025,0.000,0.001,-,-,409.968x171.450,-,22904,-,2026-12-26-buffer-recovery-second-layouts.rst
+2026-12-26,recovery-build4,rqc_top,final,0.030,0.000,0.005,-,-,409.968x186.570,3571.8,21375,-,2026-12-26-buffer-recovery-second-layouts.rst
+2026-12-26,recovery-build4,rqc_top_r2,final,0.025,0.000,0.005,-,-,409.968x171.450,3706.2,22973,-,2026-12-26-buffer-recovery-second-layouts.rst
+2026-12-26,release-1.1,rqc_bank,final,0.044,0.000,0.005,-,0,99.792x83.970,3659.9,24061,50.3,2026-12-26-release-1.1-signoff.rst
+2026-12-26,release-1.1,rqc_linedata,final,0.130,0.000,0.009,-,0,241.920x74.520,4639.7,23799,42.3,2026-12-26-release-1.1-signoff.rst
+2026-12-26,release-1.1,rqc_top,final,0.066,0.000,0.005,-,0,409.968x186.570,3666.9,22618,17.1,2026-12-26-release-1.1-signoff.rst
+2026-12-26,release-1.1,rqc_bank_r2,final,0.033,0.000,0.002,-,0,99.792x77.760,3656.4,24040,54.7,2026-12-26-release-1.1-signoff.rst
+2026-12-26,release-1.1,rqc_linedata_r2,final,0.084,0.000,0.007,-,0,241.920x70.470,4703.7,24918,46.9,2026-12-26-release-1.1-signoff.rst
+2026-12-26,release-1.1,rqc_top_r2,final,0.037,0.000,0.004,-,0,409.968x171.450,3718.2,23260,19.7,2026-12-26-release-1.1-signoff.rst
