@@ -114,7 +114,11 @@ A plain STA session that knows only these files and the kit's Liberty
 reads each revision's three logic netlists, its SPEF and the SDC of each
 mode with no warning or error from the netlists on (``make handoff-sta``,
 run record *Hand-off files in a plain timing session*).  The kit's
-Liberty files give warnings of their own as they are read.
+Liberty files give warnings of their own as they are read.  In release
+1.1's clean-checkout ``make signoff`` it passed with worst setup and hold
+slacks of 44.1 and 22.2 ps (base, func), 8,868.1 and 32.4 ps (base,
+shift), 34.5 and 22.7 ps (second revision, func) and 4,453.9 and 32.0 ps
+(second revision, shift).
 
 2.3 Revisions
 -------------
@@ -136,15 +140,14 @@ Both outlines have their south-west corner at the origin.  The second
 revision's north edge lies 15.120 um further south, and its DMA strip
 above that edge belongs to the chip.
 
-Every level of both revisions of release 1.0 (commit 1ebb388) is signed
-off (run record *Closing sign-off from a clean checkout*), and that
-commit's ``make handoff`` gives its views.  The flow on later commits
-lays out the buffer recovery of release 1.1, whose layouts are not yet
-signed off (run record *Buffer recovery: first layouts*), and the clock
-latencies of section 3.2 are those of its first layouts.  The second
-revision's spine crosses more than 70% of one layer's tracks at one cut in
-both (72.9% and 74.3%), which the sign-off command does not judge and
-which stays listed as open.
+Every level of both revisions of release 1.1 (commit 6574d9c) is signed
+off, SIGNOFF PASS in one ``make signoff`` from a clean checkout (run
+record *Release 1.1: sign-off from a clean checkout*), and that commit's
+``make handoff`` gives its views.  Release 1.0 (commit 1ebb388) keeps the
+same outlines, pins and budgets, with more buffers.  The second
+revision's spine crosses 74.8% of the M4 tracks between u_bank2 and
+u_bank3, more than the plan's 70%, which the sign-off command does not
+judge and which stays listed as open.
 
 3 Clocks and resets
 ===================
@@ -213,16 +216,16 @@ The Liberty views carry the block's clock tree as the latency from the clk
 pin to its registers (min_clock_tree_path and max_clock_tree_path), which
 the chip's tree balances against.  The following table gives both
 revisions' figures at a sharp rising clock edge, read from the views that
-``make views-rqc_top`` and ``make views-rqc_top_r2`` wrote for the run
-record *Buffer recovery: first layouts*.  A slower edge at the pin adds up
+``make views-rqc_top`` and ``make views-rqc_top_r2`` wrote in release
+1.1's clean-checkout ``make signoff``.  A slower edge at the pin adds up
 to about 46 ps at SS.
 
 ======  ==================  ==================
 Corner  Base (ps)           Second revision (ps)
 ======  ==================  ==================
-SS      383 to 460          432 to 544
-TT      287 to 344          326 to 407
-FF      230 to 280          264 to 328
+SS      419 to 492          413 to 506
+TT      315 to 368          309 to 379
+FF      255 to 299          249 to 309
 ======  ==================  ==================
 
 4 Channel peers
