@@ -241,8 +241,9 @@ commit 6574d9c.
 7 Pins
 ======
 
-The pins and outlines of both new tops were compared, with a script of
-this session that reads each DEF's DIEAREA and every pin's layer,
+The pins and outlines of both new tops were compared, with a short
+script that is not kept in the repository, which reads each DEF's
+DIEAREA and every pin's layer,
 rectangle and placement, with the floorplans that a clean build of
 release 1.0's commit 1ebb388 gave: 2,607 pins and the die equal in the
 base, and 2,607 pins and the die equal in the second revision (working
