@@ -24,12 +24,7 @@ set_wire_rc -clock -layer M5
 # build and joined to a register leaf afterwards.
 set sram_clock_pins [detach_macro_clock_pins]
 
-# A level may give its leaves a slew to aim at and a span for their sink
-# clusters (clock_leaf_slew in ps, clock_leaf_span in um).
-set leaf_slew [expr {[info exists clock_leaf_slew] ? $clock_leaf_slew : {}}]
-set leaf_span [expr {[info exists clock_leaf_span] ? $clock_leaf_span : {}}]
-build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew \
-    $leaf_slew $leaf_span
+build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
 
 set sram_clock_buffers [attach_to_register_leaves $sram_clock_pins $sram_clock_buffer]
 set_propagated_clock [all_clocks]

@@ -5,14 +5,9 @@
 # them with the installed tool's own.
 
 # Clock tree from the given buffers.  Plain OpenROAD takes no skew or slew
-# bound here, nor a slew for the leaves to aim at (leaf_slew); a level may
-# give a span for the sink clusters (leaf_span, um).
-proc build_clock_tree {root_buffer buffers max_skew max_slew {leaf_slew {}} {leaf_span {}}} {
-    set leaf_words {}
-    if {$leaf_span ne ""} {
-        lappend leaf_words -sink_clustering_enable -sink_clustering_max_diameter $leaf_span
-    }
-    clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers {*}$leaf_words
+# bound here.
+proc build_clock_tree {root_buffer buffers max_skew max_slew} {
+    clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers
 }
 
 # Hold repair on placement estimates, after the clock tree.

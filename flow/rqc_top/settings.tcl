@@ -67,19 +67,6 @@ set sram_clock_buffer    BUFx8_ASAP7_75t_L
 set sram_clock_target    -10
 set clock_max_skew       25
 set clock_max_slew       60
-
-# The top's 5,611 registers lie spread over its regions, and its leaves
-# aimed at the libraries' pace (37.5 ps at SS) in clusters of the tree
-# builder's default span: 536 leaves of 10.5 registers, and 734 clock
-# buffers against the specification's 580 (section 5.7.4, about 12
-# registers a leaf).  The leaves aim at 4/5 of the bound instead, the aim
-# that the tree builder gives the bound itself, and gather registers over
-# spans of up to 100 um.  On the placed layouts of release 1.1 this gave
-# 458 leaves and 582 buffers in the base and 628 in the second revision,
-# with setup slack at SS of 91 and 76 ps after the stage's repair, against
-# 84 and 68 (run record "Clock tree leaves at the top").
-set clock_leaf_slew      48
-set clock_leaf_span      100
 set setup_margin         10
 set hold_margin          5
 
