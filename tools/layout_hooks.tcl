@@ -2,25 +2,13 @@
 # layout_hooks.tcl : laypnr forms of the flow's tool hooks
 # ============================================================================
 
-# Clock tree with laypnr's own bounds on skew and register slew.  A level
-# may give its leaves a slew to aim at (-max_slew) and a span for their
-# clusters (-sink_clustering_max_diameter).  Without -max_slew the leaves
-# aim at the libraries' pace: 37.5 ps at the top (LPN-0154), well below the
-# bound, which the tree builder itself aims at 4/5 of.
-proc build_clock_tree {root_buffer buffers max_skew max_slew {leaf_slew {}} {leaf_span {}}} {
-    set leaf_words {}
-    if {$leaf_slew ne ""} {
-        lappend leaf_words -max_slew $leaf_slew
-    }
-    if {$leaf_span ne ""} {
-        lappend leaf_words -sink_clustering_max_diameter $leaf_span
-    }
+# Clock tree with laypnr's own bounds on skew and register slew.
+proc build_clock_tree {root_buffer buffers max_skew max_slew} {
     clock_tree_synthesis \
         -root_buf      $root_buffer \
         -buf_list      $buffers \
         -max_skew      $max_skew \
         -max_sink_slew $max_slew \
-        {*}$leaf_words \
         -no_inverters
 }
 
