@@ -412,3 +412,63 @@ beside the table's 45 ps, and gave the response broadcast's longest branch
 as 250 um beside section 5.6's 300 um.  The text now gives 22 ps, states
 the flop's 42 to 45 ps and 40 ps after the early derate, and names both
 lengths with what each is measured from.
+
+5 Clock tree leaves at the top
+==============================
+
+The tops' leaf settings of commit 6c6efae (a slew aim of 48 ps and sink
+clusters of up to 100 um) were reviewed independently against the
+requirements and the specification, with the change and the run record
+*Clock tree leaves at the top* as it stood after the tree-stage
+experiments.  The reviewer found no fault in the clock structure itself:
+the partitions' pins are still balanced against their tree views, and
+the partitions build the same trees.  The change was later taken back,
+because the second revision's top failed a gate-level test in its
+closing run (run record, section 4).  The following table lists the
+findings, each with what covers it.
+
+=====  ====================================================  ========  ==========================================
+ID     Finding                                               Severity  Covered by
+=====  ====================================================  ========  ==========================================
+CT-1   The tree's own skew (29.5 ps) is over the bound of    moderate  stated in the run record, section 2;
+       25 ps, and the record called it within                          sign-off's clocks check passed at both
+                                                                       tops in the closing run of 6c6efae
+CT-2   The span of 100 um is not derived, and 200 um gives   moderate  stated in the run record; the change is
+       fewer buffers over both tops                                    taken back
+CT-3   The evidence stopped at the tree stage, and the       moderate  covered: closing run of commit 6c6efae
+       second revision's tree stays over its range                     (run record, section 4); the tops' trees
+                                                                       are listed over budget
+CT-4   The second revision trades clock buffers for hold     moderate  stated in the run record, sections 2
+       buffers                                                         and 4
+CT-5   The tops' insertion delay rises, which the            low       not needed: the change is taken back, and
+       integration notes' latency table must follow                    the table gives release 1.1's views
+CT-6   The flow's notes gave a register slew aim of 60 ps    low       fixed in the flow's notes
+CT-7   A fan-out figure of the record did not match the log  low       fixed in the text
+=====  ====================================================  ========  ==========================================
+
+**CT-1.**  The tree builder reports the tree's own skew at 29.5 ps in the
+base and 29.1 ps in the second revision, with about 30 ps more for
+routing, against the bound of 25 ps, and lets it pass, as it did with
+release 1.1's trees (18.0 ps and 26.2 ps before routing).  The spread of
+the registers' clock arrivals on placement estimates widened from 79.2 to
+95.9 ps in the base.  The hold budget of the specification (section 5.7.2)
+counts on the bound of 25 ps.  On the routed layouts of the closing run
+both tops passed sign-off's clocks check, which holds the port registers
+to the mean.
+
+**CT-2.**  The record's table favours no single span: 200 um gives 1,109
+clock buffers over both tops against 1,210 at 100 um, fewer hold buffers
+in both, and better setup in the second revision, while the base rises to
+611.  One placement of each top cannot rank spans that lie 20 to 30
+buffers apart.  The record names the span as not derived.
+
+**CT-3.**  The closing run of commit 6c6efae built both tops with the
+change through sign-off.  The base's tree came within its range (582
+buffers) and the second revision's did not (628).  The second revision's
+top failed the gate-level test reset_min at one seed, on an assertion of
+rqc_linedata that fires on a random start state before the first reset.
+
+**CT-4.**  At the tree stage the second revision's 172 fewer clock
+buffers came with 153 more hold buffers.  On the final layouts its hold
+buffers rose from 1,039 to 1,190 and its cells fell by 43 in all, against
+596 fewer in the base.

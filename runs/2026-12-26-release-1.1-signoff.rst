@@ -107,10 +107,19 @@ partitions' release runs ended with::
     SIGNOFF PASS rqc_bank_r2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rqc_linedata_r2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-When this record was written, the tops' release runs had passed 25
-(rqc_top) and 26 (rqc_top_r2) of their checks with no failure, and
-their mutants, level, goal and record checks (and rqc_top's DRC) were
-still running.  Their verdicts are open.
+The tops' release runs were stopped after 25 (rqc_top) and 26
+(rqc_top_r2) of their checks had passed with no failure.  Both were
+started again in the same checkout, with the same command, at 18:54 UTC,
+and ended with::
+
+    SIGNOFF PASS rqc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rqc_top_r2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their mutants checks took 5,354 and 5,241 s, beside a second clean
+checkout's run (run record *Clock tree leaves at the top*, section 4),
+and their record checks passed all 26 items against this checkout's
+``runs/signoff.csv``.  Every level of commit 6574d9c therefore passed
+with the release bars too.
 
 5 Figures
 =========

@@ -100,3 +100,7 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-26,release-1.1,rqc_bank_r2,final,0.033,0.000,0.002,-,0,99.792x77.760,3656.4,24040,54.7,2026-12-26-release-1.1-signoff.rst
 2026-12-26,release-1.1,rqc_linedata_r2,final,0.084,0.000,0.007,-,0,241.920x70.470,4703.7,24918,46.9,2026-12-26-release-1.1-signoff.rst
 2026-12-26,release-1.1,rqc_top_r2,final,0.037,0.000,0.004,-,0,409.968x171.450,3718.2,23260,19.7,2026-12-26-release-1.1-signoff.rst
+2026-12-26,top-tree-leaves,rqc_top,cts,0.091,0.000,0.005,-,-,409.968x186.570,-,25247,15.6,2026-12-26-top-clock-tree-leaves.rst
+2026-12-26,top-tree-leaves,rqc_top_r2,cts,0.076,0.000,0.005,-,-,409.968x171.450,-,26055,18.2,2026-12-26-top-clock-tree-leaves.rst
+2026-12-26,top-tree-leaves-closing,rqc_top,final,0.059,0.000,0.005,-,0,409.968x186.570,3601.3,22022,16.8,2026-12-26-top-clock-tree-leaves.rst
+2026-12-26,top-tree-leaves-closing,rqc_top_r2,final,0.018,0.000,0.006,-,0,409.968x171.450,3709.2,23217,19.7,2026-12-26-top-clock-tree-leaves.rst

@@ -24,15 +24,17 @@ revisions and the second revision's top are in `doc/images/`.
 
 **Release 1.1 is commit 6574d9c: all six levels, the base and the second
 revision, are signed off, SIGNOFF PASS in one `make signoff` from a
-clean checkout of that commit.** With the release bars (`--release`) in
-the same checkout, the four partitions passed; the two tops' release
-runs had not ended when this was written, and stay open. The project's
-own checks pass on both revisions, apart from the second revision's
+clean checkout of that commit, and with the release bars (`make
+release`) in the same checkout.** The project's own checks pass on both
+revisions, apart from the second revision's
 spine, which crosses 74.8% of the M4 tracks at one cut against the
 plan's 70% and stays listed. Commit ad01804 was gathered first as
 release 1.1: its rqc_bank failed the sign-off command's port buffer
 check, which commit 6574d9c mends, and it is listed below as the
-candidate. Commit c292776 was first gathered under the name release 1.0
+candidate. Commit 6c6efae, which gave the tops' clock trees larger
+leaves, failed the second revision's gate-level simulation in its own
+clean-checkout run and was taken back (run record *Clock tree leaves at
+the top*). Commit c292776 was first gathered under the name release 1.0
 while levels were still open.
 
 | Release | Commit | What changed | rqc_bank | rqc_linedata | rqc_top | rqc_bank_r2 | rqc_linedata_r2 | rqc_top_r2 |
@@ -40,7 +42,8 @@ while levels were still open.
 | 1.0 candidate | c292776 | both revisions gathered, with open levels listed | FAIL (mutants) | PASS | FAIL (electrical, lvs) | FAIL (mutants) | FAIL (electrical) | not run |
 | 1.0 | 1ebb388 | top's slew, flat timing, IR drop and mutants closed; second revision's top laid out | PASS | PASS | PASS | PASS | PASS | PASS |
 | 1.1 candidate | ad01804 | buffer recovery: hold repair at missed ends, SRAM inputs left to the routed repair, no top placer buffering | FAIL (electrical: 4 inputs without a port buffer) | PASS | stopped | PASS | PASS | stopped |
-| 1.1 | 6574d9c | port buffer at every switching input | PASS | PASS | PASS | PASS | PASS | PASS |
+| 1.1 | 6574d9c | port buffer at every switching input | PASS, release PASS | PASS, release PASS | PASS, release PASS | PASS, release PASS | PASS, release PASS | PASS, release PASS |
+| trial, taken back | 6c6efae | tops' clock tree leaves at 48 ps over spans of 100 um | PASS | PASS | stopped (disk full) | PASS | PASS | FAIL (gatesim: test=reset_min, seed 3) |
 
 Release 1.1 keeps the RTL, the constraints, the outlines and every pin of
 both tops of release 1.0, and takes out the buffers that the flow had
@@ -70,7 +73,8 @@ The figures below come from release 1.1's `make signoff` of commit
 6574d9c from a clean checkout (run record *Release 1.1: sign-off from a
 clean checkout*): it built every level of both revisions from its RTL at
 8 threads, ran the sign-off command with `--record` on each level and the
-project's own checks on each revision.  The partitions' release steps passed in the same checkout; the tops' had not ended (run record, section 4).  Paths
+project's own checks on each revision.  Its release steps passed at
+every level in the same checkout (run record, section 4).  Paths
 into the SRAMs rest on their typical-only views and are estimates.
 
 ## Targets and measured figures
@@ -82,7 +86,7 @@ top) and the second revision (bank / line data / top).
 | Target | Specification | Base | Second revision | Source |
 |---|---|---|---|---|
 | Verdict of the sign-off command | SIGNOFF PASS | **PASS / PASS / PASS** | **PASS / PASS / PASS** | sign-off, `make signoff` |
-| Verdict with the release bars | SIGNOFF PASS | PASS / PASS / not ended | PASS / PASS / not ended | sign-off `--release` |
+| Verdict with the release bars | SIGNOFF PASS | PASS / PASS / PASS | PASS / PASS / PASS | sign-off `--release`, `make release` steps |
 | Setup at SS, func | met | 56 / 132 / 81 ps | 51 / 86 / 33 ps | sign-off slack |
 | Hold at FF, func and shift | met | 4.4 / 7.7 / 5.2 ps | 1.7 / 7.2 / 4.7 ps | sign-off slack |
 | Flat timing across the hierarchy | met | setup +43.5 ps at SS, hold +5.3 ps at FF | setup +33.3 ps at SS, hold +5.0 ps at FF | `make flat-timing` |
@@ -191,18 +195,23 @@ second layouts*, sections 3 and 4):
   * rqc_linedata_r2's SRAM inputs, 137 against 0 to 10: its SRAM clocks
     land within a tree level of their target (review finding BR-3);
   * the repair buffers of every level (the top's 7,980 and 9,284 against
-    3,172 and 3,244, the partitions' placer buffering), with three
-    attempts at the top and one at the partitions;
-  * the tops' clock trees, 734 and 800 buffers against 570 to 600, not
-    worked on.
+    3,172 and 3,244; 1,598 in a bank against about 260 and 2,695 in
+    rqc_linedata against about 380, nearly all the placer's buffering),
+    with three attempts at each, the partitions' in run record *Clock
+    tree leaves at the top*, section 3; the partitions' budget counts no
+    buffering for timing, which the placed partitions were shown to need;
+  * the tops' clock trees, 734 and 800 buffers against 570 to 600: three
+    attempts at the leaves' slew aim and span (run record *Clock tree
+    leaves at the top*) brought the base's to 582 and the second
+    revision's to 628 on their final layouts, and were taken back when
+    the second revision's gate-level simulation failed (below).
 
 ## What is signed off and what is open
 
 Signed off (SIGNOFF PASS in the clean-checkout `make signoff` of commit
 6574d9c): rqc_bank, rqc_linedata and rqc_top of the base, and
-rqc_bank_r2, rqc_linedata_r2 and rqc_top_r2 of the second revision. The
-four partitions also pass with the release bars; the tops' release runs
-are open.
+rqc_bank_r2, rqc_linedata_r2 and rqc_top_r2 of the second revision.
+Every level also passes with the release bars in the same checkout.
 
 Open (the first two listed in `signoff/pending` with their figures and causes):
 
@@ -217,8 +226,16 @@ Open (the first two listed in `signoff/pending` with their figures and causes):
 * Stores alone reach 44.24 GB/s and loads alone 36.44 GB/s at 48 + 47
   cycles (run record *Throughput of stores alone and loads alone*).
 * The buffer classes listed in section "Buffer recovery" above.
-* The tops' `--release` runs of release 1.1 (rqc_top and rqc_top_r2) had
-  not ended when this was written; the partitions' passed.
+* rqc_linedata's assertion `action_has_beat` fires on a random start
+  state before the first reset, which the test `reset_min` drives for 24
+  cycles with rst_n high.  Release 1.1's netlists pass it at the seeds
+  that sign-off runs, while the trial commit 6c6efae's second-revision
+  top failed it at seed 3 in gate-level simulation, so any new layout of
+  a top can fail it by chance.  The bench and the RTL are locked for this release (run record
+  *Clock tree leaves at the top*, section 4).
+* A fan-out limit on scan_en, test_mode and rst_n alone took 282 buffers
+  out of a placed bank and 415 out of rqc_linedata at the same slack; it
+  is not in release 1.1 (same run record, section 3).
 * The top's static IR drop is fed over all its M9 straps, with no bump
   positions, so it is optimistic.  A bank's head copy is safe only within
   2^31 tickets of the remote head, which is a rule for software.
