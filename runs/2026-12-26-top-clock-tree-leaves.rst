@@ -194,7 +194,7 @@ does not exclude state that no reset has yet set, so whether a seed
 fails depends on which random values the netlist's registers draw, and
 the new netlist of the top drew others than release 1.1's.  Seeds 1 and
 2 and the all-ones start passed.  The failing run ended at 20:53, before
-the disk filled (below), and the same command, run again by hand on the
+the disk filled (below), and the same command, run again alone on the
 same bench binary, failed the same way.  The bench and the RTL are locked for
 this release, so the weakness is listed, not fixed; any later layout of
 a top can meet it.
