@@ -40,20 +40,20 @@ everything else as in that commit.  Buffers are clk and pclk together;
 setup is the worst slack at SS after the stage's repair, in ps; hold
 buffers are those of the stage's hold repair.
 
-==========================  ===========  ======  =====  ======  ===========  ======  =====  ======
-Attempt                     Base top                             Second revision's top
---------------------------  -----------------------------------  -----------------------------------
-\                           Buffers      Leaves  Setup  Hold     Buffers      Leaves  Setup  Hold
-                                                        buffers                              buffers
-==========================  ===========  ======  =====  ======  ===========  ======  =====  ======
-Release 1.1 as built        734          536     84     1,160   800          595     68     1,018
-Leaves aim at 48 ps         654          514     104    1,103   684          515     87     1,470
-48 ps, span 100 um          582          458     91     1,099   628          481     76     1,171
-48 ps, span 150 um          604          460     101    1,039   653          486     71     1,169
-48 ps, span 200 um          611          446     87     1,011   498          370     115    1,044
-48 ps, span 150 um, 32      584          442     108    1,034   644          484     55     1,147
+==========================  =======  ======  =====  =======  =======  ======  =====  =======
+Attempt                     Base top                         Second revision's top
+--------------------------  -------------------------------  -------------------------------
+\                           Buffers  Leaves  Setup  Hold     Buffers  Leaves  Setup  Hold
+                                                    buffers                          buffers
+==========================  =======  ======  =====  =======  =======  ======  =====  =======
+Release 1.1 as built        734      536     84     1,160    800      595     68     1,018
+Leaves aim at 48 ps         654      514     104    1,103    684      515     87     1,470
+48 ps, span 100 um          582      458     91     1,099    628      481     76     1,171
+48 ps, span 150 um          604      460     101    1,039    653      486     71     1,169
+48 ps, span 200 um          611      446     87     1,011    498      370     115    1,044
+48 ps, span 150 um, 32      584      442     108    1,034    644      484     55     1,147
 registers a leaf at most
-==========================  ===========  ======  =====  ======  ===========  ======  =====  ======
+==========================  =======  ======  =====  =======  =======  ======  =====  =======
 
 48 ps is 4/5 of the bound of 60 ps, the aim that the tree builder takes
 for the bound itself.  The span is the largest extent of one leaf's
@@ -115,7 +115,7 @@ stage in a working copy, bank and rqc_linedata, at 8 threads:
 
 =================================  ==========  ==========  =========  ==========  ==========  =========
 Attempt                            rqc_bank                           rqc_linedata
----------------------------------  ----------------------------------  ----------------------------------
+---------------------------------  ---------------------------------  ---------------------------------
 \                                  Placement   Cells at    Setup at   Placement   Cells at    Setup at
                                    buffers     the tree    SS (ps)    buffers     the tree    SS (ps)
 =================================  ==========  ==========  =========  ==========  ==========  =========
