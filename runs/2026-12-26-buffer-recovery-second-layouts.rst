@@ -94,35 +94,35 @@ of the class's pins with their buffers taken out, on placement estimates
 moved by the difference between extraction and estimate, in ps (worst and
 median).
 
-===============  ================  ================  ======  ============  ===============================
-Level            Class             Budget            Placed  Need at FF,   Where it stands
-                                                             min / median
-===============  ================  ================  ======  ============  ===============================
-rqc_bank         SRAM inputs       10 (0 to 74)      8       1.7 / 3.6     within
-rqc_bank         Partition inputs  530 (350 to 700)  403     -36.7 / -28.6 within
-rqc_bank         Registers         0 (0 to 10)       0                     within
-rqc_linedata     SRAM inputs       5 (0 to 10)       0                     within
-rqc_linedata     Partition inputs  4,200 (3,150 to   4,171   -46.5 / -32.1 within
-                                   5,250)
-rqc_linedata     Registers         0 (0 to 10)       1       3.0 / 3.0     within the range
-rqc_top          Input ports       650 (540 to 810)  1,163   -57.3 / -46.1 over
-rqc_top          Partition inputs  0 (0 to 20)       576     0.9 / 4.5     over
-rqc_top          Output ports and  0 (0 to 20)       0                     within
+===============  =================  ================  ======  =============  ===============================
+Level            Class              Budget            Placed  Need at FF,    Where it stands
+                                                              min / median
+===============  =================  ================  ======  =============  ===============================
+rqc_bank         SRAM inputs        10 (0 to 74)      8       1.7 / 3.6      within
+rqc_bank         Partition inputs   530 (350 to 700)  403     -36.7 / -28.6  within
+rqc_bank         Registers          0 (0 to 10)       0                      within
+rqc_linedata     SRAM inputs        5 (0 to 10)       0                      within
+rqc_linedata     Partition inputs   4,200 (3,150 to   4,171   -46.5 / -32.1  within
+                                    5,250)
+rqc_linedata     Registers          0 (0 to 10)       1       3.0 / 3.0      within the range
+rqc_top          Input ports        650 (540 to 810)  1,163   -57.3 / -46.1  over
+rqc_top          Partition inputs   0 (0 to 20)       576     0.9 / 4.5      over
+rqc_top          Output ports and   0 (0 to 20)       0                      within
                  partition outputs
-rqc_top          Registers         10 (0 to 30)      6       2.4 / 6.3     within
-rqc_bank_r2      SRAM inputs       25 (0 to 74)      0                     within
-rqc_bank_r2      Partition inputs  530 (530 to 700)  427     -33.1 / -29.3 within
-rqc_bank_r2      Registers         0 (0 to 10)       3       3.4 / 3.9     within the range
-rqc_linedata_r2  SRAM inputs       0 (0 to 10)       137     0.6 / 18.6    over
-rqc_linedata_r2  Partition inputs  4,200 (3,150 to   4,769   -55.9 / -40.5 within the range
-                                   5,250)
-rqc_linedata_r2  Registers         0 (0 to 10)       4       -1.9 / 0.7    within the range
-rqc_top_r2       Input ports       420 (270 to 540)  1,011   -50.8 / -38.1 over
-rqc_top_r2       Partition inputs  0 (0 to 20)       0                     within
-rqc_top_r2       Output ports and  0 (0 to 20)       0                     within
+rqc_top          Registers          10 (0 to 30)      6       2.4 / 6.3      within
+rqc_bank_r2      SRAM inputs        25 (0 to 74)      0                      within
+rqc_bank_r2      Partition inputs   530 (530 to 700)  427     -33.1 / -29.3  within
+rqc_bank_r2      Registers          0 (0 to 10)       3       3.4 / 3.9      within the range
+rqc_linedata_r2  SRAM inputs        0 (0 to 10)       137     0.6 / 18.6     over
+rqc_linedata_r2  Partition inputs   4,200 (3,150 to   4,769   -55.9 / -40.5  within the range
+                                    5,250)
+rqc_linedata_r2  Registers          0 (0 to 10)       4       -1.9 / 0.7     within the range
+rqc_top_r2       Input ports        420 (270 to 540)  1,011   -50.8 / -38.1  over
+rqc_top_r2       Partition inputs   0 (0 to 20)       0                      within
+rqc_top_r2       Output ports and   0 (0 to 20)       0                      within
                  partition outputs
-rqc_top_r2       Registers         10 (0 to 30)      20      -1.4 / 1.9    within the range
-===============  ================  ================  ======  ============  ===============================
+rqc_top_r2       Registers          10 (0 to 30)      20      -1.4 / 1.9     within the range
+===============  =================  ================  ======  =============  ===============================
 
 The tops also carry 8 hold buffers each on nets that the hold check does
 not time (class ``untimed``), added by the shift-mode repair of the ECO
