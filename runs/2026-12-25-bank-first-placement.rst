@@ -26,17 +26,17 @@ stage's checks and the placement check of the floorplan and scan targets,
 and its placed netlist was proved equal to the RTL with ``scan_en`` held at
 0 (97 s at 4 threads).
 
-================  ================  ================
-Figure            First run         Second run
-================  ================  ================
-Die (um)          135.216 x 134.460 135.216 x 134.460
-Cells placed      60,403            61,865
-Cell area (um2)   8,767.8           8,747.2
-Utilization       51.7%             51.6%
-WNS (ns)          -0.010            -0.001
-TNS (ns)          -0.219            -0.001
-Worst hold (ns)   -0.009            -0.009
-================  ================  ================
+===============  =================  =================
+Figure           First run          Second run
+===============  =================  =================
+Die (um)         135.216 x 134.460  135.216 x 134.460
+Cells placed     60,403             61,865
+Cell area (um2)  8,767.8            8,747.2
+Utilization      51.7%              51.6%
+WNS (ns)         -0.010             -0.001
+TNS (ns)         -0.219             -0.001
+Worst hold (ns)  -0.009             -0.009
+===============  =================  =================
 
 The worst setup paths of the second run end in the background re-read unit
 (``u_reread.form_onehot[2]`` to ``u_reread.req_addr[38]``, -0.8 ps) and, in

@@ -76,14 +76,14 @@ grow by 0.072 um, the obstruction's wide-metal spacing, and stay apart.
 The figures of the final stage of each level are given in the following
 table (SS setup, SS and FF hold, extracted parasitics).
 
-=============  ==========  ==========  ==========  =======  ===========  ======
-Level          Setup SS    Hold SS     Hold FF     Cells    Die (um)     Util.
+=============  ==========  ==========  ==========  =======  =============  ======
+Level          Setup SS    Hold SS     Hold FF     Cells    Die (um)       Util.
                (ns)        (ns)        (ns)
-=============  ==========  ==========  ==========  =======  ===========  ======
-rqc_bank       0.045       0.039       0.011       25,430   99.8 x 84.0  50.8%
-rqc_linedata   0.127       0.044       0.011       27,557   241.9 x 74.5 43.0%
-rqc_top        0.026       0.029       0.008       33,088   410.0 x 186.6 none
-=============  ==========  ==========  ==========  =======  ===========  ======
+=============  ==========  ==========  ==========  =======  =============  ======
+rqc_bank       0.045       0.039       0.011       25,430   99.8 x 84.0    50.8%
+rqc_linedata   0.127       0.044       0.011       27,557   241.9 x 74.5   43.0%
+rqc_top        0.026       0.029       0.008       33,088   410.0 x 186.6  none
+=============  ==========  ==========  ==========  =======  =============  ======
 
 No level has a router marker.  The top's global route keeps a quarter of
 the tracks in hand and still misses one to four tracks at 1,108 gcell

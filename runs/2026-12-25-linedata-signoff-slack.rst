@@ -31,20 +31,20 @@ neither check reads that list.
 
 The violation classes and figures are given in the following table.
 
-====================  ==========  ===================================
-Item                  Result      Figure
-====================  ==========  ===================================
-Setup, func, SS       pass        67.2 ps
-Hold, func, SS        pass        45.2 ps
-Hold, func, TT        pass        24.9 ps
-Hold, func, FF        pass        9.9 ps
-Setup, shift, SS      pass        8.891 ns
-Hold, shift, FF       pass        9.9 ps
-Slew, SS (both modes) fail        7 pins, worst 487 ps against 320 ps
-Slew, TT and FF       fail        3 pins, worst 435 ps and 409 ps
-Capacitance           pass        worst 17.9 fF against 23.0 fF
-Port buffers          fail        5 inputs drive logic directly
-====================  ==========  ===================================
+=====================  ==========  ===================================
+Item                   Result      Figure
+=====================  ==========  ===================================
+Setup, func, SS        pass        67.2 ps
+Hold, func, SS         pass        45.2 ps
+Hold, func, TT         pass        24.9 ps
+Hold, func, FF         pass        9.9 ps
+Setup, shift, SS       pass        8.891 ns
+Hold, shift, FF        pass        9.9 ps
+Slew, SS (both modes)  fail        7 pins, worst 487 ps against 320 ps
+Slew, TT and FF        fail        3 pins, worst 435 ps and 409 ps
+Capacitance            pass        worst 17.9 fF against 23.0 fF
+Port buffers           fail        5 inputs drive logic directly
+=====================  ==========  ===================================
 
 The slew misses sit on single pins, a hold buffer's input (``hold5343/A``)
 and gate inputs such as ``_18353_/A2``.  Some of them may lie on the 32

@@ -99,8 +99,8 @@ LEF                                                rqc_bank      rqc_linedata
 commit ed93253 (first probe rule only)             203 open      902 open
 other nets blocked in notches, band from the edge  229 open      0 open
 band 0.5 um from pin edges                         0 open        0 open
-same, second revision (rqc_bank_r2, rqc_linedata_  0 open        0 open
-r2)
+same, second revision (rqc_bank_r2 and             0 open        0 open
+rqc_linedata_r2)
 =================================================  ============  ==============
 
 The first row was read with the probe's first rule only, against the

@@ -37,17 +37,17 @@ tree database, with the partitions unchanged unless stated.  The table
 gives the congestion report's entries and the share of the die that the
 router found fuller than detailed routing can fill.
 
-=============================================  ========  ======  ==========
-Run                                            Entries   Die     Worst
-=============================================  ========  ======  ==========
-South strip 6.9 um, density 0.60               (22,553)  6.2%    305%
-South strip 13.65 um                           7,044     5%      163%
-Same, with no rows in the spine                n/a       14%     345%
-South strip 13.65 um, density 0.35, routability  6,096   5%      203%
-Banks leave M6 free in a 12 um band at the spine  1,094  9%      141%
-Line-data partition also leaves M6 at the spine  307     10%     141%
-M6 supply joined to M9 instead of M8           0         0%      none
-=============================================  ========  ======  ==========
+================================================  ========  ====  =====
+Run                                               Entries   Die   Worst
+================================================  ========  ====  =====
+South strip 6.9 um, density 0.60                  (22,553)  6.2%  305%
+South strip 13.65 um                              7,044     5%    163%
+Same, with no rows in the spine                   n/a       14%   345%
+South strip 13.65 um, density 0.35, routability   6,096     5%    203%
+Banks leave M6 free in a 12 um band at the spine  1,094     9%    141%
+Line-data partition also leaves M6 at the spine   307       10%   141%
+M6 supply joined to M9 instead of M8              0         0%    none
+================================================  ========  ====  =====
 
 The first row counts overflowing gcell edges, the others the report's
 entries.  With no rows in the spine the cells moved into the strip, whose
