@@ -177,11 +177,19 @@ limits_polls_first   store_room    ``LIMITS`` as reset, read but never
 limits_stores_first  store_room    As limits_polls_first, with the stores
                                    before the polls.  Every poll must be
                                    answered empty within 4,000 cycles.
-roundtrips           roundtrips    Also stores alone and loads alone at round
-                                   trips of 48 and 47 cycles, after the
-                                   earlier windows, printing
+roundtrips           roundtrips    The equal mix, with a store and a load
+                                   offered every two cycles and each empty
+                                   load offered again, at round trips of
+                                   15 + 80, 48 + 47 and 80 + 15 cycles over
+                                   windows of 4,000 cycles.  It prints
+                                   ``FIGURE throughput_rt95_gbps`` at
+                                   48 + 47 and
+                                   ``FIGURE throughput_rt95_worst_gbps``,
+                                   the least of the three.  Stores alone
+                                   and loads alone at 48 + 47 cycles print
                                    ``FIGURE store_only_rt95_gbps`` and
-                                   ``FIGURE load_only_rt95_gbps``.
+                                   ``FIGURE load_only_rt95_gbps``, the
+                                   loads over 10,000 cycles.
 ===================  ============  ============================================
 
 Each new check was seen to fail once on a bad input, in a build of the
