@@ -199,6 +199,39 @@ answer.  With a second pulse at edge 9 it failed because the second load
 was answered.  With the held host beats released one clk cycle late,
 apb_first_cycle failed its first-cycle check.
 
+The parts for a load that waits for a tracker entry, a saved ticket across
+a ``QCMD`` write and the idle output beside a kept slot are listed in the
+following table.  They draw their bank, queues, round trips, retry limits
+and tickets from ``+seed``.
+
+=============  ==========  =====================================================
+Part           Run         What it checks
+=============  ==========  =====================================================
+entry_wait     fullring    Stores of a full ring whose consumer in another
+                           block has stopped hold ``STORE_CAP`` entries of one
+                           bank, and six more wait in the top.  Loads of
+                           thirteen idle queues then arrive back to back on
+                           read round trips of 10 to 20 cycles.  The two that
+                           claim with two or fewer entries free must save their
+                           tickets, so the thirteenth gets an entry and is
+                           answered, and the full ring's head must be re-read
+                           while it waits.  Once the consumer resumes, all 24
+                           stores must be written and every m2s_rwd credit
+                           must return.
+saved_rewrite  keptslots   An empty load at a kept-slot limit of 0 saves its
+                           ticket.  The queue is disabled and written with
+                           ``QCMD``, once with the ring's remote tail and head
+                           and once with the values that a ``QCMD`` read
+                           returned.  The flag must still read 1, and three
+                           loads must return the entries of the saved ticket
+                           and the next two in order.
+kept_idle      keptslots   An empty load leaves a kept slot, and nothing else
+                           is sent.  ``sb_idle`` must stay high in every cycle
+                           of 2,000 and ``STATUS.idle`` must read 1 in eight
+                           reads, while the slot is read in the background.
+                           A load then takes the slot's entry.
+=============  ==========  =====================================================
+
 2 Coverage
 ==========
 

@@ -81,6 +81,9 @@ module rqc_bank #(
     localparam int DEPTH = TRACKER_DEPTH;
     localparam int IW    = $clog2(DEPTH);
 
+    // Cycles that the lowest issue level waits before it goes first
+    localparam int LOW_WAIT = 16;
+
     // Issue kinds
     localparam logic [3:0] K_STORE   = 4'd0;
     localparam logic [3:0] K_LOAD    = 4'd1;
@@ -249,7 +252,20 @@ module rqc_bank #(
     logic        lane_ready;
     logic        host_read_any;
     logic        kept_read_ready;
-    logic        low_turn;
+    logic [4:0]  low_ready;
+    logic [4:0]  low_above;
+    logic [4:0]  low_pick;
+    logic [4:0]  low_mask;
+    logic        low_any;
+    logic        low_issue;
+    logic        low_first;
+    logic        low_jump;
+    logic [4:0]  low_wait;
+    logic [3:0]  low_kind;
+    logic [DEPTH-1:0] low_entry;
+    logic [31:0] low_value;
+    logic        low_reread_issue;
+    logic        low_ratom_issue;
     logic        prefer_load;
     logic        prefer_lane;
     logic        prefer_read;
@@ -689,8 +705,9 @@ module rqc_bank #(
     // Entries in the loop stage are left out of every pick.
     assign entry_busy = (s2_valid && (s2_kind >= K_WRITE || s2_kind == K_SAVE)) ? s2_entry : '0;
 
-    // Slot reads of waiting loads are lane requests. Background reads of
-    // kept slots share the lowest level with head re-reads, in turn.
+    // Slot reads of waiting loads are lane requests. Head re-reads,
+    // background reads of kept slots, saves of at-limit claims and the
+    // background row updates share the lowest level in turn.
     // The oldest slot write and slot read are picked a cycle ahead and
     // checked again here. A pick is left out of the next pick, so that the
     // same entry is not chosen twice in a row.
@@ -731,9 +748,62 @@ module rqc_bank #(
     // A store whose fetch-add returns now tries its slot write next.
     assign fast_write = ra_hit && t_store[ra_pos] && write_room;
 
+    // Lowest level, picked in turn from the class after the last one
+    assign low_ready = {bg_ratom_valid, bg_reread_valid, |save_pick, kept_read_ready, |reread_pick && read_room};
+    assign low_above = low_ready & low_mask;
+    assign low_pick  = (|low_above) ? (low_above & (~low_above + 5'd1)) : (low_ready & (~low_ready + 5'd1));
+    assign low_any   = |low_ready;
+
+    // An op that is rejected while it waits for an entry issues again every
+    // other cycle, and steady lane work can fill the slot as well. The
+    // lowest level therefore goes first once it has waited LOW_WAIT cycles,
+    // because saves and head re-reads are what free the entries.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            low_wait <= '0;
+        end else if (low_issue) begin
+            low_wait <= '0;
+        end else if (low_any && !low_first) begin
+            low_wait <= low_wait + 5'd1;
+        end
+    end
+
+    assign low_first = low_wait == 5'(LOW_WAIT);
+
+    // Slot reads of loads keep their place ahead of the row updates and
+    // saves, because the first read after a fetch-add has a latency bound
+    // and read credits leave those updates free cycles.
+    assign low_jump = low_first && low_any && (!read_ready || low_pick[0] || low_pick[1]);
+
     // ------------------------------------------------------------------------
     // Issue stage: choice
     // ------------------------------------------------------------------------
+
+    // Choice within the lowest level
+    always_comb begin
+        low_kind         = K_REREAD;
+        low_entry        = reread_pick;
+        low_value        = 32'd0;
+        low_reread_issue = 1'b0;
+        low_ratom_issue  = 1'b0;
+        if (low_pick[1]) begin
+            low_kind  = K_READ;
+            low_entry = read_choice;
+        end else if (low_pick[2]) begin
+            low_kind  = K_SAVE;
+            low_entry = save_pick;
+        end else if (low_pick[3]) begin
+            low_kind         = K_BG_HEAD;
+            low_entry        = '0;
+            low_value        = bg_reread_value;
+            low_reread_issue = 1'b1;
+        end else if (low_pick[4]) begin
+            low_kind        = bg_ratom_head ? K_BG_HEAD : K_BG_TAIL;
+            low_entry       = '0;
+            low_value       = bg_ratom_value + 32'd1;
+            low_ratom_issue = 1'b1;
+        end
+    end
 
     always_comb begin
         pick_store      = 1'b0;
@@ -742,6 +812,7 @@ module rqc_bank #(
         cmd_issue       = 1'b0;
         bg_ratom_issue  = 1'b0;
         bg_reread_issue = 1'b0;
+        low_issue       = 1'b0;
         s1_valid        = 1'b1;
         s1_kind         = K_STORE;
         s1_tag          = store_head[22:7];
@@ -755,6 +826,13 @@ module rqc_bank #(
         end else if (cmd_valid) begin
             cmd_issue = 1'b1;
             s1_kind   = K_CMD;
+        end else if (low_jump) begin
+            low_issue       = 1'b1;
+            bg_reread_issue = low_reread_issue;
+            bg_ratom_issue  = low_ratom_issue;
+            s1_kind         = low_kind;
+            s1_entry        = low_entry;
+            s1_value        = low_value;
         end else if (op_ready && (!(lane_ready || answer_ready) || !prefer_lane)) begin
             if (store_ready && (!load_ready || !prefer_load)) begin
                 pick_store = 1'b1;
@@ -775,23 +853,13 @@ module rqc_bank #(
                 s1_kind  = K_READ;
                 s1_entry = read_choice;
             end
-        end else if (|reread_pick && read_room && (!kept_read_ready || low_turn)) begin
-            s1_kind  = K_REREAD;
-            s1_entry = reread_pick;
-        end else if (kept_read_ready) begin
-            s1_kind  = K_READ;
-            s1_entry = read_choice;
-        end else if (|save_pick) begin
-            s1_kind  = K_SAVE;
-            s1_entry = save_pick;
-        end else if (bg_reread_valid) begin
-            bg_reread_issue = 1'b1;
-            s1_kind         = K_BG_HEAD;
-            s1_value        = bg_reread_value;
-        end else if (bg_ratom_valid) begin
-            bg_ratom_issue = 1'b1;
-            s1_kind        = bg_ratom_head ? K_BG_HEAD : K_BG_TAIL;
-            s1_value       = bg_ratom_value + 32'd1;
+        end else if (low_any) begin
+            low_issue       = 1'b1;
+            bg_reread_issue = low_reread_issue;
+            bg_ratom_issue  = low_ratom_issue;
+            s1_kind         = low_kind;
+            s1_entry        = low_entry;
+            s1_value        = low_value;
         end else begin
             s1_valid = 1'b0;
         end
@@ -827,7 +895,7 @@ module rqc_bank #(
             prefer_load <= 1'b0;
             prefer_lane <= 1'b0;
             prefer_read <= 1'b0;
-            low_turn    <= 1'b0;
+            low_mask    <= '1;
             reread_last <= '0;
             answer_last <= '0;
             save_last   <= '0;
@@ -846,14 +914,14 @@ module rqc_bank #(
             end else if (load_issue) begin
                 prefer_load <= 1'b0;
             end
-            if (op_ready && (lane_ready || answer_ready) && !fast_write && !cmd_valid) begin
+            if (op_ready && (lane_ready || answer_ready) && !fast_write && !cmd_valid && !low_jump) begin
                 prefer_lane <= !prefer_lane;
             end
-            if (write_ready && read_ready && s1_kind >= K_WRITE) begin
+            if (write_ready && read_ready && s1_kind >= K_WRITE && !low_issue) begin
                 prefer_read <= !pick_lane_write;
             end
-            if (s1_kind == K_REREAD || (s1_kind == K_READ && !host_read_any)) begin
-                low_turn <= s1_kind == K_READ;
+            if (low_issue) begin
+                low_mask <= ~(low_pick | (low_pick - 5'd1));
             end
         end
     end
@@ -968,7 +1036,7 @@ module rqc_bank #(
     assign enable_set   = cmd_write;
     assign enable_clear = do_cmd && s2_code == CMD_DISABLE;
     assign saved_set    = save_ok;
-    assign saved_clear  = cmd_write || (load_saved && load_alloc);
+    assign saved_clear  = load_saved && load_alloc;
 
     always_ff @(posedge clk) begin
         enable_early      <= queue_enable[s1_queue];
@@ -1154,8 +1222,9 @@ module rqc_bank #(
         end else if (load_alloc) begin
             head_op = OP_INC;
         end else if (cmd_write) begin
+            // The row head holds a saved ticket, which the write keeps.
             tail_op    = OP_SET;
-            head_op    = OP_SET;
+            head_op    = saved ? OP_KEEP : OP_SET;
             tail_value = stage_tail;
             head_value = stage_head;
         end else if (save_ok) begin

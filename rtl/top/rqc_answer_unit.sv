@@ -541,8 +541,10 @@ module rqc_answer_unit (
   // Activity
   // ---------------------------------------------------------------------------
 
-  assign busy = source_valid != '0 || verdict_valid || header_busy || result_valid
-             || parked_valid || action_valid || lr_valid || dz_valid || s2m_ndr_valid;
+  // Verdicts, line actions and results are left out, because each belongs to
+  // a tracker entry that the bank counts until its result returns, or to a
+  // kept slot, which does not count. A sent answer is held by the header.
+  assign busy = source_valid != '0 || header_busy || lr_valid || dz_valid || s2m_ndr_valid;
 
   // Places are bounded by credits and by the verdict buffer, so the full
   // flags are not used.

@@ -250,8 +250,10 @@ module rqc_fabric_req (
   // Activity
   // ---------------------------------------------------------------------------
 
-  assign busy = |{atom_pair_valid, rd_pair_valid, wr_pair_valid, fab_req_atom_valid,
-                  fab_req_rd_valid, wr_header_busy};
+  // Reads are left out, because each belongs to a tracker entry that the
+  // bank counts until its response is judged, or to a kept slot, which does
+  // not count. A slot write leaves its entry when it is sent.
+  assign busy = |{atom_pair_valid, wr_pair_valid, fab_req_atom_valid, wr_header_busy};
 
   // Slot writes carry no tag, and the arbiters' want flags of the other lanes
   // are not needed.

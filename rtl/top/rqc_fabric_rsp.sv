@@ -75,6 +75,8 @@ module rqc_fabric_rsp (
     .credit (fab_rsp_rd_crd)
   );
 
-  assign busy = ratom_valid || rrd_valid;
+  // Read responses belong to tracker entries or kept slots, as their
+  // requests do.
+  assign busy = ratom_valid;
 
 endmodule
