@@ -164,7 +164,8 @@ Port        Requirement
 clk         850 MHz in func, 100 MHz in shift, running while rst_n is
             asserted and when it is released
 pclk        100 MHz, asynchronous to clk, running while presetn is asserted
-            and when it is released
+            and when it is released, and may stop while no APB access is in
+            flight and rst_n stays high
 rst_n       asserted at any time for at least 32 clk cycles, with no timing
             relation to clk
 presetn     asserted at any time for at least 4 pclk cycles, with no timing
@@ -180,8 +181,9 @@ specification derives the minimum lengths and gives what each reset does
 alone.  Two effects concern the chip directly.  The block's valid and credit
 outputs follow the state before rst_n for up to 6 clk edges after it is
 asserted, until the reset reaches the port registers.  After rst_n is
-released, an APB access whose enable phase falls within 4 pclk cycles can
-still complete with PSLVERR, and software repeats it.
+released, an APB access whose setup phase starts within 4 pclk cycles
+after the release can still complete with PSLVERR, and software repeats
+it.
 
 3.2 Boundary timing
 -------------------

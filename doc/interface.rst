@@ -131,7 +131,8 @@ fab_req_atom_addr      out    46     word address, byte address bits [47:2]
 fab_req_atom_crd       in     1      one credit returned per pulse
 fab_req_rd_valid       out    1      read
 fab_req_rd_tag         out    8      tag
-fab_req_rd_addr        out    46     byte address bits [47:2]
+fab_req_rd_addr        out    46     byte address bits [47:2], of the entry
+                                     (B + 128 + 128 x i) for a slot read
 fab_req_rd_slot        out    1      1 slot read (entry and sequence word),
                                      0 word read (head ticket)
 fab_req_rd_crd         in     1      one credit returned per pulse
@@ -346,7 +347,8 @@ tickets become kept slots of the queue, in ticket order.  The bank
 re-reads kept slots in the background and holds a matching entry in a
 payload line until the next load of the queue takes it.
 
-A load returns empty at once, with no fetch-add, when its queue holds
+A load that finds no kept slot or saved ticket of its queue returns empty
+at once, with no fetch-add, when its queue holds
 ``claim limit`` tickets (loads in flight and kept slots), or when the
 bank's kept slots are at ``LIMITS.KEPT_LIMIT`` and the queue already holds
 a ticket (a load in flight, a kept slot or a saved ticket).  A queue with
@@ -386,8 +388,8 @@ in different blocks                    order is the remote memory's
 Requests of the four banks on          taken in turn: while every bank has
 fab_req_atom or fab_req_rd             requests waiting, each sends at least
                                        one beat in every four of the lane
-Read requests of one bank while the    up to two beats in every three cycles
-other banks are idle                   on fab_req_rd
+Read requests of one bank while the    four beats in every six cycles on
+other banks are idle                   fab_req_rd
 One payload line                       held by one store or one parked entry
 One tracker entry                      not reused while any of its fabric
                                        requests is in flight; a response for
@@ -472,6 +474,7 @@ Address    Name                Access  Fields
 
 Each bank has the following registers at its offset.  ``DESC_LO``,
 ``DESC_HI``, ``TAIL`` and ``HEAD`` are staging registers for ``QCMD``.
+They have no reset value.
 
 ======  ==========  ======  ====================================================
 Offset  Name        Access  Fields
@@ -481,6 +484,7 @@ Offset  Name        Access  Fields
 0x08    TAIL        RW      tail ticket for the ticket row
 0x0C    HEAD        RW      head ticket for the ticket row
 0x10    QCMD        WO      [6:0] queue index in the bank, [9:8] command:
+                            0 no effect,
                             1 write descriptor and ticket row and enable,
                             2 read descriptor and ticket row into staging,
                             3 disable
@@ -507,6 +511,10 @@ other bits as written.  A write of ``QCMD`` takes effect before the APB
 write completes.  ``QCMD`` reads as zero.  A ``GAP`` written during traffic
 may leave a re-read that is already waiting on the old value.
 
+Disabling a queue keeps its kept slots, with their tracker entries and
+parked lines, until a load after the next ``QCMD`` write takes them, or
+until rst_n.
+
 The descriptor fields are given in the following table.
 
 =========  ===========  ========================================================
@@ -529,14 +537,17 @@ Bits       Field        Meaning
 rst_n resets the core logic, the channels, the tracker and every queue's
 enable and kept slots.  The SRAMs are not cleared, so every queue is
 disabled after rst_n until software writes it with ``QCMD``.  An APB
-access during rst_n completes with PSLVERR.  An APB access that is in
-flight when rst_n is released completes with PSLVERR, because the core
-answers no request whose level was already up at its release.  The APB
-unit learns of the release through a synchronizer, so an access whose
-setup phase starts within 4 pclk cycles after the release may also
-complete with PSLVERR.
+access during rst_n completes with PSLVERR.  The APB unit sees the core's
+reset through a synchronizer, then completes a waiting access with PSLVERR
+and drops its request before the core leaves reset.  This keeps the core,
+which starts an access on any request that is up after its release, from
+carrying out an access that spans the reset.  The APB unit learns of the
+release through the same synchronizer, so an access whose setup phase
+starts within 4 pclk cycles after the release may also complete with
+PSLVERR.
 
-rst_n must stay asserted for at least 32 clk cycles.
+rst_n must stay asserted for at least 32 clk cycles, with pclk at
+100 MHz.
 
 7.2 APB reset
 -------------

@@ -15,10 +15,10 @@ a macro, so neither takes a parameter override.  The bank learns its
 number from the static input ``bank_id``.
 
 Every partition input is registered inside the partition before it is
-used, and every partition output leaves a register, so that the spine
-paths between partitions run flop to flop.  A latency given below counts
-the cycles between a signal at the input pins of a partition and the
-result at its output pins.
+used, apart from rqc_linedata's ``rst_n``, and every partition output
+leaves a register, so that the spine paths between partitions run flop to
+flop.  A latency given below counts the cycles between a signal at the
+input pins of a partition and the result at its output pins.
 
 All partition logic runs on clk.  ``rst_n`` at a partition is the top's
 synchronized core reset, already released on a clock edge, and the
@@ -159,8 +159,8 @@ For each ``rrd`` beat of its own, the bank gives exactly one verdict, 3
 cycles after the beat at its input pins.  A verdict with ``vd_keep`` = 0
 drops the data (a mismatch, a word read, or a response for an entry that
 no longer waits).  With ``vd_keep`` = 1 the data matched.  ``vd_now`` = 1
-then says that the load may answer at once, because the answer of every
-older load of its queue has left the top.  ``vd_tag`` is its CXL tag.  ``vd_now`` = 0 asks to
+then says that the load may answer at once, because every older load of
+its queue has answered with its entry or ends empty.  ``vd_tag`` is its CXL tag.  ``vd_now`` = 0 asks to
 park the data in a line (a younger load, or a kept slot's background
 re-read).
 

@@ -107,7 +107,7 @@ top) and the second revision (bank / line data / top).
 | Line and branch coverage | 90% | 99.9% and 99.5% / 100% and 100% / 99.3% and 98.5% | same RTL | sign-off coverage |
 | Throughput, equal mix, 48 + 47 cycles | at least 54 GB/s | 54.37 GB/s | same RTL | bench `test=roundtrips` |
 | Throughput, equal mix, 80 + 79 cycles | figure only | 39.95 GB/s | same RTL | bench `test=workload` |
-| Stores alone / loads alone, 48 + 47 cycles | figures | 44.24 / 36.44 GB/s (listed) | same RTL | bench `test=roundtrips` |
+| Stores alone / loads alone, 48 + 47 cycles | figures | 44.24 / 36.40 GB/s, loads at 0.669 per cycle over 10,000 cycles | same RTL | bench `test=roundtrips` |
 | Store to fetch-add / fetch-add to slot write | at most 10 cycles | 8 / 9 | same RTL | bench `test=latency` |
 | Placed cells (estimate: bank 20,000, line data 19,000, top 12,000 own; 111,000 in all) | figure | 24,061 / 23,799 / 22,618; 142,661 in all, of which 110,984 synthesized logic | 24,040 / 24,918 / 23,260; 144,338 in all, of which 111,555 synthesized logic | `make layout-checks` (cells) |
 | Pins of both tops | as in release 1.0 | all 2,607 pins (name, layer, rectangle) and the die equal to release 1.0's | all 2,607 pins and the die equal to release 1.0's; 2,500 south and 103 west pins equal to the base | script comparison (run record *Buffer recovery: second layouts*, section 7), `make pins-compare` |
