@@ -354,7 +354,9 @@ bank's kept slots are at ``LIMITS.KEPT_LIMIT`` and the queue already holds
 a ticket (a load in flight, a kept slot or a saved ticket).  A queue with
 none may still claim one ticket at the kept-slot limit.  If that load ends
 empty its ticket is saved in the queue's ticket row instead of a tracker
-entry, and the next load of the queue takes it.
+entry, and the next load of the queue takes it.  A saved ticket stays
+through a ``QCMD`` write of the queue: the flag stays set, and the ticket
+row keeps the saved ticket in place of the written ``HEAD``.
 
 Loads also claim as at the kept-slot limit while two or fewer tracker
 entries are free, and while loads and kept slots together hold
@@ -362,7 +364,10 @@ entries are free, and while loads and kept slots together hold
 ticket in any of these states counts as one that claimed at the limit, so
 it saves the ticket again if it ends empty.  The claims that wait for
 stores therefore never hold more than ``TRACKER_DEPTH - 4`` entries, and a
-store finds the entry that it may take once the other entries drain.
+store finds the entry that it may take once the other entries drain.  A
+load's ticket counts toward the claim limit until the load has answered
+with its entry, or until an overrun ends the load.  A ticket that times
+out counts on as a kept slot.
 
 5.3 Ordering and shared resources
 ---------------------------------
@@ -467,7 +472,7 @@ Address    Name                Access  Fields
 =========  ==================  ======  =============================================
 
 ``sb_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``.  ``sb_idle`` equals
-``STATUS.idle``.
+``STATUS.idle``.  The background reads of kept slots leave both at 1.
 
 6.2 Bank registers
 ------------------
@@ -507,7 +512,9 @@ GAP         16                          16
 
 A ``QCMD`` read command also returns the queue's enable in ``DESC_HI[31]``
 and its saved-ticket flag in ``DESC_HI[30]``, and the stored descriptor's
-other bits as written.  A write of ``QCMD`` takes effect before the APB
+other bits as written.  While the flag is set, ``HEAD`` returns the saved
+ticket.  A ``QCMD`` write takes neither the enable nor the flag from
+``DESC_HI[31:30]``.  A write of ``QCMD`` takes effect before the APB
 write completes.  ``QCMD`` reads as zero.  A ``GAP`` written during traffic
 may leave a re-read that is already waiting on the old value.
 
