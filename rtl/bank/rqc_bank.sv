@@ -253,14 +253,17 @@ module rqc_bank #(
     logic        host_read_any;
     logic        kept_read_ready;
     logic [4:0]  low_ready;
+    logic [4:0]  low_allowed;
     logic [4:0]  low_above;
     logic [4:0]  low_pick;
     logic [4:0]  low_mask;
     logic        low_any;
+    logic        low_pending;
     logic        low_issue;
     logic        low_first;
+    logic        low_late;
     logic        low_jump;
-    logic [4:0]  low_wait;
+    logic [5:0]  low_wait;
     logic [3:0]  low_kind;
     logic [DEPTH-1:0] low_entry;
     logic [31:0] low_value;
@@ -356,6 +359,8 @@ module rqc_bank #(
     logic [DEPTH-1:0] alloc;
     logic [DEPTH-1:0] take;
     logic        cmd_write;
+    logic        saved_keep;
+    logic [31:0] stage_head_less;
     logic        save_ok;
     logic        loop_write;
     logic [1:0]  tail_op;
@@ -749,31 +754,35 @@ module rqc_bank #(
     assign fast_write = ra_hit && t_store[ra_pos] && write_room;
 
     // Lowest level, picked in turn from the class after the last one
-    assign low_ready = {bg_ratom_valid, bg_reread_valid, |save_pick, kept_read_ready, |reread_pick && read_room};
-    assign low_above = low_ready & low_mask;
-    assign low_pick  = (|low_above) ? (low_above & (~low_above + 5'd1)) : (low_ready & (~low_ready + 5'd1));
-    assign low_any   = |low_ready;
+    assign low_ready   = {bg_ratom_valid, bg_reread_valid, |save_pick, kept_read_ready, |reread_pick && read_room};
+    assign low_pending = bg_ratom_valid || bg_reread_valid || |save_pick || (!host_read_any && |read_choice)
+                      || |reread_pick;
 
     // An op that is rejected while it waits for an entry issues again every
     // other cycle, and steady lane work can fill the slot as well. The
-    // lowest level therefore goes first once it has waited LOW_WAIT cycles,
-    // because saves and head re-reads are what free the entries.
+    // lowest level therefore goes first once work of it has waited LOW_WAIT
+    // cycles, because saves and head re-reads are what free the entries.
+    // The slot reads of loads, whose first read after a fetch-add has a
+    // latency bound, still go first until twice that wait, and after it
+    // only the level's own reads pass them.  The turn passes among the
+    // classes that may go.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             low_wait <= '0;
-        end else if (low_issue) begin
+        end else if (low_issue || !low_pending) begin
             low_wait <= '0;
-        end else if (low_any && !low_first) begin
-            low_wait <= low_wait + 5'd1;
+        end else if (!low_late) begin
+            low_wait <= low_wait + 6'd1;
         end
     end
 
-    assign low_first = low_wait == 5'(LOW_WAIT);
-
-    // Slot reads of loads keep their place ahead of the row updates and
-    // saves, because the first read after a fetch-add has a latency bound
-    // and read credits leave those updates free cycles.
-    assign low_jump = low_first && low_any && (!read_ready || low_pick[0] || low_pick[1]);
+    assign low_first   = low_wait >= 6'(LOW_WAIT);
+    assign low_late    = low_wait == 6'(2 * LOW_WAIT);
+    assign low_allowed = !read_ready ? low_ready : (low_late ? (low_ready & 5'b00011) : 5'b00000);
+    assign low_above   = low_allowed & low_mask;
+    assign low_pick    = (|low_above) ? (low_above & (~low_above + 5'd1)) : (low_allowed & (~low_allowed + 5'd1));
+    assign low_any     = |low_ready;
+    assign low_jump    = low_first && |low_allowed;
 
     // ------------------------------------------------------------------------
     // Issue stage: choice
@@ -1036,7 +1045,7 @@ module rqc_bank #(
     assign enable_set   = cmd_write;
     assign enable_clear = do_cmd && s2_code == CMD_DISABLE;
     assign saved_set    = save_ok;
-    assign saved_clear  = load_saved && load_alloc;
+    assign saved_clear  = (cmd_write && !saved_keep) || (load_saved && load_alloc);
 
     always_ff @(posedge clk) begin
         enable_early      <= queue_enable[s1_queue];
@@ -1205,6 +1214,12 @@ module rqc_bank #(
     // ------------------------------------------------------------------------
 
     assign cmd_write = do_cmd && s2_code == CMD_WRITE;
+
+    // The row head holds a saved ticket T. A queue write whose HEAD is T,
+    // as a queue read returns it, or T + 1, the remote head after T's
+    // fetch-add, keeps it; any other HEAD gives the queue a new ring.
+    assign stage_head_less = stage_head - 32'd1;
+    assign saved_keep      = saved && (stage_head == cur_head || stage_head_less == cur_head);
     assign save_ok   = s2_valid && s2_kind == K_SAVE && |(s2_entry & t_kept & t_rd & ~t_ans_empty)
                     && !(|(loop_match & t_claim & ~s2_entry)) && !saved && !convert_hit;
 
@@ -1222,9 +1237,8 @@ module rqc_bank #(
         end else if (load_alloc) begin
             head_op = OP_INC;
         end else if (cmd_write) begin
-            // The row head holds a saved ticket, which the write keeps.
             tail_op    = OP_SET;
-            head_op    = saved ? OP_KEEP : OP_SET;
+            head_op    = saved_keep ? OP_KEEP : OP_SET;
             tail_value = stage_tail;
             head_value = stage_head;
         end else if (save_ok) begin

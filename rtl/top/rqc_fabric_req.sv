@@ -250,10 +250,11 @@ module rqc_fabric_req (
   // Activity
   // ---------------------------------------------------------------------------
 
-  // Reads are left out, because each belongs to a tracker entry that the
-  // bank counts until its response is judged, or to a kept slot, which does
-  // not count. A slot write leaves its entry when it is sent.
-  assign busy = |{atom_pair_valid, wr_pair_valid, fab_req_atom_valid, wr_header_busy};
+  // Fetch-adds and reads are left out, because each belongs to a tracker
+  // entry that the bank counts until its response is judged, or to a kept
+  // slot, which does not count. A slot write leaves its entry when it is
+  // sent.
+  assign busy = |wr_pair_valid || wr_header_busy;
 
   // Slot writes carry no tag, and the arbiters' want flags of the other lanes
   // are not needed.

@@ -19,8 +19,7 @@ module rqc_fabric_rsp (
   output logic [31:0] ratom_data,
   output logic        rrd_valid,
   output logic [7:0]  rrd_tag,
-  output logic [31:0] rrd_word,
-  output logic        busy
+  output logic [31:0] rrd_word
 );
 
   // ---------------------------------------------------------------------------
@@ -74,9 +73,5 @@ module rqc_fabric_rsp (
     .free   (vb_free),
     .credit (fab_rsp_rd_crd)
   );
-
-  // Read responses belong to tracker entries or kept slots, as their
-  // requests do.
-  assign busy = ratom_valid;
 
 endmodule

@@ -179,7 +179,6 @@ module rqc_top (
   logic              ingress_busy;
   logic              answer_busy;
   logic              fabric_req_busy;
-  logic              fabric_rsp_busy;
 
   logic              scan_unused;
 
@@ -250,7 +249,7 @@ module rqc_top (
     .ev_decode        (ev_decode),
     .top_decode_error (top_decode_error),
     .st_idle          (st_idle),
-    .top_busy         (ingress_busy || answer_busy || fabric_req_busy || fabric_rsp_busy),
+    .top_busy         (ingress_busy || answer_busy || fabric_req_busy),
     .window_en        (window_en),
     .window_base      (window_base),
     .sb_irq           (sb_irq),
@@ -412,8 +411,7 @@ module rqc_top (
     .ratom_data         (ratom_data),
     .rrd_valid          (rrd_valid),
     .rrd_tag            (rrd_tag),
-    .rrd_word           (rrd_word),
-    .busy               (fabric_rsp_busy)
+    .rrd_word           (rrd_word)
   );
 
   // ---------------------------------------------------------------------------
