@@ -472,3 +472,55 @@ rqc_linedata that fires on a random start state before the first reset.
 buffers came with 153 more hold buffers.  On the final layouts its hold
 buffers rose from 1,039 to 1,190 and its cells fell by 43 in all, against
 596 fewer in the base.
+
+6 Issue order, saved tickets and idle
+=====================================
+
+The first mend of three defects of the bank and the top (commit 9170f96:
+the bank's lowest issue level, a saved ticket through a ``QCMD`` write,
+and the idle output beside kept slots) was reviewed against the
+requirements, the specification and the RTL by working cases through by
+hand.  The following table lists the findings, each with the fix and what
+covers it.  The fixes are in commit af4d340.
+
+=====  ====================================================  ========  ==========================================
+ID     Finding                                               Severity  Covered by
+=====  ====================================================  ========  ==========================================
+IS-1   The lowest level's turn can rest on a row update      serious   fixed: the turn passes only among the
+       while slot reads of loads are ready in every cycle,             classes that may go; testbench part
+       and a full ring's head re-read then never issues                reread_polled (run polled)
+IS-2   The wait count keeps a stale value when the level's   minor     fixed: the count clears when no work of
+       work leaves without being issued                                the level is pending
+IS-3   The 8-cycle bound of a load's first slot read has     moderate  interface specification 5.2 now gives
+       no slack, and operations, answers or a jumping                  the bound while the bank has no other
+       re-read can take its cycle                                      request ready; read_latency passes
+IS-4   A queue write for a new ring keeps the old saved      serious   fixed: the ticket stays only when HEAD is
+       ticket, so stores pass the full check against it                the ticket or one past it; saved_rewrite
+       and overwrite unread slots                                      (form for a new ring)
+IS-5   A ring moved with the values that a queue read        moderate  interface specification 5.2 and 5.4 give
+       returns hands one ticket out twice                              the remote head as the ticket plus one
+IS-6   A kept slot's late fetch-add response drops idle      minor     fixed: fetch-adds leave the top's busy
+       for a cycle                                                     term; kept_idle (late fetch-add)
+IS-7   The 4 D rule of plan 5.1 disagrees with the plan's    moderate  plan 5.1 now uses D - 3 entries
+       own count of usable entries
+IS-8   The printed rates use a period of 1.176 ns, so one    minor     stated in plan 5.1
+       operation per cycle prints 54.42 GB/s
+IS-9   The stores-alone row of plan 5.1 ignores the store    minor     stated in the table
+       cap at depth 40
+=====  ====================================================  ========  ==========================================
+
+**IS-1.**  With sixteen queues of one bank polled by loads on read round
+trips of 10 cycles, a slot read of a load is ready in every cycle.  Once a
+head re-read had issued, the turn moved to the row update class, which
+may not pass slot reads, and it stayed there because only an issue moves
+it.  A store on a full ring then waited for its re-read for as long as the
+polling lasted.  After 32 cycles of waiting a re-read or kept-slot read
+now passes the slot reads, and the turn is taken among the classes that
+may go in the cycle.  A save or row update still waits for a cycle with no
+slot read of a load ready, which the read credits give in most traffic.
+
+**IS-4.**  A queue with a saved ticket of 0x1000, given a new zeroed ring
+of 16 slots by a ``QCMD`` write, kept the ticket and the row head of
+0x1000, so seventeen stores all passed the full check and the seventeenth
+overwrote slot 0.  A write whose ``HEAD`` is neither the ticket nor one
+past it now drops the ticket, as the protocol model's rule D6 assumed.

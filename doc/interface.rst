@@ -327,9 +327,9 @@ its ticket.  It then reads the slot until the sequence word equals
 
 A load's first slot read leaves on fab_req_rd at most 8 cycles after its
 fetch-add response arrives, while the network stop holds fab_req_rd
-credits for the block and no other read of the bank waits.  Two loads of
-one bank whose responses arrive in consecutive cycles send their first
-reads in consecutive cycles.
+credits for the block and the bank has no other request ready to issue.
+Two loads of one bank whose responses arrive in consecutive cycles then
+send their first reads in consecutive cycles.
 
 =================================  ============================================
 Sequence word                      Outcome
@@ -354,9 +354,10 @@ bank's kept slots are at ``LIMITS.KEPT_LIMIT`` and the queue already holds
 a ticket (a load in flight, a kept slot or a saved ticket).  A queue with
 none may still claim one ticket at the kept-slot limit.  If that load ends
 empty its ticket is saved in the queue's ticket row instead of a tracker
-entry, and the next load of the queue takes it.  A saved ticket stays
-through a ``QCMD`` write of the queue: the flag stays set, and the ticket
-row keeps the saved ticket in place of the written ``HEAD``.
+entry, and the next load of the queue takes it.  While a ticket *T* is
+saved, the ring's remote head is *T* + 1.  A ``QCMD`` write of the queue
+whose ``HEAD`` is *T* or *T* + 1 keeps the ticket saved.  Any other
+``HEAD`` gives the queue a new ring, and the write drops the ticket.
 
 Loads also claim as at the kept-slot limit while two or fewer tracker
 entries are free, and while loads and kept slots together hold
@@ -435,7 +436,9 @@ keeps the following rules.
   ``QCMD`` before this bank stores to it again.
 * A queue is written with ``QCMD`` write only while no operation of it is
   in flight, and ``TAIL`` and ``HEAD`` then give the ring's current remote
-  tail and head.
+  tail and head.  While a ticket *T* is saved, ``HEAD`` may also be *T*, as
+  a ``QCMD`` read returns it, and a ring moved to a new place keeps a
+  remote head of *T* + 1.
 * After rst_n every queue is disabled.  Before re-enabling a ring that was
   in use, software stops every user of the ring in every block and
   re-initializes the ring, its descriptors and its ticket rows, since a
@@ -513,8 +516,9 @@ GAP         16                          16
 A ``QCMD`` read command also returns the queue's enable in ``DESC_HI[31]``
 and its saved-ticket flag in ``DESC_HI[30]``, and the stored descriptor's
 other bits as written.  While the flag is set, ``HEAD`` returns the saved
-ticket.  A ``QCMD`` write takes neither the enable nor the flag from
-``DESC_HI[31:30]``.  A write of ``QCMD`` takes effect before the APB
+ticket, one behind the ring's remote head.  A ``QCMD`` write takes neither
+the enable nor the flag from ``DESC_HI[31:30]`` (section 5.2 gives when it
+keeps a saved ticket).  A write of ``QCMD`` takes effect before the APB
 write completes.  ``QCMD`` reads as zero.  A ``GAP`` written during traffic
 may leave a re-read that is already waiting on the old value.
 
