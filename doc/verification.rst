@@ -200,9 +200,9 @@ was answered.  With the held host beats released one clk cycle late,
 apb_first_cycle failed its first-cycle check.
 
 The parts for a load that waits for a tracker entry, a saved ticket across
-a ``QCMD`` write and the idle output beside a kept slot are listed in the
-following table.  They draw their bank, queues, round trips, retry limits
-and tickets from ``+seed``.
+a ``QCMD`` write, the idle output beside a kept slot and a head re-read
+beside polled loads are listed in the following table.  They draw their
+bank, queues, round trips, retry limits and tickets from ``+seed``.
 
 =============  ==========  =====================================================
 Part           Run         What it checks
@@ -230,6 +230,15 @@ kept_idle      keptslots   An empty load leaves a kept slot, and nothing else
                            of 2,000 and ``STATUS.idle`` must read 1 in eight
                            reads, while the slot is read in the background.
                            A load then takes the slot's entry.
+reread_polled  polled      Loads of sixteen empty rings of bank 0, with a retry
+                           limit of 63, ``KEPT_LIMIT`` at 16 and ``STORE_CAP``
+                           at 4, keep the bank's slot reads ready on read round
+                           trips of 10 cycles.  A store of the same bank waits
+                           on a full ring whose consumer in another block has
+                           stopped.  Once the consumer drains the ring, the
+                           store must be written within 300 cycles while the
+                           loads go on.  The part prints the ring's head
+                           re-reads.
 =============  ==========  =====================================================
 
 2 Coverage

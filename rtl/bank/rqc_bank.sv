@@ -275,6 +275,8 @@ module rqc_bank #(
     logic        pick_store;
     logic        pick_load;
     logic        pick_lane_write;
+    logic        pick_lane_read;
+    logic [DEPTH-1:0] pick_issued;
     logic        fast_write;
     logic [DEPTH-1:0] entry_busy;
     logic [DEPTH-1:0] reread_candidate;
@@ -714,8 +716,11 @@ module rqc_bank #(
     // background reads of kept slots, saves of at-limit claims and the
     // background row updates share the lowest level in turn.
     // The oldest slot write and slot read are picked a cycle ahead and
-    // checked again here. A pick is left out of the next pick, so that the
-    // same entry is not chosen twice in a row.
+    // checked again here. A pick that issues is left out of the next pick,
+    // so that the same entry is not chosen twice in a row.  One that did not
+    // issue stays in: left out as well, a lone waiting write was offered only
+    // every other cycle, which could fall in step with the turns of the
+    // operations and never get the lane.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             pick_write_q <= '0;
@@ -818,6 +823,7 @@ module rqc_bank #(
         pick_store      = 1'b0;
         pick_load       = 1'b0;
         pick_lane_write = 1'b0;
+        pick_lane_read  = 1'b0;
         cmd_issue       = 1'b0;
         bg_ratom_issue  = 1'b0;
         bg_reread_issue = 1'b0;
@@ -859,8 +865,9 @@ module rqc_bank #(
                 s1_kind         = K_WRITE;
                 s1_entry        = write_choice;
             end else begin
-                s1_kind  = K_READ;
-                s1_entry = read_choice;
+                pick_lane_read = 1'b1;
+                s1_kind        = K_READ;
+                s1_entry       = read_choice;
             end
         end else if (low_any) begin
             low_issue       = 1'b1;
@@ -876,6 +883,9 @@ module rqc_bank #(
             queue_source = s1_entry;
         end
     end
+
+    assign pick_issued = (pick_write_q & {DEPTH{pick_lane_write}})
+                       | (pick_read_q & {DEPTH{pick_lane_read || (low_issue && low_pick[1])}});
 
     // Queue of an entry picked for the issue slot
     always_comb begin
@@ -1474,7 +1484,7 @@ module rqc_bank #(
         .resp_match     (resp_match),
         .resp_older     (resp_older),
         .loop_older     (loop_older),
-        .busy           (entry_busy | pick_write_q | pick_read_q),
+        .busy           (entry_busy | pick_issued),
         .pick_write     (pick_write),
         .pick_read      (pick_read),
         .pick_kept      (pick_kept),
