@@ -132,7 +132,7 @@ base         409.968 x 186.570     banks 99.792 x        ``build/handoff/base``
                                    83.970, rqc_linedata
                                    241.920 x 74.520
 r2           409.968 x 171.450     banks 99.792 x        ``build/handoff/r2``
-                                   77.760, rqc_linedata
+                                   78.030, rqc_linedata
                                    241.920 x 70.470
 ===========  ====================  ====================  ====================
 

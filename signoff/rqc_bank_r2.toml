@@ -12,6 +12,9 @@ gds   = "build/rqc_bank_r2/final/rqc_bank_r2.gds"
 # ----------------------------------------------------------------------------
 # Outline of the second revision
 # ----------------------------------------------------------------------------
+# The outline follows the netlist's cell area at 56% utilization, the top
+# of the window.  The bank RTL of release 1.2 takes one row more than
+# release 1.1's (78.030 um against 77.760 um).
 [[goal]]
-figure = "die_area_um2"            # 99.792 x 77.760 um at 56% utilization, the top of the window
-max    = 7759.9
+figure = "die_area_um2"            # 99.792 x 78.030 um at 56% utilization
+max    = 7786.9
