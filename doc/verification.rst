@@ -200,8 +200,9 @@ was answered.  With the held host beats released one clk cycle late,
 apb_first_cycle failed its first-cycle check.
 
 The parts for a load that waits for a tracker entry, a saved ticket across
-a ``QCMD`` write, the idle output beside a kept slot and a head re-read
-beside polled loads are listed in the following table.  They draw their
+a ``QCMD`` write, the idle output beside a kept slot, a head re-read
+beside polled loads and the turns of the banks on the fetch-add lane are
+listed in the following table.  They draw their
 bank, queues, round trips, retry limits and tickets from ``+seed``.
 
 =============  ==========  =====================================================
@@ -239,6 +240,10 @@ reread_polled  polled      Loads of sixteen empty rings of bank 0, with a retry
                            store must be written within 300 cycles while the
                            loads go on.  The part prints the ring's head
                            re-reads.
+atom_turns     order       Stores of eight queues, two per bank, wait while the
+                           network stop returns a fab_req_atom credit only
+                           every fourth cycle.  In every four consecutive
+                           beats of the lane each bank must send at least one.
 =============  ==========  =====================================================
 
 2 Coverage
@@ -768,35 +773,34 @@ no kept-slot limit                  claim_bound   pass, as expected
 The wait of store_room with two entries free was not run on a faulty copy,
 since a store room of ``DEPTH - 2`` would need a build of its own.
 
-At commit 995ef67 the roundtrips run gave ``FIGURE throughput_rt95_gbps``
-54.39 with the store room of two entries, against 51.67 when stores left
-three entries free.  The figures that the closing sign-off runs recorded
-for the release RTL are given in the following table (run records
-*Closing sign-off from a clean checkout* and *Throughput of stores alone
-and loads alone*).
+The figures that release 1.2's closing sign-off runs recorded are given
+in the following table (run record *Equal-mix throughput and the
+issue-stage mend*).  throughput_rt95_gbps and throughput_rt95_worst_gbps
+are the equal mix of section 5.1 of the specification, and both miss the
+top's goals of 54 GB/s.
 
 ================================  ========
 Figure                            Value
 ================================  ========
-throughput_rt95_gbps              54.37
+throughput_rt95_gbps              52.90
+throughput_rt95_worst_gbps        46.19
 store_only_rt95_gbps              44.24
-load_only_rt95_gbps               36.44
-throughput_gbps                   39.95
-throughput_fa100_gbps             33.01
-load_only_gbps                    23.65
-polled_throughput_gbps            35.7
+load_only_rt95_gbps               36.46
+throughput_gbps                   39.78
+throughput_fa100_gbps             33.28
+load_only_gbps                    23.62
+polled_throughput_gbps            35.89
 store_to_fadd_cycles              8
 fadd_to_write_cycles              9
 reread_rate                       0
 fullring_reread_rate              0
 ================================  ========
 
-Stores alone and loads alone stay under 54 GB/s at round trips of 48 and
-47 cycles, and both are listed as open items.  Stores alone stop at the
-store cap, whose reset value of 12 admits 12 of the 15 entries that such a
-stream holds per bank.  Loads alone meet the claim bound of 20 entries and
-the 11-cycle credit loop of fab_rsp_rd.  The run record *Throughput of
-stores alone and loads alone* gives both causes.
+Stores alone stop at the store cap, whose reset value of 12 admits 12 of
+the 15 entries that such a stream holds per bank.  Loads alone meet the
+claim bound of 20 entries and the 11-cycle credit loop of fab_rsp_rd.  The
+run record *Throughput of stores alone and loads alone* gives both causes.
+Neither is a goal of the specification.
 
 The credit rules after rst_n in the interface specification (section 4.2)
 follow what the block was seen to do at its ports, with the release 0.6 of
