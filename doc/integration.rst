@@ -115,9 +115,9 @@ reads each revision's three logic netlists, its SPEF and the SDC of each
 mode with no warning or error from the netlists on (``make handoff-sta``,
 run record *Hand-off files in a plain timing session*).  The kit's
 Liberty files give warnings of their own as they are read.  In release
-1.1's clean-checkout ``make signoff`` it passed with worst setup and hold
-slacks of 44.1 and 22.2 ps (base, func), 8,868.1 and 32.4 ps (base,
-shift), 34.5 and 22.7 ps (second revision, func) and 4,453.9 and 32.0 ps
+1.2's clean-checkout ``make signoff`` it passed with worst setup and hold
+slacks of 41.8 and 22.8 ps (base, func), 5,102.9 and 29.7 ps (base,
+shift), 14.0 and 26.3 ps (second revision, func) and 8,851.0 and 33.9 ps
 (second revision, shift).
 
 2.3 Revisions
@@ -140,14 +140,14 @@ Both outlines have their south-west corner at the origin.  The second
 revision's north edge lies 15.120 um further south, and its DMA strip
 above that edge belongs to the chip.
 
-Every level of both revisions of release 1.1 (commit 6574d9c) is signed
-off, SIGNOFF PASS in one ``make signoff`` from a clean checkout (run
-record *Release 1.1: sign-off from a clean checkout*), and that commit's
-``make handoff`` gives its views.  Release 1.0 (commit 1ebb388) keeps the
-same outlines, pins and budgets, with more buffers.  The second
-revision's spine crosses 74.8% of the M4 tracks between u_bank2 and
+Release 1.2 (commit a381228) is the current release, and that commit's
+``make handoff`` gives its views; the README gives the verdicts of its
+clean-checkout ``make signoff`` (run record *Equal-mix throughput and the
+issue-stage mend*).  Releases 1.0 (commit 1ebb388) and 1.1 (commit
+6574d9c) keep the same top outlines, pins and budgets.  The second
+revision's spine crosses 73.4% of the M4 tracks between u_bank2 and
 u_bank3, more than the plan's 70%, which the sign-off command does not
-judge and which stays listed as open.
+judge and which stays open.
 
 3 Clocks and resets
 ===================
@@ -219,15 +219,15 @@ pin to its registers (min_clock_tree_path and max_clock_tree_path), which
 the chip's tree balances against.  The following table gives both
 revisions' figures at a sharp rising clock edge, read from the views that
 ``make views-rqc_top`` and ``make views-rqc_top_r2`` wrote in release
-1.1's clean-checkout ``make signoff``.  A slower edge at the pin adds up
+1.2's clean-checkout ``make signoff``.  A slower edge at the pin adds up
 to about 46 ps at SS.
 
 ======  ==================  ==================
 Corner  Base (ps)           Second revision (ps)
 ======  ==================  ==================
-SS      419 to 492          413 to 506
-TT      315 to 368          309 to 379
-FF      255 to 299          249 to 309
+SS      441 to 519          401 to 495
+TT      333 to 389          298 to 369
+FF      270 to 317          238 to 297
 ======  ==================  ==================
 
 4 Channel peers

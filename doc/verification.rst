@@ -391,19 +391,30 @@ without its reset)
 -----------
 
 The sign-off command draws 30 mutants over all modules and 20 more in
-control logic, and needs 26 and 14 of them caught.  The draws of the
-closing sign-off runs (run record *Closing sign-off from a clean
-checkout*) are given in the following table.  The second revision lays
-out the same RTL, so its configurations drew the same mutants and gave the
-same figures.
+control logic, and needs 26 and 14 of them caught.  The draws of release
+1.2's closing sign-off runs (run record *Equal-mix throughput and the
+issue-stage mend*) are given in the following table.  The second revision
+lays out the same RTL, so its configurations drew the same mutants and
+gave the same figures.
 
 =============  ============  ============  =====
 Level          All modules   Control       Bar
 =============  ============  ============  =====
-rqc_bank       26 of 30      16 of 20      met
+rqc_bank       27 of 30      16 of 20      met
 rqc_linedata   27 of 30      19 of 20      met
-rqc_top        26 of 30      20 of 20      met
+rqc_top        26 of 30      19 of 20      met
 =============  ============  ============  =====
+
+The draws follow the RTL, so release 1.2's bank and top drew mutants in
+the new issue-stage logic.  The following survive and have no test that
+catches them yet: the bank's mutant 21 (the lowest level's turn loses its
+bit for row updates), control mutants 104 (a fast write counts as an
+issue of the lowest level) and 107 (the saved-ticket flag's bypass takes
+the wrong cycle), and the top's control mutant 93 (bank 3's pending flag
+of the lowest level is inverted, and the parts of the issue stage run on
+one bank at their default draw).  The top's draw caught its mutants 22
+and 27 (the banks' turns on the fetch-add lane) only once the part
+atom_turns was added.
 
 The sign-off command set aside, without proof, the top's control mutant
 90 and the line-data partition's mutants 1 and 24, as ones that change
@@ -441,9 +452,9 @@ No.    Draw         Change                                           Run
 4.2 Survivors
 -------------
 
-The mutants of the top's draw that no run catches are listed in the
-following table.  Numbers are those of the sign-off command's mutant list.
-Every control mutant of the draw is caught.
+The mutants of the top's draw over all modules that no run catches are
+listed in the following table.  Numbers are those of the sign-off
+command's mutant list, and release 1.2's draw left the same four.
 
 =====  ==========================================  ===========================
 No.    Change                                      Reason
