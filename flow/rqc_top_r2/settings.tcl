@@ -23,7 +23,7 @@ set place_density    0.26
 set route_adjustment 0.15
 
 # The line-data partition moves north by 1.92 um, so the strip beneath it
-# grows to 10.944 um and the spine shrinks to 10.08 um.  At global route
+# grows by that much and the spine shrinks to 10.098 um.  At global route
 # the worst cut then takes 63% of the strip's tracks and 64% of the
 # spine's, where a strip of 9.024 um took 79% and held 88% of the router's
 # markers.
