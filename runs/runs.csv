@@ -104,3 +104,15 @@ date,run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,die_um,cell_area_um2,cel
 2026-12-26,top-tree-leaves,rqc_top_r2,cts,0.076,0.000,0.005,-,-,409.968x171.450,-,26055,18.2,2026-12-26-top-clock-tree-leaves.rst
 2026-12-26,top-tree-leaves-closing,rqc_top,final,0.059,0.000,0.005,-,0,409.968x186.570,3601.3,22022,16.8,2026-12-26-top-clock-tree-leaves.rst
 2026-12-26,top-tree-leaves-closing,rqc_top_r2,final,0.018,0.000,0.006,-,0,409.968x171.450,3709.2,23217,19.7,2026-12-26-top-clock-tree-leaves.rst
+2026-12-27,r2-top-density-0.30,rqc_top_r2,route,-0.296,-13.479,-0.034,10772,1882,409.968x171.450,-,26886,18.5,2026-12-27-issue-stage-and-throughput.rst
+2026-12-27,r2-top-held-partition-inputs,rqc_top_r2,global,-0.324,-,-,10183,-,409.968x171.450,-,26667,18.4,2026-12-27-issue-stage-and-throughput.rst
+2026-12-27,r2-top-east-channel,rqc_top_r2,route,-0.381,-,-,34150,85666,409.968x171.450,-,27213,18.7,2026-12-27-issue-stage-and-throughput.rst
+2026-12-27,r2-top-density-0.35,rqc_top_r2,route,-0.366,-,-,12466,12766,409.968x171.450,-,27212,-,2026-12-27-issue-stage-and-throughput.rst
+2026-12-27,r2-top-adjustment-0.10,rqc_top_r2,route,-0.314,-,-,2921,1717,409.968x171.450,-,26886,18.5,2026-12-27-issue-stage-and-throughput.rst
+2026-12-27,r2-top-density-0.26,rqc_top_r2,route,0.002,0.000,0.005,12307,0,409.968x171.450,3998.3,28522,19.2,2026-12-27-issue-stage-and-throughput.rst
+2026-12-27,release-1.2-closing,rqc_bank,signoff,0.053,0.000,0.005,-,0,99.792x83.970,3694.9,24313,50.8,2026-12-27-issue-stage-and-throughput.rst
+2026-12-27,release-1.2-closing,rqc_linedata,signoff,0.132,0.000,0.008,-,0,241.920x74.520,4639.7,23799,42.3,2026-12-27-issue-stage-and-throughput.rst
+2026-12-27,release-1.2-closing,rqc_bank_r2,signoff,0.054,0.000,0.003,-,0,99.792x78.030,3692.2,24358,55.0,2026-12-27-issue-stage-and-throughput.rst
+2026-12-27,release-1.2-closing,rqc_linedata_r2,signoff,0.086,0.000,0.007,-,0,241.920x70.470,4703.7,24918,46.9,2026-12-27-issue-stage-and-throughput.rst
+2026-12-27,release-1.2-closing,rqc_top,signoff,0.104,0.000,0.004,-,0,409.968x186.570,3652.8,22615,17.1,2026-12-27-issue-stage-and-throughput.rst
+2026-12-27,release-1.2-closing,rqc_top_r2,signoff,0.024,0.000,0.004,-,0,409.968x171.450,3753.5,23666,20.0,2026-12-27-issue-stage-and-throughput.rst
