@@ -34,21 +34,22 @@ spine          every cut and layer under 70% of the tracks,        global-routed
 sram_hold      hold slack at least 0 ps at every SRAM input, FF    final database and SPEF
 =============  ==================================================  ===========================
 
-The results on the final layouts of both revisions, from the ``make
-signoff`` of the clean checkout (run record *Closing sign-off from a clean
-checkout*), are given in the following table.  Every check passes apart
-from the second revision's spine, which stays open.
+The results on release 1.2's final layouts of both revisions, from the
+``make signoff`` of its closing run (run record *Equal-mix throughput and
+the issue-stage mend*), are given in the following table.  Every check
+passes apart from the second revision's spine, which stays open and stands
+in the list of open items, ``tb/pending``, under ``spine_r2``.
 
 =============  ========================================  ========================================
 Check          Base                                      Second revision
 =============  ========================================  ========================================
-utilization    pass: rqc_bank 50.8%, rqc_linedata 43.0%  pass: rqc_bank 55.5%, rqc_linedata 48.2%
+utilization    pass: rqc_bank 50.8%, rqc_linedata 42.3%  pass: rqc_bank 55.0%, rqc_linedata 46.9%
 slvt           pass: 0% at every level                   pass: 0% at every level
 channels       pass: spine 12.000 um, 2.160 um between   pass: spine 10.098 um, 2.160 um between
                banks                                     banks
-spine          pass: worst 67.1%, M4 between u_bank2     fail: worst 72.9%, M2 at the west end
-               and u_bank3                               of u_linedata
-sram_hold      pass: worst 19.5 ps (rqc_bank), 24.1 ps   pass: worst 20.5 ps (rqc_bank), 27.6 ps
+spine          pass: worst 63.9%, M4 between u_bank2     fail: worst 73.4%, M4 between u_bank2
+               and u_bank3                               and u_bank3
+sram_hold      pass: worst 6.7 ps (rqc_bank), 13.3 ps    pass: worst 5.5 ps (rqc_bank), 11.5 ps
                (rqc_linedata)                            (rqc_linedata)
 =============  ========================================  ========================================
 

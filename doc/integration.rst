@@ -147,7 +147,7 @@ issue-stage mend*).  Releases 1.0 (commit 1ebb388) and 1.1 (commit
 6574d9c) keep the same top outlines, pins and budgets.  The second
 revision's spine crosses 73.4% of the M4 tracks between u_bank2 and
 u_bank3, more than the plan's 70%, which the sign-off command does not
-judge and which stays open.
+judge and which stays open in the list of open items, ``tb/pending``.
 
 3 Clocks and resets
 ===================

@@ -366,9 +366,10 @@ ticket in any of these states counts as one that claimed at the limit, so
 it saves the ticket again if it ends empty.  The claims that wait for
 stores therefore never hold more than ``TRACKER_DEPTH - 4`` entries, and a
 store finds the entry that it may take once the other entries drain.  A
-load's ticket counts toward the claim limit until the load has answered
-with its entry, or until an overrun ends the load.  A ticket that times
-out counts on as a kept slot.
+load's ticket counts toward the claim limit until the block may answer
+the load with its entry, whose S2M DRS beat may still wait for a credit,
+or until an overrun ends the load.  A ticket that times out counts on as a
+kept slot.
 
 5.3 Ordering and shared resources
 ---------------------------------

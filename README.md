@@ -31,7 +31,7 @@ on those goals alone.  So release 1.2 is not signed off as a whole.**  The
 project's own checks pass on both revisions apart from the second
 revision's spine (73.4% of the M4 tracks at one cut against the plan's
 70%), which `make layout-checks REVISION=_r2` and so `make signoff`
-fail on.
+fail on, and which stands in `tb/pending` as well.
 
 | Release | Commit | What changed | rqc_bank | rqc_linedata | rqc_top | rqc_bank_r2 | rqc_linedata_r2 | rqc_top_r2 |
 |---|---|---|---|---|---|---|---|---|
@@ -109,10 +109,10 @@ top) and the second revision (bank / line data / top).
 | No unknown control output after reset | none | none | same RTL | `make xcheck` |
 | Mutants over all modules (control) | 85% (70%) | 90.0% (80%) / 90.0% (95%) / 86.7% (95%) | same RTL | sign-off mutants |
 | Line and branch coverage | 90% | 99.9% and 99.5% / 100% and 100% / 99.3% and 98.5% | same RTL | sign-off coverage |
-| Throughput, equal mix, 48 + 47 cycles | at least 54 GB/s | **52.90 GB/s, open** | same RTL | bench `test=roundtrips` |
-| Throughput, equal mix, least over 15 + 80, 48 + 47, 80 + 15 | at least 54 GB/s | **46.19 GB/s (80 + 15), open** | same RTL | bench `test=roundtrips` |
+| Throughput, equal mix, 48 + 47 cycles | at least 54 GB/s | **52.90 GB/s, open**; the bench's window of 4,000 cycles (52.73 to 52.94 over other such windows, 52.84 over 12,000) | same RTL | bench `test=roundtrips` |
+| Throughput, equal mix, least over 15 + 80, 48 + 47, 80 + 15 | at least 54 GB/s | **46.19 GB/s (80 + 15), open**; the bench's window of 4,000 cycles (46.10 to 46.19 over other such windows, 46.12 over 12,000) | same RTL | bench `test=roundtrips` |
 | Throughput, workload at 80 + 79 cycles | figure only | 39.78 GB/s | same RTL | bench `test=workload` |
-| Stores alone / loads alone, 48 + 47 cycles | figures | 44.24 / 36.46 GB/s, loads at 0.670 per cycle over 10,000 cycles | same RTL | bench `test=roundtrips` |
+| Stores alone / loads alone, 48 + 47 cycles | 54 GB/s, not a sign-off goal | **44.24 / 36.46 GB/s, open**; stores at 0.813 per cycle over 2,000 cycles, loads at 0.670 per cycle over 10,000 cycles | same RTL | bench `test=roundtrips` |
 | Store to fetch-add / fetch-add to slot write | at most 10 cycles | 8 / 9 | same RTL | bench `test=latency` |
 | Placed cells (estimate: bank 20,000, line data 19,000, top 12,000 own; 111,000 in all) | figure | 24,313 / 23,799 / 22,615; 143,666 in all, of which 111,487 synthesized logic | 24,358 / 24,918 / 23,666; 146,016 in all, of which 112,074 synthesized logic | `make layout-checks` (cells) |
 | Pins of both tops | as in release 1.0 | 2,500 south and 103 west pins equal to the second revision's | all 2,605 signal pins (name, layer, rectangle) and the die equal to release 1.1's, which equal release 1.0's | `make pins-compare`, script comparison (run record *Equal-mix throughput and the issue-stage mend*, section 4) |
@@ -120,10 +120,13 @@ top) and the second revision (bank / line data / top).
 The throughput target is judged on an equal mix of stores written and
 loads answered with an entry, offered at one operation per cycle to 16
 queues, over round trips that total 95 cycles at the tracker depth of 24
-(section 5.1 of the specification).  Both of its goals are missed and
-stand in `tb/pending`: at 48 + 47 cycles about 21 of the 24 entries are
-in use and the claim rules answer some loads empty, and at 80 + 15 cycles
-one operation per cycle would need about 25 entries in use per bank.
+(section 5.1 of the specification).  The bench takes each rate over one
+window of 4,000 cycles of one stream; offers do not pile up behind a
+missing credit, and none waited for one in those windows.  Both of its
+goals are missed and stand in `tb/pending`: at 48 + 47 cycles about 21 of
+the 24 entries are in use and the claim rules answer some loads empty,
+and at 80 + 15 cycles one operation per cycle would need about 25 entries
+in use per bank.
 
 ## Cells by class
 
@@ -168,9 +171,8 @@ Open:
 * The second revision's spine crosses 73.4% of the M4 tracks between
   u_bank2 and u_bank3 on the final layout, against the plan's rule of
   70%, so `make layout-checks REVISION=_r2`, and with it `make signoff`,
-  fails on it.  The specification's list of open items now admits only
-  the two throughput goals, so this item stands here and not in
-  `signoff/pending`.  Three kinds of attempt did not close it in release
+  fails on it.  It stands in `tb/pending` under `spine_r2` with its
+  figure.  Three kinds of attempt did not close it in release
   1.0 (run records *Second revision: the top* and *Closing sign-off from a
   clean checkout*).
 * The second revision's top routed only at a placement density of 0.26,
@@ -189,7 +191,8 @@ Open:
   positions, so it is optimistic.  A bank's head copy is safe only within
   2^31 tickets of the remote head, which is a rule for software.
 * Stores alone (44.24 GB/s) and loads alone (36.46 GB/s) at 48 + 47 cycles
-  are figures without a goal.
+  miss the 54 GB/s of one operation per cycle.  They are not sign-off
+  goals, and stand in `tb/pending` with their causes.
 
 The weaknesses of the testbench that the run record lists (section 5)
 stand as well.
